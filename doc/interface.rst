@@ -30,17 +30,23 @@ pix0_data      in  60    clk_core   Left pixel in 29:0, right in 59:30, each R 2
                                     G 19:10, B 9:0 of the pixel
 pix0_sol       in  1     clk_core   First pair of a line (not used inside a frame)
 pix0_sof       in  1     clk_core   First pair of a frame
-pix1_*         as pix0   clk_core   Slice 1, the right half of the same lines
+pix1_*                   clk_core   Slice 1 ports, as pix0, for the right half of
+                                    the same lines
 pkt_valid      out 1     clk_core   Beat valid
 pkt_ready      in  1     clk_core   Beat accepted when both are high
 pkt_data       out 128   clk_core   Beat data (section 4)
 pkt_sop        out 1     clk_core   Header beat
 pkt_eop        out 1     clk_core   Trailer beat
-axi_aw*        AXI4-Lite write address: awvalid, awready, awaddr[11:0]
-axi_w*         AXI4-Lite write data: wvalid, wready, wdata[31:0], wstrb[3:0]
-axi_b*         AXI4-Lite write response: bvalid, bready, bresp[1:0]
-axi_ar*        AXI4-Lite read address: arvalid, arready, araddr[11:0]
-axi_r*         AXI4-Lite read data: rvalid, rready, rdata[31:0], rresp[1:0]
+axi_aw*                  clk_axi    Write address: awvalid in, awready out,
+                                    awaddr[11:0] in
+axi_w*                   clk_axi    Write data: wvalid in, wready out,
+                                    wdata[31:0] in, wstrb[3:0] in
+axi_b*                   clk_axi    Write response: bvalid out, bready in,
+                                    bresp[1:0] out
+axi_ar*                  clk_axi    Read address: arvalid in, arready out,
+                                    araddr[11:0] in
+axi_r*                   clk_axi    Read data: rvalid out, rready in,
+                                    rdata[31:0] out, rresp[1:0] out
 scan_mode      in  1     static     Test mode, 0 in operation
 scan_en        in  1     static     Scan shift enable, 0 in operation
 scan_in        in  8     clk_scan   Scan chain inputs
@@ -84,25 +90,25 @@ the shadow settings and at rst_core_n for STATUS and FRAMES.
 
 Table 2. Registers
 
-======= ======== ===== ====== ====== ===================================================
-Address Name     Bits  Access Reset  Function
-======= ======== ===== ====== ====== ===================================================
+======= ======== ===== ====== ========== ===================================================
+Address Name     Bits  Access Reset      Function
+======= ======== ===== ====== ========== ===================================================
 0x000   ID       31:0  RO     0x56434531 Block identifier
-0x004   CTRL     0     RW     0      ENABLE, shadow
-                 1     RW     1      COMPRESS, 1 compress, 0 bypass, shadow
-0x008   RATE     3:0   RW     12     BPP, target bits per pixel, shadow. Used as 8
-                                     below 8 and as 12 above 12
-0x00C   LINE     9:0   RW     960    W, pairs in a slice's line, shadow. 0 and values
-                                     above 960 are used as 960
-0x010   FRAME    11:0  RW     2160   H, lines in a frame, shadow. 0 is used as 1
-0x014   IDLE     15:0  RW     256    clk_core cycles without a frame before the slice
-                                     and packetizer clocks stop. Not shadowed
-0x018   STATUS   0     RW1C   0      OVF0, a word of slice 0 was discarded
-                 1     RW1C   0      OVF1, a word of slice 1 was discarded
-                 8     RO     0      RUN, a frame is in progress
-                 9     RO     0      CLKON, the slice clocks run
-0x01C   FRAMES   15:0  RO     0      Frames started since the core reset
-======= ======== ===== ====== ====== ===================================================
+0x004   CTRL     0     RW     0          ENABLE, shadow
+                 1     RW     1          COMPRESS, 1 compress, 0 bypass, shadow
+0x008   RATE     3:0   RW     12         BPP, target bits per pixel, shadow. Used as 8
+                                         below 8 and as 12 above 12
+0x00C   LINE     9:0   RW     960        W, pairs in a slice's line, shadow. 0 and values
+                                         above 960 are used as 960
+0x010   FRAME    11:0  RW     2160       H, lines in a frame, shadow. 0 is used as 1
+0x014   IDLE     15:0  RW     256        clk_core cycles without a frame before the slice
+                                         and packetizer clocks stop. Not shadowed
+0x018   STATUS   0     RW1C   0          OVF0, a word of slice 0 was discarded
+                 1     RW1C   0          OVF1, a word of slice 1 was discarded
+                 8     RO     0          RUN, a frame is in progress
+                 9     RO     0          CLKON, the slice clocks run
+0x01C   FRAMES   15:0  RO     0          Frames started since the core reset
+======= ======== ===== ====== ========== ===================================================
 
 Bits not listed read as 0 and ignore writes.
 

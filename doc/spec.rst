@@ -29,26 +29,26 @@ The units are listed in table 1.
 
 Table 1. Units
 
-============== ================================================================
-Unit           Function
-============== ================================================================
-vce_slice      One slice encoder, two instances
-vce_csc        RGB to YCoCg-R transform
-vce_pred       Median-adaptive predictor and the four-macro line buffer
-vce_ich        Indexed color history
-vce_quant      Quantizer and one-cycle reconstruction loop
-vce_ec         Entropy coder, bit packer and staging FIFO
-vce_ratebuf    Rate buffer, one macro used as a FIFO of 32-bit words
-vce_rc         Rate controller and step queue
-vce_recip      Bipartite reciprocal table
-vce_pktz       Packetizer that merges the two slices
-vce_regs       AXI4-Lite slave and register file
-vce_pwr_ctrl   Frame sequencing, input handshake and clock enables
-vce_clk_ctrl   Root clock gates
-vce_clk_gate   Wrapper of one integrated clock gate
-vce_rst_sync   Wrapper of one reset synchronizer
-vce_sram_512x32 Wrapper of one SRAM macro
-============== ================================================================
+================ ================================================================
+Unit             Function
+================ ================================================================
+vce_slice        One slice encoder, two instances
+vce_csc          RGB to YCoCg-R transform
+vce_pred         Median-adaptive predictor and the four-macro line buffer
+vce_ich          Indexed color history
+vce_quant        Quantizer and one-cycle reconstruction loop
+vce_ec           Entropy coder, bit packer and staging FIFO
+vce_ratebuf      Rate buffer, one macro used as a FIFO of 32-bit words
+vce_rc           Rate controller and step queue
+vce_recip        Bipartite reciprocal table
+vce_pktz         Packetizer that merges the two slices
+vce_regs         AXI4-Lite slave and register file
+vce_pwr_ctrl     Frame sequencing, input handshake and clock enables
+vce_clk_ctrl     Root clock gates
+vce_clk_gate     Wrapper of one integrated clock gate
+vce_rst_sync     Wrapper of one reset synchronizer
+vce_sram_512x32  Wrapper of one SRAM macro
+================ ================================================================
 
 2 Coding
 ========
@@ -136,15 +136,15 @@ unless section 7 records a change.
 Pair p searches the history as it stood after the updates of pairs 0 to
 p - 3 of the frame. A pixel is coded as a history index when a valid entry
 lies within h = (1 << k) >> 1 of it in every component
-(|v - e| <= h). The smallest such index is used. Its reconstructed value
+(``|v - e| <= h``). The smallest such index is used. Its reconstructed value
 is the entry's value. Both pixels of a pair search the same history.
 
 After pair p, its two reconstructed pixels update the history, left pixel
-first. For each pixel: the valid entry equal to it in all 32 bits is
-removed, if one exists, and the pixel is inserted at index 0, with the
-entries above the removed one (or all entries, where none was removed)
-moving down by one index. The entry at the last index is lost when none
-was removed.
+first. For each pixel, the valid entry equal to it in all 32 bits is
+removed, if one exists, and the pixel is inserted at index 0. The entries
+at lower indices than the removed one (or all entries, where none was
+removed) move to the next higher index, and the entry at the last index
+is lost when none was removed.
 
 2.6 Pair code
 -------------
@@ -223,12 +223,20 @@ Table 4. Fullness table KTAB
 
 ======= == == == == == == == == == == == == == == == ==
 Index   0  1  2  3  4  5  6  7  8  9  10 11 12 13 14 15
-KTAB    0  0  0  1  1  2  2  3  3  4  5  6  7  8  9  10
+KTAB    0  0  0  1  1  2  2  3  3  4  5  6  7  7  8  8 
 ======= == == == == == == == == == == == == == == == ==
 
-The table ends at 10, so that only a full staging FIFO forces k = 12.
-Note that a noisy pattern at 8 bits per pixel can still fill the physical
-rate buffer at step 10. Revision A then discards words (section 3.3).
+The table ends at 8, and only a full staging FIFO forces k = 12. Note
+that full-range noise at 8 bits per pixel codes to more than T bits per
+pair at the table's top steps, so the fullness passes the 16,384 bits of
+the rate buffer (22,151 bits in the bench case ``overflow``), and
+revision A then discards words (section 3.3). Above step 9 the history
+matches nearly every noisy pixel, which is why the table stops at 8.
+
+The virtual staging level stays below 96 + 5 * (86 - 32) = 366 bits,
+because a forced step takes effect five pairs late. The staging FIFO
+holds 16 words of 32 bits, which covers that level and the packer's
+partial word.
 
 2.8 Stuffing
 ------------
@@ -241,7 +249,8 @@ d = 1024 - (F + size_p - T), where F is the fullness before pair p, a
 stuffing code of max(d, 8) bits is appended where d > 0. A stuffing code
 is 1 0 0, a five-bit count n, and n zero bits, 8 + n bits in all. Since
 size_p >= 4 and T <= 24, d never exceeds 20. After pair p the fullness is
-therefore at least 1024.
+therefore at least 1024. The rule applies after the last pair of a frame
+too, and the line's coded bits L include the stuffing.
 
 2.9 Reciprocal
 --------------
@@ -302,7 +311,9 @@ of both lanes. Where one lane has fewer words, zero words fill it.
 
 The trailer carries, for each lane, the count of bits in the packet that
 are not coded data (padding and filled words), and a damaged flag. In
-normal operation only the last packet of a frame has such bits. The
+compress mode only the last packet of a frame has such bits in normal
+operation. Stuffing codes count as coded data. In bypass every packet
+carries its line's padding, 64 * ceil(60 * W / 64) - 60 * W bits per lane. The
 initial credit of -2048 matches the starting fullness of section 2.7, so
 the physical rate buffer holds about F bits, and the floor of 1024 bits
 covers the words that are still in the pipeline and the staging FIFO when

@@ -1,0 +1,449 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# gen_cases.py
+# Bench cases from synthetic images and the model
+# ----------------------------------------------------------------------
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1] / "model"))
+
+import vce_model as model  # noqa: E402
+
+SEED = 20261224
+
+BLUE = (0, 0, 1023)
+GREEN = (0, 1023, 0)
+YELLOW = (1023, 1023, 0)
+
+
+# ----------------------------------------------------------------------
+# Images
+# ----------------------------------------------------------------------
+
+def clamp(value):
+    return min(1023, max(0, value))
+
+
+def triangle(t, period, amplitude):
+    phase = t % period
+    half = period // 2
+    rise = phase if phase < half else period - phase
+    return amplitude * rise // half
+
+
+def blank(width, height, colour=(0, 0, 0)):
+    return [[colour] * width for _ in range(height)]
+
+
+def natural(rng, width, height, noise=6, edges=4):
+    """Gradients with texture, noise and a few hard-edged boxes."""
+    texture = [rng.randrange(-24, 25) for _ in range(64)]
+    image = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            grain = texture[(x * 7 + y * 13) % 64] // 2 + texture[(x // 5 + y) % 64] // 3
+            red = 180 + 520 * x // width + triangle(x + 9 * y, 190, 90)
+            green = 260 + triangle(x, 610, 420) + 30 * y // max(1, height)
+            blue = 820 - 560 * x // width + triangle(x + 3 * y, 77, 60)
+            row.append(tuple(clamp(value + grain + rng.randint(-noise, noise))
+                             for value in (red, green, blue)))
+        image.append(row)
+
+    for _ in range(edges):
+        left = rng.randrange(0, width - 8)
+        right = min(width, left + rng.randrange(6, max(7, width // 6)))
+        colour = tuple(rng.randrange(0, 1024) for _ in range(3))
+        for y in range(height):
+            for x in range(left, right):
+                image[y][x] = tuple(clamp(value + rng.randint(-2, 2)) for value in colour)
+    return image
+
+
+def noise(rng, width, height):
+    return [[tuple(rng.randrange(1024) for _ in range(3)) for _ in range(width)] for _ in range(height)]
+
+
+def colour_bars(width, height):
+    bars = [(1023, 1023, 1023), (1023, 1023, 0), (0, 1023, 1023), (0, 1023, 0),
+            (1023, 0, 1023), (1023, 0, 0), (0, 0, 1023), (0, 0, 0)]
+    return [[bars[x * len(bars) // width] for x in range(width)] for _ in range(height)]
+
+
+# ----------------------------------------------------------------------
+# Pairs and frames
+# ----------------------------------------------------------------------
+
+def pixel_word(colour):
+    return (colour[0] << 20) | (colour[1] << 10) | colour[2]
+
+
+def slice_pairs(image, lane, width):
+    pairs = []
+    for row in image:
+        half = row[2 * width * lane:2 * width * (lane + 1)]
+        for j in range(width):
+            pairs.append(pixel_word(half[2 * j]) | (pixel_word(half[2 * j + 1]) << 30))
+    return pairs
+
+
+def make_frame(compress, bpp, width, height, image):
+    settings = model.Settings(compress, bpp, width, height)
+    assert len(image) == height and all(len(row) == 4 * width for row in image)
+    return model.Frame(settings, tuple(slice_pairs(image, lane, width) for lane in range(2)))
+
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+
+def case_workload(rng):
+    return [make_frame(1, 12, 960, 4, natural(rng, 3840, 4, edges=10))]
+
+
+def case_bypass(rng):
+    image = colour_bars(3840, 2)
+    random_part = noise(rng, 1920, 2)
+    for y in range(2):
+        image[y][960:2880] = random_part[y]
+    return [make_frame(0, 12, 960, 2, image)]
+
+
+def case_mixed(rng):
+    return [
+        make_frame(1, 10, 200, 3, natural(rng, 800, 3)),
+        make_frame(0, 10, 200, 2, colour_bars(800, 2)),
+        make_frame(1, 8, 200, 3, natural(rng, 800, 3, noise=20)),
+    ]
+
+
+def case_flatnoise(rng):
+    image = blank(3840, 2)
+    for lane in range(2):
+        base = 1920 * lane
+        row = image[0]
+        for x in range(600):
+            row[base + x] = BLUE
+
+        # Yellow against green right after the flat run gives the widest pair
+        row[base + 600] = YELLOW
+        row[base + 601] = GREEN
+        for x in range(602, 1920):
+            row[base + x] = tuple(rng.randrange(1024) for _ in range(3))
+
+        row = image[1]
+        x = 0
+        colour = 0
+        while x < 1920:
+            run = rng.randint(1, 3)
+            for offset in range(min(run, 1920 - x)):
+                row[base + x + offset] = (BLUE, GREEN, YELLOW)[colour]
+            x += run
+            colour = (colour + rng.randint(1, 2)) % 3
+    return [make_frame(1, 8, 960, 2, image)]
+
+
+def case_stuffing(rng):
+    width = 400
+    image = blank(4 * width, 3, (310, 522, 707))
+    for y in range(3):
+        for x in range(4 * width):
+            if rng.random() < 0.004:
+                image[y][x] = (311, 522, 706)
+
+    # Texture at the end of slice 1 leaves the lanes with different word counts
+    for x in range(3 * width, 4 * width):
+        image[2][x] = tuple(clamp(value + rng.randint(-40, 40)) for value in (310, 522, 707))
+    return [make_frame(1, 12, width, 3, image)]
+
+
+HISTORY_NEW_PAIR = 24
+
+
+def case_history(rng):
+    width = 64
+    palette = [(100, 200, 300), (900, 150, 400), (512, 512, 512), (40, 980, 60)]
+    image = []
+    for y in range(2):
+        row = []
+        for x in range(4 * width):
+            row.append((200 + x // 4, 300 + y * 8, 450 - x // 8))
+        image.append(row)
+
+    for lane in range(2):
+        base = 2 * width * lane
+        new_colour = (777, 33, 901 - 50 * lane)
+        start = 2 * HISTORY_NEW_PAIR
+        for x in range(start, start + 10):
+            image[0][base + x] = new_colour
+        for x in range(80, 112):
+            image[0][base + x] = palette[(x // 3 + lane) % len(palette)]
+        for x in range(0, 2 * width, 2):
+            image[1][base + x] = palette[rng.randrange(len(palette))]
+            image[1][base + x + 1] = palette[rng.randrange(len(palette))] if x % 8 else new_colour
+    return [make_frame(1, 12, width, 2, image)]
+
+
+def case_short(rng):
+    return [make_frame(1, 9, 37, 5, natural(rng, 148, 5, noise=10, edges=3))]
+
+
+def case_overflow(rng):
+    return [make_frame(1, 8, 960, 4, noise(rng, 3840, 4))]
+
+
+def case_reset(rng):
+    image = natural(rng, 512, 3, noise=8, edges=3)
+    return [make_frame(1, 11, 128, 3, image), make_frame(1, 11, 128, 3, image)]
+
+
+@dataclass
+class Case:
+    name: str
+    build: object
+    purpose: str
+    overflow: bool = False
+
+
+CASES = [
+    Case("workload", case_workload, "Natural-looking content for throughput and power"),
+    Case("bypass", case_bypass, "Bypass frame of colour bars and noise"),
+    Case("mixed", case_mixed, "Compress, bypass and compress frames with new settings each"),
+    Case("flatnoise", case_flatnoise, "Flat run then noise, then saturated colour edges"),
+    Case("stuffing", case_stuffing, "Almost flat content with stuffing and filled words"),
+    Case("history", case_history, "New colour repeated over five pairs, and a palette"),
+    Case("short", case_short, "Short odd line width"),
+    Case("overflow", case_overflow, "Full-range noise meant to overflow the rate buffer", True),
+    Case("reset", case_reset, "Two identical frames for the reset tests"),
+]
+
+
+# ----------------------------------------------------------------------
+# Output files
+# ----------------------------------------------------------------------
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def stimulus(frames, lane):
+    values = []
+    for frame in frames:
+        width = frame.settings.width
+        for p, pair in enumerate(frame.streams[lane]):
+            values.append((int(p == 0) << 61) | (int(p % width == 0) << 60) | pair)
+    return values
+
+
+@dataclass
+class Built:
+    case: Case
+    frames: list
+    results: list
+    files: dict
+    figures: dict
+
+
+def build(case, entries=model.ICH_ENTRIES):
+    rng = random.Random(f"{SEED}-{case.name}")
+    frames = case.build(rng)
+    results = model.encode(frames, entries)
+    beats = model.beats_of(results)
+    pairs = sum(frame.settings.pairs for frame in frames)
+
+    lanes = [lane for result in results for lane in result.slices]
+    steps = [k for lane in lanes for k in lane.steps]
+    figures = {
+        "pairs": pairs,
+        "beats": len(beats),
+        "step_min": min(steps) if steps else None,
+        "step_max": max(steps) if steps else None,
+        "peak_f": max((max(lane.fullness) for lane in lanes), default=None),
+        "peak_s": max((max(lane.staging) for lane in lanes), default=None),
+        "stuffing": sum(lane.stuffing for lane in lanes),
+        "pair_bits": max((max(lane.pair_bits) for lane in lanes), default=None),
+    }
+    if not case.overflow:
+        assert model.fits_rate_buffer(results), f"{case.name} would overflow the rate buffer"
+
+    frame_values = []
+    for frame in frames:
+        settings = frame.settings
+        frame_values += [settings.compress, settings.bpp_register, settings.line_register, settings.frame_register]
+    files = {
+        "frames.hex": hex_lines(frame_values, 8),
+        "counts.hex": hex_lines([len(frames), pairs, len(beats)], 8),
+        "stim0.hex": hex_lines(stimulus(frames, 0), 16),
+        "stim1.hex": hex_lines(stimulus(frames, 1), 16),
+        "expect.hex": hex_lines(beats, 33),
+    }
+    return Built(case, frames, results, files, figures)
+
+
+def show(value):
+    return "n/a" if value is None else str(value)
+
+
+def readme(built):
+    rule = ".. " + "-" * 70
+    lines = [
+        rule,
+        ".. README.rst",
+        ".. Bench cases, generated by tests/cases/gen_cases.py",
+        rule,
+        "",
+        "===========",
+        "Bench cases",
+        "===========",
+        "",
+        "1 Cases",
+        "=======",
+        "",
+        "Every file in this folder is generated by ``tests/cases/gen_cases.py``",
+        "from synthetic images made with a fixed seed, and the expected beats come",
+        "from the reference model in ``model/vce_model.py`` with",
+        f"``ICH_ENTRIES`` = {model.ICH_ENTRIES}. Run ``python3 tests/cases/gen_cases.py``",
+        "to rebuild them, or add ``--check`` to compare them with the files on disk.",
+        "",
+        "The cases and their frame settings are listed in table 1. Settings are",
+        "given as COMPRESS/BPP/LINE/FRAME, one group per frame.",
+        "",
+        "Table 1. Cases",
+        "",
+    ]
+    rows = [("Case", "Frames", "Content")]
+    for item in built:
+        settings = " ".join(
+            f"{frame.settings.compress}/{frame.settings.bpp_register}/"
+            f"{frame.settings.line_register}/{frame.settings.frame_register}"
+            for frame in item.frames)
+        rows.append((item.case.name, settings, item.case.purpose))
+    lines += table(rows)
+
+    lines += [
+        "",
+        "2 Model figures",
+        "===============",
+        "",
+        "The figures of the model for each case are given in table 2. Pairs are",
+        "counted per stream over all frames. Steps, peak fullness (F), peak",
+        "staging level (S) and the widest pair code are taken over both slices of",
+        "the compressed frames, and stuffing bits are the sum over both slices.",
+        "",
+        "Table 2. Model figures",
+        "",
+    ]
+    rows = [("Case", "Pairs", "Beats", "Steps", "Peak F", "Peak S", "Stuffing", "Widest pair")]
+    for item in built:
+        figures = item.figures
+        steps = "n/a" if figures["step_min"] is None else f"{figures['step_min']}..{figures['step_max']}"
+        rows.append((item.case.name, str(figures["pairs"]), str(figures["beats"]), steps,
+                     show(figures["peak_f"]), show(figures["peak_s"]), str(figures["stuffing"]),
+                     show(figures["pair_bits"])))
+    lines += table(rows)
+
+    overflow = [item for item in built if item.case.overflow]
+    lines += [
+        "",
+        "3 Overflow case",
+        "===============",
+        "",
+    ]
+    for item in overflow:
+        peak = item.figures["peak_f"]
+        if peak + 63 >= model.RATE_BUFFER_BITS:
+            lines += [
+                f"In ``{item.case.name}`` the model's fullness reaches {peak} bits, above the",
+                f"{model.RATE_BUFFER_BITS} bits of the rate buffer, so the hardware discards",
+                "words. The model does not discard words, and its expected beats for this",
+                "case must not be compared. The testbench checks the damaged flags and",
+                "the overflow status bits instead.",
+            ]
+        else:
+            lines += [
+                f"In ``{item.case.name}`` the model's fullness peaks at {peak} bits, which is",
+                f"below the {model.RATE_BUFFER_BITS} bits of the rate buffer. With the present",
+                "fullness table this noise settles near step 9, and at steps 10 and 11 the",
+                "history matches almost every pixel, so the case is not expected to",
+                "overflow. Its expected beats are written all the same, and they are not",
+                "to be compared while the case is meant to overflow.",
+            ]
+    lines += [
+        "",
+        "In every other case the fullness stays at least 64 bits below the rate",
+        "buffer size, which the generator asserts.",
+    ]
+    lines.append("")
+    return "\n".join(lines)
+
+
+def table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    ruler = " ".join("=" * width for width in widths)
+    out = [ruler]
+    for number, row in enumerate(rows):
+        out.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if number == 0:
+            out.append(ruler)
+    out.append(ruler)
+    return out
+
+
+def output_files(built):
+    outputs = {}
+    for item in built:
+        for name, text in item.files.items():
+            outputs[HERE / item.case.name / name] = text
+    outputs[HERE / "README.rst"] = readme(built)
+    return outputs
+
+
+def stale_files(outputs):
+    return [path for path, text in outputs.items() if not path.exists() or path.read_text() != text]
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true", help="fail if a committed file differs")
+    args = parser.parse_args()
+
+    built = [build(case) for case in CASES]
+    outputs = output_files(built)
+
+    header = f"{'case':<10} {'pairs':>6} {'beats':>6} {'steps':>6} {'peak F':>7} {'peak S':>7} {'stuffing':>8} {'widest':>6}"
+    print(header)
+    for item in built:
+        figures = item.figures
+        steps = "-" if figures["step_min"] is None else f"{figures['step_min']}..{figures['step_max']}"
+        print(f"{item.case.name:<10} {figures['pairs']:>6} {figures['beats']:>6} {steps:>6} "
+              f"{show(figures['peak_f']):>7} {show(figures['peak_s']):>7} {figures['stuffing']:>8} "
+              f"{show(figures['pair_bits']):>6}")
+
+    if args.check:
+        stale = stale_files(outputs)
+        for path in stale:
+            print(f"FAIL {path.relative_to(HERE)} differs from its generator")
+        if stale:
+            return 1
+        print(f"PASS {len(outputs)} files match")
+        return 0
+
+    for path, text in outputs.items():
+        path.parent.mkdir(exist_ok=True)
+        path.write_text(text)
+    print(f"wrote {len(outputs)} files")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
