@@ -65,10 +65,11 @@ The slave has a 12-bit address and 32-bit data, and ignores the low two
 address bits and the PROT signals, which it does not have. It takes one
 write and one read at a time.
 
-* A write address and its data are accepted together, in the cycle where
-  axi_awvalid and axi_wvalid are both high and no write response is
-  waiting. The response follows in the next cycle and is held until
-  axi_bready.
+* axi_awready, axi_wready and axi_arready come from flip-flops and are
+  high while no response of their kind is waiting. A write address and
+  its data presented together are accepted together. Where one arrives
+  first, it is accepted and held until the other arrives. The response
+  follows in the cycle after both are held and stays until axi_bready.
 * A read address is accepted where no read response is waiting. The data
   follows in the next cycle and is held until axi_rready.
 * Byte lanes whose axi_wstrb bit is low are not written, and bits of

@@ -361,7 +361,9 @@ block takes the settings, starts the slice clocks and, two cycles later,
 accepts the two held pairs as pair 0 of the new frame. A frame ends for a
 stream when it has accepted W * H pairs, after which the stream returns to
 discarding. If the shadow enable is cleared while a start-of-frame pair is
-held, the pair is accepted and discarded.
+held, the pair is accepted and discarded. Because pixN_ready comes from a
+flip-flop, pairs are discarded at one every other cycle while the shadow
+enable is set, and at one per cycle while it is clear.
 
 Inside a frame ``pixN_sof`` and ``pixN_sol`` are not used, because the
 line and frame structure comes from W and H. A skew between the two

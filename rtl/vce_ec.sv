@@ -1,0 +1,411 @@
+// ----------------------------------------------------------------------
+// vce_ec.sv
+// Entropy coder, bit packer and staging FIFO
+// ----------------------------------------------------------------------
+
+module vce_ec #(
+  parameter int IW = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             frame_start,
+  input  logic             cfg_compress,
+
+  // Pair record at S7
+  input  logic             q_valid,
+  input  logic             q_first_line,
+  input  logic             q_last_frame,
+  input  logic [1:0]       q_hist,
+  input  logic [IW-1:0]    q_index_left,
+  input  logic [IW-1:0]    q_index_right,
+  input  logic [5:0][12:0] q_res,
+
+  // Rate controller
+  output logic [4:0]       pair_fixed,
+  output logic [6:0]       pair_residual,
+  input  logic [4:0]       stuff_size,
+
+  // Words to the rate buffer
+  output logic             word_valid,
+  output logic [31:0]      word_data,
+  output logic             word_last,
+  output logic [4:0]       word_pad,
+
+  // Bypass words in, lane out
+  input  logic [1:0]       bypass_count,
+  input  logic [1:0][63:0] bypass_data,
+  input  logic             bypass_last,
+  output logic             lane_valid,
+  output logic [63:0]      lane_data,
+  output logic             lane_last,
+  input  logic             lane_pop,
+  output logic             room,
+
+  output logic             idle
+);
+
+  localparam int HEAD_W      = 3 + 2 * IW;
+  localparam int BLOCK_W     = 29;
+  localparam int WINDOW_W    = 160;
+  localparam int STAGE_DEPTH = 16;
+
+  // ====================================================================
+  // Sizes and code fields (S7)
+  // ====================================================================
+
+  logic [1:0]        residual_count;
+  logic [3:0]        size       [3];
+  logic [3:0]        predicted  [3];
+  logic [3:0]        size_pred  [3];
+  logic              size_match [3];
+  logic [2:0]        miss_count;
+  logic [5:0]        size_total;
+  logic [6:0]        residual_bits;
+  logic [3:0]        head_size;
+  logic [HEAD_W-1:0] head;
+
+  logic [12:0]        first_value  [3];
+  logic [12:0]        second_value [3];
+  logic [11:0]        first_bits   [3];
+  logic [11:0]        second_bits  [3];
+  logic [2:0]         code_size    [3];
+  logic [4:0]         code_word    [3];
+  logic [BLOCK_W-1:0] block        [3];
+  logic [5:0]         block_size   [3];
+
+  assign residual_count = 2'd2 - 2'(q_hist[1]) - 2'(q_hist[0]);
+
+  // Size of each component. A pixel coded by index has zero residuals.
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic [12:0] left;
+      logic [12:0] right;
+      logic [11:0] magnitude;
+      left      = q_res[2*c];
+      right     = q_res[2*c+1];
+      magnitude = (left[11:0] ^ {12{left[12]}}) | (right[11:0] ^ {12{right[12]}});
+      size[c]   = (|left | |right) ? 4'd1 : 4'd0;
+      for (int b = 0; b < 12; b++) begin
+        if (magnitude[b])
+          size[c] = 4'(b + 2);
+      end
+    end
+  end
+
+  // Size codes against the predicted sizes
+  always_comb begin
+    miss_count = 3'd0;
+    for (int c = 0; c < 3; c++) begin
+      size_pred[c]  = q_first_line ? 4'd0 : predicted[c];
+      size_match[c] = (size[c] == size_pred[c]);
+      miss_count    = miss_count + 3'(!size_match[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_valid) begin
+      for (int c = 0; c < 3; c++)
+        predicted[c] <= (residual_count != 2'd0) ? size[c] : size_pred[c];
+    end
+  end
+
+  // Pair length, kept as one sum for the rate loop
+  assign size_total    = 6'(size[0]) + 6'(size[1]) + 6'(size[2]);
+  assign residual_bits = (residual_count == 2'd2) ? {size_total, 1'b0} :
+                         (residual_count == 2'd1) ? 7'(size_total) : 7'd0;
+
+  always_comb begin
+    case (q_hist)
+      2'b00:   head_size = 4'd1;
+      2'b11:   head_size = 4'(3 + 2 * IW);
+      default: head_size = 4'(3 + IW);
+    endcase
+  end
+
+  // The rate loop gets the part known from the mode alone apart from the
+  // part that waits for the sizes
+  logic [6:0] pair_size;
+
+  assign pair_fixed    = 5'(head_size) + ((residual_count == 2'd0) ? 5'd0 : 5'd3);
+  assign pair_residual = ((residual_count == 2'd0) ? 7'd0 : 7'({miss_count, 2'b00})) + residual_bits;
+  assign pair_size     = 7'(pair_fixed) + pair_residual;
+
+  // Mode and indices
+  always_comb begin
+    case (q_hist)
+      2'b00:   head = '0;
+      2'b10:   head = {3'b110, q_index_left, {IW{1'b0}}};
+      2'b01:   head = {3'b101, q_index_right, {IW{1'b0}}};
+      default: head = {3'b111, q_index_left, q_index_right};
+    endcase
+  end
+
+  // Component blocks: size code, then the residuals left aligned
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      first_value[c]  = q_hist[1] ? q_res[2*c+1] : q_res[2*c];
+      second_value[c] = q_res[2*c+1];
+      first_bits[c]   = first_value[c][11:0] << (4'd12 - size[c]);
+      second_bits[c]  = second_value[c][11:0] << (4'd12 - size[c]);
+      code_size[c]    = size_match[c] ? 3'd1 : 3'd5;
+      code_word[c]    = size_match[c] ? 5'd0 : {1'b1, size[c]};
+      block[c]        = {code_word[c], 24'd0};
+      block[c]        = block[c] | ({first_bits[c], 17'd0} >> code_size[c]);
+      if (residual_count == 2'd2)
+        block[c] = block[c] | ({second_bits[c], 17'd0} >> (6'(code_size[c]) + 6'(size[c])));
+      block_size[c]   = 6'(code_size[c]) + ((residual_count == 2'd2) ? {1'b0, size[c], 1'b0} : 6'(size[c]));
+      if (residual_count == 2'd0) begin
+        block[c]      = '0;
+        block_size[c] = 6'd0;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Bit packer (S8)
+  // ====================================================================
+
+  logic                s8_valid;
+  logic                s8_last;
+  logic [HEAD_W-1:0]   s8_head;
+  logic [BLOCK_W-1:0]  s8_block [3];
+  logic [6:0]          s8_offset [4];
+  logic [4:0]          s8_stuff;
+  logic [6:0]          s8_total;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      s8_valid <= 1'b0;
+    else
+      s8_valid <= q_valid;
+  end
+
+  // Read only in the next cycle, so loaded in every cycle
+  always_ff @(posedge clk) begin
+    s8_last      <= q_last_frame;
+    s8_head      <= head;
+    s8_block     <= block;
+    s8_offset[0] <= 7'(head_size);
+    s8_offset[1] <= 7'(head_size) + 7'(block_size[0]);
+    s8_offset[2] <= 7'(head_size) + 7'(block_size[0]) + 7'(block_size[1]);
+    s8_offset[3] <= pair_size;
+    s8_stuff     <= stuff_size;
+    s8_total     <= pair_size + 7'(stuff_size);
+  end
+
+  // Each field is placed straight into the window after the bits that
+  // wait in the partial word.
+  logic [31:0]           partial;
+  logic [4:0]            partial_size;
+  logic                  flush_pending;
+  logic [WINDOW_W-1:0]   window;
+  logic [7:0]            packed_size;
+  logic [2:0]            packed_words;
+  logic [4:0]            stuff_count;
+  logic [31:0]           out_word [4];
+  logic [2:0]            write_count;
+
+  assign stuff_count = s8_stuff - 5'd8;
+
+  always_comb begin
+    window = {partial, {(WINDOW_W - 32){1'b0}}};
+    window = window | ({s8_head, {(WINDOW_W - HEAD_W){1'b0}}} >> partial_size);
+    for (int c = 0; c < 3; c++)
+      window = window | ({s8_block[c], {(WINDOW_W - BLOCK_W){1'b0}}} >> (8'(partial_size) + 8'(s8_offset[c])));
+    if (s8_stuff != 5'd0)
+      window = window | ({3'b100, stuff_count, {(WINDOW_W - 8){1'b0}}} >> (8'(partial_size) + 8'(s8_offset[3])));
+  end
+
+  assign packed_size  = 8'(partial_size) + 8'(s8_total);
+  assign packed_words = packed_size[7:5];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      out_word[i] = window[WINDOW_W - 1 - 32 * i -: 32];
+    if (flush_pending)
+      out_word[0] = partial;
+  end
+
+  always_comb begin
+    if (flush_pending)
+      write_count = 3'd1;
+    else if (s8_valid)
+      write_count = packed_words;
+    else
+      write_count = 3'd0;
+  end
+
+  // The last partial word is written in the cycle after the frame's
+  // last pair, which never holds a pair of the same frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_size  <= 5'd0;
+      flush_pending <= 1'b0;
+    end else if (frame_start) begin
+      partial_size  <= 5'd0;
+      flush_pending <= 1'b0;
+    end else if (flush_pending) begin
+      partial_size  <= 5'd0;
+      flush_pending <= 1'b0;
+    end else if (s8_valid) begin
+      partial_size  <= packed_size[4:0];
+      flush_pending <= s8_last & (packed_size[4:0] != 5'd0);
+    end
+  end
+
+  // Bits after the partial word's size must be zero, because the next
+  // pair is ORed into the window.
+  always_ff @(posedge clk) begin
+    if (frame_start | flush_pending)
+      partial <= 32'd0;
+    else if (s8_valid)
+      partial <= window[WINDOW_W - 1 - 32 * packed_words -: 32];
+  end
+
+  // ====================================================================
+  // Staging FIFO
+  // ====================================================================
+
+  // In bypass the FIFO holds the lane words of the bypass packer, two
+  // slots each, and is read by the lane instead of the rate buffer.
+  logic [31:0] stage      [STAGE_DEPTH];
+  logic        stage_last [STAGE_DEPTH];
+  logic [3:0]  stage_write;
+  logic [3:0]  stage_read;
+  logic [4:0]  stage_count;
+  logic [4:0]  stage_count_next;
+  logic [1:0]  stage_pop;
+  logic [31:0] fill_word  [4];
+  logic [2:0]  fill_count;
+  logic        fill_last;
+  logic [1:0]  fill_last_slot;
+  logic [4:0]  end_pad;
+
+  always_comb begin
+    if (!cfg_compress) begin
+      fill_word[0]   = bypass_data[0][63:32];
+      fill_word[1]   = bypass_data[0][31:0];
+      fill_word[2]   = bypass_data[1][63:32];
+      fill_word[3]   = bypass_data[1][31:0];
+      fill_count     = {bypass_count, 1'b0};
+      fill_last      = bypass_last;
+      fill_last_slot = {bypass_count[1], 1'b1};
+    end else begin
+      fill_word      = out_word;
+      fill_count     = write_count;
+      fill_last      = flush_pending | (s8_valid & s8_last & (packed_size[4:0] == 5'd0));
+      fill_last_slot = flush_pending ? 2'd0 : 2'(packed_words - 3'd1);
+    end
+  end
+
+  // Up to four words land in four consecutive slots, one per bank of
+  // slots with equal low address bits.
+  logic [31:0] bank_word [4];
+  logic        bank_last [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_word[b] = fill_word[2'(b) - stage_write[1:0]];
+      bank_last[b] = fill_last & (2'(b) - stage_write[1:0] == fill_last_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STAGE_DEPTH; s++) begin
+      if (4'(s) - stage_write < 4'(fill_count)) begin
+        stage[s]      <= bank_word[s % 4];
+        stage_last[s] <= bank_last[s % 4];
+      end
+    end
+  end
+
+  // Rate buffer side, one word in every cycle
+  assign word_valid = cfg_compress & (stage_count != 5'd0);
+  assign word_data  = stage[stage_read];
+  assign word_last  = stage_last[stage_read];
+  assign word_pad   = end_pad;
+
+  // Lane side in bypass. The read pointer is even there, because both
+  // pointers return to 0 whenever the FIFO is empty.
+  assign lane_valid = ~cfg_compress & (stage_count >= 5'd2);
+  assign lane_data  = {stage[stage_read], stage[stage_read | 4'd1]};
+  assign lane_last  = stage_last[stage_read | 4'd1];
+
+  always_comb begin
+    if (cfg_compress)
+      stage_pop = 2'(word_valid);
+    else if (lane_pop & lane_valid)
+      stage_pop = 2'd2;
+    else
+      stage_pop = 2'd0;
+  end
+
+  assign stage_count_next = stage_count + 5'(fill_count) - 5'(stage_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_write <= 4'd0;
+      stage_read  <= 4'd0;
+      stage_count <= 5'd0;
+    end else begin
+      if (stage_count_next == 5'd0) begin
+        stage_write <= 4'd0;
+        stage_read  <= 4'd0;
+      end else begin
+        stage_write <= stage_write + 4'(fill_count);
+        stage_read  <= stage_read + 4'(stage_pop);
+      end
+      stage_count <= stage_count_next;
+    end
+  end
+
+  // Three more bypass pairs can arrive after room falls, because it is
+  // registered in the slice and again in the input stage. They fill at
+  // most four lane words with the bits held in the packer.
+  assign room = (stage_count_next <= 5'(STAGE_DEPTH - 8));
+
+  // Zero bits at the end of the frame's last word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      end_pad <= 5'd0;
+    else if (flush_pending)
+      end_pad <= 5'd0 - partial_size;
+    else if (s8_valid & s8_last)
+      end_pad <= 5'd0;
+  end
+
+  assign idle = ~s8_valid & ~flush_pending & (partial_size == 5'd0) & (stage_count == 5'd0);
+
+  // ====================================================================
+  // Assertions
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (32'(stage_count) + 32'(fill_count) - 32'(stage_pop) <= STAGE_DEPTH)
+        else $error("staging FIFO overflow");
+      if (!cfg_compress)
+        assert (!stage_read[0])
+          else $error("bypass lane word not aligned to two slots");
+      if (lane_pop)
+        assert (lane_valid)
+          else $error("bypass lane popped while empty");
+      if (flush_pending)
+        assert (!s8_valid)
+          else $error("pair in the flush cycle");
+      if (q_valid)
+        assert (size[0] <= 4'd11 && size[1] <= 4'd12 && size[2] <= 4'd12)
+          else $error("residual size out of range");
+      if (q_valid & q_hist[1])
+        assert (q_res[0] == 13'd0 && q_res[2] == 13'd0 && q_res[4] == 13'd0)
+          else $error("left pixel coded by index has residuals");
+      if (q_valid & q_hist[0])
+        assert (q_res[1] == 13'd0 && q_res[3] == 13'd0 && q_res[5] == 13'd0)
+          else $error("right pixel coded by index has residuals");
+      if (q_valid)
+        assert (32'(pair_size) + 32'(stuff_size) <= 86)
+          else $error("pair and stuffing above 86 bits");
+    end
+  end
+
+endmodule

@@ -1,0 +1,281 @@
+// ----------------------------------------------------------------------
+// vce_ich.sv
+// Indexed color history of a slice
+// ----------------------------------------------------------------------
+
+module vce_ich #(
+  parameter int ICH_ENTRIES = 16,
+  parameter int IW          = $clog2(ICH_ENTRIES)
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // Pair at S3
+  input  logic          s3_valid,
+  input  logic          s3_first_frame,
+  input  logic [31:0]   s3_left,
+  input  logic [31:0]   s3_right,
+
+  // Reconstructed pairs not yet in the history
+  input  logic [63:0]   recent_0,
+  input  logic [63:0]   recent_1,
+  input  logic [63:0]   recent_2,
+
+  // Decision at S4
+  input  logic [3:0]    step,
+  output logic          hit_left,
+  output logic          hit_right,
+  output logic [IW-1:0] index_left,
+  output logic [IW-1:0] index_right,
+  output logic [31:0]   value_left,
+  output logic [31:0]   value_right
+);
+
+  localparam int N = ICH_ENTRIES;
+
+  // |v - e| - 1 and v != e of one component
+  function automatic logic [11:0] component_excess(input logic [10:0] value, input logic [10:0] entry);
+    logic [11:0] down;
+    logic [11:0] up;
+    down = {1'b0, value} + {1'b1, ~entry};
+    up   = ~(down + 12'd1);
+    if (!down[11])
+      return {1'b1, down[10:0]};
+    else if (!up[11])
+      return {1'b1, up[10:0]};
+    else
+      return 12'd0;
+  endfunction
+
+  // Smallest step whose half-width covers the pixel in every component
+  function automatic logic [3:0] pixel_level(input logic [31:0] value, input logic [31:0] entry);
+    logic [11:0] excess;
+    logic [3:0]  level;
+    excess = component_excess({1'b0, value[31:22]}, {1'b0, entry[31:22]})
+           | component_excess(value[21:11], entry[21:11])
+           | component_excess(value[10:0], entry[10:0]);
+    level = {3'd0, excess[11]};
+    for (int i = 0; i < 11; i++) begin
+      if (excess[i])
+        level = 4'(i + 2);
+    end
+    return level;
+  endfunction
+
+  // ====================================================================
+  // History and levels of the pair at S4
+  // ====================================================================
+
+  // The history moves to the state after pair p - 3 as pair p enters S4.
+  // The distances are taken in S3, before the step is known, and are kept
+  // as the smallest step at which each entry matches (level). The levels
+  // move with their entries, so the decision in S4 is one compare per
+  // entry and its index reads the same history.
+  logic [31:0]  entry_value [N];
+  logic [N-1:0] entry_valid;
+  logic [3:0]   level       [2][N];
+  logic [1:0]   frame_pairs;
+
+  // ====================================================================
+  // Pending update (S3)
+  // ====================================================================
+
+  // Pair p - 3 is the oldest reconstructed pair that is not in the
+  // history yet. Pairs p - 1 and p - 2 sit in S4 and S5 or are done.
+  logic [63:0] incoming;
+  logic [31:0] incoming_left;
+  logic [31:0] incoming_right;
+  logic        apply;
+  logic        s4_valid;
+  logic        s5_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_comb begin
+    case (2'(s4_valid) + 2'(s5_valid))
+      2'd0:    incoming = recent_2;
+      2'd1:    incoming = recent_1;
+      default: incoming = recent_0;
+    endcase
+  end
+
+  assign incoming_left  = incoming[31:0];
+  assign incoming_right = incoming[63:32];
+  assign apply          = s3_valid && !s3_first_frame && (frame_pairs == 2'd3);
+
+  // ====================================================================
+  // Distances (S3)
+  // ====================================================================
+
+  logic [31:0] pixel [2];
+  logic [3:0]  level_entry [2][N];
+  logic [3:0]  level_left  [2];
+  logic [3:0]  level_right [2];
+
+  assign pixel[0] = s3_left;
+  assign pixel[1] = s3_right;
+
+  for (genvar x = 0; x < 2; x++) begin : g_distance
+    for (genvar i = 0; i < N; i++) begin : g_entry
+      assign level_entry[x][i] = pixel_level(pixel[x], entry_value[i]);
+    end
+    assign level_left[x]  = pixel_level(pixel[x], incoming_left);
+    assign level_right[x] = pixel_level(pixel[x], incoming_right);
+  end
+
+  // ====================================================================
+  // Move to front, left pixel then right pixel (S3)
+  // ====================================================================
+
+  logic [N-1:0] equal_left;
+  logic [N-1:0] equal_right;
+  logic [N-2:0] equal_right_1;
+  logic [N-1:0] keep_1;
+  logic [N-1:0] keep_2;
+  logic [31:0]  value_1 [N];
+  logic [31:0]  value_2 [N];
+  logic [N-1:0] valid_1;
+  logic [N-1:0] valid_2;
+  logic [3:0]   level_1 [2][N];
+  logic [3:0]   level_2 [2][N];
+
+  for (genvar i = 0; i < N; i++) begin : g_equal
+    assign equal_left[i]  = entry_valid[i] && (entry_value[i] == incoming_left);
+    assign equal_right[i] = entry_valid[i] && (entry_value[i] == incoming_right);
+  end
+
+  // Entry i stays in place when the removed entry lies above it
+  assign keep_1[0]        = 1'b0;
+  assign keep_2[0]        = 1'b0;
+  assign equal_right_1[0] = (incoming_left == incoming_right);
+
+  for (genvar i = 1; i < N; i++) begin : g_keep
+    assign keep_1[i] = |equal_left[i-1:0];
+    assign keep_2[i] = |equal_right_1[i-1:0];
+  end
+
+  for (genvar i = 1; i < N - 1; i++) begin : g_right
+    assign equal_right_1[i] = keep_1[i] ? equal_right[i] : equal_right[i-1];
+  end
+
+  always_comb begin
+    value_1[0] = incoming_left;
+    valid_1[0] = 1'b1;
+    for (int i = 1; i < N; i++) begin
+      value_1[i] = keep_1[i] ? entry_value[i] : entry_value[i-1];
+      valid_1[i] = keep_1[i] ? entry_valid[i] : entry_valid[i-1];
+    end
+
+    value_2[0] = incoming_right;
+    valid_2[0] = 1'b1;
+    for (int i = 1; i < N; i++) begin
+      value_2[i] = keep_2[i] ? value_1[i] : value_1[i-1];
+      valid_2[i] = keep_2[i] ? valid_1[i] : valid_1[i-1];
+    end
+
+    for (int x = 0; x < 2; x++) begin
+      level_1[x][0] = level_left[x];
+      level_2[x][0] = level_right[x];
+      for (int i = 1; i < N; i++) begin
+        level_1[x][i] = keep_1[i] ? level_entry[x][i] : level_entry[x][i-1];
+        level_2[x][i] = keep_2[i] ? level_1[x][i] : level_1[x][i-1];
+      end
+    end
+  end
+
+  // ====================================================================
+  // Update as the pair enters S4
+  // ====================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      frame_pairs <= '0;
+    end else if (s3_valid) begin
+      if (s3_first_frame) begin
+        entry_valid <= '0;
+        frame_pairs <= 2'd1;
+      end else begin
+        if (apply)
+          entry_valid <= valid_2;
+        if (frame_pairs != 2'd3)
+          frame_pairs <= frame_pairs + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply) begin
+      for (int i = 0; i < N; i++)
+        entry_value[i] <= value_2[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      for (int i = 0; i < N; i++)
+        level[x][i] <= apply ? level_2[x][i] : level_entry[x][i];
+    end
+  end
+
+  // ====================================================================
+  // Decision and value (S4)
+  // ====================================================================
+
+  logic [N-1:0]  fits       [2];
+  logic [N-1:0]  first      [2];
+  logic [IW-1:0] index      [2];
+  logic [31:0]   value      [2];
+
+  for (genvar x = 0; x < 2; x++) begin : g_decide
+    for (genvar i = 0; i < N; i++) begin : g_fit
+      assign fits[x][i] = entry_valid[i] && (level[x][i] <= step);
+    end
+
+    always_comb begin
+      logic seen;
+      seen     = 1'b0;
+      index[x] = '0;
+      value[x] = '0;
+      for (int i = 0; i < N; i++) begin
+        first[x][i] = fits[x][i] && !seen;
+        seen        = seen || fits[x][i];
+        index[x]    = index[x] | (first[x][i] ? IW'(i) : '0);
+        value[x]    = value[x] | (first[x][i] ? entry_value[i] : '0);
+      end
+    end
+  end
+
+  assign hit_left    = |fits[0];
+  assign hit_right   = |fits[1];
+  assign index_left  = index[0];
+  assign index_right = index[1];
+  assign value_left  = value[0];
+  assign value_right = value[1];
+
+  // ====================================================================
+  // Assertions
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    if (apply) begin
+      assert ((equal_left & (equal_left - 1'b1)) == '0)
+        else $error("history holds two entries equal to the left pixel");
+      assert ((equal_right & (equal_right - 1'b1)) == '0)
+        else $error("history holds two entries equal to the right pixel");
+    end
+    if (s4_valid) begin
+      assert (step <= 4'd12)
+        else $error("step above 12");
+    end
+  end
+
+endmodule

@@ -1,0 +1,413 @@
+// ----------------------------------------------------------------------
+// vce_pktz.sv
+// Packetizer merging the two slice lanes
+// ----------------------------------------------------------------------
+
+module vce_pktz (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         cfg_compress,
+    input  logic [3:0]   cfg_bpp,
+    input  logic [9:0]   cfg_pairs,
+    input  logic [11:0]  cfg_lines,
+    input  logic [4:0]   cfg_target,
+
+    input  logic         frame_start,
+    input  logic [15:0]  frame_number,
+    input  logic         pair_both,
+    input  logic         last_pair_both,
+
+    input  logic         lane0_valid,
+    input  logic [63:0]  lane0_data,
+    input  logic         lane0_last,
+    input  logic [5:0]   lane0_pad,
+    output logic         lane0_pop,
+    input  logic         lane0_discard,
+    input  logic         lane1_valid,
+    input  logic [63:0]  lane1_data,
+    input  logic         lane1_last,
+    input  logic [5:0]   lane1_pad,
+    output logic         lane1_pop,
+    input  logic         lane1_discard,
+
+    output logic         pkt_valid,
+    input  logic         pkt_ready,
+    output logic [127:0] pkt_data,
+    output logic         pkt_sop,
+    output logic         pkt_eop,
+
+    output logic         pktz_idle
+);
+
+    // ------------------------------------------------------------------
+    // Packet sequence
+    // ------------------------------------------------------------------
+
+    typedef enum logic [1:0] {
+        IDLE,
+        HEADER,
+        PAYLOAD,
+        DRAIN
+    } state_t;
+
+    state_t state;
+    state_t state_next;
+
+    logic        space;
+    logic        emit_header;
+    logic        emit_beat;
+    logic        emit_trailer;
+    logic [11:0] line;
+    logic        first_line;
+    logic        last_line;
+
+    assign first_line = (line == 12'd0);
+    assign last_line  = (line + 12'd1 == cfg_lines);
+
+    // ------------------------------------------------------------------
+    // Credit
+    // ------------------------------------------------------------------
+
+    // The earned credit is counted before beats are taken off. It stops
+    // growing short of overflow, which only a link stalled for millions of
+    // cycles in a last packet could reach.
+    localparam logic signed [28:0] CREDIT_START = -29'sd2048;
+
+    logic signed [28:0] earned;
+    logic [21:0]        beats_sent;
+    logic signed [28:0] line_credit;
+    logic [14:0]        line_step;
+    logic               flushing;
+    logic               earn;
+    logic signed [28:0] credit;
+    logic               credit_ok;
+    logic [22:0]        line_quota;
+    logic               quota_ok;
+    logic               quota_done;
+
+    assign line_step  = cfg_pairs * cfg_target;
+    assign earn       = (pair_both | flushing) & !(!earned[28] & earned[27]);
+    assign credit     = earned - $signed({1'b0, beats_sent, 6'd0});
+    assign credit_ok  = credit >= 29'sd64;
+    assign line_quota = line_credit[28] ? 23'd0 : line_credit[28:6];
+    assign quota_ok   = {1'b0, beats_sent} < line_quota;
+    assign quota_done = ({1'b0, beats_sent} == line_quota) & (earned >= line_credit);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            earned      <= CREDIT_START;
+            beats_sent  <= 22'd0;
+            line_credit <= CREDIT_START;
+            flushing    <= 1'b0;
+        end else if (frame_start) begin
+            earned      <= CREDIT_START;
+            beats_sent  <= 22'd0;
+            line_credit <= CREDIT_START + $signed({14'd0, line_step});
+            flushing    <= 1'b0;
+        end else begin
+            if (earn) begin
+                earned <= earned + $signed({24'd0, cfg_target});
+            end
+            if (emit_beat) begin
+                beats_sent <= beats_sent + 22'd1;
+            end
+            if (emit_trailer) begin
+                line_credit <= line_credit + $signed({14'd0, line_step});
+            end
+            if (emit_trailer && last_line) begin
+                flushing <= 1'b0;
+            end else if (last_pair_both) begin
+                flushing <= 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Lanes
+    // ------------------------------------------------------------------
+
+    // A lane that has passed its last word, or stays empty while a
+    // compressed beat is due, is filled with a zero word.
+    logic [1:0]  lane_valid;
+    logic [1:0]  lane_last;
+    logic [1:0]  lane_discard;
+    logic [63:0] lane_data [2];
+    logic [5:0]  lane_pad [2];
+    logic [1:0]  finished;
+    logic [1:0]  take;
+    logic [1:0]  pop;
+    logic [63:0] beat_word [2];
+    logic [6:0]  fill_add [2];
+
+    assign lane_valid   = {lane1_valid, lane0_valid};
+    assign lane_last    = {lane1_last, lane0_last};
+    assign lane_discard = {lane1_discard, lane0_discard};
+    assign lane_data[0] = lane0_data;
+    assign lane_data[1] = lane1_data;
+    assign lane_pad[0]  = lane0_pad;
+    assign lane_pad[1]  = lane1_pad;
+
+    assign take      = lane_valid & ~finished;
+    assign pop       = {2{emit_beat}} & take;
+    assign lane0_pop = pop[0];
+    assign lane1_pop = pop[1];
+
+    for (genvar n = 0; n < 2; n++) begin : g_lane
+        assign beat_word[n] = take[n] ? lane_data[n] : 64'd0;
+
+        always_comb begin
+            if (!take[n]) begin
+                fill_add[n] = 7'd64;
+            end else if (lane_last[n]) begin
+                fill_add[n] = {1'b0, lane_pad[n]};
+            end else begin
+                fill_add[n] = 7'd0;
+            end
+        end
+    end
+
+    // Finished is per frame in compress mode and per line in bypass
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            finished <= 2'b00;
+        end else if (frame_start || (emit_trailer && !cfg_compress)) begin
+            finished <= 2'b00;
+        end else begin
+            finished <= finished | (pop & lane_last);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Beat decisions
+    // ------------------------------------------------------------------
+
+    logic       beat_due;
+    logic       beat_credit;
+    logic       trailer_due;
+    logic       lanes_ready;
+    logic [3:0] starve_count;
+    logic       starved;
+
+    // A lane that drops valid is only taken as empty after 15 cycles with
+    // a beat due. The rate buffer refills its lane word at half a word per
+    // cycle, so a burst of credit after a link stall finds lane_valid low
+    // for a few cycles while the buffer still holds data.
+    assign lanes_ready = ((lane_valid | finished) == 2'b11);
+    assign starved     = (starve_count == 4'd15);
+
+    always_comb begin
+        if (!cfg_compress) begin
+            beat_credit = (finished != 2'b11);
+            trailer_due = (finished == 2'b11);
+        end else if (!last_line) begin
+            beat_credit = quota_ok & credit_ok;
+            trailer_due = quota_done;
+        end else begin
+            beat_credit = credit_ok & (finished != 2'b11);
+            trailer_due = flushing & (finished == 2'b11);
+        end
+        beat_due = beat_credit & (lanes_ready | (cfg_compress & starved));
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            starve_count <= 4'd0;
+        end else if (state == PAYLOAD && cfg_compress && space && !trailer_due && beat_credit && !lanes_ready) begin
+            if (!starved) begin
+                starve_count <= starve_count + 4'd1;
+            end
+        end else begin
+            starve_count <= 4'd0;
+        end
+    end
+
+    assign emit_header  = (state == HEADER) & space;
+    assign emit_trailer = (state == PAYLOAD) & space & trailer_due;
+    assign emit_beat    = (state == PAYLOAD) & space & !trailer_due & beat_due;
+
+    always_comb begin
+        state_next = state;
+        case (state)
+            IDLE: begin
+                if (frame_start) begin
+                    state_next = HEADER;
+                end
+            end
+            HEADER: begin
+                if (space) begin
+                    state_next = PAYLOAD;
+                end
+            end
+            PAYLOAD: begin
+                if (emit_trailer) begin
+                    state_next = last_line ? DRAIN : HEADER;
+                end
+            end
+            DRAIN: begin
+                if (space && (!pkt_valid || pkt_ready)) begin
+                    state_next = IDLE;
+                end
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state     <= IDLE;
+            pktz_idle <= 1'b1;
+            line      <= 12'd0;
+        end else begin
+            state     <= state_next;
+            pktz_idle <= (state_next == IDLE);
+            if (frame_start) begin
+                line <= 12'd0;
+            end else if (emit_trailer) begin
+                line <= line + 12'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Trailer counts
+    // ------------------------------------------------------------------
+
+    logic [15:0] packet_beats;
+    logic [15:0] fill_bits [2];
+    logic [1:0]  damaged;
+    logic [1:0]  damaged_now;
+
+    assign damaged_now = damaged | lane_discard;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet_beats <= 16'd0;
+            damaged      <= 2'b00;
+        end else begin
+            if (emit_header) begin
+                packet_beats <= 16'd0;
+            end else if (emit_beat) begin
+                packet_beats <= packet_beats + 16'd1;
+            end
+            damaged <= emit_trailer ? 2'b00 : damaged_now;
+        end
+    end
+
+    for (genvar n = 0; n < 2; n++) begin : g_fill
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                fill_bits[n] <= 16'd0;
+            end else if (emit_header) begin
+                fill_bits[n] <= 16'd0;
+            end else if (emit_beat) begin
+                fill_bits[n] <= fill_bits[n] + {9'd0, fill_add[n]};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Beat formats
+    // ------------------------------------------------------------------
+
+    logic [127:0] header_beat;
+    logic [127:0] trailer_beat;
+    logic [127:0] push_data;
+    logic         push;
+
+    assign header_beat  = {64'd0,
+                           cfg_lines,
+                           2'd0,
+                           cfg_pairs,
+                           cfg_bpp,
+                           1'b0,
+                           last_line,
+                           first_line,
+                           cfg_compress,
+                           frame_number,
+                           4'd0,
+                           line};
+
+    assign trailer_beat = {62'd0,
+                           damaged_now,
+                           fill_bits[1],
+                           fill_bits[0],
+                           packet_beats,
+                           4'd0,
+                           line};
+
+    assign push = emit_header | emit_beat | emit_trailer;
+
+    always_comb begin
+        if (emit_header) begin
+            push_data = header_beat;
+        end else if (emit_trailer) begin
+            push_data = trailer_beat;
+        end else begin
+            push_data = {beat_word[1], beat_word[0]};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Output register and skid
+    // ------------------------------------------------------------------
+
+    // The skid entry lets the beat decision use only registered state, so
+    // that pkt_ready reaches no lane pop.
+    logic         skid_valid;
+    logic [127:0] skid_data;
+    logic         skid_sop;
+    logic         skid_eop;
+    logic         out_free;
+
+    assign space    = !skid_valid;
+    assign out_free = !pkt_valid | pkt_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pkt_valid  <= 1'b0;
+            pkt_sop    <= 1'b0;
+            pkt_eop    <= 1'b0;
+            skid_valid <= 1'b0;
+            skid_sop   <= 1'b0;
+            skid_eop   <= 1'b0;
+        end else if (out_free && skid_valid) begin
+            pkt_valid  <= 1'b1;
+            pkt_sop    <= skid_sop;
+            pkt_eop    <= skid_eop;
+            skid_valid <= 1'b0;
+        end else if (out_free) begin
+            pkt_valid  <= push;
+            pkt_sop    <= emit_header;
+            pkt_eop    <= emit_trailer;
+        end else if (push) begin
+            skid_valid <= 1'b1;
+            skid_sop   <= emit_header;
+            skid_eop   <= emit_trailer;
+        end
+    end
+
+    // Beat data is not reset
+    always_ff @(posedge clk) begin
+        if (out_free && skid_valid) begin
+            pkt_data <= skid_data;
+        end else if (out_free && push) begin
+            pkt_data <= push_data;
+        end else if (push) begin
+            skid_data <= push_data;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    // Credit is never spent below zero, no beat is pushed without room
+    assert property (@(posedge clk) disable iff (!rst_n) !(cfg_compress && state == PAYLOAD && credit < 29'sd0 && beats_sent != 22'd0));
+    assert property (@(posedge clk) disable iff (!rst_n) !(push && skid_valid));
+    assert property (@(posedge clk) disable iff (!rst_n) (pop & ~lane_valid) == 2'b00);
+    assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && state != IDLE));
+    assert property (@(posedge clk) disable iff (!rst_n) !(pair_both && state == IDLE));
+    assert property (@(posedge clk) disable iff (!rst_n) !(cfg_compress && !last_line && state == PAYLOAD && {1'b0, beats_sent} > line_quota));
+    assert property (@(posedge clk) disable iff (!rst_n) !(!cfg_compress && pop == 2'b11 && lane0_last != lane1_last));
+
+endmodule

@@ -1,0 +1,339 @@
+// ----------------------------------------------------------------------
+// vce_pwr_ctrl.sv
+// Frame sequencing, input handshake and clock enables
+// ----------------------------------------------------------------------
+
+module vce_pwr_ctrl (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        pix0_valid,
+    output logic        pix0_ready,
+    input  logic [59:0] pix0_data,
+    input  logic        pix0_sof,
+    input  logic        pix1_valid,
+    output logic        pix1_ready,
+    input  logic [59:0] pix1_data,
+    input  logic        pix1_sof,
+
+    input  logic        shadow_enable,
+    input  logic        shadow_compress,
+    input  logic [3:0]  shadow_bpp,
+    input  logic [9:0]  shadow_pairs,
+    input  logic [11:0] shadow_lines,
+    input  logic [15:0] idle_cycles,
+
+    output logic        cfg_compress,
+    output logic [3:0]  cfg_bpp,
+    output logic [9:0]  cfg_pairs,
+    output logic [11:0] cfg_lines,
+    output logic [4:0]  cfg_target,
+
+    output logic        in_valid0,
+    output logic [59:0] in_data0,
+    output logic        in_first0,
+    output logic        in_valid1,
+    output logic [59:0] in_data1,
+    output logic        in_first1,
+
+    input  logic        slice_space0,
+    input  logic        slice_space1,
+    input  logic        slice_idle0,
+    input  logic        slice_idle1,
+    input  logic        pktz_idle,
+
+    output logic        frame_start,
+    output logic [15:0] frame_number,
+    output logic        pair_both,
+    output logic        last_pair_both,
+
+    output logic        clock_enable,
+    output logic        gate_enable,
+    output logic        frame_running,
+    output logic [15:0] frames_started
+);
+
+    // ------------------------------------------------------------------
+    // Stream inputs as arrays
+    // ------------------------------------------------------------------
+
+    logic [1:0]  pix_valid;
+    logic [1:0]  pix_sof;
+    logic [59:0] pix_data [2];
+    logic [1:0]  slice_space;
+    logic [1:0]  ready;
+
+    assign pix_valid   = {pix1_valid, pix0_valid};
+    assign pix_sof     = {pix1_sof, pix0_sof};
+    assign pix_data[0] = pix0_data;
+    assign pix_data[1] = pix1_data;
+    assign slice_space = {slice_space1, slice_space0};
+    assign pix0_ready  = ready[0];
+    assign pix1_ready  = ready[1];
+
+    // ------------------------------------------------------------------
+    // Frame start
+    // ------------------------------------------------------------------
+
+    logic [1:0] in_frame;
+    logic [1:0] held;
+    logic       start_now;
+
+    // A start-of-frame pair is held when it waits with ready low
+    assign held      = pix_valid & pix_sof & ~ready;
+    assign start_now = shadow_enable & (in_frame == 2'b00) & (held == 2'b11) & pktz_idle;
+
+    // Active settings, with out-of-range values mapped
+    logic [3:0]  bpp_used;
+    logic [9:0]  pairs_used;
+    logic [11:0] lines_used;
+
+    always_comb begin
+        bpp_used = shadow_bpp;
+        if (shadow_bpp < 4'd8) begin
+            bpp_used = 4'd8;
+        end else if (shadow_bpp > 4'd12) begin
+            bpp_used = 4'd12;
+        end
+    end
+
+    assign pairs_used = (shadow_pairs == 10'd0 || shadow_pairs > 10'd960) ? 10'd960 : shadow_pairs;
+    assign lines_used = (shadow_lines == 12'd0) ? 12'd1 : shadow_lines;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_compress <= 1'b1;
+            cfg_bpp      <= 4'd12;
+            cfg_pairs    <= 10'd960;
+            cfg_lines    <= 12'd2160;
+            cfg_target   <= 5'd24;
+        end else if (start_now) begin
+            cfg_compress <= shadow_compress;
+            cfg_bpp      <= bpp_used;
+            cfg_pairs    <= pairs_used;
+            cfg_lines    <= lines_used;
+            cfg_target   <= {bpp_used, 1'b0};
+        end
+    end
+
+    // Frame numbers and the start pulse
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_start    <= 1'b0;
+            frame_number   <= 16'd0;
+            frames_started <= 16'd0;
+        end else begin
+            frame_start <= start_now;
+            if (start_now) begin
+                frame_number   <= frames_started;
+                frames_started <= frames_started + 16'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Pair position and skew
+    // ------------------------------------------------------------------
+
+    logic [1:0]        frame_pair;
+    logic [1:0]        in_frame_next;
+    logic [1:0]        first_pair;
+    logic [1:0]        line_end;
+    logic [1:0]        frame_end;
+    logic [9:0]        pair_index [2];
+    logic [11:0]       line_index [2];
+    logic signed [7:0] skew;
+    logic signed [7:0] skew_next;
+
+    assign frame_pair = pix_valid & ready & in_frame;
+
+    for (genvar n = 0; n < 2; n++) begin : g_stream
+        assign in_frame_next[n] = start_now | (in_frame[n] & !(frame_pair[n] & frame_end[n]));
+
+        // The position flags are set up from the active settings in the
+        // cycle after the start, before the first pair is accepted.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                in_frame[n]   <= 1'b0;
+                first_pair[n] <= 1'b0;
+                line_end[n]   <= 1'b0;
+                frame_end[n]  <= 1'b0;
+                pair_index[n] <= 10'd0;
+                line_index[n] <= 12'd0;
+            end else begin
+                in_frame[n] <= in_frame_next[n];
+
+                if (frame_start) begin
+                    first_pair[n] <= 1'b1;
+                    pair_index[n] <= 10'd0;
+                    line_index[n] <= 12'd0;
+                    line_end[n]   <= (cfg_pairs == 10'd1);
+                    frame_end[n]  <= (cfg_pairs == 10'd1) && (cfg_lines == 12'd1);
+                end else if (frame_pair[n]) begin
+                    first_pair[n] <= 1'b0;
+                    if (line_end[n]) begin
+                        pair_index[n] <= 10'd0;
+                        line_index[n] <= line_index[n] + 12'd1;
+                        line_end[n]   <= (cfg_pairs == 10'd1);
+                        frame_end[n]  <= (cfg_pairs == 10'd1) && (line_index[n] + 12'd2 == cfg_lines);
+                    end else begin
+                        pair_index[n] <= pair_index[n] + 10'd1;
+                        line_end[n]   <= (pair_index[n] + 10'd2 == cfg_pairs);
+                        frame_end[n]  <= (pair_index[n] + 10'd2 == cfg_pairs) && (line_index[n] + 12'd1 == cfg_lines);
+                    end
+                end
+            end
+        end
+    end
+
+    // Stream 0 leads when skew is positive
+    always_comb begin
+        skew_next = skew;
+        if (frame_pair == 2'b01) begin
+            skew_next = skew + 8'sd1;
+        end else if (frame_pair == 2'b10) begin
+            skew_next = skew - 8'sd1;
+        end
+        if (start_now) begin
+            skew_next = 8'sd0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skew <= 8'sd0;
+        end else begin
+            skew <= skew_next;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Ready
+    // ------------------------------------------------------------------
+
+    // Outside a frame every pair is taken and dropped. While enabled, ready
+    // stays low until a pair is seen, so that a start-of-frame pair can be
+    // held at the port. A pair that is not a start of frame is taken in the
+    // next cycle, so discarding runs at half rate while enabled.
+    logic [1:0] skew_room;
+    logic [1:0] discard_ready;
+    logic [1:0] ready_next;
+
+    assign skew_room[0]  = skew_next < 8'sd64;
+    assign skew_room[1]  = skew_next > -8'sd64;
+    assign discard_ready = {2{!shadow_enable}} | (pix_valid & ~pix_sof & ~ready);
+
+    always_comb begin
+        for (int n = 0; n < 2; n++) begin
+            if (in_frame_next[n]) begin
+                ready_next[n] = !start_now & skew_room[n] & slice_space[n];
+            end else begin
+                ready_next[n] = discard_ready[n];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready <= 2'b00;
+        end else begin
+            ready <= ready_next;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Input register S0
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_valid0 <= 1'b0;
+            in_first0 <= 1'b0;
+            in_valid1 <= 1'b0;
+            in_first1 <= 1'b0;
+        end else begin
+            in_valid0 <= frame_pair[0];
+            in_first0 <= frame_pair[0] & first_pair[0];
+            in_valid1 <= frame_pair[1];
+            in_first1 <= frame_pair[1] & first_pair[1];
+        end
+    end
+
+    // Pair data is not reset
+    always_ff @(posedge clk) begin
+        if (frame_pair[0]) begin
+            in_data0 <= pix_data[0];
+        end
+        if (frame_pair[1]) begin
+            in_data1 <= pix_data[1];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Pairs taken by both streams
+    // ------------------------------------------------------------------
+
+    logic both_step;
+
+    // The lower of the two pair counts moves up by one
+    assign both_step = (frame_pair == 2'b11) |
+                       (frame_pair == 2'b01 && skew < 8'sd0) |
+                       (frame_pair == 2'b10 && skew > 8'sd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_both      <= 1'b0;
+            last_pair_both <= 1'b0;
+        end else begin
+            pair_both      <= both_step;
+            last_pair_both <= both_step & (in_frame_next == 2'b00);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Clock enable and status
+    // ------------------------------------------------------------------
+
+    logic        quiet;
+    logic [15:0] idle_count;
+
+    assign quiet = (in_frame == 2'b00) & pktz_idle & slice_idle0 & slice_idle1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_count    <= 16'd0;
+            clock_enable  <= 1'b0;
+            frame_running <= 1'b0;
+        end else begin
+            if (!quiet || start_now) begin
+                idle_count <= 16'd0;
+            end else if (idle_count != 16'hffff) begin
+                idle_count <= idle_count + 16'd1;
+            end
+
+            if (start_now) begin
+                clock_enable <= 1'b1;
+            end else if (quiet && idle_count >= idle_cycles) begin
+                clock_enable <= 1'b0;
+            end
+
+            frame_running <= (in_frame_next != 2'b00) | !pktz_idle;
+        end
+    end
+
+    // The gated clocks also run while the core reset is asserted. A register
+    // behind a stopped gate would otherwise not see its reset in an event
+    // simulation that starts with the reset already low.
+    assign gate_enable = clock_enable | !rst_n;
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    // Skew bound, clocks on in a frame, no pair in the start cycle
+    assert property (@(posedge clk) disable iff (!rst_n) skew <= 8'sd64 && skew >= -8'sd64);
+    assert property (@(posedge clk) disable iff (!rst_n) !(in_frame != 2'b00 && !clock_enable));
+    assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && frame_pair != 2'b00));
+    assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && !pktz_idle));
+
+endmodule

@@ -1,0 +1,1404 @@
+// ----------------------------------------------------------------------
+// vce_tb.sv
+// Self-checking testbench of vce_top
+// ----------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module vce_tb;
+
+  localparam int PAIR_DEPTH = 1 << 18;
+  localparam int BEAT_DEPTH = 1 << 17;
+  localparam int MAX_FRAMES = 64;
+
+  // ----------------------------------------------------------------------
+  // Register map
+  // ----------------------------------------------------------------------
+
+  localparam logic [11:0] ID     = 12'h000;
+  localparam logic [11:0] CTRL   = 12'h004;
+  localparam logic [11:0] RATE   = 12'h008;
+  localparam logic [11:0] LINE   = 12'h00C;
+  localparam logic [11:0] FRAME  = 12'h010;
+  localparam logic [11:0] IDLE   = 12'h014;
+  localparam logic [11:0] STATUS = 12'h018;
+  localparam logic [11:0] FRAMES = 12'h01C;
+
+  localparam logic [31:0] ID_VALUE = 32'h5643_4531;
+  localparam logic [1:0]  OKAY     = 2'b00;
+  localparam logic [1:0]  SLVERR   = 2'b10;
+
+  localparam int EXACT = 0;
+  localparam int SHAPE = 1;
+
+  localparam int OVF0  = 0;
+  localparam int OVF1  = 1;
+  localparam int RUN   = 8;
+  localparam int CLKON = 9;
+
+  // ----------------------------------------------------------------------
+  // Ports
+  // ----------------------------------------------------------------------
+
+  logic         clk_core;
+  logic         clk_axi;
+  logic         rst_core_n;
+  logic         rst_axi_n;
+  logic         pix0_valid;
+  logic         pix0_ready;
+  logic [59:0]  pix0_data;
+  logic         pix0_sol;
+  logic         pix0_sof;
+  logic         pix1_valid;
+  logic         pix1_ready;
+  logic [59:0]  pix1_data;
+  logic         pix1_sol;
+  logic         pix1_sof;
+  logic         pkt_valid;
+  logic         pkt_ready;
+  logic [127:0] pkt_data;
+  logic         pkt_sop;
+  logic         pkt_eop;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  vce_top dut (
+    .clk_core    (clk_core),
+    .clk_axi     (clk_axi),
+    .rst_core_n  (rst_core_n),
+    .rst_axi_n   (rst_axi_n),
+    .pix0_valid  (pix0_valid),
+    .pix0_ready  (pix0_ready),
+    .pix0_data   (pix0_data),
+    .pix0_sol    (pix0_sol),
+    .pix0_sof    (pix0_sof),
+    .pix1_valid  (pix1_valid),
+    .pix1_ready  (pix1_ready),
+    .pix1_data   (pix1_data),
+    .pix1_sol    (pix1_sol),
+    .pix1_sof    (pix1_sof),
+    .pkt_valid   (pkt_valid),
+    .pkt_ready   (pkt_ready),
+    .pkt_data    (pkt_data),
+    .pkt_sop     (pkt_sop),
+    .pkt_eop     (pkt_eop),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  vce_tb_pix #(.DEPTH(PAIR_DEPTH)) u_pix0 (
+    .clk   (clk_core),
+    .valid (pix0_valid),
+    .ready (pix0_ready),
+    .data  (pix0_data),
+    .sol   (pix0_sol),
+    .sof   (pix0_sof)
+  );
+
+  vce_tb_pix #(.DEPTH(PAIR_DEPTH)) u_pix1 (
+    .clk   (clk_core),
+    .valid (pix1_valid),
+    .ready (pix1_ready),
+    .data  (pix1_data),
+    .sol   (pix1_sol),
+    .sof   (pix1_sof)
+  );
+
+  vce_tb_pkt #(.DEPTH(BEAT_DEPTH)) u_pkt (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .valid (pkt_valid),
+    .ready (pkt_ready),
+    .data  (pkt_data),
+    .sop   (pkt_sop),
+    .eop   (pkt_eop)
+  );
+
+  vce_tb_axi u_axi (
+    .clk     (clk_axi),
+    .rst_n   (rst_axi_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awaddr  (axi_awaddr),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp)
+  );
+
+  // ----------------------------------------------------------------------
+  // Run state
+  // ----------------------------------------------------------------------
+
+  string       test;
+  int          seed;
+  real         period_ns;
+  int          period_ps;
+  realtime     period;
+  realtime     skew;
+  longint      core_cycle;
+  longint      deadline;
+  bit          judge_core;
+  bit          judge_axi;
+  int          core_edges_after_release;
+  int          axi_edges_after_release;
+  realtime     core_assert_time;
+  realtime     core_release_time;
+  int          frames_since_reset;
+  bit          skew_judged;
+  int          stream_skew;
+  int          largest_skew;
+
+  // case files
+  logic [31:0] frame_settings [4 * MAX_FRAMES];
+  logic [31:0] case_counts [3];
+  int          frame_count;
+  int          pair_count;
+  int          beat_count;
+  int          frame_pair [MAX_FRAMES + 1];
+  int          frame_beat [MAX_FRAMES + 1];
+
+  // frame sequencing hooks
+  bit [63:0]   boundary_frames;
+  int          held_frame;
+
+  // ----------------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------------
+
+  // clk_axi toggles on every rising edge of clk_core, so its rising edges
+  // fall on clk_core rising edges from the same time base.
+  task automatic run_clocks();
+    realtime high;
+    realtime low;
+
+    high = (period_ps / 2) / 1000.0;
+    low  = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low);
+      clk_core = 1'b1;
+      clk_axi  = !clk_axi;
+      #(high);
+      clk_core = 1'b0;
+    end
+  endtask
+
+  always @(posedge clk_core)
+    core_cycle++;
+
+  // ----------------------------------------------------------------------
+  // Checks common to every run
+  // ----------------------------------------------------------------------
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s (cycle %0d, %0t)", message, core_cycle, $realtime);
+    $finish;
+  endtask
+
+  always @(posedge clk_core)
+    if (core_cycle > deadline)
+      fail($sformatf("watchdog: %0d of %0d beats, pairs %0d and %0d accepted",
+                     u_pkt.next_beat, u_pkt.end_beat, u_pix0.accepted, u_pix1.accepted));
+
+  task automatic kick(input longint cycles);
+    deadline = core_cycle + cycles;
+  endtask
+
+  // No transfer on the core ports from assertion until two cycles after release
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      core_edges_after_release = 0;
+    else if (core_edges_after_release < 1000)
+      core_edges_after_release++;
+    if (judge_core && core_edges_after_release <= 2) begin
+      if (pix0_ready || pix1_ready)
+        fail("pixN_ready high in core reset");
+      if (pkt_valid)
+        fail("pkt_valid high in core reset");
+    end
+  end
+
+  // AXI ready and valid low from assertion until two cycles after release
+  always @(posedge clk_axi) begin
+    if (!rst_axi_n)
+      axi_edges_after_release = 0;
+    else if (axi_edges_after_release < 1000)
+      axi_edges_after_release++;
+    if (judge_axi && axi_edges_after_release <= 2)
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
+        fail("AXI ready or valid high in AXI reset");
+  end
+
+  // Test outputs quiet in operation
+  always @(posedge clk_core)
+    if (judge_core && scan_out != 0)
+      fail("scan_out not 0 in operation");
+
+  // Skew between the streams absorbed up to 64 pairs, no further
+  always @(posedge clk_core)
+    if (rst_core_n && skew_judged) begin
+      stream_skew = u_pix0.accepted > u_pix1.accepted ? u_pix0.accepted - u_pix1.accepted
+                                               : u_pix1.accepted - u_pix0.accepted;
+      if (stream_skew > largest_skew)
+        largest_skew = stream_skew;
+      if (stream_skew > 64)
+        fail($sformatf("skew of %0d pairs between the streams", stream_skew));
+    end
+
+  // Frames started since the core reset
+  always @(posedge clk_core)
+    if (rst_core_n && pix0_valid && pix0_ready && pix0_sof)
+      frames_since_reset++;
+
+  always @(negedge rst_core_n) begin
+    frames_since_reset = 0;
+    skew_judged        = 1'b0;
+  end
+
+  // ----------------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------------
+
+  task automatic core_reset_assert();
+    rst_core_n       = 1'b0;
+    core_assert_time = $realtime;
+  endtask
+
+  task automatic core_reset_release();
+    rst_core_n        = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  // Pulse of the given length in ns, from now
+  task automatic core_reset_pulse(input realtime length);
+    core_reset_assert();
+    #(length);
+    core_reset_release();
+  endtask
+
+  task automatic axi_reset_pulse(input realtime length);
+    rst_axi_n = 1'b0;
+    #(length);
+    rst_axi_n = 1'b1;
+  endtask
+
+  // Whether an access taken at this time must end with SLVERR
+  function automatic bit core_blocked(input realtime taken);
+    if (core_assert_time > core_release_time)
+      return taken > core_assert_time;
+    if (taken > core_assert_time && taken < core_release_time)
+      return 1'b1;
+    return taken > core_release_time && taken - core_release_time < 2 * period;
+  endfunction
+
+  // clk_core edge count at an edge time
+  function automatic longint cycle_at(input realtime time_ns);
+    return longint'($rtoi((time_ns - (period_ps - period_ps / 2) / 1000.0) / period + 0.5)) + 1;
+  endfunction
+
+  function automatic bit same_time(input realtime first, input realtime second);
+    return first > second - 0.0005 && first < second + 0.0005;
+  endfunction
+
+  function automatic real edge_time(input longint cycle);
+    return (period_ps - period_ps / 2) / 1000.0 + (cycle - 1) * period;
+  endfunction
+
+  task automatic core_edges(input int count);
+    repeat (count)
+      @(posedge clk_core);
+  endtask
+
+  task automatic core_step();
+    @(posedge clk_core);
+    #(skew);
+  endtask
+
+  task automatic axi_step();
+    @(posedge clk_axi);
+    #(skew);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Register access
+  // ----------------------------------------------------------------------
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value,
+                           input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+
+    u_axi.write(address, value, strobe, response);
+    if (u_axi.write_aborted)
+      fail($sformatf("write to 0x%03h aborted", address));
+    if (response != OKAY)
+      fail($sformatf("write to 0x%03h: response %0d, expected OKAY", address, response));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+
+    u_axi.read(address, value, response);
+    if (u_axi.read_aborted)
+      fail($sformatf("read of 0x%03h aborted", address));
+    if (response != OKAY)
+      fail($sformatf("read of 0x%03h: response %0d, expected OKAY", address, response));
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     address, value, expected, mask));
+  endtask
+
+  task automatic shadow_check_reset();
+    reg_check(CTRL,  32'h2);
+    reg_check(RATE,  32'd12);
+    reg_check(LINE,  32'd960);
+    reg_check(FRAME, 32'd2160);
+  endtask
+
+  // STATUS with the clock bit left out, which depends on the idle count
+  task automatic core_check_reset();
+    reg_check(STATUS, 32'h0, ~(32'h1 << CLKON));
+    reg_check(FRAMES, 32'h0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Case files
+  // ----------------------------------------------------------------------
+
+  function automatic int setting(input int frame, input int field);
+    return int'(frame_settings[4 * frame + field]);
+  endfunction
+
+  function automatic int used_bpp(input int value);
+    return value < 8 ? 8 : value > 12 ? 12 : value;
+  endfunction
+
+  function automatic int used_line(input int value);
+    return (value == 0 || value > 960) ? 960 : value;
+  endfunction
+
+  function automatic int used_frame(input int value);
+    return value == 0 ? 1 : value;
+  endfunction
+
+  task automatic load_case(input string name);
+    string path;
+    int    frame;
+
+    path = {"tests/cases/", name, "/"};
+    $readmemh({path, "frames.hex"}, frame_settings);
+    $readmemh({path, "counts.hex"}, case_counts);
+    $readmemh({path, "stim0.hex"}, u_pix0.stim);
+    $readmemh({path, "stim1.hex"}, u_pix1.stim);
+    $readmemh({path, "expect.hex"}, u_pkt.expect_beats);
+    frame_count = int'(case_counts[0]);
+    pair_count  = int'(case_counts[1]);
+    beat_count  = int'(case_counts[2]);
+    if (frame_count < 1 || frame_count > MAX_FRAMES || pair_count > PAIR_DEPTH || beat_count > BEAT_DEPTH)
+      fail($sformatf("case %s: counts %0d %0d %0d out of range", name, frame_count, pair_count, beat_count));
+
+    // frame boundaries
+    frame = 0;
+    for (int i = 0; i < pair_count; i++) begin
+      if (u_pix0.stim[i][61] != u_pix1.stim[i][61])
+        fail($sformatf("case %s: start-of-frame flags differ at pair %0d", name, i));
+      if (u_pix0.stim[i][61]) begin
+        if (frame < MAX_FRAMES)
+          frame_pair[frame] = i;
+        frame++;
+      end
+    end
+    if (frame != frame_count || frame_pair[0] != 0)
+      fail($sformatf("case %s: %0d start-of-frame pairs for %0d frames", name, frame, frame_count));
+    frame_pair[frame_count] = pair_count;
+
+    frame = 0;
+    for (int i = 0; i < beat_count; i++)
+      if (u_pkt.expect_beats[i][129] && u_pkt.expect_beats[i][33]) begin
+        if (frame < MAX_FRAMES)
+          frame_beat[frame] = i;
+        frame++;
+      end
+    if (frame != frame_count || frame_beat[0] != 0)
+      fail($sformatf("case %s: %0d first-line headers for %0d frames", name, frame, frame_count));
+    frame_beat[frame_count] = beat_count;
+    $display("case %s: %0d frames, %0d pairs per stream, %0d beats", name, frame_count, pair_count, beat_count);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Frame sequencing
+  // ----------------------------------------------------------------------
+
+  task automatic configure(input int frame);
+    reg_write(CTRL,  32'(setting(frame, 0) << 1 | 1));
+    reg_write(RATE,  32'(setting(frame, 1)));
+    reg_write(LINE,  32'(setting(frame, 2)));
+    reg_write(FRAME, 32'(setting(frame, 3)));
+  endtask
+
+  // Rate and mode written while one stream holds its start-of-frame pair
+  // and the other has not yet presented its own
+  task automatic boundary_write(input int frame, input int index);
+    int compress;
+    int bpp;
+    bit pix1_first;
+
+    compress   = setting(frame, 0);
+    bpp        = setting(frame, 1);
+    pix1_first = frame[0] == 0;
+    reg_write(CTRL,  32'((compress ^ 1) << 1 | 1));
+    reg_write(RATE,  32'(used_bpp(bpp) >= 10 ? 8 : 12));
+    reg_write(LINE,  32'(setting(frame, 2)));
+    reg_write(FRAME, 32'(setting(frame, 3)));
+
+    if (pix1_first) begin
+      u_pix1.frames_allowed = index + 1;
+      while (!(pix1_valid && pix1_sof))
+        core_step();
+    end
+    else begin
+      u_pix0.frames_allowed = index + 1;
+      while (!(pix0_valid && pix0_sof))
+        core_step();
+    end
+    core_edges(3);
+    reg_write(RATE, 32'(bpp));
+    reg_write(CTRL, 32'(compress << 1 | 1));
+    $display("frame %0d: rate and mode written while only pix%0d held its start-of-frame pair",
+             frame, pix1_first ? 1 : 0);
+    if (u_pix0.frames_started != index || u_pix1.frames_started != index)
+      fail("start-of-frame pair taken before the other stream presented its own");
+    u_pix0.frames_allowed = index + 1;
+    u_pix1.frames_allowed = index + 1;
+  endtask
+
+  task automatic configure_frames(input int first, input int last);
+    for (int frame = first; frame < last; frame++) begin
+      while (u_pix0.frames_started < frame - first || u_pix1.frames_started < frame - first)
+        core_step();
+      while (frame == held_frame)
+        core_step();
+      if (boundary_frames[frame])
+        boundary_write(frame, frame - first);
+      else begin
+        configure(frame);
+        u_pix0.frames_allowed = frame - first + 1;
+        u_pix1.frames_allowed = frame - first + 1;
+      end
+    end
+  endtask
+
+  // Frames first .. last - 1, configured as their start-of-frame pairs come up
+  task automatic begin_play(input int first, input int last);
+    u_pix0.start(frame_pair[first], frame_pair[last]);
+    u_pix1.start(frame_pair[first], frame_pair[last]);
+    u_pkt.expect_range(frame_beat[first], frame_beat[last]);
+    skew_judged = 1'b1;
+    kick(20000 + 8 * (frame_pair[last] - frame_pair[first]) + 4 * (frame_beat[last] - frame_beat[first]));
+    fork
+      configure_frames(first, last);
+    join_none
+  endtask
+
+  task automatic finish_play();
+    while (!(u_pkt.done() && u_pix0.done() && u_pix1.done()))
+      core_step();
+  endtask
+
+  // Frame numbers counted by the bench from here on
+  task automatic renumber();
+    u_pkt.renumber          = 1'b1;
+    u_pkt.frame_number_next = frames_since_reset;
+  endtask
+
+  task automatic play(input int first, input int last);
+    begin_play(first, last);
+    finish_play();
+  endtask
+
+  // Nothing more may arrive, and the frame counter must agree
+  task automatic settle();
+    kick(5000);
+    core_edges(200);
+    if (!u_pkt.done())
+      fail("beats missing at the end of the run");
+    reg_check(STATUS, 32'h0, 32'h1 << RUN);
+    reg_check(FRAMES, 32'(frames_since_reset));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Synthetic frames
+  // ----------------------------------------------------------------------
+
+  // Pairs with flat or random colour and the header and trailer beats that
+  // the interface defines. Payload beats are exact in bypass and placeholders
+  // in compress mode, which is then checked by shape only.
+  task automatic build_frame(input int frame, input int compress, input int bpp_written,
+                             input int line_written, input int frame_written);
+    int           width;
+    int           height;
+    int           bpp;
+    int           pair;
+    int           beat;
+    int           words;
+    int           credit;
+    int           sent;
+    int           due;
+    int           bits;
+    logic [59:0]  colour [2];
+    logic [127:0] stream [2];
+    logic [63:0]  word [2];
+    logic [127:0] header;
+    logic [127:0] trailer;
+
+    width  = used_line(line_written);
+    height = used_frame(frame_written);
+    bpp    = used_bpp(bpp_written);
+    pair   = frame_pair[frame];
+    beat   = frame_beat[frame];
+    colour[0] = {$urandom(), $urandom()};
+    colour[1] = {$urandom(), $urandom()};
+    frame_settings[4 * frame]     = 32'(compress);
+    frame_settings[4 * frame + 1] = 32'(bpp_written);
+    frame_settings[4 * frame + 2] = 32'(line_written);
+    frame_settings[4 * frame + 3] = 32'(frame_written);
+
+    sent = 0;
+    for (int line = 0; line < height; line++) begin
+      header          = '0;
+      header[15:0]    = 16'(line);
+      header[32]      = 1'(compress);
+      header[33]      = line == 0;
+      header[34]      = line == height - 1;
+      header[39:36]   = 4'(bpp);
+      header[49:40]   = 10'(width);
+      header[63:52]   = 12'(height);
+      u_pkt.expect_beats[beat++] = {2'b10, header};
+
+      // pairs of both slices and the bypass lane words
+      bits      = 0;
+      stream[0] = '0;
+      stream[1] = '0;
+      words     = 0;
+      for (int j = 0; j < width; j++) begin
+        for (int slice = 0; slice < 2; slice++) begin
+          logic [59:0] value;
+
+          value = compress ? colour[slice] : {$urandom(), $urandom()};
+          if (slice == 0)
+            u_pix0.stim[pair] = {line == 0 && j == 0, j == 0, value};
+          else
+            u_pix1.stim[pair] = {line == 0 && j == 0, j == 0, value};
+          stream[slice] = (stream[slice] << 60) | 128'(value);
+        end
+        pair++;
+        bits += 60;
+        if (bits >= 64) begin
+          bits -= 64;
+          for (int slice = 0; slice < 2; slice++)
+            word[slice] = 64'(stream[slice] >> bits);
+          if (!compress)
+            u_pkt.expect_beats[beat++] = {2'b00, word[1], word[0]};
+          words++;
+        end
+      end
+      if (bits > 0) begin
+        for (int slice = 0; slice < 2; slice++)
+          word[slice] = 64'(stream[slice] << (64 - bits));
+        if (!compress)
+          u_pkt.expect_beats[beat++] = {2'b00, word[1], word[0]};
+        words++;
+      end
+
+      // payload beats of a compressed line follow the credit counter
+      if (compress) begin
+        credit = -2048 + (line + 1) * width * 2 * bpp;
+        due    = (credit >>> 6) > 0 ? (credit >>> 6) : 0;
+        words  = due - sent;
+        sent   = due;
+        if (line < height - 1)
+          for (int i = 0; i < words; i++)
+            u_pkt.expect_beats[beat++] = {2'b00, 128'h0};
+        else
+          words = 0;
+      end
+
+      trailer        = '0;
+      trailer[15:0]  = 16'(line);
+      trailer[31:16] = 16'(words);
+      if (!compress) begin
+        trailer[47:32] = 16'(words * 64 - width * 60);
+        trailer[63:48] = 16'(words * 64 - width * 60);
+      end
+      u_pkt.expect_beats[beat++] = {2'b01, trailer};
+    end
+    frame_pair[frame + 1] = pair;
+    frame_beat[frame + 1] = beat;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------------
+
+  // Sustained workload, both inputs valid in every cycle
+  task automatic run_workload();
+    logic [31:0] status;
+    longint      first;
+    longint      last;
+    real         pixels_per_cycle;
+
+    load_case("workload");
+    begin_play(0, frame_count);
+    while (u_pix0.accepted < (frame_pair[1] - frame_pair[0]) / 2)
+      core_step();
+    reg_read(STATUS, status);
+    if (!status[RUN] || !status[CLKON])
+      fail($sformatf("STATUS 0x%08h inside a frame, RUN and CLKON expected", status));
+    finish_play();
+
+    pixels_per_cycle = 4.0;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      real figure;
+
+      first  = u_pix0.first_of_frame[frame] < u_pix1.first_of_frame[frame] ?
+               u_pix0.first_of_frame[frame] : u_pix1.first_of_frame[frame];
+      last   = u_pix0.last_of_frame[frame] > u_pix1.last_of_frame[frame] ?
+               u_pix0.last_of_frame[frame] : u_pix1.last_of_frame[frame];
+      figure = 4.0 * (frame_pair[frame + 1] - frame_pair[frame]) / real'(last - first + 1);
+      if (figure < pixels_per_cycle)
+        pixels_per_cycle = figure;
+    end
+    first = u_pix0.first_accept < u_pix1.first_accept ? u_pix0.first_accept : u_pix1.first_accept;
+    $display("FIGURE pixels_per_cycle %.4f", pixels_per_cycle);
+    $display("FIGURE cycles %0d", u_pkt.last_beat_cycle - first + 1);
+    $display("FIGURE workload_start_ns %.3f", edge_time(first));
+    $display("FIGURE workload_end_ns %.3f", edge_time(u_pkt.last_beat_cycle));
+    if (pixels_per_cycle < 3.99)
+      fail($sformatf("throughput %.4f pixels per cycle, at least 3.99 required", pixels_per_cycle));
+    settle();
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    play(0, frame_count);
+    settle();
+  endtask
+
+  // Core reset first, so that frame numbers restart
+  task automatic run_case_after_reset(input string name);
+    core_step();
+    core_reset_pulse(6 * period);
+    core_edges(4);
+    u_pkt.expect_range(0, 0);
+    run_case(name);
+  endtask
+
+  // Link stalls with pkt_ready high in about 60% of cycles
+  task automatic run_backpressure();
+    u_pkt.ready_percent = 60;
+    run_case("mixed");
+    run_case_after_reset("bypass");
+  endtask
+
+  // Random gaps on each stream and random skew at every frame start
+  task automatic run_gaps();
+    u_pix0.gap_percent   = 20;
+    u_pix1.gap_percent   = 30;
+    u_pix0.sof_delay_max = 100;
+    u_pix1.sof_delay_max = 100;
+    run_case("mixed");
+    run_case_after_reset("short");
+    $display("largest skew between the streams: %0d pairs", largest_skew);
+  endtask
+
+  // Pairs outside a frame, which must be taken and dropped
+  task automatic present_outside(input int first, input int count, input bit start);
+    for (int i = first; i < first + count; i++) begin
+      u_pix0.stim[i] = {start && i == first, 1'b0, 60'({$urandom(), $urandom()})};
+      u_pix1.stim[i] = {start && i == first, 1'b0, 60'({$urandom(), $urandom()})};
+    end
+    u_pix0.start(first, first + count);
+    u_pix1.start(first, first + count);
+    u_pix0.frames_allowed = 1;
+    u_pix1.frames_allowed = 1;
+  endtask
+
+  task automatic run_discard();
+    int saved;
+    int base;
+
+    saved = frames_since_reset;
+    base  = frame_pair[frame_count];
+    u_pkt.expect_range(u_pkt.next_beat, u_pkt.next_beat);
+    kick(20000);
+
+    // pairs between frames
+    present_outside(base, 40, 1'b0);
+    finish_play();
+
+    // start-of-frame pairs with the block disabled
+    reg_write(CTRL, 32'h2);
+    present_outside(base, 4, 1'b1);
+    finish_play();
+
+    // held while enabled, dropped once the enable is cleared
+    reg_write(CTRL, 32'h3);
+    present_outside(base, 1, 1'b1);
+    u_pix1.active = 1'b0;
+    core_edges(30);
+    if (u_pix0.accepted != 0)
+      fail("start-of-frame pair taken with the block enabled and no pair on pix1");
+    reg_write(CTRL, 32'h2);
+    core_edges(30);
+    if (u_pix0.accepted != 1)
+      fail("start-of-frame pair still held after the enable was cleared");
+
+    core_edges(50);
+    frames_since_reset = saved;
+    reg_check(FRAMES, 32'(saved));
+    reg_check(STATUS, 32'h0, 32'h1 << RUN);
+  endtask
+
+  // Settings written between the start-of-frame pairs, then clocks gated
+  task automatic run_frames();
+    logic [31:0] status;
+    longint      last_pair;
+    longint      stopped;
+    int          idle;
+
+    idle = 40;
+    load_case("mixed");
+    reg_write(IDLE, 32'(idle));
+    reg_check(IDLE, 32'(idle));
+    for (int frame = 1; frame < frame_count; frame++)
+      boundary_frames[frame] = 1'b1;
+    begin_play(0, frame_count);
+    while (!(u_pix0.done() && u_pix1.done()))
+      core_step();
+    last_pair = u_pix0.last_accept > u_pix1.last_accept ? u_pix0.last_accept : u_pix1.last_accept;
+
+    // every beat out before the clocks stop
+    stopped = -1;
+    while (stopped < 0) begin
+      reg_read(STATUS, status);
+      if (!status[CLKON]) begin
+        stopped = cycle_at(u_axi.read_accept_time);
+        if (!u_pkt.done())
+          fail($sformatf("CLKON fell with beats %0d to %0d still to come", u_pkt.next_beat, u_pkt.end_beat));
+        if (stopped < last_pair + idle)
+          fail($sformatf("CLKON fell %0d cycles after the last pair, IDLE is %0d", stopped - last_pair, idle));
+        if (stopped > u_pkt.last_beat_cycle + idle + 64)
+          fail($sformatf("CLKON fell %0d cycles after the last beat, IDLE is %0d",
+                         stopped - u_pkt.last_beat_cycle, idle));
+      end
+      else if (core_cycle > last_pair + 100000)
+        fail("CLKON never fell");
+    end
+    if (status[RUN])
+      fail("RUN set with the clocks stopped");
+    $display("clocks stopped %0d cycles after the last beat", stopped - u_pkt.last_beat_cycle);
+
+    run_discard();
+
+    // wake-up
+    core_edges(50);
+    boundary_frames = '0;
+    renumber();
+    begin_play(0, 1);
+    while (u_pix0.accepted < 2)
+      core_step();
+    reg_read(STATUS, status);
+    if (!status[CLKON])
+      fail("CLKON low inside the frame after wake-up");
+    finish_play();
+    settle();
+  endtask
+
+  task automatic run_stuffing_history_short();
+    run_case_after_reset("stuffing");
+    run_case_after_reset("history");
+    run_case_after_reset("short");
+  endtask
+
+  // Discarded words are flagged in the trailer and in STATUS
+  task automatic run_overflow();
+    logic [31:0] status;
+    longint      last_clear;
+
+    u_pkt.mode = SHAPE;
+    load_case("overflow");
+    if (used_bpp(setting(0, 1)) != 8)
+      fail("overflow case not at 8 bits per pixel");
+    play(0, frame_count);
+    core_edges(20);
+    reg_read(STATUS, status);
+    $display("%0d beats received, %0d in the model's case, damaged trailers: lane 0 %0d, lane 1 %0d, STATUS 0x%08h",
+             u_pkt.received, beat_count, u_pkt.damaged_lane0, u_pkt.damaged_lane1, status);
+    if (u_pkt.damaged_lane0 + u_pkt.damaged_lane1 == 0)
+      fail("no trailer with a damaged flag");
+
+    // sticky bits match the flags
+    if (status[OVF0] != (u_pkt.damaged_lane0 > 0) || status[OVF1] != (u_pkt.damaged_lane1 > 0))
+      fail($sformatf("STATUS 0x%08h does not match the damaged flags", status));
+
+    // a lane with its strobe low, or a 0, clears nothing
+    reg_write(STATUS, 32'h3, 4'b1110);
+    reg_check(STATUS, status, 32'h3);
+    reg_write(STATUS, 32'h0);
+    reg_check(STATUS, status, 32'h3);
+    reg_write(STATUS, 32'h1, 4'b0001);
+    reg_check(STATUS, status & ~32'h1, 32'h3);
+    reg_write(STATUS, 32'h3, 4'b0001);
+    reg_check(STATUS, 32'h0, 32'h3);
+    settle();
+
+    // Clears while words are discarded. The exact cycle of a discard cannot
+    // be seen, so only a flag whose words were all lost after the last
+    // clear must leave its bit set.
+    core_step();
+    core_reset_pulse(6 * period);
+    core_edges(4);
+    renumber();
+    begin_play(0, frame_count);
+    while (!(u_pix0.done() && u_pix1.done())) begin
+      reg_write(STATUS, 32'h3);
+      last_clear = cycle_at(u_axi.write_accept_time);
+      core_edges($urandom_range(40, 5));
+    end
+    finish_play();
+    core_edges(20);
+    reg_read(STATUS, status);
+    for (int lane = 0; lane < 2; lane++)
+      if (u_pkt.damage_since[lane] > last_clear + 4 && !status[lane])
+        fail($sformatf("OVF%0d clear after a discard flagged in the trailer at cycle %0d, last clear at %0d",
+                       lane, u_pkt.damage_since[lane], last_clear));
+    settle();
+  endtask
+
+  // Core reset in the middle of a frame, then a STATUS read in the first
+  // clk_axi cycle after release
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [1:0]  response;
+
+    load_case("reset");
+    if (frame_count < 2)
+      fail("reset case needs two frames");
+    held_frame = 1;
+    begin_play(0, frame_count);
+    while (u_pix0.accepted < (frame_pair[1] - frame_pair[0]) / 2 || u_pkt.received == 0)
+      core_step();
+
+    // reset in mid-traffic
+    axi_step();
+    core_reset_assert();
+    u_pkt.expect_range(frame_beat[1], frame_beat[1]);
+    u_axi.read_now(STATUS, value, response);
+    if (response != SLVERR || value != 0)
+      fail($sformatf("STATUS read in core reset: response %0d data 0x%08h", response, value));
+    u_axi.write_now(STATUS, 32'h3, 4'hF, response);
+    if (response != SLVERR)
+      fail($sformatf("STATUS write in core reset: response %0d", response));
+    u_axi.read_now(FRAMES, value, response);
+    if (response != SLVERR || value != 0)
+      fail($sformatf("FRAMES read in core reset: response %0d data 0x%08h", response, value));
+    axi_step();
+    core_reset_release();
+    u_axi.read_now(STATUS, value, response);
+    if (!core_blocked(u_axi.read_accept_time))
+      fail("STATUS read not taken in the first clk_axi cycle after release");
+    if (response != SLVERR || value != 0)
+      fail($sformatf("STATUS read in the first cycle after release: response %0d data 0x%08h",
+                     response, value));
+    core_check_reset();
+    reg_check(STATUS, 32'h0);
+
+    // next frame, numbered from 0
+    renumber();
+    u_pkt.expect_range(frame_beat[1], frame_beat[frame_count]);
+    kick(20000 + 8 * pair_count + 4 * beat_count);
+    held_frame = -1;
+    finish_play();
+    settle();
+  endtask
+
+  // AXI reset during a frame, with an access presented at release
+  task automatic run_reset_axi();
+    logic [31:0] value;
+    logic [1:0]  first_response;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    realtime     released;
+
+    load_case("reset");
+    reg_write(IDLE, 32'h1234);
+    held_frame = 1;
+    begin_play(0, frame_count);
+    while (u_pix0.accepted < (frame_pair[1] - frame_pair[0]) / 3)
+      core_step();
+
+    // reset during a write, which it ends, and an access at release
+    fork
+      u_axi.write(RATE, 32'd9, 4'hF, first_response);
+      begin
+        @(posedge axi_awvalid);
+        @(posedge clk_axi);
+        #(skew);
+        axi_reset_pulse(3 * 2 * period);
+        if (!u_axi.write_aborted || u_axi.write_busy)
+          fail("write not ended by the AXI reset");
+        released = $realtime;
+        fork
+          u_axi.write_now(IDLE, 32'h0000_00C8, 4'hF, write_response);
+          u_axi.read_now(CTRL, value, read_response);
+        join
+      end
+    join
+    if (u_axi.write_accept_time < released + 2 * 2 * period || u_axi.read_accept_time < released + 2 * 2 * period)
+      fail("access accepted within two clk_axi cycles of the AXI reset release");
+    if (write_response != OKAY || read_response != OKAY)
+      fail($sformatf("responses %0d and %0d after the AXI reset", write_response, read_response));
+    if (value != 32'h2)
+      fail($sformatf("CTRL reads 0x%08h after the AXI reset", value));
+    reg_check(IDLE, 32'h0000_00C8);
+    shadow_check_reset();
+
+    // the frame in progress finishes, then the next ones
+    held_frame = -1;
+    finish_play();
+    settle();
+  endtask
+
+  // Resets at their minimum lengths from random points of a frame
+  task automatic reset_trial(input int kind, input int frame);
+    int      length_ps;
+    int      wait_pairs;
+    realtime released;
+
+    renumber();
+    u_pix0.gap_percent = 10;
+    u_pix1.gap_percent = 10;
+    begin_play(frame, frame + 1);
+    wait_pairs = $urandom_range((frame_pair[frame + 1] - frame_pair[frame]) * 3 / 4);
+    while (u_pix0.frames_started == 0 || u_pix1.frames_started == 0 || u_pix0.accepted < wait_pairs)
+      core_step();
+    if (u_pix0.done() || u_pix1.done()) begin
+      finish_play();
+      return;
+    end
+
+    // random phase against both clocks
+    @(posedge clk_core);
+    #($urandom_range(period_ps - 1, 1) / 1000.0);
+    length_ps = 4 * period_ps;
+    if (kind != 1)
+      u_pkt.expect_range(u_pkt.next_beat, u_pkt.next_beat);
+    fork
+      if (kind != 1)
+        core_reset_pulse(length_ps / 1000.0);
+      if (kind != 0)
+        axi_reset_pulse(length_ps / 1000.0);
+    join
+    released = $realtime;
+    $display("trial of kind %0d (core, AXI, both) released at %0t", kind, released);
+
+    while (!(u_pix0.done() && u_pix1.done()))
+      core_step();
+    finish_play();
+    if (kind != 1)
+      core_check_reset();
+    if (kind != 0)
+      shadow_check_reset();
+    if (kind == 2)
+      reg_check(IDLE, 32'd256);
+
+    // the same frame again, whole
+    u_pix0.gap_percent = 0;
+    u_pix1.gap_percent = 0;
+    renumber();
+    play(frame, frame + 1);
+  endtask
+
+  // Core reset across a STATUS write, at each clk_core offset. The write is
+  // taken at the clk_axi edge eight clk_core cycles from the reference edge.
+  task automatic status_write_trial(input int offset);
+    logic [1:0] response;
+    realtime    start;
+    realtime    accept;
+    bit         blocked;
+
+    @(posedge clk_axi);
+    start  = $realtime;
+    accept = start + 8 * period;
+    fork
+      begin
+        #(6 * period + skew);
+        u_axi.write_now(STATUS, 32'h3, 4'hF, response);
+      end
+      begin
+        #((8 + offset) * period + skew);
+        core_reset_pulse(4 * period);
+      end
+    join
+    if (!same_time(u_axi.write_accept_time, accept))
+      fail($sformatf("STATUS write at offset %0d taken at %0t, expected %0t",
+                     offset, u_axi.write_accept_time, accept));
+    blocked = core_blocked(accept);
+    if (response != (blocked ? SLVERR : OKAY))
+      fail($sformatf("STATUS write with core reset at offset %0d: response %0d", offset, response));
+    core_edges(4);
+    core_check_reset();
+  endtask
+
+  // AXI reset across a CTRL write, at each clk_core offset
+  task automatic ctrl_write_trial(input int offset);
+    logic [1:0] response;
+    realtime    start;
+    realtime    reset_start;
+    realtime    reset_end;
+
+    @(posedge clk_axi);
+    start       = $realtime;
+    reset_start = start + (8 + offset) * period + skew;
+    reset_end   = reset_start + 4 * period;
+    fork
+      begin
+        #(6 * period + skew);
+        u_axi.write_now(CTRL, 32'h1, 4'hF, response);
+      end
+      begin
+        #((8 + offset) * period + skew);
+        axi_reset_pulse(4 * period);
+      end
+    join
+    @(posedge clk_axi);
+    #(skew);
+    while (u_axi.write_busy)
+      axi_step();
+    if (!u_axi.write_aborted && u_axi.write_accept_time > reset_start && u_axi.write_accept_time < reset_end + 4 * period)
+      fail($sformatf("CTRL write at offset %0d taken during the AXI reset", offset));
+    axi_step();
+    axi_step();
+    axi_step();
+    if (!u_axi.write_aborted && u_axi.write_accept_time > reset_end) begin
+      if (response != OKAY)
+        fail($sformatf("CTRL write after the AXI reset at offset %0d: response %0d", offset, response));
+      reg_check(CTRL, 32'h1);
+    end
+    else
+      reg_check(CTRL, 32'h2);
+    reg_check(RATE, 32'd12);
+  endtask
+
+  // Core reset at each clk_core offset from the cycle in which both
+  // start-of-frame pairs are first presented, across the transfer of the
+  // shadow settings into the frame
+  task automatic frame_start_trial(input int offset);
+    bit taken;
+
+    u_pix0.gap_percent = 0;
+    u_pix1.gap_percent = 0;
+    renumber();
+    begin_play(0, 1);
+    while (!(pix0_valid && pix0_sof && pix1_valid && pix1_sof))
+      core_step();
+    #(offset * period);
+    taken = u_pix0.frames_started > 0;
+    if (taken)
+      u_pkt.expect_range(u_pkt.next_beat, u_pkt.next_beat);
+    core_reset_pulse(4 * period);
+    if (taken)
+      $display("frame start, core reset %0d cycles on: pair 0 taken before it", offset);
+    else
+      $display("frame start, core reset %0d cycles on: pair 0 still held", offset);
+    renumber();
+    if (taken) begin
+      finish_play();
+      core_check_reset();
+      renumber();
+      play(0, 1);
+    end
+    else
+      finish_play();
+  endtask
+
+  task automatic run_reset_min();
+    load_case("short");
+    renumber();
+
+    // random start states
+    for (int trial = 0; trial < 9; trial++)
+      reset_trial(trial % 3, trial % frame_count);
+
+    // each clk_core cycle of a transfer between the clocks
+    for (int offset = 0; offset < 8; offset++)
+      frame_start_trial(offset);
+    for (int offset = -7; offset <= 2; offset++) begin
+      status_write_trial(offset);
+      renumber();
+      play(0, 1);
+    end
+    for (int offset = -7; offset <= 2; offset++) begin
+      ctrl_write_trial(offset);
+      renumber();
+      play(0, 1);
+    end
+
+    renumber();
+    play(0, frame_count);
+    settle();
+  endtask
+
+  // Register file seen from the AXI port
+  task automatic run_registers();
+    logic [11:0] address [8];
+    logic [31:0] reset_value [8];
+    logic [31:0] mask [8];
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] pattern;
+    logic [31:0] merged;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [11:0] unmapped;
+    logic [31:0] snapshot [8];
+
+    address     = '{ID, CTRL, RATE, LINE, FRAME, IDLE, STATUS, FRAMES};
+    reset_value = '{ID_VALUE, 32'h2, 32'd12, 32'd960, 32'd2160, 32'd256, 32'h0, 32'h0};
+    mask        = '{32'h0, 32'h3, 32'hF, 32'h3FF, 32'hFFF, 32'hFFFF, 32'h0, 32'h0};
+
+    // reset values, with responses held until ready
+    u_axi.response_delay = 3;
+    foreach (address[i])
+      reg_check(address[i], reset_value[i]);
+    u_axi.response_delay = 0;
+
+    // writable bits
+    for (int i = 0; i < 8; i++) begin
+      for (int trial = 0; trial < 4; trial++) begin
+        pattern = trial == 0 ? 32'hFFFF_FFFF : trial == 1 ? 32'h0 : $urandom();
+        reg_read(address[i], previous);
+        reg_write(address[i], pattern);
+        if (address[i] == STATUS || address[i] == FRAMES || address[i] == ID)
+          reg_check(address[i], previous);
+        else
+          reg_check(address[i], pattern & mask[i]);
+      end
+    end
+
+    // byte lanes
+    for (int i = 1; i < 6; i++)
+      for (int lane = 0; lane < 4; lane++) begin
+        pattern = $urandom();
+        reg_read(address[i], previous);
+        reg_write(address[i], pattern, 4'(1 << lane));
+        merged = previous;
+        merged[8 * lane +: 8] = pattern[8 * lane +: 8];
+        reg_check(address[i], merged & mask[i]);
+      end
+
+    // low address bits ignored
+    reg_write(LINE | 12'h1, 32'd321);
+    reg_check(LINE | 12'h2, 32'd321);
+    reg_check(LINE, 32'd321);
+
+    // unmapped addresses, some of them aliases of registers in upper bits
+    foreach (address[i])
+      reg_read(address[i], snapshot[i]);
+    for (int i = 0; i < 24; i++) begin
+      if (i < 8)
+        unmapped = 12'h020 + 12'(4 * i);
+      else if (i < 16)
+        unmapped = address[i - 8] | (i[0] ? 12'h800 : 12'h400) | (i[1] ? 12'h020 : 12'h100);
+      else
+        unmapped = 12'h020 + (12'($urandom_range(12'hFDF)) & 12'hFFC);
+      reg_write(unmapped, 32'hFFFF_FFFF);
+      reg_check(unmapped, 32'h0);
+    end
+    foreach (address[i])
+      reg_check(address[i], snapshot[i]);
+
+    // a read and a write taken in the same cycle return the old value
+    for (int i = 1; i < 6; i++) begin
+      reg_read(address[i], previous);
+      pattern = $urandom() & mask[i];
+      @(posedge clk_axi);
+      #(skew);
+      fork
+        u_axi.write_now(address[i], pattern, 4'hF, write_response);
+        u_axi.read_now(address[i], value, read_response);
+      join
+      if (!same_time(u_axi.write_accept_time, u_axi.read_accept_time))
+        fail("read and write not taken in the same cycle");
+      if (write_response != OKAY || read_response != OKAY)
+        fail($sformatf("responses %0d and %0d to a read beside a write", write_response, read_response));
+      if (value != previous)
+        fail($sformatf("read beside a write of 0x%03h returns 0x%08h, expected 0x%08h", address[i], value, previous));
+      reg_check(address[i], pattern);
+    end
+
+    // settings out of range, seen in the headers of short frames
+    reg_write(IDLE, 32'd256);
+    frame_pair[0] = 0;
+    frame_beat[0] = 0;
+    build_frame(0, 1, 3, 6, 3);
+    build_frame(1, 0, 15, 1023, 0);
+    build_frame(2, 1, 7, 0, 1);
+    build_frame(3, 0, 13, 5, 2);
+    build_frame(4, 1, 0, 961, 2);
+    frame_count = 5;
+    renumber();
+    for (int frame = 0; frame < frame_count; frame++) begin
+      u_pkt.mode = setting(frame, 0) ? SHAPE : EXACT;
+      play(frame, frame + 1);
+    end
+    settle();
+
+    // address and data presented apart
+    for (int lead = 1; lead <= 3; lead++)
+      for (int first = 0; first < 2; first++) begin
+        pattern = $urandom() & mask[5];
+        u_axi.write_split(IDLE, pattern, !first[0], lead, write_response);
+        if (write_response != OKAY)
+          fail($sformatf("split write: response %0d", write_response));
+        reg_check(IDLE, pattern);
+      end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Main sequence
+  // ----------------------------------------------------------------------
+
+  initial begin
+    clk_core    = 1'b0;
+    clk_axi     = 1'b0;
+    rst_core_n  = 1'b1;
+    rst_axi_n   = 1'b1;
+    scan_mode   = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = '0;
+    core_cycle  = 0;
+    deadline    = 100000;
+    judge_core  = 1'b0;
+    judge_axi   = 1'b0;
+    core_edges_after_release = 1000;
+    axi_edges_after_release  = 1000;
+    core_assert_time   = 0;
+    core_release_time  = 0;
+    frames_since_reset = 0;
+    skew_judged        = 1'b0;
+    stream_skew        = 0;
+    largest_skew       = 0;
+    boundary_frames    = '0;
+    held_frame         = -1;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 12.121;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    period    = period_ps / 1000.0;
+    skew      = (period_ps / 4) / 1000.0;
+    void'($urandom(seed));
+    u_pix0.skew = skew;
+    u_pix1.skew = skew;
+    u_pkt.skew  = skew;
+    u_axi.skew  = skew;
+    $timeformat(-9, 3, " ns", 0);
+    $display("test %s, seed %0d, clk_core %.3f ns, clk_axi %.3f ns", test, seed, period, 2 * period);
+
+    fork
+      run_clocks();
+    join_none
+
+    // both resets from a state that may be random
+    core_step();
+    core_reset_assert();
+    rst_axi_n = 1'b0;
+    core_edges(2);
+    judge_core = 1'b1;
+    judge_axi  = 1'b1;
+    core_edges(8);
+    axi_step();
+    core_reset_release();
+    rst_axi_n = 1'b1;
+    core_edges(4);
+    u_pkt.enabled = 1'b1;
+
+    case (test)
+      "workload":               run_workload();
+      "bypass":                 run_case("bypass");
+      "backpressure":           run_backpressure();
+      "gaps":                   run_gaps();
+      "frames":                 run_frames();
+      "flatnoise":              run_case("flatnoise");
+      "stuffing_history_short": run_stuffing_history_short();
+      "overflow":               run_overflow();
+      "reset_core":             run_reset_core();
+      "reset_axi":              run_reset_axi();
+      "reset_min":              run_reset_min();
+      "registers":              run_registers();
+      default:                  fail({"unknown test ", test});
+    endcase
+
+    #1;
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
