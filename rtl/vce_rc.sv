@@ -255,27 +255,39 @@ module vce_rc #(
   // 4b < 3T and 2b > 3T, compared before the shift by 15 + e
   logic [4:0]  target_low;
   logic [5:0]  target_high;
+
+  always_ff @(posedge clk) begin
+    target_low  <= 5'((7'(cfg_target) * 7'd3 + 7'd3) >> 2);
+    target_high <= 6'(((7'(cfg_target) * 7'd3) >> 1) + 7'd1);
+  end
+
+  // The subtrahends are inverted, and the ones that complete them enter
+  // through free carry bits. The limits are taken off here, and one more
+  // is added for S9.
+  logic [35:0] limit_low_next;
+  logic [35:0] limit_high_next;
   logic [71:0] base_first;
   logic [71:0] base_second;
   logic [71:0] base_third;
   logic [71:0] base_fourth;
+  logic [71:0] base_low;
+  logic [71:0] base_high;
 
-  assign target_low  = 5'((7'(target) * 7'd3 + 7'd3) >> 2);
-  assign target_high = 6'(((7'(target) * 7'd3) >> 1) + 7'd1);
+  assign limit_low_next  = {31'd0, target_low} << (5'd15 + 5'(term_exponent));
+  assign limit_high_next = {30'd0, target_high} << (5'd15 + 5'(term_exponent));
 
-  // The subtrahends are inverted, and the ones that complete them enter
-  // through free carry bits. One more is added here for S9.
   assign base_first  = carry_save(36'(term_slice[0]), 36'(term_slice[1]) << 4, 36'(term_slice[2]) << 8, 1'b1);
   assign base_second = carry_save(36'(term_slice[3]) << 12, ~(36'(term_prior_high) << 8), ~36'(term_prior_low), 1'b1);
   assign base_third  = carry_save(base_first[71:36], base_first[35:0], base_second[71:36], 1'b1);
   assign base_fourth = carry_save(base_third[71:36], base_third[35:0], base_second[35:0], 1'b0);
+  assign base_low    = carry_save(base_fourth[71:36], base_fourth[35:0], ~limit_low_next, 1'b1);
+  assign base_high   = carry_save(base_fourth[71:36], base_fourth[35:0], ~limit_high_next, 1'b1);
 
   logic               product_valid;
-  logic [35:0]        product_base;
+  logic [35:0]        product_low_margin;
+  logic [35:0]        product_high_margin;
   logic [14:0]        product_high;
   logic [14:0]        product_low;
-  logic signed [35:0] limit_low;
-  logic signed [35:0] limit_high;
   logic               product_line_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -286,16 +298,14 @@ module vce_rc #(
   end
 
   always_ff @(posedge clk) begin
-    product_base     <= base_fourth[71:36] + base_fourth[35:0];
-    product_high     <= 15'(term_bits) * 15'(term_recip[15:8]);
-    product_low      <= 15'(term_bits) * 15'(term_recip[7:0]);
-    limit_low        <= $signed({31'd0, target_low}) <<< (5'd15 + 5'(term_exponent));
-    limit_high       <= $signed({30'd0, target_high}) <<< (5'd15 + 5'(term_exponent));
-    product_line_end <= term_line_end;
+    product_low_margin  <= base_low[71:36] + base_low[35:0];
+    product_high_margin <= base_high[71:36] + base_high[35:0];
+    product_high        <= 15'(term_bits) * 15'(term_recip[15:8]);
+    product_low         <= 15'(term_bits) * 15'(term_recip[7:0]);
+    product_line_end    <= term_line_end;
   end
 
-  // product_base carries one extra, so three inverted operands need two
-  logic [71:0]       margin_common;
+  // Both margins carry one extra, so two inverted operands need one more
   logic [71:0]       margin_low;
   logic [71:0]       margin_high;
   logic              below_low;
@@ -304,11 +314,10 @@ module vce_rc #(
   logic signed [1:0] adj_held;
   logic signed [1:0] adj;
 
-  assign margin_common = carry_save(product_base, ~(36'(product_high) << 8), ~36'(product_low), 1'b1);
-  assign margin_low    = carry_save(margin_common[71:36], margin_common[35:0], ~limit_low, 1'b1);
-  assign margin_high   = carry_save(margin_common[71:36], margin_common[35:0], ~limit_high, 1'b1);
-  assign below_low     = 1'((margin_low[71:36] + margin_low[35:0]) >> 35);
-  assign below_high    = 1'((margin_high[71:36] + margin_high[35:0]) >> 35);
+  assign margin_low  = carry_save(product_low_margin, ~(36'(product_high) << 8), ~36'(product_low), 1'b1);
+  assign margin_high = carry_save(product_high_margin, ~(36'(product_high) << 8), ~36'(product_low), 1'b1);
+  assign below_low   = 1'((margin_low[71:36] + margin_low[35:0]) >> 35);
+  assign below_high  = 1'((margin_high[71:36] + margin_high[35:0]) >> 35);
 
   always_comb begin
     if (product_line_end)
