@@ -130,8 +130,8 @@ every q is 0, because every residual lies within -2047..2047.
 Each slice keeps a history of ``ICH_ENTRIES`` reconstructed pixels in
 move-to-front order, index 0 being the most recent, each entry with a
 valid bit. All entries are invalid at the first pair of a frame. The index
-is IW = ceil(log2(ICH_ENTRIES)) bits wide. ``ICH_ENTRIES`` is 16 (IW = 4)
-unless section 7 records a change.
+is IW = ceil(log2(ICH_ENTRIES)) bits wide. ``ICH_ENTRIES`` is 8 (IW = 3),
+as section 7 derives.
 
 Pair p searches the history as it stood after the updates of pairs 0 to
 p - 3 of the frame. A pixel is coded as a history index when a valid entry
@@ -476,4 +476,10 @@ them before they are written in the same frame.
 ========
 
 ``ICH_ENTRIES`` is set after the first synthesis so that the block comes
-nearest 37,000 cells. The counts are recorded in the run records.
+nearest 37,000 cells. The first flow synthesis with 16 entries gave
+100,159 cells (run ``synth-ich16`` in runs/README.rst), and a front with 8
+entries is about 7,700 cells smaller per slice than with 16. Even the
+smallest allowed history leaves the block far above the planned size, so
+``ICH_ENTRIES`` is 8 and the index is 3 bits. The history is about 60% of
+a slice's front end, and the planned size of 37,000 cells was an
+underestimate of the coder as specified here.

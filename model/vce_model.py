@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "rtl" / "gen"))
 
 import gen_recip  # noqa: E402
 
-ICH_ENTRIES = 16
+ICH_ENTRIES = 8
 
 KTAB = (0, 0, 0, 1, 1, 2, 2, 3, 3, 4, 5, 6, 7, 7, 8, 8)
 

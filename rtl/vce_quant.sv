@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module vce_quant #(
-  parameter int ICH_ENTRIES = 16,
+  parameter int ICH_ENTRIES = 8,
   parameter int IW          = $clog2(ICH_ENTRIES)
 ) (
   input  logic                 clk,

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module vce_slice #(
-  parameter int ICH_ENTRIES = 16
+  parameter int ICH_ENTRIES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
