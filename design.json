@@ -45,7 +45,7 @@
       "+test=gaps +seed=5",
       "+test=frames +seed=7",
       "+test=flatnoise",
-      "+test=stuffing_history_short",
+      "+test=small_cases",
       "+test=overflow",
       "+test=reset_core +seed=11",
       "+test=reset_axi +seed=13",

@@ -42,7 +42,7 @@ Table 1. First review
      - Serious
      - The header was to carry the stuffing count and damaged flags, known only at the end
      - A trailer beat carries them
-     - bench ``stuffing_history_short``, overflow
+     - bench ``small_cases``, overflow
    * - DR-3
      - Serious
      - The tail of a compressed frame waited through blanking or was lost at a switch to bypass or at clock gating
@@ -62,7 +62,7 @@ Table 1. First review
      - Serious
      - History visibility misstated, indices moved between search and value read
      - Pair p sees the history after pair p-3 in one snapshot
-     - bench ``stuffing_history_short``, model test
+     - bench ``small_cases``, model test
    * - DR-7
      - Serious
      - AXI clock phase undefined and the divider's reset waited on its own clock
@@ -102,7 +102,7 @@ Table 1. First review
      - Minor
      - Reciprocal indexed by pair position
      - Indexed by remaining pairs of the line
-     - bench ``stuffing_history_short``
+     - bench ``small_cases``
    * - DR-15
      - Minor
      - Revision B status bit on a clk_axi leaf or without reset misses events
@@ -135,7 +135,7 @@ Table 2. Second review
      - Serious
      - Counted stuffing inside a packet cannot be told from code, so the decoder loses the frame
      - A stuffing code (mode 1 0 0) inserted by the coder in pair order keeps the fullness at 1024 or more. Filled words only at the frame's tail
-     - bench ``stuffing_history_short``, model decoder
+     - bench ``small_cases``, model decoder
    * - R2-2
      - Serious
      - The staging level and the fullness followed input gaps and link stalls, so the decoder could not know the step

@@ -30,6 +30,9 @@ module vce_tb;
   localparam int EXACT = 0;
   localparam int SHAPE = 1;
 
+  localparam int PAUSE_CYCLES = 100;
+  localparam int LEAD_CYCLES  = 200;
+
   localparam int OVF0  = 0;
   localparam int OVF1  = 1;
   localparam int RUN   = 8;
@@ -195,6 +198,16 @@ module vce_tb;
   bit          skew_judged;
   int          stream_skew;
   int          largest_skew;
+  int          largest_lead [2];
+
+  // credit pacing
+  int          pace_taken [2];
+  int          pace_both;
+  bit          pace_known;
+  bit          pace_compress;
+  int          pace_target;
+  int          pace_pairs;
+  int          pace_beats;
 
   // case files
   logic [31:0] frame_settings [4 * MAX_FRAMES];
@@ -274,6 +287,21 @@ module vce_tb;
     if (judge_axi && axi_edges_after_release <= 2)
       if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
         fail("AXI ready or valid high in AXI reset");
+
+    // Address and data ready low while a response of their kind waits, and
+    // high otherwise. The rise is judged from the fourth edge after release,
+    // because the edge that ends the reset window samples the value of the
+    // cycle before it.
+    if (judge_axi && axi_edges_after_release > 2) begin
+      if (axi_rvalid && axi_arready)
+        fail("axi_arready high while a read response waits");
+      if (axi_bvalid && (axi_awready || axi_wready))
+        fail("axi_awready or axi_wready high while a write response waits");
+      if (axi_edges_after_release > 3 && !axi_rvalid && !axi_arready)
+        fail("axi_arready low with no read response waiting");
+      if (axi_edges_after_release > 3 && !axi_bvalid && !u_axi.split_write && !(axi_awready && axi_wready))
+        fail("axi_awready or axi_wready low with no write response waiting");
+    end
   end
 
   // Test outputs quiet in operation
@@ -288,8 +316,57 @@ module vce_tb;
                                                : u_pix1.accepted - u_pix0.accepted;
       if (stream_skew > largest_skew)
         largest_skew = stream_skew;
+      if (u_pix0.accepted > u_pix1.accepted && stream_skew > largest_lead[0])
+        largest_lead[0] = stream_skew;
+      if (u_pix1.accepted > u_pix0.accepted && stream_skew > largest_lead[1])
+        largest_lead[1] = stream_skew;
       if (stream_skew > 64)
         fail($sformatf("skew of %0d pairs between the streams", stream_skew));
+    end
+
+  // Payload beats of a compressed frame never run ahead of the credit of
+  // the pairs that both streams have accepted. Frame settings come from
+  // the first header, which precedes every payload beat of the frame.
+  function automatic int credit_beats(input int target, input int pairs);
+    int credit;
+
+    credit = -2048 + target * pairs;
+    return credit < 0 ? 0 : credit >>> 6;
+  endfunction
+
+  always @(posedge clk_core)
+    if (!rst_core_n) begin
+      pace_taken = '{0, 0};
+      pace_known = 1'b0;
+      pace_beats = 0;
+    end
+    else begin
+      if (pix0_valid && pix0_ready)
+        pace_taken[0] = pix0_sof ? 1 : pace_taken[0] + 1;
+      if (pix1_valid && pix1_ready)
+        pace_taken[1] = pix1_sof ? 1 : pace_taken[1] + 1;
+      if ((pix0_valid && pix0_ready && pix0_sof) || (pix1_valid && pix1_ready && pix1_sof)) begin
+        pace_known = 1'b0;
+        pace_beats = 0;
+      end
+
+      if (pkt_valid && pkt_ready) begin
+        if (pkt_sop && pkt_data[33]) begin
+          pace_known    = 1'b1;
+          pace_compress = pkt_data[32];
+          pace_target   = 2 * int'(pkt_data[39:36]);
+          pace_pairs    = int'(pkt_data[49:40]) * int'(pkt_data[63:52]);
+          pace_beats    = 0;
+        end
+        else if (!pkt_sop && !pkt_eop)
+          pace_beats++;
+      end
+
+      pace_both = pace_taken[0] < pace_taken[1] ? pace_taken[0] : pace_taken[1];
+      if (judge_core && pace_known && pace_compress && pace_both < pace_pairs &&
+          pace_beats > credit_beats(pace_target, pace_both))
+        fail($sformatf("%0d payload beats sent with credit for %0d after %0d pairs",
+                       pace_beats, credit_beats(pace_target, pace_both), pace_both));
     end
 
   // Frames started since the core reset
@@ -761,7 +838,99 @@ module vce_tb;
     u_pix1.sof_delay_max = 100;
     run_case("mixed");
     run_case_after_reset("short");
+    run_case_after_reset("narrow");
     $display("largest skew between the streams: %0d pairs", largest_skew);
+    run_pacing();
+  endtask
+
+  // Both streams held at pair m of a frame. Once the pipeline has drained,
+  // every payload beat that the credit allows must have been sent.
+  task automatic pause_at(input int frame, input int m);
+    int hold;
+    int expected;
+
+    hold = frame_pair[frame] + m;
+    if (u_pix0.next_pair > hold || u_pix1.next_pair > hold)
+      fail($sformatf("pause at pair %0d of frame %0d set too late", m, frame));
+    u_pix0.hold_pair = hold;
+    u_pix1.hold_pair = hold;
+    while (u_pix0.next_pair < hold || u_pix1.next_pair < hold)
+      core_step();
+
+    core_edges(PAUSE_CYCLES);
+    expected = credit_beats(2 * used_bpp(setting(frame, 1)), m);
+    if (!pace_known || pace_beats != expected)
+      fail($sformatf("frame %0d held after %0d pairs: %0d payload beats sent, credit for %0d",
+                     frame, m, pace_known ? pace_beats : 0, expected));
+    $display("frame %0d held after %0d pairs: %0d payload beats", frame, m, pace_beats);
+    u_pix0.hold_pair = -1;
+    u_pix1.hold_pair = -1;
+  endtask
+
+  // One stream held at pair m of a frame while the other runs on, which
+  // must get exactly 64 pairs ahead and then be held itself
+  task automatic lead_at(input int frame, input int m, input int held);
+    int hold;
+    int lead;
+
+    hold = frame_pair[frame] + m;
+    if (u_pix0.next_pair > hold || u_pix1.next_pair > hold)
+      fail($sformatf("hold at pair %0d of frame %0d set too late", m, frame));
+    if (held == 0)
+      u_pix0.hold_pair = hold;
+    else
+      u_pix1.hold_pair = hold;
+    while ((held == 0 ? u_pix0.next_pair : u_pix1.next_pair) < hold)
+      core_step();
+
+    core_edges(LEAD_CYCLES);
+    lead = held == 0 ? u_pix1.next_pair - hold : u_pix0.next_pair - hold;
+    if (lead != 64)
+      fail($sformatf("pix%0d ran %0d pairs ahead while pix%0d was held", 1 - held, lead, held));
+    u_pix0.hold_pair = -1;
+    u_pix1.hold_pair = -1;
+  endtask
+
+  // Equal gaps on both streams, so that the skew changes sign often. The
+  // pauses sit where the credit is an exact multiple of 64, and each stream
+  // is once held while the other runs ahead.
+  task automatic run_pacing();
+    int pairs;
+    int target;
+    int m;
+
+    core_step();
+    core_reset_pulse(6 * period);
+    core_edges(4);
+    u_pkt.expect_range(0, 0);
+    load_case("mixed");
+    u_pix0.gap_percent = 25;
+    u_pix1.gap_percent = 25;
+    largest_lead       = '{0, 0};
+    begin_play(0, frame_count);
+
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (setting(frame, 0) == 0)
+        continue;
+      pairs  = frame_pair[frame + 1] - frame_pair[frame];
+      target = 2 * used_bpp(setting(frame, 1));
+      if (frame == 0)
+        lead_at(frame, pairs / 10, 0);
+      for (int k = 1; k < 5; k++) begin
+        m = k * pairs / 5;
+        while ((target * m) % 64 != 0 || credit_beats(target, m) == 0)
+          m++;
+        pause_at(frame, m);
+        if (frame == 0 && k == 2)
+          lead_at(frame, m + pairs / 10, 1);
+      end
+    end
+
+    finish_play();
+    settle();
+    $display("largest lead of pix0 %0d pairs, of pix1 %0d pairs", largest_lead[0], largest_lead[1]);
+    if (largest_lead[0] != 64 || largest_lead[1] != 64)
+      fail("the streams did not each lead by 64 pairs");
   endtask
 
   // Pairs outside a frame, which must be taken and dropped
@@ -867,15 +1036,18 @@ module vce_tb;
     settle();
   endtask
 
-  task automatic run_stuffing_history_short();
+  task automatic run_small_cases();
     run_case_after_reset("stuffing");
     run_case_after_reset("history");
     run_case_after_reset("short");
+    run_case_after_reset("narrow");
+    run_case_after_reset("budget");
   endtask
 
   // Discarded words are flagged in the trailer and in STATUS
   task automatic run_overflow();
     logic [31:0] status;
+    logic [31:0] idle;
     longint      last_clear;
 
     u_pkt.mode = SHAPE;
@@ -893,6 +1065,21 @@ module vce_tb;
     // sticky bits match the flags
     if (status[OVF0] != (u_pkt.damaged_lane0 > 0) || status[OVF1] != (u_pkt.damaged_lane1 > 0))
       fail($sformatf("STATUS 0x%08h does not match the damaged flags", status));
+
+    // writes to other addresses clear nothing
+    reg_read(IDLE, idle);
+    reg_write(CTRL, 32'hFFFF_FFFF);
+    reg_write(RATE, 32'hFFFF_FFFF);
+    reg_write(LINE, 32'hFFFF_FFFF);
+    reg_write(FRAME, 32'hFFFF_FFFF);
+    reg_write(IDLE, 32'hFFFF_FFFF);
+    reg_write(ID, 32'hFFFF_FFFF);
+    reg_write(FRAMES, 32'hFFFF_FFFF);
+    reg_write(12'h020, 32'hFFFF_FFFF);
+    reg_write(STATUS | 12'h400, 32'hFFFF_FFFF);
+    reg_check(STATUS, status, 32'h3);
+    reg_write(IDLE, idle);
+    reg_write(CTRL, 32'h2);
 
     // a lane with its strobe low, or a 0, clears nothing
     reg_write(STATUS, 32'h3, 4'b1110);
@@ -1224,6 +1411,8 @@ module vce_tb;
     u_axi.response_delay = 3;
     foreach (address[i])
       reg_check(address[i], reset_value[i]);
+    foreach (address[i])
+      reg_write(address[i], address[i] == STATUS ? 32'h0 : reset_value[i]);
     u_axi.response_delay = 0;
 
     // writable bits
@@ -1342,6 +1531,14 @@ module vce_tb;
     skew_judged        = 1'b0;
     stream_skew        = 0;
     largest_skew       = 0;
+    largest_lead       = '{0, 0};
+    pace_taken         = '{0, 0};
+    pace_both          = 0;
+    pace_known         = 1'b0;
+    pace_compress      = 1'b0;
+    pace_target        = 0;
+    pace_pairs         = 0;
+    pace_beats         = 0;
     boundary_frames    = '0;
     held_frame         = -1;
 
@@ -1387,7 +1584,7 @@ module vce_tb;
       "gaps":                   run_gaps();
       "frames":                 run_frames();
       "flatnoise":              run_case("flatnoise");
-      "stuffing_history_short": run_stuffing_history_short();
+      "small_cases":            run_small_cases();
       "overflow":               run_overflow();
       "reset_core":             run_reset_core();
       "reset_axi":              run_reset_axi();

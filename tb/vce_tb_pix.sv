@@ -29,6 +29,7 @@ module vce_tb_pix #(
   int      gap_percent;
   int      sof_delay_max;
   int      sof_delay;
+  int      hold_pair;
   bit      active;
   bit      taken;
   longint  cycle;
@@ -52,6 +53,7 @@ module vce_tb_pix #(
     gap_percent    = 0;
     sof_delay_max  = 0;
     sof_delay      = -1;
+    hold_pair      = -1;
     active         = 1'b0;
     taken          = 1'b0;
     cycle          = 0;
@@ -93,7 +95,7 @@ module vce_tb_pix #(
       sol  = $urandom_range(1);
       sof  = $urandom_range(1);
     end
-    if (!active || next_pair >= end_pair)
+    if (!active || next_pair >= end_pair || next_pair == hold_pair)
       return;
     pair = stim[next_pair];
     if (pair[61]) begin
@@ -128,6 +130,7 @@ module vce_tb_pix #(
     first_accept   = -1;
     last_accept    = -1;
     sof_delay      = -1;
+    hold_pair      = -1;
     active         = 1'b1;
   endfunction
 

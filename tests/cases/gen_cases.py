@@ -7,6 +7,7 @@
 import argparse
 import random
 import sys
+import textwrap
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -203,6 +204,47 @@ def case_reset(rng):
     return [make_frame(1, 11, 128, 3, image), make_frame(1, 11, 128, 3, image)]
 
 
+# BPP, LINE and FRAME of each frame
+NARROW_FRAMES = (
+    (12, 24, 3), (8, 1, 1), (10, 1, 5), (12, 2, 4), (9, 3, 3), (11, 4, 3), (12, 5, 2),
+    (8, 6, 3), (12, 7, 3), (10, 8, 4), (12, 3, 1), (12, 9, 3), (11, 10, 2), (9, 160, 1),
+)
+
+
+# The wide first frame leaves line buffer words behind that the short lines
+# after it must never use.
+def case_narrow(rng):
+    frames = []
+    for bpp, width, height in NARROW_FRAMES:
+        edges = 2 if width >= 3 else 0
+        frames.append(make_frame(1, bpp, width, height, natural(rng, 4 * width, height, noise=12, edges=edges)))
+    return frames
+
+
+# Noise over the first three fifths of each slice's line overruns the
+# line's budget, and noise over the last two fifths leaves it unspent
+# until late in the line.
+def budget_image(rng, width, height, noise_first):
+    image = []
+    for y in range(height):
+        row = []
+        for x in range(4 * width):
+            j = (x % (2 * width)) // 2
+            if (j < width * 3 // 5) == noise_first:
+                row.append(tuple(rng.randrange(1024) for _ in range(3)))
+            else:
+                row.append((400 + y, 512, 600))
+        image.append(row)
+    return image
+
+
+def case_budget(rng):
+    return [
+        make_frame(1, 8, 160, 2, budget_image(rng, 160, 2, True)),
+        make_frame(1, 12, 160, 2, budget_image(rng, 160, 2, False)),
+    ]
+
+
 @dataclass
 class Case:
     name: str
@@ -221,6 +263,8 @@ CASES = [
     Case("short", case_short, "Short odd line width"),
     Case("overflow", case_overflow, "Full-range noise meant to overflow the rate buffer", True),
     Case("reset", case_reset, "Two identical frames for the reset tests"),
+    Case("narrow", case_narrow, "Lines of one to ten pairs and frames of one line"),
+    Case("budget", case_budget, "Lines far over and far under their bit budget"),
 ]
 
 
@@ -323,7 +367,11 @@ def readme(built):
             f"{frame.settings.compress}/{frame.settings.bpp_register}/"
             f"{frame.settings.line_register}/{frame.settings.frame_register}"
             for frame in item.frames)
-        rows.append((item.case.name, settings, item.case.purpose))
+
+        # Long frame lists go on continuation rows, whose first cell is blank
+        wrapped = textwrap.wrap(settings, 40)
+        rows.append((item.case.name, wrapped[0], item.case.purpose))
+        rows += [("", more, "") for more in wrapped[1:]]
     lines += table(rows)
 
     lines += [
@@ -438,10 +486,13 @@ def main():
         print(f"PASS {len(outputs)} files match")
         return 0
 
-    for path, text in outputs.items():
+    # Files that already match are left alone, so that runs reading them are
+    # not disturbed
+    stale = stale_files(outputs)
+    for path in stale:
         path.parent.mkdir(exist_ok=True)
-        path.write_text(text)
-    print(f"wrote {len(outputs)} files")
+        path.write_text(outputs[path])
+    print(f"wrote {len(stale)} of {len(outputs)} files")
     return 0
 
 
