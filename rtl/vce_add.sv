@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // vce_add.sv
-// Parallel-prefix adder for the reconstruction loop
+// Sklansky parallel-prefix adder
 // ----------------------------------------------------------------------
 
 module vce_add #(

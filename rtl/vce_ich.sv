@@ -33,28 +33,11 @@ module vce_ich #(
 
   localparam int N = ICH_ENTRIES;
 
-  // |v - e| - 1 and v != e of one component
-  function automatic logic [11:0] component_excess(input logic [10:0] value, input logic [10:0] entry);
-    logic [11:0] down;
-    logic [11:0] up;
-    down = {1'b0, value} + {1'b1, ~entry};
-    up   = ~(down + 12'd1);
-    if (!down[11])
-      return {1'b1, down[10:0]};
-    else if (!up[11])
-      return {1'b1, up[10:0]};
-    else
-      return 12'd0;
-  endfunction
-
-  // Smallest step whose half-width covers the pixel in every component
-  function automatic logic [3:0] pixel_level(input logic [31:0] value, input logic [31:0] entry);
-    logic [11:0] excess;
-    logic [3:0]  level;
-    excess = component_excess({1'b0, value[31:22]}, {1'b0, entry[31:22]})
-           | component_excess(value[21:11], entry[21:11])
-           | component_excess(value[10:0], entry[10:0]);
-    level = {3'd0, excess[11]};
+  // Smallest step whose half-width covers every component, from the OR
+  // of |v - e| - 1 over the components
+  function automatic logic [3:0] pixel_level(input logic differs, input logic [10:0] excess);
+    logic [3:0] level;
+    level = {3'd0, differs};
     for (int i = 0; i < 11; i++) begin
       if (excess[i])
         level = 4'(i + 2);
@@ -87,25 +70,24 @@ module vce_ich #(
   logic [31:0] incoming_right;
   logic        apply;
   logic        s4_valid;
-  logic        s5_valid;
+  logic [2:0]  take_recent;
 
+  // The source of pair p - 3 is decoded a cycle ahead into its own
+  // registers. The shared S5 valid drives the whole line buffer select and
+  // arrived too late for the distances.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s4_valid <= 1'b0;
-      s5_valid <= 1'b0;
+      s4_valid    <= 1'b0;
+      take_recent <= 3'b100;
     end else begin
-      s4_valid <= s3_valid;
-      s5_valid <= s4_valid;
+      s4_valid    <= s3_valid;
+      take_recent <= {!s3_valid && !s4_valid, s3_valid ^ s4_valid, s3_valid && s4_valid};
     end
   end
 
-  always_comb begin
-    case (2'(s4_valid) + 2'(s5_valid))
-      2'd0:    incoming = recent_2;
-      2'd1:    incoming = recent_1;
-      default: incoming = recent_0;
-    endcase
-  end
+  assign incoming = ({64{take_recent[0]}} & recent_0)
+                  | ({64{take_recent[1]}} & recent_1)
+                  | ({64{take_recent[2]}} & recent_2);
 
   assign incoming_left  = incoming[31:0];
   assign incoming_right = incoming[63:32];
@@ -115,7 +97,8 @@ module vce_ich #(
   // Distances (S3)
   // ====================================================================
 
-  logic [31:0] pixel [2];
+  logic [31:0] pixel     [2];
+  logic [31:0] candidate [N+2];
   logic [3:0]  level_entry [2][N];
   logic [3:0]  level_left  [2];
   logic [3:0]  level_right [2];
@@ -123,12 +106,63 @@ module vce_ich #(
   assign pixel[0] = s3_left;
   assign pixel[1] = s3_right;
 
+  for (genvar i = 0; i < N; i++) begin : g_candidate
+    assign candidate[i] = entry_value[i];
+  end
+
+  assign candidate[N]     = incoming_left;
+  assign candidate[N + 1] = incoming_right;
+
+  // Both differences of a component are formed side by side on prefix
+  // adders. A subtraction followed by a negation maps to two ripple chains
+  // in series, which did not fit the cycle.
   for (genvar x = 0; x < 2; x++) begin : g_distance
-    for (genvar i = 0; i < N; i++) begin : g_entry
-      assign level_entry[x][i] = pixel_level(pixel[x], entry_value[i]);
+    for (genvar i = 0; i < N + 2; i++) begin : g_entry
+      logic [10:0] excess  [3];
+      logic [2:0]  differs;
+      logic [3:0]  level_of;
+
+      for (genvar part = 0; part < 3; part++) begin : g_component
+        localparam int W   = (part == 0) ? 10 : 11;
+        localparam int LSB = (part == 0) ? 22 : ((part == 1) ? 11 : 0);
+
+        logic [W-1:0] value_over;
+        logic [W-1:0] entry_over;
+        logic         value_greater;
+        logic         entry_greater;
+        logic [W-1:0] distance_less;
+
+        vce_add #(.WIDTH(W)) u_value_over (
+          .x         (pixel[x][LSB +: W]),
+          .y         (~candidate[i][LSB +: W]),
+          .carry_in  (1'b0),
+          .sum       (value_over),
+          .carry_out (value_greater)
+        );
+
+        vce_add #(.WIDTH(W)) u_entry_over (
+          .x         (candidate[i][LSB +: W]),
+          .y         (~pixel[x][LSB +: W]),
+          .carry_in  (1'b0),
+          .sum       (entry_over),
+          .carry_out (entry_greater)
+        );
+
+        assign distance_less = ({W{value_greater}} & value_over) | ({W{entry_greater}} & entry_over);
+        assign excess[part]  = 11'(distance_less);
+        assign differs[part] = value_greater | entry_greater;
+      end
+
+      assign level_of = pixel_level(|differs, excess[0] | excess[1] | excess[2]);
+
+      if (i < N) begin : g_held
+        assign level_entry[x][i] = level_of;
+      end else if (i == N) begin : g_left
+        assign level_left[x] = level_of;
+      end else begin : g_right
+        assign level_right[x] = level_of;
+      end
     end
-    assign level_left[x]  = pixel_level(pixel[x], incoming_left);
-    assign level_right[x] = pixel_level(pixel[x], incoming_right);
   end
 
   // ====================================================================

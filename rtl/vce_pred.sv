@@ -261,10 +261,15 @@ module vce_pred (
   // Pair at S4
   // ====================================================================
 
-  // Neighbour sources, one-hot
-  logic       from_near;
-  logic       from_near_first;
-  logic       from_near_far;
+  // Neighbour sources, one-hot. The near sources are split by whether
+  // the recent pairs shift in S4, so that the shared S5 valid with its
+  // large fanout does not select them.
+  logic       from_near_moved;
+  logic       from_near_held;
+  logic       from_first_moved;
+  logic       from_first_held;
+  logic       from_far_moved;
+  logic       from_far_held;
   logic       from_end;
   logic       from_even;
   logic       from_even_first;
@@ -273,9 +278,12 @@ module vce_pred (
   logic [2:0] last_j_s4;
 
   always_ff @(posedge clk) begin
-    from_near        <= short_s3;
-    from_near_first  <= short_s3 && s3_first_line;
-    from_near_far    <= short_s3 && !s3_first_line;
+    from_near_moved  <= short_s3 && s4_valid;
+    from_near_held   <= short_s3 && !s4_valid;
+    from_first_moved <= short_s3 && s3_first_line && s4_valid;
+    from_first_held  <= short_s3 && s3_first_line && !s4_valid;
+    from_far_moved   <= short_s3 && !s3_first_line && s4_valid;
+    from_far_held    <= short_s3 && !s3_first_line && !s4_valid;
     from_end         <= !short_s3 && !s3_j[0] && s3_last_line;
     from_even        <= !short_s3 && !s3_j[0] && !s3_last_line;
     from_even_first  <= !short_s3 && !s3_j[0] && !s3_last_line && s3_first_line;
@@ -309,40 +317,40 @@ module vce_pred (
   // ====================================================================
 
   // Pair p - W is at recent[W - 1], or at recent[W - 2] while p - 1 is
-  // still in the loop. The line length selects first, because s5_valid
-  // arrives late and drives the shift of every recent pair.
+  // still in the loop.
   logic [63:0] near_held;
   logic [63:0] near_moved;
   logic [31:0] far_held;
   logic [31:0] far_moved;
-  logic [63:0] near;
-  logic [31:0] far_right;
 
   assign near_held  = recent[4'(last_j_s4)];
   assign near_moved = recent[4'(last_j_s4 - 3'd1)];
   assign far_held   = recent[4'(last_j_s4) + 4'd1][63:32];
   assign far_moved  = recent[4'(last_j_s4)][63:32];
-  assign near       = s5_valid ? near_moved : near_held;
-  assign far_right  = s5_valid ? far_moved : far_held;
 
-  assign s4_above_left   = ({32{from_near}} & near[31:0])
-                         | ({32{from_end}}  & line_end[31:0])
-                         | ({32{from_even}} & word[0])
-                         | ({32{from_odd}}  & word[2]);
-  assign s4_above_right  = ({32{from_near}} & near[63:32])
-                         | ({32{from_end}}  & line_end[63:32])
-                         | ({32{from_even}} & word[1])
-                         | ({32{from_odd}}  & word[3]);
-  assign s4_corner_left  = ({32{from_near_first}}  & near[31:0])
-                         | ({32{from_near_far}}    & far_right)
+  assign s4_above_left   = ({32{from_near_moved}} & near_moved[31:0])
+                         | ({32{from_near_held}}  & near_held[31:0])
+                         | ({32{from_end}}        & line_end[31:0])
+                         | ({32{from_even}}       & word[0])
+                         | ({32{from_odd}}        & word[2]);
+  assign s4_above_right  = ({32{from_near_moved}} & near_moved[63:32])
+                         | ({32{from_near_held}}  & near_held[63:32])
+                         | ({32{from_end}}        & line_end[63:32])
+                         | ({32{from_even}}       & word[1])
+                         | ({32{from_odd}}        & word[3]);
+  assign s4_corner_left  = ({32{from_first_moved}} & near_moved[31:0])
+                         | ({32{from_first_held}}  & near_held[31:0])
+                         | ({32{from_far_moved}}   & far_moved)
+                         | ({32{from_far_held}}    & far_held)
                          | ({32{from_end}}         & word[3])
                          | ({32{from_even_first}}  & word[0])
                          | ({32{from_even_before}} & word_before)
                          | ({32{from_odd}}         & word[1]);
-  assign s4_corner_right = ({32{from_near}} & near[31:0])
-                         | ({32{from_end}}  & line_end[31:0])
-                         | ({32{from_even}} & word[0])
-                         | ({32{from_odd}}  & word[2]);
+  assign s4_corner_right = ({32{from_near_moved}} & near_moved[31:0])
+                         | ({32{from_near_held}}  & near_held[31:0])
+                         | ({32{from_end}}        & line_end[31:0])
+                         | ({32{from_even}}       & word[0])
+                         | ({32{from_odd}}        & word[2]);
   assign s4_line_start   = s4_line0 ? FIRST_LEFT : s4_above_left;
 
   // ====================================================================

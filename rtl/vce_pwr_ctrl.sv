@@ -219,8 +219,23 @@ module vce_pwr_ctrl (
     logic [1:0] discard_ready;
     logic [1:0] ready_next;
 
-    assign skew_room[0]  = skew_next < 8'sd64;
-    assign skew_room[1]  = skew_next > -8'sd64;
+    // Skew room is compared on the registered skew for each step, and the
+    // late pixel valid only selects the result. A start forces ready low in
+    // a frame, so its reset of the skew needs no case here.
+    logic [2:0] lead_room;
+    logic [2:0] lag_room;
+
+    assign lead_room = {skew < 8'sd65, skew < 8'sd63, skew < 8'sd64};
+    assign lag_room  = {skew > -8'sd63, skew > -8'sd65, skew > -8'sd64};
+
+    always_comb begin
+        case (frame_pair)
+            2'b01:   skew_room = {lag_room[1], lead_room[1]};
+            2'b10:   skew_room = {lag_room[2], lead_room[2]};
+            default: skew_room = {lag_room[0], lead_room[0]};
+        endcase
+    end
+
     assign discard_ready = {2{!shadow_enable}} | (pix_valid & ~pix_sof & ~ready);
 
     always_comb begin
@@ -259,14 +274,13 @@ module vce_pwr_ctrl (
         end
     end
 
-    // Pair data is not reset
+    // The data registers load on every cycle, so that they have no enable
+    // and are placed at the pins. The slice reads in_data only with
+    // in_valid, and the value between pairs is not used. Pair data is not
+    // reset.
     always_ff @(posedge clk) begin
-        if (frame_pair[0]) begin
-            in_data0 <= pix_data[0];
-        end
-        if (frame_pair[1]) begin
-            in_data1 <= pix_data[1];
-        end
+        in_data0 <= pix_data[0];
+        in_data1 <= pix_data[1];
     end
 
     // ------------------------------------------------------------------

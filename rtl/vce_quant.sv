@@ -87,10 +87,17 @@ module vce_quant #(
   assign hit_s4[0] = hit_left;
   assign hit_s4[1] = hit_right;
 
+  // Step decode
   assign rc_step_take = s4_valid;
-  assign unit_s4      = 13'd1 << rc_step;
-  assign mask_s4      = 12'(unit_s4 - 13'd1);
-  assign half_s4      = 12'(unit_s4 >> 1);
+
+  for (genvar i = 0; i < 13; i++) begin : g_unit
+    assign unit_s4[i] = (rc_step == 4'(i));
+  end
+
+  for (genvar i = 0; i < 12; i++) begin : g_mask
+    assign mask_s4[i] = (rc_step > 4'(i));
+    assign half_s4[i] = (rc_step == 4'(i + 1));
+  end
 
   // A line of one pair predicts each pixel from the pixel above, which
   // is the same pixel of the previous pair and so comes from the loop.
@@ -201,7 +208,8 @@ module vce_quant #(
       logic [W-1:0]  b;
       logic [W-1:0]  c;
       logic [W-1:0]  slope;
-      logic [12:0]   value_slope;
+      logic          c_ge_b;
+      logic          b_ge_c;
       logic [12:0]   value_half;
       logic [12:0]   value_less;
       logic [12:0]   high_0;
@@ -216,29 +224,90 @@ module vce_quant #(
       logic [W-1:0]  rebuilt_b;
       logic [W-1:0]  early;
       logic [12:0]   t_plane_base;
+      logic [W-1:0]  order_unused;
+      logic [11:0]   low_unused;
+      logic          half_unused;
+      logic          plane_unused;
+      logic          carry_less;
+      logic [12:0]   save_sum;
+      logic [12:0]   save_major;
+      logic [12:0]   plane_sum;
+      logic [12:0]   plane_major;
 
-      assign value       = pixel_s4[x][LSB +: W];
-      assign b           = above[x][LSB +: W];
-      assign c           = corner[x][LSB +: W];
-      assign slope       = b - c;
-      assign value_slope = 13'(value) + 13'(c) - 13'(b);
+      assign value = pixel_s4[x][LSB +: W];
+      assign b     = above[x][LSB +: W];
+      assign c     = corner[x][LSB +: W];
 
-      // The step arrives late in S4, so every term below takes it through
-      // one carry chain at most. v - h stands for v + h - 2^k above bit k.
-      assign value_half   = 13'(value) + 13'(half_s4);
-      assign value_less   = 13'(value) - 13'(half_s4);
-      assign t_plane_base = value_slope + 13'(half_s4);
-      assign high_0       = value_half & ~{1'b0, mask_s4};
-      assign high_1       = value_less & ~{1'b0, mask_s4};
-      assign floor_1      = value_less[12];
-      assign base_0       = (high_0 > 13'(M)) ? M : high_0[W-1:0];
-      assign base_1       = floor_1 ? '0 : ((high_1 > 13'(M)) ? M : high_1[W-1:0]);
-      assign split_bit    = |(value_half & unit_s4);
+      // Predictor terms
+      vce_add #(.WIDTH(W)) u_slope (
+        .x         (b),
+        .y         (~c),
+        .carry_in  (1'b1),
+        .sum       (slope),
+        .carry_out (b_ge_c)
+      );
+
+      vce_add #(.WIDTH(W)) u_c_ge_b (
+        .x         (c),
+        .y         (~b),
+        .carry_in  (1'b1),
+        .sum       (order_unused),
+        .carry_out (c_ge_b)
+      );
+
+      // Every term below takes the late step through one prefix adder at
+      // most. v - h stands for v + h - 2^k above bit k.
+      vce_add #(.WIDTH(13)) u_value_half (
+        .x         (13'(value)),
+        .y         (13'(half_s4)),
+        .carry_in  (1'b0),
+        .sum       (value_half),
+        .carry_out (half_unused)
+      );
+
+      vce_add #(.WIDTH(12)) u_value_less (
+        .x         (12'(value)),
+        .y         (~half_s4),
+        .carry_in  (1'b1),
+        .sum       (value_less[11:0]),
+        .carry_out (carry_less)
+      );
+
+      assign value_less[12] = !carry_less;
+
+      // v + c - b + h, carry-save ahead of one prefix adder
+      assign save_sum    = 13'(value) ^ 13'(c) ^ ~13'(b);
+      assign save_major  = (13'(value) & 13'(c)) | ((13'(value) | 13'(c)) & ~13'(b));
+      assign plane_sum   = save_sum ^ {save_major[11:0], 1'b0} ^ 13'(half_s4);
+      assign plane_major = (save_sum & {save_major[11:0], 1'b0}) | ((save_sum | {save_major[11:0], 1'b0}) & 13'(half_s4));
+
+      vce_add #(.WIDTH(13)) u_plane_base (
+        .x         (plane_sum),
+        .y         ({plane_major[11:0], 1'b0}),
+        .carry_in  (1'b1),
+        .sum       (t_plane_base),
+        .carry_out (plane_unused)
+      );
+
+      assign high_0    = value_half & ~{1'b0, mask_s4};
+      assign high_1    = value_less & ~{1'b0, mask_s4};
+      assign floor_1   = value_less[12];
+      assign base_0    = (|high_0[12:W]) ? M : high_0[W-1:0];
+      assign base_1    = floor_1 ? '0 : ((|high_1[11:W]) ? M : high_1[W-1:0]);
+      assign split_bit = |(value_half & unit_s4);
 
       // Adding h flips bit k - 1 of the low k bits
       assign value_low = (12'(value) & mask_s4) ^ half_s4;
       assign b_low     = b & mask_s4[W-1:0];
-      assign carry_b   = (value_low >= 12'(b_low));
+
+      vce_add #(.WIDTH(12)) u_carry_b (
+        .x         (value_low),
+        .y         (~12'(b_low)),
+        .carry_in  (1'b1),
+        .sum       (low_unused),
+        .carry_out (carry_b)
+      );
+
       assign rebuilt_b = carry_b ? (base_0 | b_low) : (base_1 | (floor_1 ? '0 : b_low));
       assign early     = hit_s4[x] ? stored[x][LSB +: W] : rebuilt_b;
 
@@ -259,8 +328,8 @@ module vce_quant #(
         b_s5            <= b;
         c_s5            <= c;
         slope_s5        <= slope;
-        c_ge_b_s5       <= (c >= b);
-        c_le_b_s5       <= (c <= b);
+        c_ge_b_s5       <= c_ge_b;
+        c_le_b_s5       <= b_ge_c;
         value_half_s5   <= value_half;
         split_bit_s5    <= split_bit;
         t_plane_base_s5 <= t_plane_base;
