@@ -59,7 +59,7 @@
   "platform": "sky130hd",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["flow/vce_top.func.sdc", "flow/vce_top.shift.sdc"]
+    "sdc": ["flow/vce_top.func.sdc"]
   },
   "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -118,7 +118,7 @@ Table 1. First review
 ===============
 
 The second set of cases is listed in table 2. Each held against the
-plan, and each fix is part of the specification from its first issue.
+plan, and each fix is part of the specification from its first version.
 
 Table 2. Second review
 

@@ -477,7 +477,7 @@ them before they are written in the same frame.
 
 ``ICH_ENTRIES`` is set after the first synthesis so that the block comes
 nearest 37,000 cells. The first flow synthesis with 16 entries gave
-100,159 cells (run ``synth-ich16`` in runs/README.rst), and a front with 8
+100,159 cells (flow run 1 in runs/README.rst), and a front with 8
 entries is about 7,700 cells smaller per slice than with 16. Even the
 smallest allowed history leaves the block far above the planned size, so
 ``ICH_ENTRIES`` is 8 and the index is 3 bits. The history is about 60% of

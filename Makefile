@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build targets of Banian-VCE
+# ----------------------------------------------------------------------
+
+NUM_CORES ?= 8
+BUILD     := build/flow
+STAMPS    := $(BUILD)/stamps
+VIEWS     := $(BUILD)/views
+RESULTS   := $(BUILD)/results/sky130hd/vce_top/base
+PYTHON    ?= python3
+
+# Yosys's abc hangs under a long TMPDIR when TERM is unset, as in CI.
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: all synth floorplan place trial-cts flow-ci check-floorplan check-early clock-report clean-flow FORCE
+
+all: place
+
+# ----------------------------------------------------------------------
+# SRAM views for the flow
+# ----------------------------------------------------------------------
+
+SRAM     := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+# The kit's LEF has no antenna values on the SRAM inputs, so the flow would
+# never protect them. Each input gets the gate area of a small buffer.
+$(VIEWS)/$(SRAM).lef: $(SRAM_DIR)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# The 0.04 ns slew limit on the address and mask pins stops repair_design,
+# since no cell meets it. The SDC holds those pins instead.
+$(VIEWS)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+SRAM_VIEWS := $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+
+# ----------------------------------------------------------------------
+# Stage inputs by content
+# ----------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs changes, whatever their dates.
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_DIRS  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
+RTL_FILES += $(sort $(wildcard $(addsuffix /*.svh,$(RTL_DIRS)) $(addsuffix /*.vh,$(RTL_DIRS))))
+
+SYNTH_INPUTS     := design.json $(RTL_FILES) flow/config.mk flow/vce_top.func.sdc $(SRAM_VIEWS)
+FLOORPLAN_INPUTS := $(addprefix flow/scripts/,pins.tcl macros.tcl scan_replace.tcl tapcell.tcl clock_root.tcl pdn.tcl fastroute.tcl)
+PLACE_INPUTS     := $(addprefix flow/scripts/,post_global_place.tcl spares.tcl scan_stitch.tcl placement_padding.tcl supply_connect.tcl)
+CTS_INPUTS       := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl placement_padding.tcl) flow/vce_top.func.sdc
+
+define stage_hash
+$(STAMPS)/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_hash,synth,$(SYNTH_INPUTS)))
+$(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stage_hash,place,$(PLACE_INPUTS)))
+$(eval $(call stage_hash,cts,$(CTS_INPUTS)))
+
+# ----------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sha
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sha
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+trial-cts: $(STAMPS)/cts.done
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# Both modes are checked before the target fails.
+check-floorplan: $(STAMPS)/place.done
+	status=0; \
+	for mode in func shift; do \
+		CHECK_ODB=$(RESULTS)/3_place.odb CHECK_MODE=$$mode \
+			openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-early: $(STAMPS)/place.done
+	signoff run signoff/vce_top.toml --early $(RESULTS)/3_place.odb
+
+clock-report: $(STAMPS)/cts.done
+	status=0; \
+	for mode in func shift; do \
+		CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_MODE=$$mode \
+			openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Four-state reset simulation of the synthesized netlist
+include scripts/reset_xsim/reset_xsim.mk
+
+check-reset-x: $(STAMPS)/synth.done
+
+# The placement check, early sign-off and reset simulation each run when
+# another fails.
+flow-ci:
+	$(MAKE) --no-print-directory -k check-floorplan check-early check-reset-x
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,262 @@
+.. ----------------------------------------------------------------------
+.. floorplan.rst
+.. Floorplan, power grid and clocking of vce_top
+.. ----------------------------------------------------------------------
+
+=====================================
+Banian-VCE floorplan and clocking
+=====================================
+
+1 Die
+=====
+
+vce_top is placed flat on a rectangular die with a core inset of about
+10 um on every side. The die is sized so that the standard cells after
+placement (scan flip-flops, taps, spares and port buffers included) and the
+ten SRAM macros fill 46% of the core, at an aspect ratio of 1.6:1.
+
+The sizing rule is given in table 1. A is the placed standard-cell area,
+M the macro area and C the core area.
+
+Table 1. Die sizing
+
+================================ =====================================
+Quantity                         Value
+================================ =====================================
+SRAM macro                       683.1 um x 416.54 um, 0.2845 mm2
+M, ten macros                    2.845 mm2
+C                                (A + M) / 0.46
+Core width, height               sqrt(1.6 C), sqrt(C / 1.6)
+Die                              core plus 10.12 um (x) and 10.88 um (y)
+================================ =====================================
+
+The first placement (run 3) was made on an estimated die of 3450 um x
+2160 um, from an expected 0.55 mm2 of placed cells. It held A = 1.098 mm2
+after placement, so the die was sized again from that area, as given in
+table 2.
+
+Table 2. Die from the placed area of run 3
+
+================================ =====================================
+Quantity                         Value
+================================ =====================================
+A, run 3                         1.098 mm2 (100,159 cells synthesized)
+C = (A + M) / 0.46               8.573 mm2
+Core                             3703.46 um x 2314.72 um
+                                 (8,051 sites x 851 rows)
+Die                              3723.70 um x 2336.48 um, 1.594:1
+================================ =====================================
+
+The RTL shrank after run 3, and run 5 placed 0.941 mm2 of cells on this
+die, 44.2% with the macros. The die is fixed from the placed area of the
+RTL at freeze, so it moves with the RTL until then. The macro rows need a core of about 3100 um x
+2040 um whatever the cell area, which sets the smallest die.
+
+2 Macros
+========
+
+The line buffers of a slice are a row of four macros, word 0 at the west
+end, so the 128-bit word of two pairs spans the row. The rows lie along
+the north (slice 1) and south (slice 0) edges of the core with their data
+pins facing the logic in the middle band, so the flip-flops that capture
+the read data sit at the pins. The rate buffers lie in the middle band east
+of the clock root, either side of the centre line, with their write ports
+facing the channel between them. The rules are given in table 3.
+
+Table 3. Macro placement rules
+
+================================ =====================================
+Rule                             Value
+================================ =====================================
+Slice 1 line buffers             north row, R0, data pins south
+Slice 0 line buffers             south row, MX, data pins north
+Slice 1 rate buffer              above the centre line, R0
+Slice 0 rate buffer              below the centre line, MX
+Channel west of each macro       60 um (address and control pins)
+Centre gap of each row           120 um (clock trunk)
+Row to core edge                 20 um at least (port 1 tie-offs)
+Rate buffer channel              250 um
+Rate buffer west edge            150 um east of the die centre
+Halo (hard placement blockage)   10 um on every side
+Macro top edge                   0.8 um above a multiple of 6.9 um
+================================ =====================================
+
+The top-edge rule comes from global routing at the macro pins: top edges
+0.8 um above a multiple of 6.9 um routed, while 2.5 and 3.6 um overflowed.
+Each top edge is therefore rounded down to that grid. The channels between line buffers
+carry soft blockages, so that only repair buffers are placed there, because
+logic packed into such channels overflowed global routing at their mouths.
+
+The resulting places, from the floorplan of run 5, are given in table 4.
+place_macro moves each macro onto its placement grid after the rounding,
+by up to 0.33 um, so the north row ends 19.87 um below the core edge.
+
+Table 4. Macro places (lower left corner of the bounding box, um)
+
+========================================== ====== ======== ========
+Instance (u_macro inside)                  Orient x        y
+========================================== ====== ======== ========
+u_slice1.u_front.u_pred.u_linebuf_0        R0     376.35   1889.19
+u_slice1.u_front.u_pred.u_linebuf_1        R0     1118.79  1889.19
+u_slice1.u_front.u_pred.u_linebuf_2        R0     1921.95  1889.19
+u_slice1.u_front.u_pred.u_linebuf_3        R0     2665.31  1889.19
+u_slice1.u_ratebuf.u_ram                   R0     2012.11  1295.55
+u_slice0.u_ratebuf.u_ram                   MX     2012.11  626.43
+u_slice0.u_front.u_pred.u_linebuf_0        MX     376.35   32.79
+u_slice0.u_front.u_pred.u_linebuf_1        MX     1118.79  32.79
+u_slice0.u_front.u_pred.u_linebuf_2        MX     1921.95  32.79
+u_slice0.u_front.u_pred.u_linebuf_3        MX     2665.31  32.79
+========================================== ====== ======== ========
+
+3 Pins
+======
+
+Pins are placed by edge from the data flow. Pixel pins are on met3, and
+north pins on met2, at a spacing of two tracks or more. The groups are
+given in table 5, with H the die height and W the die width.
+
+Table 5. Pin placement
+
+=========================================== ======= ====================================
+Ports                                       Edge    Span
+=========================================== ======= ====================================
+pix0_*                                      west    H/4 +- 110 um
+pix1_*                                      west    3H/4 +- 110 um
+pkt_*                                       east    H/2 +- 260 um, inside the middle third
+clk_core                                    north   W/2, fixed, in the row's centre gap
+rst_core_n, scan_mode, scan_en, scan_in,    north   W/2 +- 50 um, in the centre gap
+scan_out
+clk_axi, rst_axi_n, axi_*                   north   from the east end of the north row
+                                                    plus 10 um to W - 20 um
+=========================================== ======= ====================================
+
+The AXI pins lie east of the north macro row, beside the register file and
+the clk_axi root, since the row leaves no other opening on the north edge
+of the east half.
+
+4 Placement
+===========
+
+Registers are kept out of the die corners by hard placement blockages of
+250 um x 250 um at the four core corners, and the taps that fall inside
+them are removed. Taps are placed every 14 um in every row, which keeps
+each cell within the 15 um tap distance.
+
+The three clock gates (u_clk_ctrl.u_gate_slice0, u_gate_slice1 and
+u_gate_pktz, cell u_icg) are fixed before placement at the die centre, two
+rows apart, with the slice 1 gate to the north and the slice 0 gate to the
+south.
+
+Global placement is timing driven at a target density of 0.55. The
+routability-driven mode is off, because its inflation passes took most of
+the placement time; congestion is judged by a global route of the placed
+design instead.
+
+Spare cells are added after global placement as clusters on a regular
+grid over the core outside the macros and keep-outs. A cluster holds two
+inv_2, nand2_2, nor2_2, a21oi_2, a22o_2, xor2_2, mux2_2 and one sdfrtp_1
+with a conb_1 tie, about 101 um2, and the grid pitch is chosen so that the
+clusters come to 2% of the cell area. Combinational spares have their
+inputs tied low and are dont_touch. Spare flip-flops are left free, take
+the clock and reset of the nearest flip-flop, and are stitched into the
+scan chains. Two more spare flip-flops are placed beside the clk_core
+flip-flops of u_regs (status capture and read data), on the ungated
+clk_core leaf.
+
+Scan flip-flops replace every flip-flop at the floorplan. After global
+placement the flip-flops, spares included, are sorted into eight columns
+of equal count from west to east, and each column is walked north to south
+in rows of 20 um, alternating direction, as chain k from scan_in[k] to
+scan_out[k]. The chains differ in length by one flip-flop at most, and no
+chain ends on the first stage of a reset synchronizer.
+
+5 Power grid
+============
+
+The grid is VDD and VSS with its pins on met5, where the chip's grid
+arrives. The straps are given in table 6.
+
+Table 6. Power straps
+
+=========== ======== ======== ========= =====================================
+Layer       Width    Pitch    Direction Connects
+=========== ======== ======== ========= =====================================
+met1        0.48 um  row      east      cell rails, to met4
+met4        1.6 um   38.64 um north     rails to met5
+met5        1.6 um   54.4 um  east      pins, met4 straps, SRAM rings
+=========== ======== ======== ========= =====================================
+
+The met4 pitch is below the 40 um of row that is left in each 60 um
+channel between line buffers, so that every cut row segment meets a strap
+of each net. The SRAM rings (vccd1, vssd1 on met3 and met4) are joined by
+the met5 straps that cross them. Signals are routed on met1 to met4 only.
+
+6 Clock distribution
+====================
+
+clk_core enters at the north pin in the centre gap of the north macro
+row. A clkbuf_16 40 um below the pin drives the trunk down the gap to the
+root at the die centre, where the three clock gates and a buf_8 for the
+ungated registers sit. The trunk net is not rebuffered. Below the root the
+tree builder builds one tree for each branch (the free branch,
+clk_slice0, clk_slice1 and clk_pktz), and one for clk_axi from its own pin
+at the north-east. Its buffers are clkbuf_8 and clkbuf_16, with 800 um
+between buffers on long wires.
+
+The SRAM clock pins are taken off their nets before the tree is built and
+put on the nearest leaf of their branch after it, because the tree
+builder gives macros a tree of their own, which clocked them early. The
+tree builder balances each branch alone, so clkbuf_8 stages (0.23 ns each
+at the slow corner) are then added at the root of each branch until its
+latest leaf is level with the slowest branch.
+
+The trial trees of runs 4 and 5 are given in table 7. Figures are the
+rising clock arrival at every flip-flop and SRAM clock pin, at
+ss_100C_1v60 and ff_n40C_1v95, with placement parasitics.
+
+Table 7. Trial clock trees
+
+=============== ======= ============= ============= ============= =============
+Clock           Corner  Insertion,    Skew,         Insertion,    Skew,
+                        run 4         run 4         run 5         run 5
+=============== ======= ============= ============= ============= =============
+clk_core        slow    5.266 ns      1.697 ns      5.199 ns      1.320 ns
+clk_core        fast    2.150 ns      0.745 ns      2.125 ns      0.564 ns
+clk_axi         slow    1.705 ns      0.139 ns      1.430 ns      0.065 ns
+clk_axi         fast    0.700 ns      0.083 ns      0.578 ns      0.035 ns
+=============== ======= ============= ============= ============= =============
+
+The clock gates see the clock 0.572 ns after the pin at the slow corner,
+within the 0.9 ns budget to the root. The gate takes 0.78 ns against its
+0.45 ns budget, and below it the slice trees need four clkbuf_16 levels
+for 4,763 sinks at 0.65 to 1.0 ns each, against 1.75 ns for spines and
+regional trees. clk_core therefore misses both limits at the slow corner.
+The met4 spines with large buffers every 0.8 mm are not built yet; the
+tree builder's H-tree stands in for them.
+
+7 Budgets
+=========
+
+The budgets are checked against the placements of runs 3 and 5 and the
+trial trees of runs 4 and 5 in table 8. Timing is at ss_100C_1v60 with
+ideal clocks and placement parasitics.
+
+Table 8. Budgets against runs
+
+====================================== ====================== ============================ =====
+Item                                   Budget                 Measured                     Run
+====================================== ====================== ============================ =====
+Reconstruction loop and history        setup slack 0          -4.59 ns (quantizer),        5
+search                                                        -4.91 ns (history search)    3
+Pixel input to first register          6.2 ns, within 200 um  -0.44 ns slack, 1538 um      5
+Last register to packet output         5.7 ns, within 200 um  +3.74 ns slack               5
+Line buffer read, falling edge         5.0 ns                 +1.54 ns slack               5
+Rate controller reserve                3 ns of setup slack    not measured
+Clock insertion delay                  3.1 ns (limit 3.5)     5.199 ns                     5
+Clock skew                             0.4 ns (limit 0.6)     1.320 ns                     5
+Spare cells                            2% of cell area        1.86% (151 clusters)         5
+====================================== ====================== ============================ =====
+
+The distance of the packet output registers from their pins was not
+measured apart from the pixel registers. Static IR drop and idle power are
+judged by sign-off and the power runs and are not derived here.

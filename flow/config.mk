@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------
+# config.mk
+# OpenROAD-flow-scripts settings for vce_top
+# ----------------------------------------------------------------------
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  ?= $(abspath $(FLOW_DIR)/..)
+DESIGN_JSON  ?= $(PROJECT_DIR)/design.json
+VIEWS_DIR    ?= $(PROJECT_DIR)/build/flow/views
+
+# ----------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME     = vce_top
+export DESIGN_NICKNAME = vce_top
+export PLATFORM        = sky130hd
+
+JSON_DIR     := $(dir $(abspath $(DESIGN_JSON)))
+DESIGN_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+DESIGN_INC   := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON))
+
+export VERILOG_FILES        = $(addprefix $(JSON_DIR),$(DESIGN_FILES))
+export VERILOG_INCLUDE_DIRS = $(addprefix $(JSON_DIR),$(DESIGN_INC))
+
+# The flow reads the functional SDC with the test pins left free.
+export SDC_FILE             = $(FLOW_DIR)/vce_top.func.sdc
+export FLOW_SDC_FILE        = $(SDC_FILE)
+export SDC_TEST_PINS        = free
+
+SRAM       = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# The SRAM views are run-time copies: the LEF with antenna gate area on
+# its inputs, the Liberty without the 0.04 ns pin slew limit.
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND  = slang
+export SYNTH_HIERARCHICAL  = 0
+
+# Adders are left to ABC, whose speed script restructures them for delay.
+# The delay mapping of ABC_AREA=1 gave 128,756 cells, above the size limit.
+export SYNTH_ARGS          = -noabc
+export ABC_AREA            = 0
+export ADDER_MAP_FILE     :=
+
+# ABC maps with the typical Liberty, and the slow corner needs about 1.95
+# times its delay. The 12.121 ns period less 0.36 ns of uncertainty, 0.6 ns
+# of derate, 0.3 ns of setup and about 1.5 ns of wire leaves 9.4 ns at the
+# slow corner, or 4.8 ns on the typical Liberty. At 6.2 ns, run 5 kept
+# ripple chains of maj3_1 that missed by up to 4.6 ns after placement.
+export ABC_CLOCK_PERIOD_IN_PS = 4800
+
+# Enable flops would become sedfxtp under scan, which costs 0.4 ns a path.
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Sized from the placed area of run 3 at 46% and 1.6:1, as derived in
+# Banian-VCE floorplan and clocking, section 1.
+export DIE_AREA  = 0 0 3723.70 2336.48
+export CORE_AREA = 10.12 10.88 3713.58 2325.60
+
+# The floorplan's own setup repair spent over ten minutes on the reset
+# and enable nets before any buffering, so it only strips ABC's buffers.
+export REMOVE_ABC_BUFFERS    = 1
+
+export FOOTPRINT_TCL         = $(FLOW_DIR)/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/scripts/macros.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scripts/scan_replace.tcl
+export TAPCELL_TCL           = $(FLOW_DIR)/scripts/tapcell.tcl
+export POST_TAPCELL_TCL      = $(FLOW_DIR)/scripts/clock_root.tcl
+export PDN_TCL               = $(FLOW_DIR)/scripts/pdn.tcl
+
+export MACRO_HALO            = 10
+export MACRO_CHANNEL         = 60
+export MACRO_EDGE_GAP        = 20
+export CENTRE_GAP            = 120
+export RATEBUF_OFFSET        = 150
+export RATEBUF_CHANNEL       = 250
+export CORNER_KEEPOUT        = 250
+
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export FASTROUTE_TCL         = $(FLOW_DIR)/scripts/fastroute.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+
+# Routability-driven passes took most of the placement time, so congestion
+# is judged by a global route of the placed design instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/placement_padding.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/supply_connect.tcl
+export TIE_SEPARATION         = 20
+
+# Left to itself buffer_ports chose clkdlybuf4s15_1, a delay cell, which
+# cost the port paths 0.5 to 0.8 ns.
+export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/clock_trunk.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.15
+
+# A clkbuf_4 stage driving 0.34 pF took 1.26 ns with a 1.1 ns slew at the
+# slow corner in the first trial tree, so the tree uses the larger two.
+export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_BUF_DISTANCE       = 800
+
+# ----------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/placement_padding.tcl
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# The stage reports took minutes each on the unbuffered netlist. Slack and
+# clock figures come from the project's check and clock report instead.
+export SKIP_REPORT_METRICS    = 1

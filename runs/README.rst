@@ -1,0 +1,29 @@
+.. ----------------------------------------------------------------------
+.. README.rst
+.. Flow runs of vce_top and their figures
+.. ----------------------------------------------------------------------
+
+==================
+vce_top flow runs
+==================
+
+Each run that decided something has a record in this folder. The runs
+are listed in table 1. Slack is at ss_100C_1v60 with ideal clocks and
+placement parasitics, from the placed database. Overflow and DRC count
+need global and detailed routing, which no run has reached yet. Every run
+was made on an uncommitted tree over commit 7f9a877, with the RTL as it
+stood at the time.
+
+Table 1. Runs
+
+==== ============================ ================= ======== ========== ======= ======== ===== ================================ =========
+Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    Overflow DRC   Area                             Commit
+==== ============================ ================= ======== ========== ======= ======== ===== ================================ =========
+1    01_synthesis_recipe          synthesis         n/a      n/a        n/a     n/a      n/a   102,568 to 128,756 cells         7f9a877+
+2    02_first_floorplan           floorplan, failed n/a      n/a        n/a     n/a      n/a   100,159 cells                    7f9a877+
+3    03_placement_first_die       detailed place    -4.91    -5557.7    +0.50   not run  n/a   1.098 mm2 cells, 53.8%           7f9a877+
+4    04_trial_clock_tree          trial tree        -4.91    -5557.7    n/a     not run  n/a   insertion 5.266 ns, skew 1.697   7f9a877+
+5    05_flow_ci_resized_die       detailed place,   -4.59    -5047.9    +0.42   not run  n/a   0.941 mm2 cells, 44.2%,          7f9a877+
+                                  trial tree                                                   insertion 5.199 ns, skew 1.320
+6    06_checks_on_bad_input       checks only       n/a      n/a        n/a     n/a      n/a   n/a                              7f9a877+
+==== ============================ ================= ======== ========== ======= ======== ===== ================================ =========

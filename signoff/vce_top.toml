@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------
+# vce_top.toml
+# Sign-off configuration of the vce_top implementation
+# ----------------------------------------------------------------------
+
+include = "signoff/vce_top.limits.toml"
+design  = "design.json"
+
+# clk_axi is divided by two from the source of clk_core outside the block,
+# so the two rise together and their crossings are timed by STA.
+related_clocks = [["clk_core", "clk_axi"]]
+
+# ----------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/flow/results/sky130hd/vce_top/base/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/vce_top/base/6_final.odb"
+gds   = "build/flow/results/sky130hd/vce_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/vce_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/vce_top.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The layout is made with the flow's copy of the LEF, which adds antenna
+# gate area to every input pin.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these inputs to 0.04 ns, the edge of its characterized table, which no sky130hd driver meets"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each released through a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "scan_mode routes the reset ports straight to every flop, and the tester holds them inactive while it shifts"
+
+# ----------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement"
