@@ -1042,6 +1042,7 @@ module vce_tb;
     run_case_after_reset("short");
     run_case_after_reset("narrow");
     run_case_after_reset("budget");
+    run_case_after_reset("distance");
   endtask
 
   // Discarded words are flagged in the trailer and in STATUS

@@ -245,6 +245,60 @@ def case_budget(rng):
     ]
 
 
+def rgb_of(value):
+    y, co, cg = value[0], value[1] - 1024, value[2] - 1024
+    t = y - (cg >> 1)
+    green = cg + t
+    blue = t - (co >> 1)
+    red = blue + co
+    colour = (red, green, blue)
+    return colour if all(0 <= part <= 1023 for part in colour) else None
+
+
+# Distance in one component from the right pixel of pair p - 3, around the
+# half-widths of steps 8 to 10
+DISTANCES = (257, 512, 384, 129, 128, 256, 300, 511, 258, 500)
+DISTANCE_NOISE_PAIRS = 760
+
+
+# Noise at BPP 8 takes about 660 pairs to raise the step to 8, because
+# the staging force holds the step at 12 for much of the way. Each probe is
+# placed after the model is rerun, since it changes every later pair.
+def case_distance(rng):
+    width, height = 400, 2
+    image = [[(400 + y, 512, 600)] * (4 * width) for y in range(height)]
+    for lane in range(2):
+        for p in range(DISTANCE_NOISE_PAIRS):
+            y, j = divmod(p, width)
+            for x in (2 * j, 2 * j + 1):
+                image[y][2 * width * lane + x] = tuple(rng.randrange(1024) for _ in range(3))
+
+    frame = make_frame(1, 8, width, height, image)
+    for lane in range(2):
+        p = 0
+        for number, distance in enumerate(DISTANCES):
+            result = model.encode_slice(frame.settings, frame.streams[lane])
+            p = next(q for q in range(p, DISTANCE_NOISE_PAIRS) if result.steps[q] in (8, 9))
+            entry = result.reconstructed[p - 3][1]
+
+            # One component in turn, the first that stays in range
+            for component in [(number + offset) % 3 for offset in range(3)]:
+                near = None
+                for sign in (1, -1):
+                    value = list(entry)
+                    value[component] += sign * distance
+                    near = near or rgb_of(value)
+                if near:
+                    break
+            assert near, f"no colour at distance {distance} from pair {p - 3}"
+
+            y, j = divmod(p, width)
+            image[y][2 * width * lane + 2 * j] = near
+            frame = make_frame(1, 8, width, height, image)
+            p += 4
+    return [frame]
+
+
 @dataclass
 class Case:
     name: str
@@ -265,6 +319,7 @@ CASES = [
     Case("reset", case_reset, "Two identical frames for the reset tests"),
     Case("narrow", case_narrow, "Lines of one to ten pairs and frames of one line"),
     Case("budget", case_budget, "Lines far over and far under their bit budget"),
+    Case("distance", case_distance, "Noise up to step 8, then colours near the history"),
 ]
 
 
