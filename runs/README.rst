@@ -10,9 +10,9 @@ vce_top flow runs
 Each run that decided something has a record in this folder. The runs
 are listed in table 1. Slack is at ss_100C_1v60 with ideal clocks and
 placement parasitics, from the placed database. Overflow and DRC count
-need global and detailed routing, which no run has reached yet. Every run
-was made on an uncommitted tree over commit 7f9a877, with the RTL as it
-stood at the time.
+need global and detailed routing, which no run has reached yet. Runs 1
+to 6 were made on an uncommitted tree over commit 7f9a877, with the RTL
+as it stood at the time, and run 7 on a clean clone of its commit.
 
 Table 1. Runs
 
@@ -26,4 +26,5 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
 5    05_flow_ci_resized_die       detailed place,   -4.59    -5047.9    +0.42   not run  n/a   0.941 mm2 cells, 44.2%,          7f9a877+
                                   trial tree                                                   insertion 5.199 ns, skew 1.320
 6    06_checks_on_bad_input       checks only       n/a      n/a        n/a     n/a      n/a   n/a                              7f9a877+
+7    07_ci_after_path_fixes       detailed place    -4.75    -4668.6    +0.42   not run  n/a   0.929 mm2 cells, 44.0%           1f0ce64
 ==== ============================ ================= ======== ========== ======= ======== ===== ================================ =========
