@@ -15,7 +15,12 @@ it, and later a second set of cases was raised against it. Each finding
 that held is listed below with its failing case, its severity, the fix
 now in the specification and the bench run or flow run that covers it.
 Bench runs are named as in the testbench's test plan (tb/README.rst), and
-flow runs as in runs/README.rst.
+flow runs as in runs/README.rst. Every bench run named below passes on
+commit 1f0ce64 (flow run 7). Of the flow items, DR-8 (placed timing) and
+DR-9 (clock insertion and skew) are still missed and stand in
+signoff/pending, DR-13 waits for the first full clock tree with spares,
+DR-12 is met at placement in run 7, and the pixel input paths of DR-11
+still miss by 0.45 ns there.
 
 2 First review
 ==============
