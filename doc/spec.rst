@@ -418,7 +418,11 @@ one for the history and line buffer.
 
 The line buffer holds one line as 480 words of 128 bits (two pairs)
 across four macros on port 0. A read is issued for each even pair in S2
-and writes go from a two-word queue into cycles without a read.
+and writes go from a two-word queue into cycles without a read. Where W
+is odd, the last pair of the line is kept in a 64-bit register instead of
+the macros, so that a line takes at most W + 1 port cycles. Lines of up to
+8 pairs take the line above from the last reconstructed pairs, because a
+word is not yet written when the pair below it reads it.
 
 6 Clocks and resets
 ===================
