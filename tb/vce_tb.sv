@@ -1114,6 +1114,15 @@ module vce_tb;
         fail($sformatf("OVF%0d clear after a discard flagged in the trailer at cycle %0d, last clear at %0d",
                        lane, u_pkt.damage_since[lane], last_clear));
     settle();
+
+    // Exact beats of a normal case next, with no reset in between, so that
+    // discarded words left in the fullness or history would show. Its frame
+    // numbers carry on from the overflow frames.
+    u_pkt.mode = EXACT;
+    load_case("reset");
+    renumber();
+    play(0, frame_count);
+    settle();
   endtask
 
   // Core reset in the middle of a frame, then a STATUS read in the first
