@@ -197,51 +197,65 @@ the met5 straps that cross them. Signals are routed on met1 to met4 only.
 clk_core enters at the north pin in the centre gap of the north macro
 row. A clkbuf_16 40 um below the pin drives the trunk down the gap to the
 root at the die centre, where the three clock gates and a buf_8 for the
-ungated registers sit. The trunk net is not rebuffered. Below the root the
-tree builder builds one tree for each branch (the free branch,
-clk_slice0, clk_slice1 and clk_pktz), and one for clk_axi from its own pin
-at the north-east. Its buffers are clkbuf_8 and clkbuf_16, with 800 um
-between buffers on long wires.
+ungated registers sit. The trunk net is not rebuffered.
 
-The SRAM clock pins are taken off their nets before the tree is built and
-put on the nearest leaf of their branch after it, because the tree
-builder gives macros a tree of their own, which clocked them early. The
-tree builder balances each branch alone, so clkbuf_8 stages (0.23 ns each
-at the slow corner) are then added at the root of each branch until its
-latest leaf is level with the slowest branch.
+Below the root, each branch is split into regions of equal sink count, as
+given in table 7 for the placement of run 7. Every region has a buf_16
+spine driver beside its branch root, which drives an unbranched spine to the regional tree that
+the tree builder builds below it (clkbuf_8 and clkbuf_16, 800 um between
+buffers on long wires). A clkbuf_16 beside each slice gate feeds up to
+eight spine drivers, so that the gate drives only short wires. Each SRAM has a
+spine driver of its own for its clock pins and no tree. The tree builder
+balances each region alone, so clkbuf_8 stages (0.23 ns each at the slow
+corner) are then added ahead of the spine driver of each faster region
+until its latest sink is level with the slowest region. clk_axi has one
+tree from its own pin at the north-east.
 
-The trial trees of runs 4 and 5 are given in table 7. Figures are the
-rising clock arrival at every flip-flop and SRAM clock pin, at
-ss_100C_1v60 and ff_n40C_1v95, with placement parasitics.
+Table 7. Clock regions
 
-Table 7. Trial clock trees
+=============== ========== ============== ===================
+Branch          Sinks      Regions        Sinks a region
+=============== ========== ============== ===================
+clk_slice0      4,014      8 x 2          251
+clk_slice1      4,018      8 x 2          251
+free            340        2 x 2          85
+clk_pktz        435        1 x 2          217
+SRAM clock pins 20         one a macro    2
+=============== ========== ============== ===================
 
-=============== ======= ============= ============= ============= =============
-Clock           Corner  Insertion,    Skew,         Insertion,    Skew,
-                        run 4         run 4         run 5         run 5
-=============== ======= ============= ============= ============= =============
-clk_core        slow    5.266 ns      1.697 ns      5.199 ns      1.320 ns
-clk_core        fast    2.150 ns      0.745 ns      2.125 ns      0.564 ns
-clk_axi         slow    1.705 ns      0.139 ns      1.430 ns      0.065 ns
-clk_axi         fast    0.700 ns      0.083 ns      0.578 ns      0.035 ns
-=============== ======= ============= ============= ============= =============
+The trial trees are given in table 8. Figures are the rising clock
+arrival at every flip-flop and SRAM clock pin, at ss_100C_1v60 and
+ff_n40C_1v95, with placement parasitics. Runs 4 and 5 used one tree for
+each branch. Run 8 used the regions, on the placement of run 7.
 
-The clock gates see the clock 0.572 ns after the pin at the slow corner,
-within the 0.9 ns budget to the root. The gate takes 0.78 ns against its
-0.45 ns budget, and below it the slice trees need four clkbuf_16 levels
-for 4,763 sinks at 0.65 to 1.0 ns each, against 1.75 ns for spines and
-regional trees. clk_core therefore misses both limits at the slow corner.
-The met4 spines with large buffers every 0.8 mm are not built yet; the
-tree builder's H-tree stands in for them.
+Table 8. Trial clock trees
+
+=============== ======= ========== ========== ========== ========== ========== ==========
+Clock           Corner  Insertion, Skew,      Insertion, Skew,      Insertion, Skew,
+                        run 4      run 4      run 5      run 5      run 8      run 8
+=============== ======= ========== ========== ========== ========== ========== ==========
+clk_core        slow    5.266 ns   1.697 ns   5.199 ns   1.320 ns   4.113 ns   0.803 ns
+clk_core        fast    2.150 ns   0.745 ns   2.125 ns   0.564 ns   1.848 ns   0.484 ns
+clk_axi         slow    1.705 ns   0.139 ns   1.430 ns   0.065 ns   1.693 ns   0.125 ns
+clk_axi         fast    0.700 ns   0.083 ns   0.578 ns   0.035 ns   0.689 ns   0.071 ns
+=============== ======= ========== ========== ========== ========== ========== ==========
+
+The clock gates see the clock 0.61 ns after the pin at the slow corner,
+within the 0.9 ns budget to the root. The gate and its clkbuf_16 feed
+reach the spine drivers at about 1.47 ns, against 1.35 ns for the root and
+gate in the budget. Regions whose farthest sink lies within 1.2 mm of the
+root finish by 3.45 ns, while the end columns of the slices, up to 2.5 mm
+out, take up to 4.14 ns. clk_core therefore still misses both limits at
+the slow corner (run 8).
 
 7 Budgets
 =========
 
 The budgets are checked against the placements of runs 3 and 5 and the
-trial trees of runs 4 and 5 in table 8. Timing is at ss_100C_1v60 with
+trial trees of runs 4, 5 and 8 in table 9. Timing is at ss_100C_1v60 with
 ideal clocks and placement parasitics.
 
-Table 8. Budgets against runs
+Table 9. Budgets against runs
 
 ====================================== ====================== ============================ =====
 Item                                   Budget                 Measured                     Run
@@ -252,8 +266,8 @@ Pixel input to first register          6.2 ns, within 200 um  -0.44 ns slack, 15
 Last register to packet output         5.7 ns, within 200 um  +3.74 ns slack               5
 Line buffer read, falling edge         5.0 ns                 +1.54 ns slack               5
 Rate controller reserve                3 ns of setup slack    not measured
-Clock insertion delay                  3.1 ns (limit 3.5)     5.199 ns                     5
-Clock skew                             0.4 ns (limit 0.6)     1.320 ns                     5
+Clock insertion delay                  3.1 ns (limit 3.5)     4.113 ns                     8
+Clock skew                             0.4 ns (limit 0.6)     0.803 ns                     8
 Spare cells                            2% of cell area        1.86% (151 clusters)         5
 ====================================== ====================== ============================ =====
 

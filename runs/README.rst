@@ -27,4 +27,5 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                   trial tree                                                   insertion 5.199 ns, skew 1.320
 6    06_checks_on_bad_input       checks only       n/a      n/a        n/a     n/a      n/a   n/a                              7f9a877+
 7    07_ci_after_path_fixes       detailed place    -4.75    -4668.6    +0.42   not run  n/a   0.929 mm2 cells, 44.0%           1f0ce64
+8    08_clock_structure           trial tree        not run  not run    not run not run  n/a   insertion 4.113 ns, skew 0.803   1f0ce64+
 ==== ============================ ================= ======== ========== ======= ======== ===== ================================ =========

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # clock_trunk.tcl
-# clk_core trunk to the root and clock tree nets
+# clk_core trunk, root spines and regional tree nets
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/placement_padding.tcl
@@ -41,29 +41,100 @@ if {[llength $gate_pins] != 3} {
 }
 
 # The ungated sinks hang on a buffer beside the gates, which stands in for
-# the gate delay so the four branches start level. It is a plain buf_8,
-# since the tree builder skips a net that a clkbuf already drives.
+# the gate delay so the four branches start level.
 set free [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_full_name $trunk_net] -load_pins $free_pins \
     -location [list [expr {$centre_x - 20}] $centre_y] \
     -buffer_name clk_core_free -net_name clk_core_free]
 set free_net [get_nets -of_objects [get_pins [get_full_name $free]/X]]
 
 # ----------------------------------------------------------------------
-# SRAM clock pins
+# Root spines
 # ----------------------------------------------------------------------
 
-# The tree builder gives macros a tree of their own, which clocked them
-# early. Their clock pins leave the nets now and join the nearest leaf of
-# the register tree once it is built (post_cts.tcl).
-set ::sram_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach term {clk0 clk1} {
-        set iterm [$inst findITerm $term]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        lappend ::sram_clock_pins [list $iterm [$net getName]]
-        $iterm disconnect
+# Sinks of a branch in regions of equal count, columns by x, then rows by y
+proc split_sinks {sinks columns rows} {
+    set regions {}
+    set by_x [lsort -real -index 1 $sinks]
+    set column_size [expr {double([llength $by_x]) / $columns}]
+    for {set c 0} {$c < $columns} {incr c} {
+        set column [lrange $by_x [expr {int(round($c * $column_size))}] [expr {int(round(($c + 1) * $column_size)) - 1}]]
+        set by_y [lsort -real -index 2 $column]
+        set row_size [expr {double([llength $by_y]) / $rows}]
+        for {set r 0} {$r < $rows} {incr r} {
+            lappend regions [lrange $by_y [expr {int(round($r * $row_size))}] [expr {int(round(($r + 1) * $row_size)) - 1}]]
+        }
+    }
+    return $regions
+}
+
+set branch_nets [list [get_full_name $free_net]]
+foreach pin $gate_pins {
+    lappend branch_nets [get_full_name [get_nets -of_objects [get_pins [regsub {/CLK$} [get_full_name $pin] /GCLK]]]]
+}
+
+# Regions of each branch, columns x rows
+set shape [dict create \
+    [lindex $branch_nets 0] {2 2} \
+    clk_slice0              {8 2} \
+    clk_slice1              {8 2} \
+    clk_pktz                {1 2}]
+
+# Every region gets its own spine driver beside the branch root. It is a
+# buf_16, since the tree builder skips a net that a clkbuf already drives,
+# and it moves the driver of each tap net to the root of that tree, so
+# post_cts.tcl puts the drivers back at the places kept here.
+set ::clock_branch_nets {}
+set ::clock_spine_places {}
+foreach branch $branch_nets {
+    set driver [lindex [lmap iterm [[$block findNet $branch] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    lassign [$driver getLocation] root_x root_y
+    set column_x [expr {$root_x + [ord::microns_to_dbu [expr {20 + 40 * [lsearch $branch_nets $branch]}]]}]
+
+    set sinks {}
+    set macros {}
+    foreach iterm [[$block findNet $branch] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend macros [$iterm getInst] $iterm
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list [$iterm getInst] [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}] [[$iterm getMTerm] getName]]
+    }
+
+    set spine_pins {}
+    set columns_rows [expr {[dict exists $shape $branch] ? [dict get $shape $branch] : {1 1}}]
+    foreach region [split_sinks $sinks {*}$columns_rows] {
+        set pins [lmap sink $region {get_pins "[get_full_name [get_cells [[lindex $sink 0] getName]]]/[lindex $sink 3]"}]
+        set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $branch -load_pins $pins \
+            -buffer_name ${branch}_spine -net_name ${branch}_region]
+        lappend ::clock_spine_places [list [get_full_name $spine] $column_x [expr {$root_y + ([llength $spine_pins] + 1) * 2720}]]
+        lappend ::clock_branch_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine]/X]]]
+        lappend spine_pins [get_pins [get_full_name $spine]/A]
+    }
+
+    # An SRAM's clock pins get a spine of their own with no tree below it.
+    # Hung on register leaves, their port 1 pins, which face the core edge
+    # 400 to 730 um from any leaf, made those leaves up to 0.9 ns late.
+    dict for {macro iterms} $macros {
+        set pins [lmap iterm $iterms {get_pins "[get_full_name [get_cells [$macro getName]]]/[[$iterm getMTerm] getName]"}]
+        set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $branch -load_pins $pins \
+            -buffer_name ${branch}_sram -net_name ${branch}_sram]
+        lappend ::clock_spine_places [list [get_full_name $spine] $column_x [expr {$root_y + ([llength $spine_pins] + 1) * 2720}]]
+        lappend ::clock_branch_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine]/X]]]
+        lappend spine_pins [get_pins [get_full_name $spine]/A]
+    }
+
+    # A gate that fed all the buf_16 inputs itself would take over 1 ns, so
+    # a clkbuf_16 beside it feeds each group of eight spines.
+    if {[llength $spine_pins] <= 4} continue
+    for {set first 0} {$first < [llength $spine_pins]} {incr first 8} {
+        set feed [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $branch \
+            -load_pins [lrange $spine_pins $first [expr {$first + 7}]] \
+            -buffer_name ${branch}_feed -net_name ${branch}_feed]
+        lappend ::clock_spine_places [list [get_full_name $feed] [expr {$root_x - [ord::microns_to_dbu 20]}] \
+            [expr {$root_y + ($first / 8 + 1) * 2720}]]
     }
 }
 
@@ -71,14 +142,8 @@ foreach inst [$block getInsts] {
 # Regional trees
 # ----------------------------------------------------------------------
 
-set tree_nets [list [get_full_name $free_net] clk_axi]
-foreach pin $gate_pins {
-    set gclk [get_nets -of_objects [get_pins [regsub {/CLK$} [get_full_name $pin] /GCLK]]]
-    lappend tree_nets [get_full_name $gclk]
-}
+set tree_nets [concat [lsearch -all -inline -not $::clock_branch_nets *_sram*] clk_axi]
 utl::report "Clock tree nets: $tree_nets"
-set ::clock_branch_nets [lrange $tree_nets 0 0]
-lappend ::clock_branch_nets {*}[lrange $tree_nets 2 end]
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -clk_nets $tree_nets \

@@ -1,12 +1,28 @@
 # ----------------------------------------------------------------------
 # post_cts.tcl
-# SRAM clock pins on the tree and port budgets
+# Spine drivers, branch balance and port budgets
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
-# SRAM clock pins
+# Spine drivers
+# ----------------------------------------------------------------------
+
+# The tree builder moves the driver of each tap net to the root of the
+# tree that it builds, which left the gate driving every spine. The
+# drivers go back beside their gate.
+foreach place $::clock_spine_places {
+    lassign $place name x y
+    set inst [$block findInst $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Branch balance
 # ----------------------------------------------------------------------
 
 # Leaf nets of a branch, found through the clock buffers below its root.
@@ -37,30 +53,11 @@ proc leaf_drivers {root_name} {
     return $leaves
 }
 
-foreach entry $::sram_clock_pins {
-    lassign $entry iterm root_name
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
-    set best_distance 1e18
-    foreach leaf [leaf_drivers $root_name] {
-        lassign [$leaf getLocation] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    $iterm connect [[$best findITerm X] getNet]
-    utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um away"
-}
-
-# ----------------------------------------------------------------------
-# Branch balance
-# ----------------------------------------------------------------------
-
-# The tree builder balances each branch of clk_core alone. The free branch
-# and any fast gated branch get clkbuf_8 stages at their root until their
-# latest leaf is level with the slowest branch at the slow corner.
+# The tree builder balances each regional tree alone. Each faster region
+# gets clkbuf_8 stages ahead of its spine driver, so that the driver still
+# drives the spine, until its latest sink is level with the slowest region
+# at the slow corner. Sinks are timed, not leaf outputs, because an SRAM
+# spine has up to 0.5 ns of wire after its driver.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
@@ -68,10 +65,13 @@ estimate_parasitics -placement
 proc branch_latency {root_name} {
     set latest 0.0
     foreach leaf [leaf_drivers $root_name] {
-        set pin [get_pins [get_full_name [get_cells [$leaf getName]]]/[expr {[$leaf findITerm X] ne "NULL" ? "X" : "GCLK"}]]
-        foreach side {max} {
+        set output [$leaf findITerm X]
+        if {$output eq "NULL"} { set output [$leaf findITerm GCLK] }
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
             set vertex [lindex [$pin vertices] 0]
-            set paths [$vertex path_iterator rise $side]
+            set paths [$vertex path_iterator rise max]
             while {[$paths has_next]} {
                 set path [$paths next]
                 if {[regexp {^\S+ slow \S+ \S+ \^} [$path tag]]} {
@@ -94,14 +94,11 @@ set stage_delay 0.23
 dict for {root latency} $latencies {
     set stages [expr {int(round(($target - $latency) / $stage_delay))}]
     utl::report [format "Branch %s: %.3f ns, %d balance stages" $root $latency $stages]
-    set net $root
     set driver [lindex [lmap iterm [[$block findNet $root] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    lassign [$driver getLocation] x y
+    set spine_input [get_pins [get_full_name [get_cells [$driver getName]]]/A]
     for {set i 0} {$i < $stages} {incr i} {
-        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + ($i + 1) * 2720}]]] \
-            -buffer_name clk_balance -net_name clk_balance]
-        set net [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_full_name [get_nets -of_objects $spine_input]] \
+            -load_pins $spine_input -buffer_name clk_balance -net_name clk_balance
     }
 }
 detailed_placement

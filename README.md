@@ -28,8 +28,8 @@ the typical-only SRAM models are estimates.
 | Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | WNS -4.75 ns after placement, ideal clocks | flow run 7 |
 | Size | about 37,000 cells | 79,573 cells synthesized, 8 history entries | flow run 7 |
 | Utilization and aspect ratio | 46% at 1.6:1 | 44.0% at 1.594:1 | flow run 7 |
-| Clock insertion delay | at most 3.5 ns | 5.20 ns, trial tree | flow run 5 |
-| Clock skew | within 0.6 ns | 1.32 ns, trial tree | flow run 5 |
+| Clock insertion delay | at most 3.5 ns | 4.11 ns, trial tree with regional spines | flow run 8 on the run 7 placement |
+| Clock skew | within 0.6 ns | 0.80 ns, same tree | flow run 8 |
 | Static IR drop | 3% per rail | not run | |
 | Idle power | at most 15% of full load | not run | |
 | Spare cells | about 2% of cell area | 1.86% in 151 clusters | flow run 5 |
