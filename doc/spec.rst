@@ -367,8 +367,10 @@ enable is set, and at one per cycle while it is clear.
 
 Inside a frame ``pixN_sof`` and ``pixN_sol`` are not used, because the
 line and frame structure comes from W and H. A skew between the two
-streams is absorbed up to 64 pairs, beyond which the leading stream is
-held.
+streams is absorbed up to 64 pairs in compress mode, beyond which the
+leading stream is held. In bypass the skew is absorbed by the lane FIFOs,
+about four lane words, because a lane word leaves only when both lanes
+hold one.
 
 Holding each start-of-frame pair until the previous frame has left the
 block costs about the drain time of the rate buffers, some hundred cycles
