@@ -111,18 +111,23 @@ u_slice0.u_front.u_pred.u_linebuf_3        MX     2665.31  32.79
 3 Pins
 ======
 
-Pins are placed by edge from the data flow. Pixel pins are on met3, and
-north pins on met2, at a spacing of two tracks or more. The groups are
+Pins are placed by edge from the data flow. The pixel and packet pins are
+placed one by one on met3 tracks, with the data bits in order and the
+handshake and framing pins in the middle of each group, so that every
+register that one of them reaches can lie within 200 um of it. The north
+pins are on met2, at a spacing of two tracks or more. The groups are
 given in table 5, with H the die height and W the die width.
 
 Table 5. Pin placement
 
 =========================================== ======= ====================================
-Ports                                       Edge    Span
+Ports                                       Edge    Place
 =========================================== ======= ====================================
-pix0_*                                      west    H/4 +- 110 um
-pix1_*                                      west    3H/4 +- 110 um
-pkt_*                                       east    H/2 +- 260 um, inside the middle third
+pix0_data[29:0], pix0_ready, pix0_valid,    west    centred on H/4, 2.04 um apart
+pix0_sol, pix0_sof, pix0_data[59:30]
+pix1_*, in the same order                   west    centred on 3H/4, 2.04 um apart
+pkt_data[63:0], pkt_ready, pkt_valid,       east    centred on H/2, 1.36 um apart
+pkt_sop, pkt_eop, pkt_data[127:64]
 clk_core                                    north   W/2, fixed, in the row's centre gap
 rst_core_n, scan_mode, scan_en, scan_in,    north   W/2 +- 50 um, in the centre gap
 scan_out
@@ -152,11 +157,21 @@ routability-driven mode is off, because its inflation passes took most of
 the placement time; congestion is judged by a global route of the placed
 design instead.
 
+Global placement pulls a port register toward the logic that it feeds.
+After global placement, each register that a pixel or packet pin reaches
+through logic (forward from an input, backward to an output, up to the
+first flip-flop) is therefore moved to the mean height of those pins, in
+one of five columns 15 um apart beside its edge, and legalization spreads
+the registers from there.
+
 Spare cells are added after global placement as clusters on a regular
-grid over the core outside the macros and keep-outs. A cluster holds two
-inv_2, nand2_2, nor2_2, a21oi_2, a22o_2, xor2_2, mux2_2 and one sdfrtp_1
-with a conb_1 tie, about 101 um2, and the grid pitch is chosen so that the
-clusters come to 2% of the cell area. Combinational spares have their
+grid over the logic, which is every 100 um bin that placed cells fill to a
+fifth or more, outside the macros and keep-outs. Spare flops are clock
+sinks, so spares on bare core far from the logic would stretch the clock
+tree. A cluster holds two inv_2, nand2_2, nor2_2, a21oi_2, a22o_2,
+xor2_2, mux2_2 and one sdfrtp_1 with a conb_1 tie, about 101 um2, and the
+grid pitch is chosen so that the clusters come to 2.15% of the cell area
+at global placement, which repair and the clock tree dilute to about 2%. Combinational spares have their
 inputs tied low and are dont_touch. Spare flip-flops are left free, take
 the clock and reset of the nearest flip-flop, and are stitched into the
 scan chains. Two more spare flip-flops are placed beside the clk_core

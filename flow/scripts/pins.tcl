@@ -22,23 +22,41 @@ place_pin -pin_name clk_core -layer met2 -location [list $centre_x $die_height] 
     -pin_size {0.28 2.0} -force_to_die_boundary
 
 # ----------------------------------------------------------------------
-# Pixel input, west edge
+# Pixel input and packet output
 # ----------------------------------------------------------------------
 
-# Each slice's pins are centred on the middle of its half of the edge.
-foreach slice {0 1} quarter {0.25 0.75} {
-    set middle [expr {$die_height * $quarter}]
-    set_io_pin_constraint -pin_names [get_ports pix${slice}_*] \
-        -region left:[expr {$middle - 110}]-[expr {$middle + 110}]
+# These pins are placed one by one on met3 tracks, data bits in order with
+# the handshake and framing pins in the middle, so that every register
+# that a pin reaches can lie within 200 um of it (Banian-VCE floorplan and
+# clocking, port registers).
+proc place_column {names edge middle pitch} {
+    set die [[ord::get_db_block] getDieArea]
+    set x [expr {$edge eq "left" ? 0.0 : [ord::dbu_to_microns [$die xMax]]}]
+    set first [expr {$middle - ([llength $names] - 1) * $pitch / 2.0}]
+    set index 0
+    foreach name $names {
+        set y [expr {round(($first + $index * $pitch - 0.34) / 0.68) * 0.68 + 0.34}]
+        place_pin -pin_name $name -layer met3 -location [list $x $y] -pin_size {0.6 0.3} -force_to_die_boundary
+        incr index
+    }
 }
 
-# ----------------------------------------------------------------------
-# Packet output, east edge
-# ----------------------------------------------------------------------
+proc bits {name high low} {
+    set names {}
+    for {set i $low} {$i <= $high} {incr i} { lappend names "$name\[$i\]" }
+    return $names
+}
 
-set middle [expr {$die_height / 2.0}]
-set_io_pin_constraint -pin_names [get_ports {pkt_*}] \
-    -region right:[expr {$middle - 260}]-[expr {$middle + 260}]
+# Each slice's pins are centred on the middle of its half of the west edge.
+foreach slice {0 1} quarter {0.25 0.75} {
+    set names [concat [bits pix${slice}_data 29 0] \
+        [list pix${slice}_ready pix${slice}_valid pix${slice}_sol pix${slice}_sof] \
+        [bits pix${slice}_data 59 30]]
+    place_column $names left [expr {$die_height * $quarter}] 2.04
+}
+
+set names [concat [bits pkt_data 63 0] [list pkt_ready pkt_valid pkt_sop pkt_eop] [bits pkt_data 127 64]]
+place_column $names right [expr {$die_height / 2.0}] 1.36
 
 # ----------------------------------------------------------------------
 # Control, test and resets, north edge

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------
 # post_global_place.tcl
-# Spare cells and scan stitching after global placement
+# Port registers, spares and scan chains after global placement
 # ----------------------------------------------------------------------
 
 set script_dir [file dirname [info script]]
+source $script_dir/port_moves.tcl
 source $script_dir/spares.tcl
 source $script_dir/scan_stitch.tcl

@@ -60,12 +60,32 @@ proc inside_any {x y boxes} {
     return 0
 }
 
+# Logic bins of 100 um hold at least a fifth of their area in placed
+# cells. Spares on bare core far from the logic would only stretch the
+# clock tree, since every spare flop is a clock sink.
 set core [$block getCoreArea]
+set bin [ord::microns_to_dbu 100]
+set bin_area [expr {100.0 * 100.0}]
+set bin_fill [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    lassign [$inst getLocation] x y
+    set key [list [expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]]
+    if {![dict exists $bin_fill $key]} { dict set bin_fill $key 0.0 }
+    dict set bin_fill $key [expr {[dict get $bin_fill $key] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+proc in_logic {x y} {
+    upvar 1 bin_fill bin_fill bin bin bin_area bin_area core core
+    set key [list [expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]]
+    return [expr {[dict exists $bin_fill $key] && [dict get $bin_fill $key] >= 0.2 * $bin_area}]
+}
+
 set free_area 0.0
 set step [ord::microns_to_dbu 20]
 for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
     for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
-        if {![inside_any $x $y $obstacles]} { set free_area [expr {$free_area + 400.0}] }
+        if {![inside_any $x $y $obstacles] && [in_logic $x $y]} { set free_area [expr {$free_area + 400.0}] }
     }
 }
 
@@ -73,8 +93,10 @@ for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
 # Grid
 # ----------------------------------------------------------------------
 
-# About 2% of the cell area, spread evenly over the core outside macros.
-set cluster_count [expr {int(ceil(0.02 * $cell_area / $cluster_area))}]
+# About 2% of the final cell area, spread evenly over the logic. Repair
+# and the clock tree add about 7% to the cells after this point (1.86%
+# left of 2.0% in flow run 5), so 2.15% is placed here.
+set cluster_count [expr {int(ceil(0.0215 * $cell_area / $cluster_area))}]
 set pitch [expr {sqrt($free_area / $cluster_count)}]
 utl::report [format "Spares: cell area %.0f um2, %d clusters of %.1f um2, pitch %.1f um" \
     $cell_area $cluster_count $cluster_area $pitch]
@@ -87,7 +109,7 @@ while {1} {
     set pitch_dbu [ord::microns_to_dbu $pitch]
     for {set y [expr {[$core yMin] + $pitch_dbu / 2}]} {$y < [$core yMax]} {incr y $pitch_dbu} {
         for {set x [expr {[$core xMin] + $pitch_dbu / 2}]} {$x < [$core xMax] - $margin} {incr x $pitch_dbu} {
-            if {[inside_any $x $y $obstacles] || [inside_any [expr {$x + $margin}] $y $obstacles]} continue
+            if {![in_logic $x $y] || [inside_any $x $y $obstacles] || [inside_any [expr {$x + $margin}] $y $obstacles]} continue
             lappend sites [list $x $y]
         }
     }
