@@ -51,33 +51,30 @@ set free_net [get_nets -of_objects [get_pins [get_full_name $free]/X]]
 # Root spines
 # ----------------------------------------------------------------------
 
-# Sinks of a branch in regions of equal count, columns by x, then rows by y
-proc split_sinks {sinks columns rows} {
-    set regions {}
-    set by_x [lsort -real -index 1 $sinks]
-    set column_size [expr {double([llength $by_x]) / $columns}]
-    for {set c 0} {$c < $columns} {incr c} {
-        set column [lrange $by_x [expr {int(round($c * $column_size))}] [expr {int(round(($c + 1) * $column_size)) - 1}]]
-        set by_y [lsort -real -index 2 $column]
-        set row_size [expr {double([llength $by_y]) / $rows}]
-        for {set r 0} {$r < $rows} {incr r} {
-            lappend regions [lrange $by_y [expr {int(round($r * $row_size))}] [expr {int(round(($r + 1) * $row_size)) - 1}]]
-        }
+# Sinks of a branch split in halves across their longer side, at the
+# median, until each region is small enough for a two-level tree.
+proc split_sinks {sinks most widest} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $most && max($width, $height) <= $widest} {
+        return [list $sinks]
     }
-    return $regions
+    if {[llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $most $widest] \
+        [split_sinks [lrange $sorted $half end] $most $widest]]
 }
 
 set branch_nets [list [get_full_name $free_net]]
 foreach pin $gate_pins {
     lappend branch_nets [get_full_name [get_nets -of_objects [get_pins [regsub {/CLK$} [get_full_name $pin] /GCLK]]]]
 }
-
-# Regions of each branch, columns x rows
-set shape [dict create \
-    [lindex $branch_nets 0] {2 2} \
-    clk_slice0              {8 2} \
-    clk_slice1              {8 2} \
-    clk_pktz                {1 2}]
 
 # Every region gets its own spine driver beside the branch root. It is a
 # buf_16, since the tree builder skips a net that a clkbuf already drives,
@@ -104,8 +101,7 @@ foreach branch $branch_nets {
     }
 
     set spine_pins {}
-    set columns_rows [expr {[dict exists $shape $branch] ? [dict get $shape $branch] : {1 1}}]
-    foreach region [split_sinks $sinks {*}$columns_rows] {
+    foreach region [split_sinks $sinks $::env(CLOCK_REGION_SINKS) [ord::microns_to_dbu $::env(CLOCK_REGION_SIZE)]] {
         set pins [lmap sink $region {get_pins "[get_full_name [get_cells [[lindex $sink 0] getName]]]/[lindex $sink 3]"}]
         set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $branch -load_pins $pins \
             -buffer_name ${branch}_spine -net_name ${branch}_region]
@@ -149,3 +145,4 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -clk_nets $tree_nets \
     -buf_list $::env(CTS_BUF_LIST) -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
+

@@ -101,6 +101,28 @@ dict for {root latency} $latencies {
             -load_pins $spine_input -buffer_name clk_balance -net_name clk_balance
     }
 }
+
+# One tester clock drives both clock pins in shift mode, and the clk_axi
+# crossings with clk_core are timed as synchronous in func mode, so the
+# clk_axi tree is delayed at its root until its latest sink is level too.
+set axi_loads {}
+foreach iterm [[$block findNet clk_axi] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend axi_loads [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+    }
+}
+for {set round 0} {$round < 3} {incr round} {
+    set axi_latency [branch_latency clk_axi]
+    set stages [expr {int(floor(($target - $axi_latency) / $stage_delay + 0.25))}]
+    utl::report [format "Branch clk_axi: %.3f ns, %d balance stages" $axi_latency $stages]
+    if {$stages < 1} break
+    for {set i 0} {$i < $stages} {incr i} {
+        set stage [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net clk_axi -load_pins $axi_loads \
+            -buffer_name clk_axi_balance -net_name clk_axi_balance]
+        set axi_loads [list [get_pins [get_full_name $stage]/A]]
+    }
+    estimate_parasitics -placement
+}
 detailed_placement
 
 # ----------------------------------------------------------------------
@@ -114,3 +136,18 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 report_clock_latency -include_internal_latency
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+# The flow's own repair after the tree is skipped, because it would run
+# before the SDC above has set the port budgets from the built tree.
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper {*}[expr {[info exists ::env(CTS_REPAIR_ARGS)] ? $::env(CTS_REPAIR_ARGS) : ""}]
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
