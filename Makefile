@@ -15,7 +15,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place trial-cts flow-ci check-floorplan check-early clock-report clean-flow layout-image FORCE
+.PHONY: all synth floorplan place cts route finish handoff signoff flow-ci check-floorplan check-early clock-report clean-flow layout-image FORCE
 
 all: place
 
@@ -51,8 +51,9 @@ RTL_FILES += $(sort $(wildcard $(addsuffix /*.svh,$(RTL_DIRS)) $(addsuffix /*.vh
 
 SYNTH_INPUTS     := design.json $(RTL_FILES) flow/config.mk flow/vce_top.func.sdc $(SRAM_VIEWS)
 FLOORPLAN_INPUTS := $(addprefix flow/scripts/,pins.tcl macros.tcl scan_replace.tcl tapcell.tcl clock_root.tcl pdn.tcl fastroute.tcl)
-PLACE_INPUTS     := $(addprefix flow/scripts/,post_global_place.tcl spares.tcl scan_stitch.tcl placement_padding.tcl supply_connect.tcl)
+PLACE_INPUTS     := $(addprefix flow/scripts/,post_global_place.tcl port_moves.tcl spares.tcl scan_stitch.tcl placement_padding.tcl supply_connect.tcl)
 CTS_INPUTS       := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl placement_padding.tcl) flow/vce_top.func.sdc
+ROUTE_INPUTS     := $(addprefix flow/scripts/,fastroute.tcl placement_padding.tcl post_global_route.tcl)
 
 define stage_hash
 $(STAMPS)/$(1).sha: FORCE $(2)
@@ -65,6 +66,7 @@ $(eval $(call stage_hash,synth,$(SYNTH_INPUTS)))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stage_hash,place,$(PLACE_INPUTS)))
 $(eval $(call stage_hash,cts,$(CTS_INPUTS)))
+$(eval $(call stage_hash,route,$(ROUTE_INPUTS)))
 
 # ----------------------------------------------------------------------
 # Flow stages
@@ -90,10 +92,42 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 	touch $@
 
+$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
+	$(ORFS) clean_route
+	$(ORFS) do-grt
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/route.done
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
-trial-cts: $(STAMPS)/cts.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+finish:    $(STAMPS)/finish.done
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of the
+# routed block, copied under build/handoff. Each timing view is written
+# in a session of its own, since with both corners loaded the fast view
+# takes the slow corner's clock-to-output.
+HANDOFF := build/handoff
+
+handoff: $(STAMPS)/finish.done
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+		$(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+		cp $(RESULTS)/vce_top.lib $(HANDOFF)/vce_top_$$corner.lib || exit 1; \
+	done
+	cp $(RESULTS)/vce_top.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(HANDOFF)/
 
 # ----------------------------------------------------------------------
 # Checks
@@ -111,10 +145,12 @@ check-floorplan: $(STAMPS)/place.done
 check-early: $(STAMPS)/place.done
 	signoff run signoff/vce_top.toml --early $(RESULTS)/3_place.odb
 
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+
 clock-report: $(STAMPS)/cts.done
 	status=0; \
 	for mode in func shift; do \
-		CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_MODE=$$mode \
+		CHECK_ODB=$(CLOCK_ODB) CHECK_MODE=$$mode \
 			openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
@@ -131,6 +167,20 @@ flow-ci:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The whole build from RTL to GDS, the sign-off command in both modes and
+# the project's own checks on the final database. Every check runs when
+# another fails, and the target fails when any did.
+signoff: $(STAMPS)/finish.done
+	status=0; \
+	signoff run signoff/vce_top.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan check-reset-x || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Layout picture

@@ -132,11 +132,28 @@ export HOLD_SLACK_MARGIN      = 0.15
 export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_BUF_DISTANCE       = 800
 
+# A region of up to 250 sinks within 500 um gets a tree of two levels.
+# Regions of equal count, 16 a slice, made trees of three levels over the
+# sparse die ends and reached 4.1 ns (flow run 8).
+export CLOCK_REGION_SINKS     = 250
+export CLOCK_REGION_SIZE      = 500
+
 # ----------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/placement_padding.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR    = 1
+
+# ----------------------------------------------------------------------
+# Detailed routing and finishing
+# ----------------------------------------------------------------------
+
+# Rows are closed with filler cells. Metal density fill is left out: the
+# stock stream puts its shapes on the wrong layers for sky130, and the
+# sign-off deck does not read the density rules.
+export USE_FILL               = 0
 
 # ----------------------------------------------------------------------
 # Reports
