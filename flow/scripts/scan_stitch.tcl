@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # scan_stitch.tcl
-# Eight balanced scan chains stitched by location
+# Eight balanced scan chains by clock domain and location
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -273,15 +273,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
 # Stitching
 # ----------------------------------------------------------------------
 
-# Both clock ports take one tester clock in shift mode, but the clk_core
-# tree ends about 2.5 ns after the clk_axi tree, and the two trees are
-# built and balanced apart. A hop from one tree to the other goes through
-# a lockup latch, open while the launching clock is low, which gives such
-# a hop half a shift period of hold margin whatever the skew. Gated and
-# ungated branches of clk_core need none. In shift mode scan_en holds every
-# gate open, so a gated branch is the root edge one gate later, the tree
-# builder balances it against the ungated leaves, and hold repair times
-# these hops as paths of the one clock clk_core.
+# Both clock ports take one tester clock in shift mode, but in the trial
+# tree clk_core ends about 2.5 ns after clk_axi at the slow corner, and
+# the two trees are built and balanced apart. A hop between the trees goes
+# through a lockup latch that is open while the launching clock is low,
+# which gives it half a shift period of hold margin whatever the skew.
+#
+# Gated and ungated branches of clk_core get no latch. scan_en holds every
+# root gate open in shift mode, the tree builder balances the branches of
+# the one root, and hold repair times these hops as clk_core paths.
 set latch_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
 set core [$block getCoreArea]
 set latch_count 0
