@@ -160,6 +160,11 @@ include scripts/reset_xsim/reset_xsim.mk
 
 check-reset-x: $(STAMPS)/synth.done
 
+# Scan shift simulation through every chain of the placed database
+include scripts/scan_shift/scan_shift.mk
+
+check-scan-shift: $(STAMPS)/place.done
+
 # The placement check, early sign-off and reset simulation each run when
 # another fails.
 flow-ci:
@@ -180,6 +185,7 @@ signoff: $(STAMPS)/finish.done
 	signoff run signoff/vce_top.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan check-reset-x || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_DESIGN=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------

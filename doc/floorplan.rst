@@ -179,11 +179,18 @@ flip-flops of u_regs (status capture and read data), on the ungated
 clk_core leaf.
 
 Scan flip-flops replace every flip-flop at the floorplan. After global
-placement the flip-flops, spares included, are sorted into eight columns
-of equal count from west to east, and each column is walked north to south
-in rows of 20 um, alternating direction, as chain k from scan_in[k] to
-scan_out[k]. The chains differ in length by one flip-flop at most, and no
-chain ends on the first stage of a reset synchronizer.
+placement the flip-flops, spares included, are grouped by the clock tree
+that reaches them (clk_axi, the ungated clk_core and each gated branch),
+and the groups are walked from west to east, a large group in serpentine
+strips of half a chain and a small one by nearest neighbour. The walk is
+cut into eight chains of equal length, from scan_in[k] to scan_out[k],
+which differ by one flip-flop at most. Where a chain passes between the
+clk_core and clk_axi trees, a lockup latch (dlxtn_1) clocked by the
+launching flip-flop's clock is placed beside it. The gated branches of
+clk_core need no latch, because scan_en holds every root gate open in
+shift mode and the branches are balanced under one root. No chain ends on
+the first stage of a reset synchronizer. scripts/scan_shift flushes every
+chain of a placed or routed database in a gate-level simulation.
 
 5 Power grid
 ============

@@ -345,6 +345,10 @@ proc trace_chain {block k} {
                 if {[regexp {__(buf|clkbuf|dlygate|clkdlybuf)} [[$inst getMaster] getName]]} {
                     lappend nets [[$inst findITerm X] getNet]
                 }
+                # Lockup latches between clock trees pass the chain on.
+                if {$pin eq "D" && [regexp {__dlxtn_} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm Q] getNet]
+                }
             }
         }
         if {$next eq ""} { return [list $chain 0] }

@@ -62,6 +62,15 @@ modes  = ["shift"]
 reason = "scan_mode routes the reset ports straight to every flop, and the tester holds them inactive while it shifts"
 
 # ----------------------------------------------------------------------
+# Allowed structures
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches on the scan chains between the clk_core and clk_axi trees, open while the launching clock is low"
+
+# ----------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------
 
