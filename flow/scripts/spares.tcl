@@ -198,7 +198,13 @@ foreach site [concat $status_sites $sites] {
         if {$kind eq "flop"} {
             # Spare flops stay free for the tree builder, on the clock and
             # reset of the nearest flop, and the stitcher adds them to a chain.
-            set clock_source [nearest_flop $x $y $flops CLK]
+            # The status spares stay on the ungated clk_core, whatever
+            # clock their nearest neighbour has.
+            if {$index <= [llength $status_sites]} {
+                set clock_source [nearest_flop $x $y $status_flops CLK]
+            } else {
+                set clock_source [nearest_flop $x $y $flops CLK]
+            }
             set reset_source [nearest_flop $x $y $flops RESET_B]
             connect $inst CLK [[$clock_source findITerm CLK] getNet]
             connect $inst RESET_B [[$reset_source findITerm RESET_B] getNet]
