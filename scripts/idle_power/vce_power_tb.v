@@ -396,7 +396,7 @@ module vce_power_tb;
                 reg_read(STATUS, status);
                 waited = waited + 1;
                 if (waited > 400)
-                    fail("CLKON still set 6400 cycles after the last pair");
+                    fail("CLKON still set after 400 reads of STATUS");
             end
             $display("idle_power: CLKON clear %0d cycles after the last pair, STATUS %h, beats %0d",
                      cycle - last_pair_cycle, status, beat);
