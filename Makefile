@@ -165,6 +165,16 @@ include scripts/scan_shift/scan_shift.mk
 
 check-scan-shift: $(STAMPS)/place.done
 
+# Spare cells of a placed or routed database
+include scripts/spare_check/spare_check.mk
+
+check-spares: $(STAMPS)/place.done
+
+# Idle against full-load standard-cell power
+include scripts/idle_power/idle_power.mk
+
+check-idle-power: $(STAMPS)/place.done
+
 # The placement check, early sign-off and reset simulation each run when
 # another fails.
 flow-ci:
@@ -186,6 +196,8 @@ signoff: $(STAMPS)/finish.done
 	$(MAKE) --no-print-directory -k check-floorplan check-reset-x || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_DESIGN=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-spares SPARE_CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-idle-power IDLE_POWER_ODB=$(RESULTS)/6_final.odb IDLE_POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------
