@@ -19,6 +19,7 @@ module vce_csc (
 
   // Pair at S2
   output logic        s2_valid,
+  output logic        s2_first_line,
   output logic        s2_line0,
   output logic        s2_last_line,
   output logic [9:0]  s2_j,
@@ -46,7 +47,6 @@ module vce_csc (
   logic        [9:0]  green_s2   [2];
   logic               s2_first_frame;
   logic               s2_last_frame;
-  logic               s2_first_line;
 
   for (genvar x = 0; x < 2; x++) begin : g_s1
     logic signed [10:0] red;

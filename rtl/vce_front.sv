@@ -40,6 +40,7 @@ module vce_front #(
 
   // S2 and S3
   logic        s2_valid;
+  logic        s2_first_line;
   logic        s2_line0;
   logic        s2_last_line;
   logic [9:0]  s2_j;
@@ -64,7 +65,6 @@ module vce_front #(
   logic [31:0]   s4_above_left;
   logic [31:0]   s4_above_right;
   logic [31:0]   s4_corner_left;
-  logic [31:0]   s4_corner_right;
   logic [31:0]   s4_line_start;
   logic          hit_left;
   logic          hit_right;
@@ -93,6 +93,7 @@ module vce_front #(
     .s1_last_frame  (s1_last_frame),
     .s1_j           (s1_j),
     .s2_valid       (s2_valid),
+    .s2_first_line  (s2_first_line),
     .s2_line0       (s2_line0),
     .s2_last_line   (s2_last_line),
     .s2_j           (s2_j),
@@ -111,6 +112,7 @@ module vce_front #(
     .clk             (clk),
     .rst_n           (rst_n),
     .s2_valid        (s2_valid),
+    .s2_first_line   (s2_first_line),
     .s2_line0        (s2_line0),
     .s2_last_line    (s2_last_line),
     .s2_j            (s2_j),
@@ -131,7 +133,6 @@ module vce_front #(
     .s4_above_left   (s4_above_left),
     .s4_above_right  (s4_above_right),
     .s4_corner_left  (s4_corner_left),
-    .s4_corner_right (s4_corner_right),
     .s4_line_start   (s4_line_start),
     .s6_valid        (s6_valid),
     .s6_last_line    (s6_last_line),
@@ -181,7 +182,6 @@ module vce_front #(
     .s4_above_left   (s4_above_left),
     .s4_above_right  (s4_above_right),
     .s4_corner_left  (s4_corner_left),
-    .s4_corner_right (s4_corner_right),
     .s4_line_start   (s4_line_start),
     .hit_left        (hit_left),
     .hit_right       (hit_right),

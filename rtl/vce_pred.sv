@@ -9,6 +9,7 @@ module vce_pred (
 
   // Pair at S2
   input  logic        s2_valid,
+  input  logic        s2_first_line,
   input  logic        s2_line0,
   input  logic        s2_last_line,
   input  logic [9:0]  s2_j,
@@ -33,7 +34,6 @@ module vce_pred (
   output logic [31:0] s4_above_left,
   output logic [31:0] s4_above_right,
   output logic [31:0] s4_corner_left,
-  output logic [31:0] s4_corner_right,
   output logic [31:0] s4_line_start,
 
   // Reconstructed pairs
@@ -231,10 +231,7 @@ module vce_pred (
   // ====================================================================
 
   logic        read_s3;
-  logic        short_s3;
-  logic [2:0]  last_j_s3;
   logic [31:0] word [4];
-  logic [31:0] word_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -244,52 +241,100 @@ module vce_pred (
   end
 
   always_ff @(posedge clk) begin
-    short_s3  <= short_s2;
-    last_j_s3 <= last_j[2:0];
-  end
-
-  // Pixel 3 of the previous word is the corner of the next even pair
-  always_ff @(posedge clk) begin
     if (read_s3) begin
-      word_before <= word[3];
       for (int m = 0; m < 4; m++)
         word[m] <= mem_dout[m];
     end
   end
 
   // ====================================================================
+  // Neighbour sources (S2)
+  // ====================================================================
+
+  // Pair p - m sits at recent[m - 1 - n] in S3, where n counts the pairs
+  // still in S4 and S5. On a line of two pairs with both in flight, pair
+  // p - 2 is still in the loop and is taken from recent[0] in S4 instead.
+  logic [1:0] in_flight;
+  logic [3:0] near_at;
+  logic [3:0] far_at;
+  logic       near_late;
+  logic [7:0] near_pick;
+  logic [7:0] corner_pick;
+  logic [8:0] far_pick;
+  logic       pick_odd;
+  logic       pick_end;
+  logic       pick_even;
+  logic       pick_even_first;
+  logic       pick_even_before;
+  logic       late_above;
+  logic       late_corner;
+
+  assign in_flight = 2'(s3_valid) + 2'(s4_valid);
+  assign near_at   = 4'(last_j[2:0]) - 4'(in_flight);
+  assign far_at    = 4'(last_j[2:0]) + 4'd1 - 4'(in_flight);
+  assign near_late = short_s2 && (last_j[2:0] == 3'd1) && (in_flight == 2'd2);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      near_pick[i]   <= short_s2 && (near_at == 4'(i));
+      corner_pick[i] <= short_s2 && s2_first_line && (near_at == 4'(i));
+    end
+    for (int i = 0; i < 9; i++)
+      far_pick[i] <= short_s2 && !s2_first_line && (far_at == 4'(i));
+    pick_odd         <= !short_s2 && s2_j[0];
+    pick_end         <= !short_s2 && !s2_j[0] && s2_last_line;
+    pick_even        <= !short_s2 && !s2_j[0] && !s2_last_line;
+    pick_even_first  <= !short_s2 && !s2_j[0] && !s2_last_line && s2_first_line;
+    pick_even_before <= !short_s2 && !s2_j[0] && !s2_last_line && !s2_first_line;
+    late_above       <= near_late;
+    late_corner      <= near_late && s2_first_line;
+  end
+
+  // ====================================================================
+  // Neighbour select (S3)
+  // ====================================================================
+
+  // Pixel 3 of the word held from the previous read is the corner of an
+  // even pair. The corner of the right pixel is always the above-left.
+  logic [31:0] above_left;
+  logic [31:0] above_right;
+  logic [31:0] corner_left;
+
+  always_comb begin
+    above_left  = ({32{pick_odd}}  & word[2])
+                | ({32{pick_end}}  & line_end[31:0])
+                | ({32{pick_even}} & mem_dout[0]);
+    above_right = ({32{pick_odd}}  & word[3])
+                | ({32{pick_end}}  & line_end[63:32])
+                | ({32{pick_even}} & mem_dout[1]);
+    corner_left = ({32{pick_odd}}                        & word[1])
+                | ({32{pick_end || pick_even_before}}    & word[3])
+                | ({32{pick_even_first}}                 & mem_dout[0]);
+    for (int i = 0; i < 8; i++) begin
+      above_left  = above_left  | ({32{near_pick[i]}}   & recent[i][31:0]);
+      above_right = above_right | ({32{near_pick[i]}}   & recent[i][63:32]);
+      corner_left = corner_left | ({32{corner_pick[i]}} & recent[i][31:0]);
+    end
+    for (int i = 0; i < 9; i++)
+      corner_left = corner_left | ({32{far_pick[i]}} & recent[i][63:32]);
+  end
+
+  // ====================================================================
   // Pair at S4
   // ====================================================================
 
-  // Neighbour sources, one-hot. The near sources are split by whether
-  // the recent pairs shift in S4, so that the shared S5 valid with its
-  // large fanout does not select them.
-  logic       from_near_moved;
-  logic       from_near_held;
-  logic       from_first_moved;
-  logic       from_first_held;
-  logic       from_far_moved;
-  logic       from_far_held;
-  logic       from_end;
-  logic       from_even;
-  logic       from_even_first;
-  logic       from_even_before;
-  logic       from_odd;
-  logic [2:0] last_j_s4;
+  logic [31:0] above_left_s4;
+  logic [31:0] above_right_s4;
+  logic [31:0] corner_left_s4;
+  logic        late_above_s4;
+  logic        late_corner_s4;
 
   always_ff @(posedge clk) begin
-    from_near_moved  <= short_s3 && s4_valid;
-    from_near_held   <= short_s3 && !s4_valid;
-    from_first_moved <= short_s3 && s3_first_line && s4_valid;
-    from_first_held  <= short_s3 && s3_first_line && !s4_valid;
-    from_far_moved   <= short_s3 && !s3_first_line && s4_valid;
-    from_far_held    <= short_s3 && !s3_first_line && !s4_valid;
-    from_end         <= !short_s3 && !s3_j[0] && s3_last_line;
-    from_even        <= !short_s3 && !s3_j[0] && !s3_last_line;
-    from_even_first  <= !short_s3 && !s3_j[0] && !s3_last_line && s3_first_line;
-    from_even_before <= !short_s3 && !s3_j[0] && !s3_last_line && !s3_first_line;
-    from_odd         <= !short_s3 && s3_j[0];
-    last_j_s4        <= last_j_s3;
+    above_left_s4  <= above_left;
+    above_right_s4 <= above_right;
+    corner_left_s4 <= corner_left;
+    late_above_s4  <= late_above;
+    late_corner_s4 <= late_corner;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -312,46 +357,10 @@ module vce_pred (
     end
   end
 
-  // ====================================================================
-  // Neighbours (S4)
-  // ====================================================================
-
-  // Pair p - W is at recent[W - 1], or at recent[W - 2] while p - 1 is
-  // still in the loop.
-  logic [63:0] near_held;
-  logic [63:0] near_moved;
-  logic [31:0] far_held;
-  logic [31:0] far_moved;
-
-  assign near_held  = recent[4'(last_j_s4)];
-  assign near_moved = recent[4'(last_j_s4 - 3'd1)];
-  assign far_held   = recent[4'(last_j_s4) + 4'd1][63:32];
-  assign far_moved  = recent[4'(last_j_s4)][63:32];
-
-  assign s4_above_left   = ({32{from_near_moved}} & near_moved[31:0])
-                         | ({32{from_near_held}}  & near_held[31:0])
-                         | ({32{from_end}}        & line_end[31:0])
-                         | ({32{from_even}}       & word[0])
-                         | ({32{from_odd}}        & word[2]);
-  assign s4_above_right  = ({32{from_near_moved}} & near_moved[63:32])
-                         | ({32{from_near_held}}  & near_held[63:32])
-                         | ({32{from_end}}        & line_end[63:32])
-                         | ({32{from_even}}       & word[1])
-                         | ({32{from_odd}}        & word[3]);
-  assign s4_corner_left  = ({32{from_first_moved}} & near_moved[31:0])
-                         | ({32{from_first_held}}  & near_held[31:0])
-                         | ({32{from_far_moved}}   & far_moved)
-                         | ({32{from_far_held}}    & far_held)
-                         | ({32{from_end}}         & word[3])
-                         | ({32{from_even_first}}  & word[0])
-                         | ({32{from_even_before}} & word_before)
-                         | ({32{from_odd}}         & word[1]);
-  assign s4_corner_right = ({32{from_near_moved}} & near_moved[31:0])
-                         | ({32{from_near_held}}  & near_held[31:0])
-                         | ({32{from_end}}        & line_end[31:0])
-                         | ({32{from_even}}       & word[0])
-                         | ({32{from_odd}}        & word[2]);
-  assign s4_line_start   = s4_line0 ? FIRST_LEFT : s4_above_left;
+  assign s4_above_left  = late_above_s4  ? recent[0][31:0]  : above_left_s4;
+  assign s4_above_right = late_above_s4  ? recent[0][63:32] : above_right_s4;
+  assign s4_corner_left = late_corner_s4 ? recent[0][31:0]  : corner_left_s4;
+  assign s4_line_start  = s4_line0 ? FIRST_LEFT : s4_above_left;
 
   // ====================================================================
   // Assertions

@@ -25,7 +25,6 @@ module vce_quant #(
   input  logic [31:0]          s4_above_left,
   input  logic [31:0]          s4_above_right,
   input  logic [31:0]          s4_corner_left,
-  input  logic [31:0]          s4_corner_right,
   input  logic [31:0]          s4_line_start,
   input  logic                 hit_left,
   input  logic                 hit_right,
@@ -65,8 +64,6 @@ module vce_quant #(
   logic [31:0] pixel_s4 [2];
   logic [31:0] above    [2];
   logic [31:0] corner   [2];
-  logic [31:0] stored   [2];
-  logic        hit_s4   [2];
   logic [11:0] mask_s4;
   logic [11:0] half_s4;
   logic [12:0] unit_s4;
@@ -81,11 +78,7 @@ module vce_quant #(
   assign above[0]  = s4_above_left;
   assign above[1]  = s4_above_right;
   assign corner[0] = s4_corner_left;
-  assign corner[1] = s4_corner_right;
-  assign stored[0] = value_left;
-  assign stored[1] = value_right;
-  assign hit_s4[0] = hit_left;
-  assign hit_s4[1] = hit_right;
+  assign corner[1] = s4_above_left;
 
   // Step decode
   assign rc_step_take = s4_valid;
@@ -115,7 +108,9 @@ module vce_quant #(
   logic          last_frame_s5;
   logic [9:0]    j_s5;
   logic [3:0]    step_s5;
-  logic [10:0]   mask_s5;
+  logic [11:0]   mask_s5;
+  logic [12:0]   unit_s5;
+  logic [31:0]   stored_s5 [2];
   logic          force_s5;
   logic          line_one_s5;
   logic          hit_s5   [2];
@@ -135,7 +130,10 @@ module vce_quant #(
     last_frame_s5  <= s4_last_frame;
     j_s5           <= s4_j;
     step_s5        <= rc_step;
-    mask_s5        <= mask_s4[10:0];
+    mask_s5        <= mask_s4;
+    unit_s5        <= unit_s4;
+    stored_s5[0]   <= value_left;
+    stored_s5[1]   <= value_right;
     force_s5       <= s4_line0 || line_one;
     line_one_s5    <= line_one;
     hit_s5[0]      <= hit_left;
@@ -184,16 +182,11 @@ module vce_quant #(
   logic [31:0] left_near [2];
   logic [31:0] rebuilt   [2];
   logic [12:0] residual  [2][3];
-  logic [12:0] unit_s5;
-
-  always_ff @(posedge clk) begin
-    unit_s5 <= unit_s4;
-  end
 
   // With t = (v + h) - P, the value is the high part of v + h, less one
   // step where the low k bits of the subtraction borrow, joined to the
-  // low k bits of P. The borrow is read from bit k of t, so each candidate
-  // predictor costs the loop one carry chain.
+  // low k bits of P. Each borrow is the carry out of an adder whose bits
+  // at and above k are forced to propagate.
   for (genvar x = 0; x < 2; x++) begin : g_pixel
     for (genvar part = 0; part < 3; part++) begin : g_component
       localparam int              W   = (part == 0) ? 10 : 11;
@@ -212,20 +205,8 @@ module vce_quant #(
       logic          b_ge_c;
       logic [12:0]   value_half;
       logic [12:0]   value_less;
-      logic [12:0]   high_0;
-      logic [12:0]   high_1;
-      logic          floor_1;
-      logic [W-1:0]  base_0;
-      logic [W-1:0]  base_1;
-      logic          split_bit;
-      logic [11:0]   value_low;
-      logic [W-1:0]  b_low;
-      logic          carry_b;
-      logic [W-1:0]  rebuilt_b;
-      logic [W-1:0]  early;
       logic [12:0]   t_plane_base;
       logic [W-1:0]  order_unused;
-      logic [11:0]   low_unused;
       logic          half_unused;
       logic          plane_unused;
       logic          carry_less;
@@ -255,8 +236,7 @@ module vce_quant #(
         .carry_out (c_ge_b)
       );
 
-      // Every term below takes the late step through one prefix adder at
-      // most. v - h stands for v + h - 2^k above bit k.
+      // v - h stands for v + h - 2^k above bit k
       vce_add #(.WIDTH(13)) u_value_half (
         .x         (13'(value)),
         .y         (13'(half_s4)),
@@ -289,40 +269,14 @@ module vce_quant #(
         .carry_out (plane_unused)
       );
 
-      assign high_0    = value_half & ~{1'b0, mask_s4};
-      assign high_1    = value_less & ~{1'b0, mask_s4};
-      assign floor_1   = value_less[12];
-      assign base_0    = (|high_0[12:W]) ? M : high_0[W-1:0];
-      assign base_1    = floor_1 ? '0 : ((|high_1[11:W]) ? M : high_1[W-1:0]);
-      assign split_bit = |(value_half & unit_s4);
-
-      // Adding h flips bit k - 1 of the low k bits
-      assign value_low = (12'(value) & mask_s4) ^ half_s4;
-      assign b_low     = b & mask_s4[W-1:0];
-
-      vce_add #(.WIDTH(12)) u_carry_b (
-        .x         (value_low),
-        .y         (~12'(b_low)),
-        .carry_in  (1'b1),
-        .sum       (low_unused),
-        .carry_out (carry_b)
-      );
-
-      assign rebuilt_b = carry_b ? (base_0 | b_low) : (base_1 | (floor_1 ? '0 : b_low));
-      assign early     = hit_s4[x] ? stored[x][LSB +: W] : rebuilt_b;
-
       logic [W-1:0]  b_s5;
       logic [W-1:0]  c_s5;
       logic [W-1:0]  slope_s5;
       logic          c_ge_b_s5;
       logic          c_le_b_s5;
       logic [12:0]   value_half_s5;
-      logic          split_bit_s5;
+      logic [12:0]   value_less_s5;
       logic [12:0]   t_plane_base_s5;
-      logic [W-1:0]  base_0_s5;
-      logic [W-1:0]  base_1_s5;
-      logic          floor_1_s5;
-      logic [W-1:0]  early_s5;
 
       always_ff @(posedge clk) begin
         b_s5            <= b;
@@ -331,43 +285,79 @@ module vce_quant #(
         c_ge_b_s5       <= c_ge_b;
         c_le_b_s5       <= b_ge_c;
         value_half_s5   <= value_half;
-        split_bit_s5    <= split_bit;
+        value_less_s5   <= value_less;
         t_plane_base_s5 <= t_plane_base;
-        base_0_s5       <= base_0;
-        base_1_s5       <= base_1;
-        floor_1_s5      <= floor_1;
-        early_s5        <= early;
       end
+
+      // --------------------------------------------------------------
+      // Bounds and the step from b (S5)
+      // --------------------------------------------------------------
+
+      logic [12:0]   high_0;
+      logic [12:0]   high_1;
+      logic          floor_1;
+      logic [W-1:0]  base_0;
+      logic [W-1:0]  base_1;
+      logic [11:0]   value_top;
+      logic [11:0]   base_top;
+      logic [W-1:0]  b_low;
+      logic          carry_b;
+      logic [W-1:0]  rebuilt_b;
+      logic [W-1:0]  early;
+      logic [11:0]   sum_b_unused;
+
+      assign high_0  = value_half_s5 & ~{1'b0, mask_s5};
+      assign high_1  = value_less_s5 & ~{1'b0, mask_s5};
+      assign floor_1 = value_less_s5[12];
+      assign base_0  = (|high_0[12:W]) ? M : high_0[W-1:0];
+      assign base_1  = floor_1 ? '0 : ((|high_1[11:W]) ? M : high_1[W-1:0]);
+
+      assign value_top = value_half_s5[11:0] | ~mask_s5;
+      assign base_top  = t_plane_base_s5[11:0] | ~mask_s5;
+      assign b_low     = b_s5 & mask_s5[W-1:0];
+
+      vce_add #(.WIDTH(12)) u_carry_b (
+        .x         (value_top),
+        .y         (~12'(b_s5) & mask_s5),
+        .carry_in  (1'b1),
+        .sum       (sum_b_unused),
+        .carry_out (carry_b)
+      );
+
+      assign rebuilt_b = carry_b ? (base_0 | b_low) : (base_1 | (floor_1 ? '0 : b_low));
+      assign early     = hit_s5[x] ? stored_s5[x][LSB +: W] : rebuilt_b;
 
       // --------------------------------------------------------------
       // Loop (S5)
       // --------------------------------------------------------------
 
       logic [W-1:0]  a;
+      logic [11:0]   a_cut;
+      logic [W-1:0]  a_low;
       logic          c_ge_a;
+      logic          a_ge_c;
+      logic          a_ge_b;
       logic          c_le_a;
       logic          a_lt_b;
       logic          above_all;
       logic          below_all;
       logic          pick_a;
       logic          pick_b;
-      logic [W-1:0]  plane;
-      logic [12:0]   t_a;
-      logic [12:0]   t_plane;
       logic          carry_a;
+      logic          carry_base;
       logic          carry_plane;
-      logic [W-1:0]  a_low;
+      logic          plane_bit;
+      logic [W:0]    plane_sum_low;
+      logic [W-1:0]  plane;
       logic [W-1:0]  plane_low;
       logic [W-1:0]  rebuilt_a;
       logic [W-1:0]  rebuilt_plane;
-      logic [12:0]   t_b;
-      logic [12:0]   t_pick;
-      logic          a_ge_c;
-      logic          a_ge_b;
       logic [W-1:0]  compare_unused [3];
-      logic [2:0]    carry_unused;
+      logic [11:0]   sum_unused [2];
 
-      assign a = left_near[x][LSB +: W];
+      assign a     = left_near[x][LSB +: W];
+      assign a_cut = ~12'(a) & mask_s5;
+      assign a_low = a & mask_s5[W-1:0];
 
       vce_add #(.WIDTH(W)) u_c_ge_a (
         .x         (c_s5),
@@ -393,29 +383,40 @@ module vce_quant #(
         .carry_out (a_ge_b)
       );
 
-      vce_add #(.WIDTH(W)) u_plane (
-        .x         (a),
-        .y         (slope_s5),
+      // Borrow of the low k bits of (v + h) - a
+      vce_add #(.WIDTH(12)) u_carry_a (
+        .x         (value_top),
+        .y         (a_cut),
+        .carry_in  (1'b1),
+        .sum       (sum_unused[0]),
+        .carry_out (carry_a)
+      );
+
+      // Borrow into bit k of (v + h + c - b) - a
+      vce_add #(.WIDTH(12)) u_carry_base (
+        .x         (base_top),
+        .y         (a_cut),
+        .carry_in  (1'b1),
+        .sum       (sum_unused[1]),
+        .carry_out (carry_base)
+      );
+
+      // a + b - c, with the carry into bit k out of the top. The top bit
+      // propagates only while k lies inside the component.
+      vce_add #(.WIDTH(W + 1)) u_plane (
+        .x         ({1'b0, a_low}),
+        .y         ({~mask_s5[W-1], slope_s5 | ~mask_s5[W-1:0]}),
         .carry_in  (1'b0),
-        .sum       (plane),
-        .carry_out (carry_unused[0])
+        .sum       (plane_sum_low),
+        .carry_out (plane_bit)
       );
 
-      vce_add #(.WIDTH(13)) u_t_a (
-        .x         (value_half_s5),
-        .y         (~13'(a)),
-        .carry_in  (1'b1),
-        .sum       (t_a),
-        .carry_out (carry_unused[1])
-      );
+      // The bits of a cancel between the two sums at bit k, which leaves
+      // the two carries and a term known from the registers.
+      assign carry_plane = !((|(~(t_plane_base_s5 ^ 13'(slope_s5) ^ value_half_s5) & unit_s5)) ^ carry_base ^ plane_bit);
 
-      vce_add #(.WIDTH(13)) u_t_plane (
-        .x         (t_plane_base_s5),
-        .y         (~13'(a)),
-        .carry_in  (1'b1),
-        .sum       (t_plane),
-        .carry_out (carry_unused[2])
-      );
+      assign plane     = plane_sum_low[W-1:0];
+      assign plane_low = plane & mask_s5[W-1:0];
 
       assign c_le_a    = a_ge_c;
       assign a_lt_b    = !a_ge_b;
@@ -424,28 +425,27 @@ module vce_quant #(
       assign pick_a    = force_s5 || (above_all && a_lt_b) || (!above_all && below_all && !a_lt_b);
       assign pick_b    = !force_s5 && ((above_all && !a_lt_b) || (!above_all && below_all && a_lt_b));
 
-      assign carry_a     = !(|((t_a ^ 13'(a)) & unit_s5) ^ split_bit_s5);
-      assign carry_plane = !(|((t_plane ^ 13'(plane)) & unit_s5) ^ split_bit_s5);
+      assign rebuilt_a     = carry_a ? (base_0 | a_low) : (base_1 | (floor_1 ? '0 : a_low));
+      assign rebuilt_plane = carry_plane ? (base_0 | plane_low) : (base_1 | (floor_1 ? '0 : plane_low));
 
-      assign a_low         = a & mask_s5[W-1:0];
-      assign plane_low     = plane & mask_s5[W-1:0];
-      assign rebuilt_a     = carry_a ? (base_0_s5 | a_low) : (base_1_s5 | (floor_1_s5 ? '0 : a_low));
-      assign rebuilt_plane = carry_plane ? (base_0_s5 | plane_low) : (base_1_s5 | (floor_1_s5 ? '0 : plane_low));
-
-      assign rebuilt[x][LSB +: W] = (hit_s5[x] || pick_b) ? early_s5 : (pick_a ? rebuilt_a : rebuilt_plane);
-      assign t_b                  = value_half_s5 - 13'(b_s5);
-      assign t_pick               = pick_a ? t_a : (pick_b ? t_b : t_plane);
+      assign rebuilt[x][LSB +: W] = (hit_s5[x] || pick_b) ? early : (pick_a ? rebuilt_a : rebuilt_plane);
 
       // --------------------------------------------------------------
       // Quantized residual (S6)
       // --------------------------------------------------------------
 
+      // The residual is t = (v + h) - a, (v + h) - b or (v + h + c - b) - a,
+      // so S5 registers the two operands and S6 subtracts.
+      logic [12:0]   minuend_s6;
+      logic [W-1:0]  subtrahend_s6;
       logic [12:0]   t_s6;
 
       always_ff @(posedge clk) begin
-        t_s6 <= t_pick;
+        minuend_s6    <= (pick_a || pick_b) ? value_half_s5 : t_plane_base_s5;
+        subtrahend_s6 <= pick_b ? b_s5 : a;
       end
 
+      assign t_s6              = minuend_s6 - 13'(subtrahend_s6);
       assign residual[x][part] = hit_s6[x] ? 13'd0 : 13'($signed(t_s6) >>> step_s6);
     end
   end
