@@ -174,7 +174,9 @@ module vce_pred (
   assign mem_write_n  = !(write_queued || write_direct);
   assign mem_addr     = read_s2 ? s2_j[9:1] : write_addr;
 
-  vce_sram_512x32 u_linebuf_0 (
+  vce_sram_512x32 #(
+    .READ_PORT (1'b0)
+  ) u_linebuf_0 (
     .clk    (clk),
     .csb0   (mem_select_n),
     .web0   (mem_write_n),
@@ -187,7 +189,9 @@ module vce_pred (
     .dout1  (linebuf_unused[0])
   );
 
-  vce_sram_512x32 u_linebuf_1 (
+  vce_sram_512x32 #(
+    .READ_PORT (1'b0)
+  ) u_linebuf_1 (
     .clk    (clk),
     .csb0   (mem_select_n),
     .web0   (mem_write_n),
@@ -200,7 +204,9 @@ module vce_pred (
     .dout1  (linebuf_unused[1])
   );
 
-  vce_sram_512x32 u_linebuf_2 (
+  vce_sram_512x32 #(
+    .READ_PORT (1'b0)
+  ) u_linebuf_2 (
     .clk    (clk),
     .csb0   (mem_select_n),
     .web0   (mem_write_n),
@@ -213,7 +219,9 @@ module vce_pred (
     .dout1  (linebuf_unused[2])
   );
 
-  vce_sram_512x32 u_linebuf_3 (
+  vce_sram_512x32 #(
+    .READ_PORT (1'b0)
+  ) u_linebuf_3 (
     .clk    (clk),
     .csb0   (mem_select_n),
     .web0   (mem_write_n),
