@@ -171,14 +171,14 @@ module vce_ich #(
 
   logic [N-1:0] equal_left;
   logic [N-1:0] equal_right;
-  logic [N-2:0] equal_right_1;
+  logic         equal_pair;
   logic [N-1:0] keep_1;
   logic [N-1:0] keep_2;
-  logic [31:0]  value_1 [N];
+  logic [N-1:0] move_0;
+  logic [N-1:0] move_1;
+  logic [N-1:0] move_2;
   logic [31:0]  value_2 [N];
-  logic [N-1:0] valid_1;
   logic [N-1:0] valid_2;
-  logic [3:0]   level_1 [2][N];
   logic [3:0]   level_2 [2][N];
 
   for (genvar i = 0; i < N; i++) begin : g_equal
@@ -186,41 +186,52 @@ module vce_ich #(
     assign equal_right[i] = entry_valid[i] && (entry_value[i] == incoming_right);
   end
 
-  // Entry i stays in place when the removed entry lies above it
-  assign keep_1[0]        = 1'b0;
-  assign keep_2[0]        = 1'b0;
-  assign equal_right_1[0] = (incoming_left == incoming_right);
+  assign equal_pair = (incoming_left == incoming_right);
+
+  // Entry i stays in place when the removed entry lies above it. For the
+  // right pixel this is read from the history before the left update. An
+  // entry that the left pixel removed and the right pixel matches means
+  // the two pixels are equal, which equal_pair covers.
+  assign keep_1[0] = 1'b0;
+  assign keep_2[0] = 1'b0;
+  assign keep_2[1] = equal_pair;
 
   for (genvar i = 1; i < N; i++) begin : g_keep
     assign keep_1[i] = |equal_left[i-1:0];
-    assign keep_2[i] = |equal_right_1[i-1:0];
   end
 
-  for (genvar i = 1; i < N - 1; i++) begin : g_right
-    assign equal_right_1[i] = keep_1[i] ? equal_right[i] : equal_right[i-1];
+  for (genvar i = 2; i < N; i++) begin : g_keep_right
+    assign keep_2[i] = equal_pair || (|equal_right[i-2:0]) || (equal_right[i-1] && keep_1[i-1]);
+  end
+
+  // Entry i of the new history comes from entry i, i - 1 or i - 2
+  for (genvar i = 2; i < N; i++) begin : g_move
+    assign move_0[i] = keep_2[i] && keep_1[i];
+    assign move_1[i] = keep_2[i] ? !keep_1[i] : keep_1[i-1];
+    assign move_2[i] = !keep_2[i] && !keep_1[i-1];
   end
 
   always_comb begin
-    value_1[0] = incoming_left;
-    valid_1[0] = 1'b1;
-    for (int i = 1; i < N; i++) begin
-      value_1[i] = keep_1[i] ? entry_value[i] : entry_value[i-1];
-      valid_1[i] = keep_1[i] ? entry_valid[i] : entry_valid[i-1];
-    end
-
     value_2[0] = incoming_right;
     valid_2[0] = 1'b1;
-    for (int i = 1; i < N; i++) begin
-      value_2[i] = keep_2[i] ? value_1[i] : value_1[i-1];
-      valid_2[i] = keep_2[i] ? valid_1[i] : valid_1[i-1];
+    value_2[1] = keep_2[1] ? (keep_1[1] ? entry_value[1] : entry_value[0]) : incoming_left;
+    valid_2[1] = keep_2[1] ? (keep_1[1] ? entry_valid[1] : entry_valid[0]) : 1'b1;
+    for (int i = 2; i < N; i++) begin
+      value_2[i] = ({32{move_0[i]}} & entry_value[i])
+                 | ({32{move_1[i]}} & entry_value[i-1])
+                 | ({32{move_2[i]}} & entry_value[i-2]);
+      valid_2[i] = (move_0[i] && entry_valid[i])
+                 || (move_1[i] && entry_valid[i-1])
+                 || (move_2[i] && entry_valid[i-2]);
     end
 
     for (int x = 0; x < 2; x++) begin
-      level_1[x][0] = level_left[x];
       level_2[x][0] = level_right[x];
-      for (int i = 1; i < N; i++) begin
-        level_1[x][i] = keep_1[i] ? level_entry[x][i] : level_entry[x][i-1];
-        level_2[x][i] = keep_2[i] ? level_1[x][i] : level_1[x][i-1];
+      level_2[x][1] = keep_2[1] ? (keep_1[1] ? level_entry[x][1] : level_entry[x][0]) : level_left[x];
+      for (int i = 2; i < N; i++) begin
+        level_2[x][i] = ({4{move_0[i]}} & level_entry[x][i])
+                      | ({4{move_1[i]}} & level_entry[x][i-1])
+                      | ({4{move_2[i]}} & level_entry[x][i-2]);
       end
     end
   end
