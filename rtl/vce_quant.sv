@@ -109,6 +109,7 @@ module vce_quant #(
   logic [9:0]    j_s5;
   logic [3:0]    step_s5;
   logic [11:0]   mask_s5;
+  logic [11:0]   half_s5;
   logic [12:0]   unit_s5;
   logic [31:0]   stored_s5 [2];
   logic          force_s5;
@@ -131,6 +132,7 @@ module vce_quant #(
     j_s5           <= s4_j;
     step_s5        <= rc_step;
     mask_s5        <= mask_s4;
+    half_s5        <= half_s4;
     unit_s5        <= unit_s4;
     stored_s5[0]   <= value_left;
     stored_s5[1]   <= value_right;
@@ -147,6 +149,7 @@ module vce_quant #(
   // ====================================================================
 
   logic [3:0]    step_s6;
+  logic [11:0]   half_s6;
   logic          first_frame_s6;
   logic          first_line_s6;
   logic          last_frame_s6;
@@ -167,6 +170,7 @@ module vce_quant #(
     last_frame_s6  <= last_frame_s5;
     s6_j           <= j_s5;
     step_s6        <= step_s5;
+    half_s6        <= half_s5;
     hit_s6[0]      <= hit_s5[0];
     hit_s6[1]      <= hit_s5[1];
     index_s6[0]    <= index_s5[0];
@@ -203,17 +207,11 @@ module vce_quant #(
       logic [W-1:0]  slope;
       logic          c_ge_b;
       logic          b_ge_c;
-      logic [12:0]   value_half;
-      logic [12:0]   value_less;
-      logic [12:0]   t_plane_base;
+      logic [12:0]   plane_base;
       logic [W-1:0]  order_unused;
-      logic          half_unused;
       logic          plane_unused;
-      logic          carry_less;
       logic [12:0]   save_sum;
       logic [12:0]   save_major;
-      logic [12:0]   plane_sum;
-      logic [12:0]   plane_major;
 
       assign value = pixel_s4[x][LSB +: W];
       assign b     = above[x][LSB +: W];
@@ -236,18 +234,64 @@ module vce_quant #(
         .carry_out (c_ge_b)
       );
 
-      // v - h stands for v + h - 2^k above bit k
+      // v + c - b, carry-save ahead of one prefix adder
+      assign save_sum   = 13'(value) ^ 13'(c) ^ ~13'(b);
+      assign save_major = (13'(value) & 13'(c)) | ((13'(value) | 13'(c)) & ~13'(b));
+
+      vce_add #(.WIDTH(13)) u_plane_base (
+        .x         (save_sum),
+        .y         ({save_major[11:0], 1'b0}),
+        .carry_in  (1'b1),
+        .sum       (plane_base),
+        .carry_out (plane_unused)
+      );
+
+      logic [W-1:0]  value_s5;
+      logic [W-1:0]  b_s5;
+      logic [W-1:0]  c_s5;
+      logic [W-1:0]  slope_s5;
+      logic          c_ge_b_s5;
+      logic          c_le_b_s5;
+      logic [12:0]   plane_base_s5;
+
+      always_ff @(posedge clk) begin
+        value_s5      <= value;
+        b_s5          <= b;
+        c_s5          <= c;
+        slope_s5      <= slope;
+        c_ge_b_s5     <= c_ge_b;
+        c_le_b_s5     <= b_ge_c;
+        plane_base_s5 <= plane_base;
+      end
+
+      // --------------------------------------------------------------
+      // Terms of the step (S5)
+      // --------------------------------------------------------------
+
+      // The step arrives late in S4, so h is added here, beside the loop.
+      // Adding h flips bit k - 1 of the low k bits and carries bit k - 1
+      // into bit k, which gives the low bits and bit k without an adder.
+      logic [12:0]   value_half;
+      logic [12:0]   value_less;
+      logic          half_unused;
+      logic          carry_less;
+      logic [11:0]   value_top;
+      logic [11:0]   base_top;
+      logic [12:0]   value_plane;
+      logic          bit_k;
+
       vce_add #(.WIDTH(13)) u_value_half (
-        .x         (13'(value)),
-        .y         (13'(half_s4)),
+        .x         (13'(value_s5)),
+        .y         (13'(half_s5)),
         .carry_in  (1'b0),
         .sum       (value_half),
         .carry_out (half_unused)
       );
 
+      // v - h stands for v + h - 2^k above bit k
       vce_add #(.WIDTH(12)) u_value_less (
-        .x         (12'(value)),
-        .y         (~half_s4),
+        .x         (12'(value_s5)),
+        .y         (~half_s5),
         .carry_in  (1'b1),
         .sum       (value_less[11:0]),
         .carry_out (carry_less)
@@ -255,39 +299,10 @@ module vce_quant #(
 
       assign value_less[12] = !carry_less;
 
-      // v + c - b + h, carry-save ahead of one prefix adder
-      assign save_sum    = 13'(value) ^ 13'(c) ^ ~13'(b);
-      assign save_major  = (13'(value) & 13'(c)) | ((13'(value) | 13'(c)) & ~13'(b));
-      assign plane_sum   = save_sum ^ {save_major[11:0], 1'b0} ^ 13'(half_s4);
-      assign plane_major = (save_sum & {save_major[11:0], 1'b0}) | ((save_sum | {save_major[11:0], 1'b0}) & 13'(half_s4));
-
-      vce_add #(.WIDTH(13)) u_plane_base (
-        .x         (plane_sum),
-        .y         ({plane_major[11:0], 1'b0}),
-        .carry_in  (1'b1),
-        .sum       (t_plane_base),
-        .carry_out (plane_unused)
-      );
-
-      logic [W-1:0]  b_s5;
-      logic [W-1:0]  c_s5;
-      logic [W-1:0]  slope_s5;
-      logic          c_ge_b_s5;
-      logic          c_le_b_s5;
-      logic [12:0]   value_half_s5;
-      logic [12:0]   value_less_s5;
-      logic [12:0]   t_plane_base_s5;
-
-      always_ff @(posedge clk) begin
-        b_s5            <= b;
-        c_s5            <= c;
-        slope_s5        <= slope;
-        c_ge_b_s5       <= c_ge_b;
-        c_le_b_s5       <= b_ge_c;
-        value_half_s5   <= value_half;
-        value_less_s5   <= value_less;
-        t_plane_base_s5 <= t_plane_base;
-      end
+      assign value_top   = (12'(value_s5) ^ half_s5) | ~mask_s5;
+      assign base_top    = (plane_base_s5[11:0] ^ half_s5) | ~mask_s5;
+      assign value_plane = plane_base_s5 ^ 13'(value_s5);
+      assign bit_k       = |(~(value_plane ^ {value_plane[11:0], 1'b0} ^ 13'(slope_s5)) & unit_s5);
 
       // --------------------------------------------------------------
       // Bounds and the step from b (S5)
@@ -298,23 +313,19 @@ module vce_quant #(
       logic          floor_1;
       logic [W-1:0]  base_0;
       logic [W-1:0]  base_1;
-      logic [11:0]   value_top;
-      logic [11:0]   base_top;
       logic [W-1:0]  b_low;
       logic          carry_b;
       logic [W-1:0]  rebuilt_b;
       logic [W-1:0]  early;
       logic [11:0]   sum_b_unused;
 
-      assign high_0  = value_half_s5 & ~{1'b0, mask_s5};
-      assign high_1  = value_less_s5 & ~{1'b0, mask_s5};
-      assign floor_1 = value_less_s5[12];
+      assign high_0  = value_half & ~{1'b0, mask_s5};
+      assign high_1  = value_less & ~{1'b0, mask_s5};
+      assign floor_1 = value_less[12];
       assign base_0  = (|high_0[12:W]) ? M : high_0[W-1:0];
       assign base_1  = floor_1 ? '0 : ((|high_1[11:W]) ? M : high_1[W-1:0]);
 
-      assign value_top = value_half_s5[11:0] | ~mask_s5;
-      assign base_top  = t_plane_base_s5[11:0] | ~mask_s5;
-      assign b_low     = b_s5 & mask_s5[W-1:0];
+      assign b_low = b_s5 & mask_s5[W-1:0];
 
       vce_add #(.WIDTH(12)) u_carry_b (
         .x         (value_top),
@@ -392,7 +403,7 @@ module vce_quant #(
         .carry_out (carry_a)
       );
 
-      // Borrow into bit k of (v + h + c - b) - a
+      // Borrow into bit k of (v + c - b + h) - a
       vce_add #(.WIDTH(12)) u_carry_base (
         .x         (base_top),
         .y         (a_cut),
@@ -413,7 +424,7 @@ module vce_quant #(
 
       // The bits of a cancel between the two sums at bit k, which leaves
       // the two carries and a term known from the registers.
-      assign carry_plane = !((|(~(t_plane_base_s5 ^ 13'(slope_s5) ^ value_half_s5) & unit_s5)) ^ carry_base ^ plane_bit);
+      assign carry_plane = !(bit_k ^ carry_base ^ plane_bit);
 
       assign plane     = plane_sum_low[W-1:0];
       assign plane_low = plane & mask_s5[W-1:0];
@@ -434,18 +445,18 @@ module vce_quant #(
       // Quantized residual (S6)
       // --------------------------------------------------------------
 
-      // The residual is t = (v + h) - a, (v + h) - b or (v + h + c - b) - a,
-      // so S5 registers the two operands and S6 subtracts.
+      // The residual is t = (v + h) - a, (v + h) - b or (v + c - b + h) - a,
+      // so S5 registers the operands without h and S6 adds it.
       logic [12:0]   minuend_s6;
       logic [W-1:0]  subtrahend_s6;
       logic [12:0]   t_s6;
 
       always_ff @(posedge clk) begin
-        minuend_s6    <= (pick_a || pick_b) ? value_half_s5 : t_plane_base_s5;
+        minuend_s6    <= (pick_a || pick_b) ? 13'(value_s5) : plane_base_s5;
         subtrahend_s6 <= pick_b ? b_s5 : a;
       end
 
-      assign t_s6              = minuend_s6 - 13'(subtrahend_s6);
+      assign t_s6              = minuend_s6 + 13'(half_s6) - 13'(subtrahend_s6);
       assign residual[x][part] = hit_s6[x] ? 13'd0 : 13'($signed(t_s6) >>> step_s6);
     end
   end
