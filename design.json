@@ -36,7 +36,7 @@
     "files": ["tb/vce_tb_axi.sv", "tb/vce_tb_pix.sv", "tb/vce_tb_pkt.sv", "tb/vce_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 5,
+    "seconds": 11,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

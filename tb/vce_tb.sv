@@ -985,7 +985,6 @@ module vce_tb;
   task automatic run_frames();
     logic [31:0] status;
     longint      last_pair;
-    longint      stopped;
     int          idle;
 
     idle = 40;
@@ -999,7 +998,35 @@ module vce_tb;
       core_step();
     last_pair = u_pix0.last_accept > u_pix1.last_accept ? u_pix0.last_accept : u_pix1.last_accept;
 
-    // every beat out before the clocks stop
+    await_clock_stop(idle, last_pair);
+    run_discard();
+
+    // wake-up, with the longest idle count after it
+    core_edges(50);
+    idle = 32'hFFFF;
+    reg_write(IDLE, 32'(idle));
+    boundary_frames = '0;
+    renumber();
+    begin_play(0, 1);
+    while (u_pix0.accepted < 2)
+      core_step();
+    reg_read(STATUS, status);
+    if (!status[CLKON])
+      fail("CLKON low inside the frame after wake-up");
+    while (!(u_pix0.done() && u_pix1.done()))
+      core_step();
+    last_pair = u_pix0.last_accept > u_pix1.last_accept ? u_pix0.last_accept : u_pix1.last_accept;
+    await_clock_stop(idle, last_pair);
+    finish_play();
+    settle();
+  endtask
+
+  // Every beat out before the clocks stop, and IDLE cycles after the last pair
+  task automatic await_clock_stop(input int idle, input longint last_pair);
+    logic [31:0] status;
+    longint      stopped;
+
+    kick(idle + 100000);
     stopped = -1;
     while (stopped < 0) begin
       reg_read(STATUS, status);
@@ -1013,27 +1040,12 @@ module vce_tb;
           fail($sformatf("CLKON fell %0d cycles after the last beat, IDLE is %0d",
                          stopped - u_pkt.last_beat_cycle, idle));
       end
-      else if (core_cycle > last_pair + 100000)
+      else if (core_cycle > last_pair + idle + 100000)
         fail("CLKON never fell");
     end
     if (status[RUN])
       fail("RUN set with the clocks stopped");
-    $display("clocks stopped %0d cycles after the last beat", stopped - u_pkt.last_beat_cycle);
-
-    run_discard();
-
-    // wake-up
-    core_edges(50);
-    boundary_frames = '0;
-    renumber();
-    begin_play(0, 1);
-    while (u_pix0.accepted < 2)
-      core_step();
-    reg_read(STATUS, status);
-    if (!status[CLKON])
-      fail("CLKON low inside the frame after wake-up");
-    finish_play();
-    settle();
+    $display("clocks stopped %0d cycles after the last beat, IDLE %0d", stopped - u_pkt.last_beat_cycle, idle);
   endtask
 
   task automatic run_small_cases();
@@ -1050,6 +1062,7 @@ module vce_tb;
     logic [31:0] status;
     logic [31:0] idle;
     longint      last_clear;
+    int          damaged [2];
 
     u_pkt.mode = SHAPE;
     load_case("overflow");
@@ -1122,6 +1135,34 @@ module vce_tb;
     load_case("reset");
     renumber();
     play(0, frame_count);
+    settle();
+
+    // fullness held at its limit, with the last words of the frame lost
+    u_pkt.mode = SHAPE;
+    load_case("drain");
+    renumber();
+    damaged[0] = u_pkt.damaged_lane0;
+    damaged[1] = u_pkt.damaged_lane1;
+    play(0, 1);
+    if (u_pkt.damaged_lane0 == damaged[0] || u_pkt.damaged_lane1 == damaged[1])
+      fail("drain frame 0 without a damaged flag on each lane");
+
+    // The lanes trail their credit by the lost words in line 4 of the
+    // second frame, so a pause there must fill the credit with zero words.
+    u_pkt.filled_packets = '{0, 0};
+    begin_play(1, 2);
+    pause_at(1, 4780);
+    finish_play();
+    $display("drain frame 1: packets with filled words before the last, lane 0 %0d, lane 1 %0d",
+             u_pkt.filled_packets[0], u_pkt.filled_packets[1]);
+    if (u_pkt.filled_packets[0] == 0 || u_pkt.filled_packets[1] == 0)
+      fail("drain frame 1 without filled words before its last packet on each lane");
+    settle();
+
+    u_pkt.mode = EXACT;
+    load_case("reset");
+    renumber();
+    play(0, 1);
     settle();
   endtask
 
@@ -1217,6 +1258,44 @@ module vce_tb;
     held_frame = -1;
     finish_play();
     settle();
+
+    scan_reset_trial();
+    renumber();
+    play(0, 1);
+    settle();
+  endtask
+
+  // In scan mode the reset ports act on the registers with no
+  // synchronizer, so the release shows at the first edge. The reset window
+  // checks of normal operation are suspended meanwhile.
+  task automatic scan_reset_trial();
+    logic [31:0] value;
+    logic [1:0]  response;
+
+    judge_axi  = 1'b0;
+    judge_core = 1'b0;
+    axi_step();
+    scan_mode = 1'b1;
+    axi_step();
+
+    axi_reset_pulse(2 * 2 * period);
+    axi_step();
+    if (!(axi_awready && axi_wready && axi_arready))
+      fail("AXI ready low at the first clk_axi edge after an AXI reset in scan mode");
+
+    axi_step();
+    core_reset_pulse(4 * period);
+    u_axi.read_now(STATUS, value, response);
+    if (response != OKAY)
+      fail($sformatf("STATUS read at the core reset release in scan mode: response %0d", response));
+
+    axi_step();
+    scan_mode = 1'b0;
+    core_edges(4);
+    judge_axi  = 1'b1;
+    judge_core = 1'b1;
+    shadow_check_reset();
+    core_check_reset();
   endtask
 
   // Resets at their minimum lengths from random points of a frame

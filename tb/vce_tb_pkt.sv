@@ -40,6 +40,8 @@ module vce_tb_pkt #(
   int           damaged_lane1;
   longint       trailer_cycle;
   longint       damage_since [2];
+  int           filled_packets [2];
+  int           fill_bits;
   bit           holding;
   logic [129:0] held_beat;
   logic [129:0] beat;
@@ -66,6 +68,8 @@ module vce_tb_pkt #(
     damaged_lane1     = 0;
     trailer_cycle     = 0;
     damage_since      = '{0, 0};
+    filled_packets    = '{0, 0};
+    fill_bits         = 0;
     holding           = 1'b0;
     held_beat         = '0;
     cycle             = 0;
@@ -221,6 +225,16 @@ module vce_tb_pkt #(
       fail(received, $sformatf("%0d payload beats, expected %0d", payload_count, expected_payload));
     if (got[127:66] != 0)
       fail(received, "trailer reserved bits set");
+
+    // before the last packet a lane is only ever filled by whole zero words
+    if (!last_packet)
+      for (int lane = 0; lane < 2; lane++) begin
+        fill_bits = int'(got[32 + 16 * lane +: 16]);
+        if (fill_bits % 64 != 0)
+          fail(received, $sformatf("lane %0d has %0d fill bits in a packet before the last", lane, fill_bits));
+        if (fill_bits != 0)
+          filled_packets[lane]++;
+      end
     next_beat++;
   endtask
 

@@ -299,12 +299,29 @@ def case_distance(rng):
     return [frame]
 
 
+# The first frame is noise to its end, so the fullness reaches its limit
+# and the frame's last words find the rate buffer full. The second turns
+# flat after two lines, and the words it lost leave the lanes empty
+# before the fullness falls to its floor.
+DRAIN_NOISE_LINES = 2
+
+
+def case_drain(rng):
+    width, height = 960, 6
+    flooded = noise(rng, 4 * width, height)
+    starved = noise(rng, 4 * width, height)
+    for y in range(DRAIN_NOISE_LINES, height):
+        starved[y] = [(400 + x % 7, 512, 600) for x in range(4 * width)]
+    return [make_frame(1, 8, width, height, flooded), make_frame(1, 8, width, height, starved)]
+
+
 @dataclass
 class Case:
     name: str
     build: object
     purpose: str
     overflow: bool = False
+    note: str = ""
 
 
 CASES = [
@@ -320,6 +337,9 @@ CASES = [
     Case("narrow", case_narrow, "Lines of one to ten pairs and frames of one line"),
     Case("budget", case_budget, "Lines far over and far under their bit budget"),
     Case("distance", case_distance, "Noise up to step 8, then colours near the history"),
+    Case("drain", case_drain, "Overflow to the fullness limit, then a lane run dry", True,
+         "Its second frame must also carry filled words in a packet before the last one, because "
+         "its lanes run dry once the flat lines pay for the words that were lost."),
 ]
 
 
@@ -454,11 +474,11 @@ def readme(built):
     overflow = [item for item in built if item.case.overflow]
     lines += [
         "",
-        "3 Overflow case",
-        "===============",
-        "",
+        "3 Overflow cases",
+        "================",
     ]
     for item in overflow:
+        lines.append("")
         peak = item.figures["peak_f"]
         if peak + 63 >= model.RATE_BUFFER_BITS:
             lines += [
@@ -477,6 +497,8 @@ def readme(built):
                 "overflow. Its expected beats are written all the same, and they are not",
                 "to be compared while the case is meant to overflow.",
             ]
+        if item.case.note:
+            lines += textwrap.wrap(item.case.note, 72)
     lines += [
         "",
         "In every other case the fullness stays at least 64 bits below the rate",
