@@ -62,6 +62,20 @@ modes  = ["shift"]
 reason = "scan_mode routes the reset ports straight to every flop, and the tester holds them inactive while it shifts"
 
 # ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "vce_recip"
+text   = ["6'o71: vce_recip_t1", "6'o73: vce_recip_t1", "6'o75: vce_recip_t1"]
+reason = "the count n = W - 1 - j is at most 959, and an odd x2 keeps bit 0 of n, which needs n of 512 or more, where x0 = 7 then needs n of 960 or more"
+
+[[coverage.exclude]]
+module = "vce_quant"
+text   = ["(|high_1[11:W]) ? M"]
+reason = "without the borrow of floor_1, v - h is at most v, which fits in W bits, so high_1 is 0 from bit W up and the clamp to M is never taken on this path"
+
+# ----------------------------------------------------------------------
 # Allowed structures
 # ----------------------------------------------------------------------
 
