@@ -186,7 +186,7 @@ module vce_slice #(
     .lane_valid    (bp_lane_valid),
     .lane_data     (bp_lane_data),
     .lane_last     (bp_lane_last),
-    .lane_pop      (lane_pop & ~cfg_compress),
+    .lane_pop      (source_take & ~cfg_compress),
     .room          (bp_room),
     .idle          (ec_idle)
   );
@@ -227,7 +227,7 @@ module vce_slice #(
     .lane_data    (rb_lane_data),
     .lane_last    (rb_lane_last),
     .lane_pad     (rb_lane_pad),
-    .lane_pop     (lane_pop & cfg_compress),
+    .lane_pop     (source_take & cfg_compress),
     .lane_discard (lane_discard),
     .idle         (rb_idle)
   );
@@ -249,13 +249,86 @@ module vce_slice #(
   );
 
   // ====================================================================
-  // Lane and status
+  // Lane source
   // ====================================================================
 
-  assign lane_valid = cfg_compress ? rb_lane_valid : bp_lane_valid;
-  assign lane_data  = cfg_compress ? rb_lane_data  : bp_lane_data;
-  assign lane_last  = cfg_compress ? rb_lane_last  : bp_lane_last;
-  assign lane_pad   = cfg_compress ? rb_lane_pad   : (bp_lane_last ? {cfg_pairs[3:0], 2'b00} : 6'd0);
+  logic        source_valid;
+  logic [63:0] source_data;
+  logic        source_last;
+  logic [5:0]  source_pad;
+
+  assign source_valid = cfg_compress ? rb_lane_valid : bp_lane_valid;
+  assign source_data  = cfg_compress ? rb_lane_data  : bp_lane_data;
+  assign source_last  = cfg_compress ? rb_lane_last  : bp_lane_last;
+  assign source_pad   = cfg_compress ? rb_lane_pad   : (bp_lane_last ? {cfg_pairs[3:0], 2'b00} : 6'd0);
+
+  // ====================================================================
+  // Lane register
+  // ====================================================================
+
+  // The packetizer sits at the far edge of the die, and its pop depends
+  // on lane_valid in the same cycle. The pop is therefore registered
+  // straight off the port and removes its word one cycle late, while the
+  // lane shows the second entry in that cycle. Each lane pin is then one
+  // 2:1 mux from a flip-flop, with the select from its own pop copy.
+  logic        taken_shift;
+  logic [1:0]  entry_valid;
+  logic [63:0] entry_data [2];
+  logic        entry_last [2];
+  logic [5:0]  entry_pad  [2];
+  logic [1:0]  entry_level;
+  logic        source_take;
+
+  (* keep *) logic taken_valid;
+  (* keep *) logic taken_data;
+
+  assign lane_valid = taken_valid ? entry_valid[1] : entry_valid[0];
+  assign lane_last  = taken_valid ? entry_last[1]  : entry_last[0];
+  assign lane_pad   = taken_valid ? entry_pad[1]   : entry_pad[0];
+  assign lane_data  = taken_data  ? entry_data[1]  : entry_data[0];
+
+  assign entry_level = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(taken_shift);
+  assign source_take = source_valid & (entry_level != 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+      taken_data  <= 1'b0;
+      taken_shift <= 1'b0;
+    end else begin
+      taken_valid <= lane_pop;
+      taken_data  <= lane_pop;
+      taken_shift <= lane_pop;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 2'b00;
+    end else begin
+      entry_valid[0] <= taken_shift ? entry_valid[1] : entry_valid[0];
+      entry_valid[1] <= taken_shift ? 1'b0 : entry_valid[1];
+      if (source_take)
+        entry_valid[entry_level[0]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken_shift) begin
+      entry_data[0] <= entry_data[1];
+      entry_last[0] <= entry_last[1];
+      entry_pad[0]  <= entry_pad[1];
+    end
+    if (source_take) begin
+      entry_data[entry_level[0]] <= source_data;
+      entry_last[entry_level[0]] <= source_last;
+      entry_pad[entry_level[0]]  <= source_pad;
+    end
+  end
+
+  // ====================================================================
+  // Status
+  // ====================================================================
 
   logic [FRONT_LATENCY-1:0] front_busy;
 
@@ -267,7 +340,7 @@ module vce_slice #(
     end else begin
       front_busy  <= {front_busy[FRONT_LATENCY-2:0], s1_valid};
       slice_space <= cfg_compress | bp_room;
-      slice_idle  <= ~in_valid & ~(|front_busy) & ~q_valid & ec_idle & rb_idle & bp_idle;
+      slice_idle  <= ~in_valid & ~(|front_busy) & ~q_valid & ec_idle & rb_idle & bp_idle & ~entry_valid[0];
     end
   end
 
@@ -282,6 +355,9 @@ module vce_slice #(
       if (in_valid)
         assert (cfg_target == {cfg_bpp, 1'b0})
           else $error("target bits per pair differ from twice BPP");
+      if (lane_pop)
+        assert (lane_valid)
+          else $error("lane popped while empty");
     end
   end
 
