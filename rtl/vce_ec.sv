@@ -24,6 +24,7 @@ module vce_ec #(
   output logic [4:0]       pair_fixed,
   output logic [6:0]       pair_residual,
   input  logic [4:0]       stuff_size,
+  input  logic [6:0]       pair_bits,
 
   // Words to the rate buffer
   output logic             word_valid,
@@ -58,8 +59,6 @@ module vce_ec #(
   logic [3:0]        predicted  [3];
   logic [3:0]        size_pred  [3];
   logic              size_match [3];
-  logic [2:0]        miss_count;
-  logic [5:0]        size_total;
   logic [6:0]        residual_bits;
   logic [3:0]        head_size;
   logic [HEAD_W-1:0] head;
@@ -76,29 +75,35 @@ module vce_ec #(
   assign residual_count = 2'd2 - 2'(q_hist[1]) - 2'(q_hist[0]);
 
   // Size of each component. A pixel coded by index has zero residuals.
+  // The leading one is found as a one-hot word, so that each size bit is
+  // one OR of it rather than a chain of priority selects.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       logic [12:0] left;
       logic [12:0] right;
       logic [11:0] magnitude;
+      logic [11:0] above;
+      logic [11:0] leading;
       left      = q_res[2*c];
       right     = q_res[2*c+1];
       magnitude = (left[11:0] ^ {12{left[12]}}) | (right[11:0] ^ {12{right[12]}});
-      size[c]   = (|left | |right) ? 4'd1 : 4'd0;
+      above     = '0;
+      for (int b = 10; b >= 0; b--)
+        above[b] = above[b+1] | magnitude[b+1];
+      leading   = magnitude & ~above;
+      size[c]   = (|magnitude) ? 4'd0 : ((|left | |right) ? 4'd1 : 4'd0);
       for (int b = 0; b < 12; b++) begin
-        if (magnitude[b])
-          size[c] = 4'(b + 2);
+        if (leading[b])
+          size[c] = size[c] | 4'(b + 2);
       end
     end
   end
 
   // Size codes against the predicted sizes
   always_comb begin
-    miss_count = 3'd0;
     for (int c = 0; c < 3; c++) begin
       size_pred[c]  = q_first_line ? 4'd0 : predicted[c];
       size_match[c] = (size[c] == size_pred[c]);
-      miss_count    = miss_count + 3'(!size_match[c]);
     end
   end
 
@@ -109,10 +114,49 @@ module vce_ec #(
     end
   end
 
-  // Pair length, kept as one sum for the rate loop
-  assign size_total    = 6'(size[0]) + 6'(size[1]) + 6'(size[2]);
-  assign residual_bits = (residual_count == 2'd2) ? {size_total, 1'b0} :
-                         (residual_count == 2'd1) ? 7'(size_total) : 7'd0;
+  // Residual length as six rows: the size fields, each taken once or
+  // twice, and the four-bit size codes of the misses
+  logic [6:0] length_rows [6];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      case (residual_count)
+        2'd2:    length_rows[c] = {2'b00, size[c], 1'b0};
+        2'd1:    length_rows[c] = 7'(size[c]);
+        default: length_rows[c] = 7'd0;
+      endcase
+      length_rows[3+c] = (residual_count == 2'd0) ? 7'd0 : {4'd0, !size_match[c], 2'b00};
+    end
+  end
+
+  // Three carry-save levels, then a prefix adder
+  function automatic logic [13:0] carry_save(input logic [6:0] a, input logic [6:0] b, input logic [6:0] c);
+    carry_save = {a ^ b ^ c, 7'(((a & b) | (a & c) | (b & c)) << 1)};
+  endfunction
+
+  logic [13:0] length_first;
+  logic [13:0] length_second;
+  logic [13:0] length_third;
+  logic [13:0] length_last;
+
+  assign length_first  = carry_save(length_rows[0], length_rows[1], length_rows[2]);
+  assign length_second = carry_save(length_rows[3], length_rows[4], length_rows[5]);
+  assign length_third  = carry_save(length_first[13:7], length_first[6:0], length_second[13:7]);
+  assign length_last   = carry_save(length_third[13:7], length_third[6:0], length_second[6:0]);
+
+  always_comb begin
+    logic [6:0] generate_bits;
+    logic [6:0] propagate_bits;
+    generate_bits  = length_last[13:7] & length_last[6:0];
+    propagate_bits = length_last[13:7] ^ length_last[6:0];
+    for (int span = 1; span < 7; span = span * 2) begin
+      for (int i = 6; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    residual_bits = (length_last[13:7] ^ length_last[6:0]) ^ {generate_bits[5:0], 1'b0};
+  end
 
   always_comb begin
     case (q_hist)
@@ -127,7 +171,7 @@ module vce_ec #(
   logic [6:0] pair_size;
 
   assign pair_fixed    = 5'(head_size) + ((residual_count == 2'd0) ? 5'd0 : 5'd3);
-  assign pair_residual = ((residual_count == 2'd0) ? 7'd0 : 7'({miss_count, 2'b00})) + residual_bits;
+  assign pair_residual = residual_bits;
   assign pair_size     = 7'(pair_fixed) + pair_residual;
 
   // Mode and indices
@@ -190,7 +234,7 @@ module vce_ec #(
     s8_offset[2] <= 7'(head_size) + 7'(block_size[0]) + 7'(block_size[1]);
     s8_offset[3] <= pair_size;
     s8_stuff     <= stuff_size;
-    s8_total     <= pair_size + 7'(stuff_size);
+    s8_total     <= pair_bits;
   end
 
   // Each field is placed straight into the window after the bits that

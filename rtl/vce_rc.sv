@@ -23,6 +23,7 @@ module vce_rc #(
   input  logic [4:0]  pair_fixed,
   input  logic [6:0]  pair_residual,
   output logic [4:0]  stuff_size,
+  output logic [6:0]  pair_bits,
 
   // Step queue to S4
   input  logic        step_take,
@@ -33,12 +34,13 @@ module vce_rc #(
   // bubbles (bubbles only add slack):
   //
   //   t    S7: size and stuffing of q, F(q) and the bits c_q registered.
-  //        R(q-1) * rv(n_q) starts as four slice products.
+  //        The rows of R(q-1) * rv(n_q) are reduced to two.
   //   t+1  S8: step of q+5 from F(q), S(q) and adj(q-1), written into
-  //        the queue. The slices are summed and c_q * rv(n_q) is formed.
-  //   t+2  S9: adj(q) from the difference and both limits. It reaches
-  //        the step of q+6, which is computed in this cycle at the
-  //        earliest. q+5 is at S4 at the earliest and pops its step.
+  //        the queue. The rows of c_q * rv(n_q) and the limits are
+  //        taken off.
+  //   t+2  S9: adj(q) from the signs of both margins. It reaches the
+  //        step of q+6, which is computed in this cycle at the earliest.
+  //        q+5 is at S4 at the earliest and pops its step.
   //
   // rv(n_q) and the line start come from a delay line that starts at S1.
 
@@ -65,8 +67,10 @@ module vce_rc #(
       remaining_pipe[i] <= remaining_pipe[i-1];
   end
 
+  // The table lookup is registered inside, one stage ahead of S7
   vce_recip u_recip (
-    .count    (remaining_pipe[FRONT_LATENCY-2]),
+    .clk      (clk),
+    .count    (remaining_pipe[FRONT_LATENCY-3]),
     .recip    (recip_s6),
     .exponent (exponent_s6)
   );
@@ -109,7 +113,6 @@ module vce_rc #(
   logic [15:0]        excess;
   logic [14:0]        excess_padded;
   logic [14:0]        fullness_next;
-  logic [6:0]         pair_bits;
   logic [7:0]         excess_low;
   logic [7:0]         padded_low;
   logic [8:0]         fixed_high;
@@ -135,10 +138,11 @@ module vce_rc #(
   assign excess          = {excess_low[7] ? fixed_high_next : fixed_high, excess_low[6:0]};
   assign excess_padded   = 15'({padded_low[7] ? fixed_high_next : fixed_high, padded_low[6:0]});
 
-  // Stuffing of max(d, 8) bits, d = gap - size
+  // Stuffing of max(d, 8) bits, d = gap - size, taken from the early
+  // gap_left so that the residual meets one short subtraction
   always_comb begin
     if (stuffed_wide)
-      stuff_size = gap - 5'(size);
+      stuff_size = 5'(gap_left) - 5'(pair_residual);
     else if (stuffed)
       stuff_size = 5'd8;
     else
@@ -172,15 +176,34 @@ module vce_rc #(
   // from registers in the next cycle.
   logic [8:0]         staging_base;
   logic [6:0]         staging_bits;
-  logic signed [10:0] staging_sum;
+  logic [9:0]         staging_total;
   logic [8:0]         staging_level;
   logic signed [17:0] line_base;
   logic [6:0]         line_bits;
   logic signed [17:0] line_left;
   logic signed [17:0] line_left_before;
 
-  assign staging_sum   = $signed({2'b00, staging_base}) + $signed({4'b0000, staging_bits}) - 11'sd32;
-  assign staging_level = staging_sum[10] ? 9'd0 : staging_sum[8:0];
+  // The forced step reads the sum before the drain, so its carries are
+  // formed as a prefix tree
+  always_comb begin
+    logic [9:0] augend;
+    logic [9:0] addend;
+    logic [9:0] generate_bits;
+    logic [9:0] propagate_bits;
+    augend         = 10'(staging_base);
+    addend         = 10'(staging_bits);
+    generate_bits  = augend & addend;
+    propagate_bits = augend ^ addend;
+    for (int span = 1; span < 10; span = span * 2) begin
+      for (int i = 9; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    staging_total = (augend ^ addend) ^ {generate_bits[8:0], 1'b0};
+  end
+
+  assign staging_level = (staging_total < 10'd32) ? 9'd0 : 9'(staging_total - 10'd32);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,27 +232,101 @@ module vce_rc #(
   // Line term (S7 to S9)
   // ====================================================================
 
-  // R(q-1) = line_base - line_bits is multiplied by rv(n_q) as two
-  // products, in four-bit slices of rv so that each multiplier is short.
-  // S8 adds the slices and forms c_q * rv(n_q), and S9 subtracts that
-  // and compares with both limits.
-  function automatic logic [71:0] carry_save(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c, input logic carry_in);
-    carry_save = {a ^ b ^ c, (a[34:0] & b[34:0]) | (a[34:0] & c[34:0]) | (b[34:0] & c[34:0]), carry_in};
+  // The product (R(q-1) - c_q) * rv(n_q) less each limit is only needed
+  // for its sign, so it stays in carry-save form up to S9. S7 reduces the
+  // rows of R(q-1) * rv, S8 takes off the rows of c_q * rv and the limits,
+  // and S9 forms the carry into the sign bit.
+  //
+  // Signed rows are entered with the sign bit inverted and the negated
+  // rows with their field inverted. Both leave a constant per row, and
+  // the constants of a stage are summed into one extra row.
+  localparam int ROWS  = 24;
+  localparam int WIDTH = 36;
+
+  typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
+
+  function automatic rows_t compress(input rows_t rows, input int count);
+    compress = '0;
+    for (int g = 0; g < ROWS / 3; g++) begin
+      if (3 * g + 2 < count) begin
+        compress[2*g]   = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        compress[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (3 * (count / 3) + r < count)
+        compress[2*(count/3)+r] = rows[3*(count/3)+r];
+    end
   endfunction
 
+  function automatic int compressed(input int count);
+    compressed = 2 * (count / 3) + count % 3;
+  endfunction
+
+  function automatic rows_t reduce(input rows_t rows, input int count);
+    int left;
+    reduce = rows;
+    left   = count;
+    for (int level = 0; level < 8; level++) begin
+      if (left > 2) begin
+        reduce = compress(reduce, left);
+        left   = compressed(left);
+      end
+    end
+  endfunction
+
+  // Carry into bit WIDTH-1 of a + b, as a prefix tree
+  function automatic logic sign_of_sum(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b);
+    logic [WIDTH-2:0] generate_bits;
+    logic [WIDTH-2:0] propagate_bits;
+    generate_bits  = a[WIDTH-2:0] & b[WIDTH-2:0];
+    propagate_bits = a[WIDTH-2:0] ^ b[WIDTH-2:0];
+    for (int span = 1; span < WIDTH - 1; span = span * 2) begin
+      for (int i = WIDTH - 2; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    sign_of_sum = a[WIDTH-1] ^ b[WIDTH-1] ^ generate_bits[WIDTH-2];
+  endfunction
+
+  // Rows of R(q-1) * rv, with R(q-1) = slice_base - slice_bits (S7)
   logic signed [17:0] slice_base;
   logic [6:0]         slice_bits;
+  rows_t              base_rows;
+  logic [WIDTH-1:0]   base_constant;
+  rows_t              base_reduced;
 
   assign slice_base = line_start_s7 ? $signed({3'b000, line_budget}) : line_base;
   assign slice_bits = line_start_s7 ? 7'd0 : line_bits;
 
+  always_comb begin
+    logic [17:0] signed_row;
+    logic [15:0] negated_row;
+    base_rows     = '0;
+    base_constant = '0;
+    for (int k = 0; k < 16; k++) begin
+      signed_row    = {~(slice_base[17] & recip_s7[k]), slice_base[16:0] & {17{recip_s7[k]}}};
+      base_rows[k]  = WIDTH'(signed_row) << k;
+      base_constant = base_constant - (WIDTH'(1) << (17 + k));
+    end
+    for (int k = 0; k < 7; k++) begin
+      negated_row     = ~(recip_s7 & {16{slice_bits[k]}});
+      base_rows[16+k] = WIDTH'(negated_row) << k;
+      base_constant   = base_constant + (WIDTH'(1) << k) - (WIDTH'(1) << (16 + k));
+    end
+    base_rows[23] = base_constant;
+  end
+
+  assign base_reduced = reduce(base_rows, 24);
+
   logic               term_valid;
-  logic signed [22:0] term_slice [4];
-  logic [14:0]        term_prior_high;
-  logic [14:0]        term_prior_low;
+  logic [WIDTH-1:0]   term_sum;
+  logic [WIDTH-1:0]   term_carry;
+  logic [WIDTH-1:0]   term_limit_low;
+  logic [WIDTH-1:0]   term_limit_high;
   logic [6:0]         term_bits;
   logic [15:0]        term_recip;
-  logic [3:0]         term_exponent;
   logic               term_line_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -237,19 +334,6 @@ module vce_rc #(
       term_valid <= 1'b0;
     else
       term_valid <= pair_valid;
-  end
-
-  // Stage registers that are read only in the next cycle load in every
-  // cycle, which avoids the slower enable flip-flops on these paths
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++)
-      term_slice[i] <= slice_base * $signed({1'b0, recip_s7[4*i +: 4]});
-    term_prior_high <= 15'(slice_bits) * 15'(recip_s7[15:8]);
-    term_prior_low  <= 15'(slice_bits) * 15'(recip_s7[7:0]);
-    term_bits       <= pair_bits;
-    term_recip      <= recip_s7;
-    term_exponent   <= exponent_s7;
-    term_line_end   <= line_end_s7;
   end
 
   // 4b < 3T and 2b > 3T, compared before the shift by 15 + e
@@ -261,33 +345,62 @@ module vce_rc #(
     target_high <= 6'(((7'(cfg_target) * 7'd3) >> 1) + 7'd1);
   end
 
-  // The subtrahends are inverted, and the ones that complete them enter
-  // through free carry bits. The limits are taken off here, and one more
-  // is added for S9.
-  logic [35:0] limit_low_next;
-  logic [35:0] limit_high_next;
-  logic [71:0] base_first;
-  logic [71:0] base_second;
-  logic [71:0] base_third;
-  logic [71:0] base_fourth;
-  logic [71:0] base_low;
-  logic [71:0] base_high;
+  // Stage registers that are read only in the next cycle load in every
+  // cycle, which avoids the slower enable flip-flops on these paths
+  always_ff @(posedge clk) begin
+    term_sum        <= base_reduced[0];
+    term_carry      <= base_reduced[1];
+    term_limit_low  <= WIDTH'(target_low) << (5'd15 + 5'(exponent_s7));
+    term_limit_high <= WIDTH'(target_high) << (5'd15 + 5'(exponent_s7));
+    term_bits       <= pair_bits;
+    term_recip      <= recip_s7;
+    term_line_end   <= line_end_s7;
+  end
 
-  assign limit_low_next  = {31'd0, target_low} << (5'd15 + 5'(term_exponent));
-  assign limit_high_next = {30'd0, target_high} << (5'd15 + 5'(term_exponent));
+  // Rows of c_q * rv taken off, then each limit (S8)
+  rows_t            bits_rows;
+  logic [WIDTH-1:0] bits_constant;
+  rows_t            bits_reduced;
+  rows_t            low_rows;
+  rows_t            high_rows;
+  rows_t            low_reduced;
+  rows_t            high_reduced;
 
-  assign base_first  = carry_save(36'(term_slice[0]), 36'(term_slice[1]) << 4, 36'(term_slice[2]) << 8, 1'b1);
-  assign base_second = carry_save(36'(term_slice[3]) << 12, ~(36'(term_prior_high) << 8), ~36'(term_prior_low), 1'b1);
-  assign base_third  = carry_save(base_first[71:36], base_first[35:0], base_second[71:36], 1'b1);
-  assign base_fourth = carry_save(base_third[71:36], base_third[35:0], base_second[35:0], 1'b0);
-  assign base_low    = carry_save(base_fourth[71:36], base_fourth[35:0], ~limit_low_next, 1'b1);
-  assign base_high   = carry_save(base_fourth[71:36], base_fourth[35:0], ~limit_high_next, 1'b1);
+  always_comb begin
+    logic [15:0] negated_row;
+    bits_rows     = '0;
+    bits_constant = WIDTH'(1);
+    bits_rows[0]  = term_sum;
+    bits_rows[1]  = term_carry;
+    for (int k = 0; k < 7; k++) begin
+      negated_row    = ~(term_recip & {16{term_bits[k]}});
+      bits_rows[2+k] = WIDTH'(negated_row) << k;
+      bits_constant  = bits_constant + (WIDTH'(1) << k) - (WIDTH'(1) << (16 + k));
+    end
+    bits_rows[9] = bits_constant;
+  end
+
+  assign bits_reduced = reduce(bits_rows, 10);
+
+  always_comb begin
+    low_rows     = '0;
+    high_rows    = '0;
+    low_rows[0]  = bits_reduced[0];
+    low_rows[1]  = bits_reduced[1];
+    low_rows[2]  = ~term_limit_low;
+    high_rows[0] = bits_reduced[0];
+    high_rows[1] = bits_reduced[1];
+    high_rows[2] = ~term_limit_high;
+  end
+
+  assign low_reduced  = reduce(low_rows, 3);
+  assign high_reduced = reduce(high_rows, 3);
 
   logic               product_valid;
-  logic [35:0]        product_low_margin;
-  logic [35:0]        product_high_margin;
-  logic [14:0]        product_high;
-  logic [14:0]        product_low;
+  logic [WIDTH-1:0]   product_low_sum;
+  logic [WIDTH-1:0]   product_low_carry;
+  logic [WIDTH-1:0]   product_high_sum;
+  logic [WIDTH-1:0]   product_high_carry;
   logic               product_line_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -298,26 +411,22 @@ module vce_rc #(
   end
 
   always_ff @(posedge clk) begin
-    product_low_margin  <= base_low[71:36] + base_low[35:0];
-    product_high_margin <= base_high[71:36] + base_high[35:0];
-    product_high        <= 15'(term_bits) * 15'(term_recip[15:8]);
-    product_low         <= 15'(term_bits) * 15'(term_recip[7:0]);
-    product_line_end    <= term_line_end;
+    product_low_sum    <= low_reduced[0];
+    product_low_carry  <= low_reduced[1];
+    product_high_sum   <= high_reduced[0];
+    product_high_carry <= high_reduced[1];
+    product_line_end   <= term_line_end;
   end
 
-  // Both margins carry one extra, so two inverted operands need one more
-  logic [71:0]       margin_low;
-  logic [71:0]       margin_high;
+  // Signs of both margins (S9)
   logic              below_low;
   logic              below_high;
   logic signed [1:0] adj_now;
   logic signed [1:0] adj_held;
   logic signed [1:0] adj;
 
-  assign margin_low  = carry_save(product_low_margin, ~(36'(product_high) << 8), ~36'(product_low), 1'b1);
-  assign margin_high = carry_save(product_high_margin, ~(36'(product_high) << 8), ~36'(product_low), 1'b1);
-  assign below_low   = 1'((margin_low[71:36] + margin_low[35:0]) >> 35);
-  assign below_high  = 1'((margin_high[71:36] + margin_high[35:0]) >> 35);
+  assign below_low  = sign_of_sum(product_low_sum, product_low_carry);
+  assign below_high = sign_of_sum(product_high_sum, product_high_carry);
 
   always_comb begin
     if (product_line_end)
@@ -385,12 +494,12 @@ module vce_rc #(
     endcase
   end
 
-  // Forced step, S > 96. The select stays one OR gate on a kept net so
+  // Forced step, S > 96, read as S + 32 > 128. The select stays one OR gate on a kept net so
   // that a further condition can be joined to it by a metal change.
   (* keep *) logic step_force;
 
-  assign staging_over_high = |staging_level[8:7];
-  assign staging_over_low  = staging_level[6] & staging_level[5] & (|staging_level[4:0]);
+  assign staging_over_high = |staging_total[9:8];
+  assign staging_over_low  = staging_total[7] & (|staging_total[6:0]);
   assign step_force        = staging_over_high | staging_over_low;
   assign step_next         = step_force ? 4'd12 : step_rule;
 
@@ -453,7 +562,7 @@ module vce_rc #(
       if (pair_valid)
         assert (!stuffed || gap - 5'(size) <= 5'd20)
           else $error("stuffing longer than 20 bits");
-      assert (staging_sum < 11'sd512)
+      assert (staging_total < 10'd544)
         else $error("staging level above 511");
       if (pair_valid)
         assert (line_start_s7 == pair_first_line)

@@ -145,6 +145,7 @@ module vce_slice #(
   logic [4:0]       pair_fixed;
   logic [6:0]       pair_residual;
   logic [4:0]       stuff_size;
+  logic [6:0]       pair_bits;
   logic             word_valid;
   logic [31:0]      word_data;
   logic             word_last;
@@ -158,6 +159,7 @@ module vce_slice #(
   logic             bp_room;
   logic             ec_idle;
   logic             bp_idle;
+  logic             source_take;
 
   vce_ec #(
     .IW (IW)
@@ -176,6 +178,7 @@ module vce_slice #(
     .pair_fixed    (pair_fixed),
     .pair_residual (pair_residual),
     .stuff_size    (stuff_size),
+    .pair_bits     (pair_bits),
     .word_valid    (word_valid),
     .word_data     (word_data),
     .word_last     (word_last),
@@ -205,6 +208,7 @@ module vce_slice #(
     .pair_fixed      (pair_fixed),
     .pair_residual   (pair_residual),
     .stuff_size      (stuff_size),
+    .pair_bits       (pair_bits),
     .step_take       (rc_step_take),
     .step            (rc_step)
   );
@@ -277,7 +281,6 @@ module vce_slice #(
   logic        entry_last [2];
   logic [5:0]  entry_pad  [2];
   logic [1:0]  entry_level;
-  logic        source_take;
 
   (* keep *) logic taken_valid;
   (* keep *) logic taken_data;
