@@ -274,50 +274,53 @@ module vce_slice #(
   // on lane_valid in the same cycle. The pop is therefore registered
   // straight off the port and removes its word one cycle late, while the
   // lane shows the second entry in that cycle. Each lane pin is then one
-  // 2:1 mux from a flip-flop, with the select from its own pop copy.
-  logic        taken_shift;
+  // 2:1 mux from a flip-flop.
+  //
+  // The pop is held twice. taken_valid steers the control pins and the
+  // entry count, and taken_data, which has no reset so that it is not
+  // merged with the other copy, steers the 64 data pins and the entry
+  // moves.
   logic [1:0]  entry_valid;
   logic [63:0] entry_data [2];
   logic        entry_last [2];
   logic [5:0]  entry_pad  [2];
   logic [1:0]  entry_level;
 
-  (* keep *) logic taken_valid;
-  (* keep *) logic taken_data;
+  logic        taken_valid;
+  logic        taken_data;
 
   assign lane_valid = taken_valid ? entry_valid[1] : entry_valid[0];
   assign lane_last  = taken_valid ? entry_last[1]  : entry_last[0];
   assign lane_pad   = taken_valid ? entry_pad[1]   : entry_pad[0];
   assign lane_data  = taken_data  ? entry_data[1]  : entry_data[0];
 
-  assign entry_level = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(taken_shift);
+  assign entry_level = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(taken_valid);
   assign source_take = source_valid & (entry_level != 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       taken_valid <= 1'b0;
-      taken_data  <= 1'b0;
-      taken_shift <= 1'b0;
-    end else begin
+    else
       taken_valid <= lane_pop;
-      taken_data  <= lane_pop;
-      taken_shift <= lane_pop;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_data <= lane_pop;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 2'b00;
     end else begin
-      entry_valid[0] <= taken_shift ? entry_valid[1] : entry_valid[0];
-      entry_valid[1] <= taken_shift ? 1'b0 : entry_valid[1];
+      entry_valid[0] <= taken_valid ? entry_valid[1] : entry_valid[0];
+      entry_valid[1] <= taken_valid ? 1'b0 : entry_valid[1];
       if (source_take)
         entry_valid[entry_level[0]] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (taken_shift) begin
+    if (taken_data) begin
       entry_data[0] <= entry_data[1];
       entry_last[0] <= entry_last[1];
       entry_pad[0]  <= entry_pad[1];
