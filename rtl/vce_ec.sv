@@ -386,13 +386,18 @@ module vce_ec #(
 
   assign stage_count_next = stage_count + 5'(fill_count) - 5'(stage_pop);
 
+  // Empty after this cycle, decided without waiting for the new count
+  logic stage_empty_next;
+
+  assign stage_empty_next = (fill_count == 3'd0) & (stage_count == 5'(stage_pop));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_write <= 4'd0;
       stage_read  <= 4'd0;
       stage_count <= 5'd0;
     end else begin
-      if (stage_count_next == 5'd0) begin
+      if (stage_empty_next) begin
         stage_write <= 4'd0;
         stage_read  <= 4'd0;
       end else begin
@@ -437,6 +442,8 @@ module vce_ec #(
       if (flush_pending)
         assert (!s8_valid)
           else $error("pair in the flush cycle");
+      assert (stage_empty_next == (stage_count_next == 5'd0))
+        else $error("staging FIFO empty flag differs from its count");
       if (q_valid)
         assert (size[0] <= 4'd11 && size[1] <= 4'd12 && size[2] <= 4'd12)
           else $error("residual size out of range");
