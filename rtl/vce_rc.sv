@@ -176,34 +176,15 @@ module vce_rc #(
   // from registers in the next cycle.
   logic [8:0]         staging_base;
   logic [6:0]         staging_bits;
-  logic [9:0]         staging_total;
+  logic signed [10:0] staging_sum;
   logic [8:0]         staging_level;
   logic signed [17:0] line_base;
   logic [6:0]         line_bits;
   logic signed [17:0] line_left;
   logic signed [17:0] line_left_before;
 
-  // The forced step reads the sum before the drain, so its carries are
-  // formed as a prefix tree
-  always_comb begin
-    logic [9:0] augend;
-    logic [9:0] addend;
-    logic [9:0] generate_bits;
-    logic [9:0] propagate_bits;
-    augend         = 10'(staging_base);
-    addend         = 10'(staging_bits);
-    generate_bits  = augend & addend;
-    propagate_bits = augend ^ addend;
-    for (int span = 1; span < 10; span = span * 2) begin
-      for (int i = 9; i >= span; i--) begin
-        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
-      end
-    end
-    staging_total = (augend ^ addend) ^ {generate_bits[8:0], 1'b0};
-  end
-
-  assign staging_level = (staging_total < 10'd32) ? 9'd0 : 9'(staging_total - 10'd32);
+  assign staging_sum   = $signed({2'b00, staging_base}) + $signed({4'b0000, staging_bits}) - 11'sd32;
+  assign staging_level = staging_sum[10] ? 9'd0 : staging_sum[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -494,12 +475,12 @@ module vce_rc #(
     endcase
   end
 
-  // Forced step, S > 96, read as S + 32 > 128. The select stays one OR gate on a kept net so
+  // Forced step, S > 96. The select stays one OR gate on a kept net so
   // that a further condition can be joined to it by a metal change.
   (* keep *) logic step_force;
 
-  assign staging_over_high = |staging_total[9:8];
-  assign staging_over_low  = staging_total[7] & (|staging_total[6:0]);
+  assign staging_over_high = |staging_level[8:7];
+  assign staging_over_low  = staging_level[6] & staging_level[5] & (|staging_level[4:0]);
   assign step_force        = staging_over_high | staging_over_low;
   assign step_next         = step_force ? 4'd12 : step_rule;
 
@@ -562,7 +543,7 @@ module vce_rc #(
       if (pair_valid)
         assert (!stuffed || gap - 5'(size) <= 5'd20)
           else $error("stuffing longer than 20 bits");
-      assert (staging_total < 10'd544)
+      assert (staging_sum < 11'sd512)
         else $error("staging level above 511");
       if (pair_valid)
         assert (line_start_s7 == pair_first_line)
