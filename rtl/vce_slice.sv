@@ -145,6 +145,7 @@ module vce_slice #(
   logic [4:0]       pair_fixed;
   logic [6:0]       pair_residual;
   logic [4:0]       stuff_size;
+  logic [6:0]       pair_bits;
   logic             word_valid;
   logic [31:0]      word_data;
   logic             word_last;
@@ -158,6 +159,7 @@ module vce_slice #(
   logic             bp_room;
   logic             ec_idle;
   logic             bp_idle;
+  logic             source_take;
 
   vce_ec #(
     .IW (IW)
@@ -176,6 +178,7 @@ module vce_slice #(
     .pair_fixed    (pair_fixed),
     .pair_residual (pair_residual),
     .stuff_size    (stuff_size),
+    .pair_bits     (pair_bits),
     .word_valid    (word_valid),
     .word_data     (word_data),
     .word_last     (word_last),
@@ -186,7 +189,7 @@ module vce_slice #(
     .lane_valid    (bp_lane_valid),
     .lane_data     (bp_lane_data),
     .lane_last     (bp_lane_last),
-    .lane_pop      (lane_pop & ~cfg_compress),
+    .lane_pop      (source_take & ~cfg_compress),
     .room          (bp_room),
     .idle          (ec_idle)
   );
@@ -205,6 +208,7 @@ module vce_slice #(
     .pair_fixed      (pair_fixed),
     .pair_residual   (pair_residual),
     .stuff_size      (stuff_size),
+    .pair_bits       (pair_bits),
     .step_take       (rc_step_take),
     .step            (rc_step)
   );
@@ -227,7 +231,7 @@ module vce_slice #(
     .lane_data    (rb_lane_data),
     .lane_last    (rb_lane_last),
     .lane_pad     (rb_lane_pad),
-    .lane_pop     (lane_pop & cfg_compress),
+    .lane_pop     (source_take & cfg_compress),
     .lane_discard (lane_discard),
     .idle         (rb_idle)
   );
@@ -249,13 +253,88 @@ module vce_slice #(
   );
 
   // ====================================================================
-  // Lane and status
+  // Lane source
   // ====================================================================
 
-  assign lane_valid = cfg_compress ? rb_lane_valid : bp_lane_valid;
-  assign lane_data  = cfg_compress ? rb_lane_data  : bp_lane_data;
-  assign lane_last  = cfg_compress ? rb_lane_last  : bp_lane_last;
-  assign lane_pad   = cfg_compress ? rb_lane_pad   : (bp_lane_last ? {cfg_pairs[3:0], 2'b00} : 6'd0);
+  logic        source_valid;
+  logic [63:0] source_data;
+  logic        source_last;
+  logic [5:0]  source_pad;
+
+  assign source_valid = cfg_compress ? rb_lane_valid : bp_lane_valid;
+  assign source_data  = cfg_compress ? rb_lane_data  : bp_lane_data;
+  assign source_last  = cfg_compress ? rb_lane_last  : bp_lane_last;
+  assign source_pad   = cfg_compress ? rb_lane_pad   : (bp_lane_last ? {cfg_pairs[3:0], 2'b00} : 6'd0);
+
+  // ====================================================================
+  // Lane register
+  // ====================================================================
+
+  // The packetizer sits at the far edge of the die, and its pop depends
+  // on lane_valid in the same cycle. The pop is therefore registered
+  // straight off the port and removes its word one cycle late, while the
+  // lane shows the second entry in that cycle. Each lane pin is then one
+  // 2:1 mux from a flip-flop.
+  //
+  // The pop is held twice. taken_valid steers the control pins and the
+  // entry count, and taken_data, which has no reset so that it is not
+  // merged with the other copy, steers the 64 data pins and the entry
+  // moves.
+  logic [1:0]  entry_valid;
+  logic [63:0] entry_data [2];
+  logic        entry_last [2];
+  logic [5:0]  entry_pad  [2];
+  logic [1:0]  entry_level;
+
+  logic        taken_valid;
+  logic        taken_data;
+
+  assign lane_valid = taken_valid ? entry_valid[1] : entry_valid[0];
+  assign lane_last  = taken_valid ? entry_last[1]  : entry_last[0];
+  assign lane_pad   = taken_valid ? entry_pad[1]   : entry_pad[0];
+  assign lane_data  = taken_data  ? entry_data[1]  : entry_data[0];
+
+  assign entry_level = 2'(entry_valid[0]) + 2'(entry_valid[1]) - 2'(taken_valid);
+  assign source_take = source_valid & (entry_level != 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      taken_valid <= 1'b0;
+    else
+      taken_valid <= lane_pop;
+  end
+
+  always_ff @(posedge clk) begin
+    taken_data <= lane_pop;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 2'b00;
+    end else begin
+      entry_valid[0] <= taken_valid ? entry_valid[1] : entry_valid[0];
+      entry_valid[1] <= taken_valid ? 1'b0 : entry_valid[1];
+      if (source_take)
+        entry_valid[entry_level[0]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken_data) begin
+      entry_data[0] <= entry_data[1];
+      entry_last[0] <= entry_last[1];
+      entry_pad[0]  <= entry_pad[1];
+    end
+    if (source_take) begin
+      entry_data[entry_level[0]] <= source_data;
+      entry_last[entry_level[0]] <= source_last;
+      entry_pad[entry_level[0]]  <= source_pad;
+    end
+  end
+
+  // ====================================================================
+  // Status
+  // ====================================================================
 
   logic [FRONT_LATENCY-1:0] front_busy;
 
@@ -267,7 +346,7 @@ module vce_slice #(
     end else begin
       front_busy  <= {front_busy[FRONT_LATENCY-2:0], s1_valid};
       slice_space <= cfg_compress | bp_room;
-      slice_idle  <= ~in_valid & ~(|front_busy) & ~q_valid & ec_idle & rb_idle & bp_idle;
+      slice_idle  <= ~in_valid & ~(|front_busy) & ~q_valid & ec_idle & rb_idle & bp_idle & ~entry_valid[0];
     end
   end
 
@@ -282,6 +361,9 @@ module vce_slice #(
       if (in_valid)
         assert (cfg_target == {cfg_bpp, 1'b0})
           else $error("target bits per pair differ from twice BPP");
+      if (lane_pop)
+        assert (lane_valid)
+          else $error("lane popped while empty");
     end
   end
 
