@@ -369,7 +369,7 @@ Inside a frame ``pixN_sof`` and ``pixN_sol`` are not used, because the
 line and frame structure comes from W and H. A skew between the two
 streams is absorbed up to 64 pairs in compress mode, beyond which the
 leading stream is held. In bypass the skew is absorbed by the lane FIFOs,
-about four lane words, because a lane word leaves only when both lanes
+about six lane words, because a lane word leaves only when both lanes
 hold one.
 
 Holding each start-of-frame pair until the previous frame has left the
@@ -401,25 +401,38 @@ S0    Input register in the ungated domain, so that pixN_ready comes from a
       flip-flop
 S1    YCoCg-R first half (Co, t)
 S2    YCoCg-R second half (Cg, Y). Line buffer read issued for even j
-S3    Line buffer data captured at the macro pins. History search
-S4    b and c selected, terms independent of a precomputed, history
-      decision, step taken from the queue
-S5    Reconstruction loop
-S6    Quantized values and coded size. History update queued. Pair queued
-      for the line buffer write
-S7    Code words. Fullness, staging level and stuffing
-S8    Bit packer to 32-bit words, staging FIFO. Step of pair p + 5
+S3    Line buffer data captured at the macro pins. b and c selected from
+      the macro pins, the held word, the odd-line register or a recent
+      pair, and registered. History search
+S4    b - c and v + c - b, history decision, step taken from the queue. A
+      line of two pairs takes b and c of its second pair from the last
+      reconstructed pair here
+S5    Reconstruction loop, with h, the clamp bounds and the rebuilt b
+      formed beside it. Reciprocal table read
+S6    Quantized values (minuend + h - subtrahend) and coded size. History
+      update queued. Pair queued for the line buffer write. Reciprocal
+      partial products summed
+S7    Code words. Fullness, staging level and stuffing. Line term rows of
+      R(p - 1) rv reduced to two
+S8    Bit packer to 32-bit words, staging FIFO. c(p) rv and both limits
+      taken off in carry-save form. Step of pair p + 5
+S9    Sign of each line-term margin, which gives adj(p)
 ===== =====================================================================
 
+Lane words leave the rate buffer read-ahead, or the bypass staging FIFO,
+through a two-entry lane register, so the pop from the packetizer ends at
+a flip-flop and the next word is shown in the cycle after a pop.
+
 The loop in S5 uses ``v' = (v + h) - ((v + h - P) mod 2^k)`` before the
-clamp, which is the same value as section 2.4, so that only the
-comparisons with a, the predictor select, the low k bits of one
-subtraction, the final subtraction and the clamp depend on a. The
-reconstructed-pixel register is duplicated, one copy for the loop and
-one for the history and line buffer.
+clamp, which is the same value as section 2.4. Only the three
+comparisons with a, the three carries into bit k and the selects depend
+on a. The reconstructed-pixel register is duplicated, one copy for the
+loop and one for the history and line buffer.
 
 The line buffer holds one line as 480 words of 128 bits (two pairs)
-across four macros on port 0. A read is issued for each even pair in S2
+across four macros on port 0. Port 1 of each line-buffer macro is tied
+off, with clk1 and csb1 held high, since the port acts only while its
+clock is low. A read is issued for each even pair in S2
 and writes go from a two-word queue into cycles without a read. Where W
 is odd, the last pair of the line is kept in a 64-bit register instead of
 the macros, so that a line takes at most W + 1 port cycles. Lines of up to
