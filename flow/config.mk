@@ -47,20 +47,23 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITI
 # ----------------------------------------------------------------------
 
 export SYNTH_HDL_FRONTEND  = slang
-export SYNTH_HIERARCHICAL  = 0
+
+# ABC maps each kept module alone. Mapped flat, ABC's area recovery let
+# every path of the block grow to the delay of its deepest one, so 1,054
+# endpoints came within 1 ns of the slow-corner limit before any wire,
+# against 113 with the units kept (flow run 12). Modules under 2,000
+# nand2 equivalents (adders, synchronizers, gate wrappers) are flattened
+# into their parents. The layout is still flat.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
 
 # Adders are left to ABC, whose speed script restructures them for delay.
 # The delay mapping of ABC_AREA=1 gave 128,756 cells, above the size limit.
+# The speed script takes no delay target, so ABC_CLOCK_PERIOD_IN_PS is
+# not set.
 export SYNTH_ARGS          = -noabc
 export ABC_AREA            = 0
 export ADDER_MAP_FILE     :=
-
-# ABC maps with the typical Liberty, and the slow corner needs about 1.95
-# times its delay. The 12.121 ns period less 0.36 ns of uncertainty, 0.6 ns
-# of derate, 0.3 ns of setup and about 1.5 ns of wire leaves 9.4 ns at the
-# slow corner, or 4.8 ns on the typical Liberty. At 6.2 ns, run 5 kept
-# ripple chains of maj3_1 that missed by up to 4.6 ns after placement.
-export ABC_CLOCK_PERIOD_IN_PS = 4800
 
 # Enable flops would become sedfxtp under scan, which costs 0.4 ns a path.
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
