@@ -12,6 +12,7 @@ module vce_pktz (
     input  logic [9:0]   cfg_pairs,
     input  logic [11:0]  cfg_lines,
     input  logic [4:0]   cfg_target,
+    input  logic [14:0]  cfg_step,
 
     input  logic         frame_start,
     input  logic [15:0]  frame_number,
@@ -63,7 +64,6 @@ module vce_pktz (
     logic        last_line;
 
     assign first_line = (line == 12'd0);
-    assign last_line  = (line + 12'd1 == cfg_lines);
 
     // ------------------------------------------------------------------
     // Credit
@@ -77,49 +77,93 @@ module vce_pktz (
     logic signed [28:0] earned;
     logic [21:0]        beats_sent;
     logic signed [28:0] line_credit;
-    logic [14:0]        line_step;
     logic               flushing;
     logic               earn;
     logic signed [28:0] credit;
     logic               credit_ok;
     logic [22:0]        line_quota;
     logic               quota_ok;
+    logic               quota_equal;
+    logic               earned_ahead;
     logic               quota_done;
 
-    assign line_step  = cfg_pairs * cfg_target;
     assign earn       = (pair_both | flushing) & !(!earned[28] & earned[27]);
-    assign credit     = earned - $signed({1'b0, beats_sent, 6'd0});
-    assign credit_ok  = credit >= 29'sd64;
     assign line_quota = line_credit[28] ? 23'd0 : line_credit[28:6];
-    assign quota_ok   = {1'b0, beats_sent} < line_quota;
-    assign quota_done = ({1'b0, beats_sent} == line_quota) & (earned >= line_credit);
+    assign quota_done = quota_equal & earned_ahead;
+
+    // The credit (earned less 64 per beat) is kept in its own register, and
+    // its compare is registered for every pair of earn and beat, so that
+    // the late beat decision only selects.
+    logic signed [28:0] credit_step [4];
+    logic [3:0]         credit_step_ok;
+
+    assign credit_step[0] = credit;
+    assign credit_step[1] = credit + $signed({24'd0, cfg_target});
+    assign credit_step[2] = credit - 29'sd64;
+    assign credit_step[3] = credit + $signed({24'd0, cfg_target}) - 29'sd64;
+
+    for (genvar k = 0; k < 4; k++) begin : g_credit
+        assign credit_step_ok[k] = credit_step[k] >= 29'sd64;
+    end
+
+    // The quota flags are set up for the next cycle with the line credit
+    // as it stands. A trailer or a frame start that moves the line credit
+    // is always followed by a header cycle, which sets them up again
+    // before the next payload beat.
+    logic        below_quota;
+    logic        at_quota;
+    logic        next_at_quota;
+    logic [22:0] beats_next;
+
+    assign beats_next    = {1'b0, beats_sent} + 23'd1;
+    assign below_quota   = {1'b0, beats_sent} < line_quota;
+    assign at_quota      = {1'b0, beats_sent} == line_quota;
+    assign next_at_quota = beats_next == line_quota;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            earned      <= CREDIT_START;
-            beats_sent  <= 22'd0;
-            line_credit <= CREDIT_START;
-            flushing    <= 1'b0;
+            earned       <= CREDIT_START;
+            beats_sent   <= 22'd0;
+            line_credit  <= CREDIT_START;
+            credit       <= CREDIT_START;
+            credit_ok    <= 1'b0;
+            flushing     <= 1'b0;
         end else if (frame_start) begin
-            earned      <= CREDIT_START;
-            beats_sent  <= 22'd0;
-            line_credit <= CREDIT_START + $signed({14'd0, line_step});
-            flushing    <= 1'b0;
+            earned       <= CREDIT_START;
+            beats_sent   <= 22'd0;
+            line_credit  <= CREDIT_START + $signed({14'd0, cfg_step});
+            credit       <= CREDIT_START;
+            credit_ok    <= 1'b0;
+            flushing     <= 1'b0;
         end else begin
             if (earn) begin
                 earned <= earned + $signed({24'd0, cfg_target});
             end
             if (emit_beat) begin
-                beats_sent <= beats_sent + 22'd1;
+                beats_sent <= beats_next[21:0];
             end
             if (emit_trailer) begin
-                line_credit <= line_credit + $signed({14'd0, line_step});
+                line_credit <= line_credit + $signed({14'd0, cfg_step});
             end
+            credit    <= credit_step[{emit_beat, earn}];
+            credit_ok <= credit_step_ok[{emit_beat, earn}];
             if (emit_trailer && last_line) begin
                 flushing <= 1'b0;
             end else if (last_pair_both) begin
                 flushing <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quota_ok     <= 1'b0;
+            quota_equal  <= 1'b0;
+            earned_ahead <= 1'b0;
+        end else begin
+            quota_ok     <= emit_beat ? (below_quota & !next_at_quota) : below_quota;
+            quota_equal  <= emit_beat ? next_at_quota : at_quota;
+            earned_ahead <= earn ? (earned + $signed({24'd0, cfg_target}) >= line_credit) : (earned >= line_credit);
         end
     end
 
@@ -252,18 +296,23 @@ module vce_pktz (
         endcase
     end
 
+    // The last-line flag follows the line count, so that no compare with
+    // cfg_lines sits in the beat decision.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state     <= IDLE;
             pktz_idle <= 1'b1;
             line      <= 12'd0;
+            last_line <= 1'b0;
         end else begin
             state     <= state_next;
             pktz_idle <= (state_next == IDLE);
             if (frame_start) begin
-                line <= 12'd0;
+                line      <= 12'd0;
+                last_line <= (cfg_lines == 12'd1);
             end else if (emit_trailer) begin
-                line <= line + 12'd1;
+                line      <= line + 12'd1;
+                last_line <= (line + 12'd2 == cfg_lines);
             end
         end
     end
@@ -386,13 +435,14 @@ module vce_pktz (
         end
     end
 
-    // Beat data is not reset
+    // Beat data is not reset. Both data registers load whenever their
+    // valid bit is free, so that no beat decision reaches their 256 enables.
+    // The value under a low valid bit is never used.
     always_ff @(posedge clk) begin
-        if (out_free && skid_valid) begin
-            pkt_data <= skid_data;
-        end else if (out_free && push) begin
-            pkt_data <= push_data;
-        end else if (push) begin
+        if (out_free) begin
+            pkt_data <= skid_valid ? skid_data : push_data;
+        end
+        if (!out_free && !skid_valid) begin
             skid_data <= push_data;
         end
     end
@@ -403,6 +453,14 @@ module vce_pktz (
 
     // Credit is never spent below zero, no beat is pushed without room
     assert property (@(posedge clk) disable iff (!rst_n) !(cfg_compress && state == PAYLOAD && credit < 29'sd0 && beats_sent != 22'd0));
+    assert property (@(posedge clk) disable iff (!rst_n) credit == earned - $signed({1'b0, beats_sent, 6'd0}));
+
+    // Registered decision flags match their definitions in every payload cycle
+    assert property (@(posedge clk) disable iff (!rst_n) !(state == PAYLOAD && credit_ok != (credit >= 29'sd64)));
+    assert property (@(posedge clk) disable iff (!rst_n) !(state == PAYLOAD && quota_ok != ({1'b0, beats_sent} < line_quota)));
+    assert property (@(posedge clk) disable iff (!rst_n) !(state == PAYLOAD && quota_done != (({1'b0, beats_sent} == line_quota) && earned >= line_credit)));
+    assert property (@(posedge clk) disable iff (!rst_n) !(state != IDLE && last_line != (line + 12'd1 == cfg_lines)));
+    assert property (@(posedge clk) disable iff (!rst_n) !(state != IDLE && line_credit != CREDIT_START + $signed({14'd0, cfg_step}) * $signed({17'd0, line} + 29'sd1)));
     assert property (@(posedge clk) disable iff (!rst_n) !(push && skid_valid));
     assert property (@(posedge clk) disable iff (!rst_n) (pop & ~lane_valid) == 2'b00);
     assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && state != IDLE));

@@ -22,12 +22,14 @@ module vce_pwr_ctrl (
     input  logic [9:0]  shadow_pairs,
     input  logic [11:0] shadow_lines,
     input  logic [15:0] idle_cycles,
+    input  logic        idle_toggle,
 
     output logic        cfg_compress,
     output logic [3:0]  cfg_bpp,
     output logic [9:0]  cfg_pairs,
     output logic [11:0] cfg_lines,
     output logic [4:0]  cfg_target,
+    output logic [14:0] cfg_step,
 
     output logic        in_valid0,
     output logic [59:0] in_data0,
@@ -107,12 +109,14 @@ module vce_pwr_ctrl (
             cfg_pairs    <= 10'd960;
             cfg_lines    <= 12'd2160;
             cfg_target   <= 5'd24;
+            cfg_step     <= 15'd23040;
         end else if (start_now) begin
             cfg_compress <= shadow_compress;
             cfg_bpp      <= bpp_used;
             cfg_pairs    <= pairs_used;
             cfg_lines    <= lines_used;
             cfg_target   <= {bpp_used, 1'b0};
+            cfg_step     <= pairs_used * {bpp_used, 1'b0};
         end
     end
 
@@ -310,35 +314,70 @@ module vce_pwr_ctrl (
 
     logic        quiet;
     logic [15:0] idle_count;
+    logic        idle_seen;
+    logic        idle_written;
+    logic        idle_restart;
+    logic        idle_hit;
+    logic        idle_reached;
+    logic        clock_enable_next;
 
-    assign quiet = (in_frame == 2'b00) & pktz_idle & slice_idle0 & slice_idle1;
+    assign quiet        = (in_frame == 2'b00) & pktz_idle & slice_idle0 & slice_idle1;
+    assign idle_written = idle_toggle ^ idle_seen;
+    assign idle_restart = !quiet | start_now | idle_written;
+
+    // The count moves up by one from zero, so an equal compare with a
+    // sticky flag stands in for count >= IDLE and keeps the magnitude
+    // compare off the clock enable. A write of IDLE restarts the count,
+    // because the sticky flag cannot follow a new value below the count.
+    assign idle_hit = (idle_count == idle_cycles);
+
+    always_comb begin
+        clock_enable_next = clock_enable;
+        if (start_now) begin
+            clock_enable_next = 1'b1;
+        end else if (!idle_restart && (idle_reached || idle_hit)) begin
+            clock_enable_next = 1'b0;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             idle_count    <= 16'd0;
+            idle_seen     <= 1'b0;
+            idle_reached  <= 1'b0;
             clock_enable  <= 1'b0;
             frame_running <= 1'b0;
         end else begin
-            if (!quiet || start_now) begin
-                idle_count <= 16'd0;
-            end else if (idle_count != 16'hffff) begin
-                idle_count <= idle_count + 16'd1;
+            idle_seen <= idle_toggle;
+
+            if (idle_restart) begin
+                idle_count   <= 16'd0;
+                idle_reached <= 1'b0;
+            end else begin
+                if (idle_count != 16'hffff) begin
+                    idle_count <= idle_count + 16'd1;
+                end
+                idle_reached <= idle_reached | idle_hit;
             end
 
-            if (start_now) begin
-                clock_enable <= 1'b1;
-            end else if (quiet && idle_count >= idle_cycles) begin
-                clock_enable <= 1'b0;
-            end
-
+            clock_enable  <= clock_enable_next;
             frame_running <= (in_frame_next != 2'b00) | !pktz_idle;
         end
     end
 
-    // The gated clocks also run while the core reset is asserted. A register
-    // behind a stopped gate would otherwise not see its reset in an event
-    // simulation that starts with the reset already low.
-    assign gate_enable = clock_enable | !rst_n;
+    // The root gates take their enable from a copy of clock_enable that
+    // drives nothing else, so that it is placed beside them with no logic
+    // on its long wire. The copy is set while the core reset is asserted,
+    // so that the gated clocks run then. A register behind a stopped gate
+    // would otherwise not see its reset in an event simulation that starts
+    // with the reset already low.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gate_enable <= 1'b1;
+        end else begin
+            gate_enable <= clock_enable_next;
+        end
+    end
 
     // ------------------------------------------------------------------
     // Assertions
@@ -349,5 +388,7 @@ module vce_pwr_ctrl (
     assert property (@(posedge clk) disable iff (!rst_n) !(in_frame != 2'b00 && !clock_enable));
     assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && frame_pair != 2'b00));
     assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && !pktz_idle));
+    assert property (@(posedge clk) disable iff (!rst_n) !(clock_enable && !gate_enable));
+    assert property (@(posedge clk) disable iff (!rst_n) !(!idle_restart && idle_count != 16'hffff && idle_reached != (idle_count > idle_cycles)));
 
 endmodule

@@ -33,6 +33,7 @@ module vce_regs (
     output logic [9:0]  shadow_pairs,
     output logic [11:0] shadow_lines,
     output logic [15:0] idle_cycles,
+    output logic        idle_toggle,
 
     input  logic        lane_discard0,
     input  logic        lane_discard1,
@@ -176,6 +177,16 @@ module vce_regs (
             if (write_word == ADDR_IDLE && write_byte[1]) begin
                 idle_cycles[15:8] <= write_data[15:8];
             end
+        end
+    end
+
+    // An IDLE write is passed to clk_core as a toggle, for the same reason
+    // as the status clear below
+    always_ff @(posedge clk_axi or negedge rst_axi_n) begin
+        if (!rst_axi_n) begin
+            idle_toggle <= 1'b0;
+        end else if (write_word == ADDR_IDLE && write_byte != 2'b00) begin
+            idle_toggle <= !idle_toggle;
         end
     end
 

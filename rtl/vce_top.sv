@@ -101,6 +101,7 @@ module vce_top (
     logic [9:0]  shadow_pairs;
     logic [11:0] shadow_lines;
     logic [15:0] idle_cycles;
+    logic        idle_toggle;
     logic        frame_running;
     logic [15:0] frames_started;
     logic        lane_discard0;
@@ -134,6 +135,7 @@ module vce_top (
         .shadow_pairs    (shadow_pairs),
         .shadow_lines    (shadow_lines),
         .idle_cycles     (idle_cycles),
+        .idle_toggle     (idle_toggle),
         .lane_discard0   (lane_discard0),
         .lane_discard1   (lane_discard1),
         .frame_running   (frame_running),
@@ -150,6 +152,7 @@ module vce_top (
     logic [9:0]  cfg_pairs;
     logic [11:0] cfg_lines;
     logic [4:0]  cfg_target;
+    logic [14:0] cfg_step;
     logic        in_valid0;
     logic [59:0] in_data0;
     logic        in_first0;
@@ -183,11 +186,13 @@ module vce_top (
         .shadow_pairs    (shadow_pairs),
         .shadow_lines    (shadow_lines),
         .idle_cycles     (idle_cycles),
+        .idle_toggle     (idle_toggle),
         .cfg_compress    (cfg_compress),
         .cfg_bpp         (cfg_bpp),
         .cfg_pairs       (cfg_pairs),
         .cfg_lines       (cfg_lines),
         .cfg_target      (cfg_target),
+        .cfg_step        (cfg_step),
         .in_valid0       (in_valid0),
         .in_data0        (in_data0),
         .in_first0       (in_first0),
@@ -278,6 +283,7 @@ module vce_top (
         .cfg_pairs      (cfg_pairs),
         .cfg_lines      (cfg_lines),
         .cfg_target     (cfg_target),
+        .cfg_step       (cfg_step),
         .frame_start    (frame_start),
         .frame_number   (frame_number),
         .pair_both      (pair_both),
