@@ -77,6 +77,7 @@ module vce_pktz (
     logic signed [28:0] earned;
     logic [21:0]        beats_sent;
     logic signed [28:0] line_credit;
+    logic signed [28:0] line_threshold;
     logic               flushing;
     logic               earn;
     logic signed [28:0] credit;
@@ -109,7 +110,8 @@ module vce_pktz (
     // The quota flags are set up for the next cycle with the line credit
     // as it stands. A trailer or a frame start that moves the line credit
     // is always followed by a header cycle, which sets them up again
-    // before the next payload beat.
+    // before the next payload beat. The line threshold is the line credit
+    // less one earn.
     logic        below_quota;
     logic        at_quota;
     logic        next_at_quota;
@@ -124,17 +126,19 @@ module vce_pktz (
         if (!rst_n) begin
             earned       <= CREDIT_START;
             beats_sent   <= 22'd0;
-            line_credit  <= CREDIT_START;
-            credit       <= CREDIT_START;
-            credit_ok    <= 1'b0;
-            flushing     <= 1'b0;
+            line_credit    <= CREDIT_START;
+            line_threshold <= CREDIT_START;
+            credit         <= CREDIT_START;
+            credit_ok      <= 1'b0;
+            flushing       <= 1'b0;
         end else if (frame_start) begin
-            earned       <= CREDIT_START;
-            beats_sent   <= 22'd0;
-            line_credit  <= CREDIT_START + $signed({14'd0, cfg_step});
-            credit       <= CREDIT_START;
-            credit_ok    <= 1'b0;
-            flushing     <= 1'b0;
+            earned         <= CREDIT_START;
+            beats_sent     <= 22'd0;
+            line_credit    <= CREDIT_START + $signed({14'd0, cfg_step});
+            line_threshold <= CREDIT_START + $signed({14'd0, cfg_step}) - $signed({24'd0, cfg_target});
+            credit         <= CREDIT_START;
+            credit_ok      <= 1'b0;
+            flushing       <= 1'b0;
         end else begin
             if (earn) begin
                 earned <= earned + $signed({24'd0, cfg_target});
@@ -143,7 +147,8 @@ module vce_pktz (
                 beats_sent <= beats_next[21:0];
             end
             if (emit_trailer) begin
-                line_credit <= line_credit + $signed({14'd0, cfg_step});
+                line_credit    <= line_credit + $signed({14'd0, cfg_step});
+                line_threshold <= line_threshold + $signed({14'd0, cfg_step});
             end
             credit    <= credit_step[{emit_beat, earn}];
             credit_ok <= credit_step_ok[{emit_beat, earn}];
@@ -163,7 +168,7 @@ module vce_pktz (
         end else begin
             quota_ok     <= emit_beat ? (below_quota & !next_at_quota) : below_quota;
             quota_equal  <= emit_beat ? next_at_quota : at_quota;
-            earned_ahead <= earn ? (earned + $signed({24'd0, cfg_target}) >= line_credit) : (earned >= line_credit);
+            earned_ahead <= earn ? (earned >= line_threshold) : (earned >= line_credit);
         end
     end
 
@@ -297,7 +302,15 @@ module vce_pktz (
     end
 
     // The last-line flag follows the line count, so that no compare with
-    // cfg_lines sits in the beat decision.
+    // cfg_lines sits in the beat decision. The line before the last is
+    // taken from cfg_lines in every cycle, which is in time because the
+    // first trailer comes at least two cycles after the frame start.
+    logic [11:0] line_before_last;
+
+    always_ff @(posedge clk) begin
+        line_before_last <= cfg_lines - 12'd2;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state     <= IDLE;
@@ -312,7 +325,7 @@ module vce_pktz (
                 last_line <= (cfg_lines == 12'd1);
             end else if (emit_trailer) begin
                 line      <= line + 12'd1;
-                last_line <= (line + 12'd2 == cfg_lines);
+                last_line <= (line == line_before_last);
             end
         end
     end
@@ -460,6 +473,7 @@ module vce_pktz (
     assert property (@(posedge clk) disable iff (!rst_n) !(state == PAYLOAD && quota_ok != ({1'b0, beats_sent} < line_quota)));
     assert property (@(posedge clk) disable iff (!rst_n) !(state == PAYLOAD && quota_done != (({1'b0, beats_sent} == line_quota) && earned >= line_credit)));
     assert property (@(posedge clk) disable iff (!rst_n) !(state != IDLE && last_line != (line + 12'd1 == cfg_lines)));
+    assert property (@(posedge clk) disable iff (!rst_n) line_threshold == line_credit - $signed({24'd0, cfg_target}) || state == IDLE);
     assert property (@(posedge clk) disable iff (!rst_n) !(state != IDLE && line_credit != CREDIT_START + $signed({14'd0, cfg_step}) * $signed({17'd0, line} + 29'sd1)));
     assert property (@(posedge clk) disable iff (!rst_n) !(push && skid_valid));
     assert property (@(posedge clk) disable iff (!rst_n) (pop & ~lane_valid) == 2'b00);
