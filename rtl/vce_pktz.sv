@@ -126,16 +126,12 @@ module vce_pktz (
         if (!rst_n) begin
             earned       <= CREDIT_START;
             beats_sent   <= 22'd0;
-            line_credit    <= CREDIT_START;
-            line_threshold <= CREDIT_START;
             credit         <= CREDIT_START;
             credit_ok      <= 1'b0;
             flushing       <= 1'b0;
         end else if (frame_start) begin
             earned         <= CREDIT_START;
             beats_sent     <= 22'd0;
-            line_credit    <= CREDIT_START + $signed({14'd0, cfg_step});
-            line_threshold <= CREDIT_START + $signed({14'd0, cfg_step}) - $signed({24'd0, cfg_target});
             credit         <= CREDIT_START;
             credit_ok      <= 1'b0;
             flushing       <= 1'b0;
@@ -146,10 +142,6 @@ module vce_pktz (
             if (emit_beat) begin
                 beats_sent <= beats_next[21:0];
             end
-            if (emit_trailer) begin
-                line_credit    <= line_credit + $signed({14'd0, cfg_step});
-                line_threshold <= line_threshold + $signed({14'd0, cfg_step});
-            end
             credit    <= credit_step[{emit_beat, earn}];
             credit_ok <= credit_step_ok[{emit_beat, earn}];
             if (emit_trailer && last_line) begin
@@ -159,6 +151,49 @@ module vce_pktz (
             end
         end
     end
+
+    // The line credit and the line threshold add cfg_step in two parts, so
+    // that no carry runs over more than 15 bits. The upper part and its
+    // increment are both registered, and the carry out of the lower part
+    // selects between them.
+    localparam logic [14:0] START_LOW  = 15'h7800;
+    localparam logic [13:0] START_HIGH = 14'h3fff;
+
+    logic [14:0] line_low [2];
+    logic [13:0] line_high [2];
+    logic [13:0] line_high_up [2];
+    logic [14:0] start_low [2];
+    logic [15:0] low_step [2];
+    logic [15:0] low_start [2];
+
+    assign start_low[0] = START_LOW;
+    assign start_low[1] = START_LOW - {10'd0, cfg_target};
+
+    for (genvar n = 0; n < 2; n++) begin : g_line
+        assign low_step[n]  = {1'b0, line_low[n]} + {1'b0, cfg_step};
+        assign low_start[n] = {1'b0, start_low[n]} + {1'b0, cfg_step};
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                line_low[n]     <= START_LOW;
+                line_high[n]    <= START_HIGH;
+                line_high_up[n] <= 14'd0;
+            end else if (frame_start) begin
+                line_low[n]     <= low_start[n][14:0];
+                line_high[n]    <= low_start[n][15] ? 14'd0 : START_HIGH;
+                line_high_up[n] <= low_start[n][15] ? 14'd1 : 14'd0;
+            end else if (emit_trailer) begin
+                line_low[n] <= low_step[n][14:0];
+                if (low_step[n][15]) begin
+                    line_high[n]    <= line_high_up[n];
+                    line_high_up[n] <= line_high_up[n] + 14'd1;
+                end
+            end
+        end
+    end
+
+    assign line_credit    = {line_high[0], line_low[0]};
+    assign line_threshold = {line_high[1], line_low[1]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -473,6 +508,7 @@ module vce_pktz (
     assert property (@(posedge clk) disable iff (!rst_n) !(state == PAYLOAD && quota_ok != ({1'b0, beats_sent} < line_quota)));
     assert property (@(posedge clk) disable iff (!rst_n) !(state == PAYLOAD && quota_done != (({1'b0, beats_sent} == line_quota) && earned >= line_credit)));
     assert property (@(posedge clk) disable iff (!rst_n) !(state != IDLE && last_line != (line + 12'd1 == cfg_lines)));
+    assert property (@(posedge clk) disable iff (!rst_n) line_high_up[0] == line_high[0] + 14'd1 && line_high_up[1] == line_high[1] + 14'd1);
     assert property (@(posedge clk) disable iff (!rst_n) line_threshold == line_credit - $signed({24'd0, cfg_target}) || state == IDLE);
     assert property (@(posedge clk) disable iff (!rst_n) !(state != IDLE && line_credit != CREDIT_START + $signed({14'd0, cfg_step}) * $signed({17'd0, line} + 29'sd1)));
     assert property (@(posedge clk) disable iff (!rst_n) !(push && skid_valid));
