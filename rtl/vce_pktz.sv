@@ -77,7 +77,6 @@ module vce_pktz (
     logic signed [28:0] earned;
     logic [21:0]        beats_sent;
     logic signed [28:0] line_credit;
-    logic signed [28:0] line_threshold;
     logic               flushing;
     logic               earn;
     logic signed [28:0] credit;
@@ -85,12 +84,25 @@ module vce_pktz (
     logic [22:0]        line_quota;
     logic               quota_ok;
     logic               quota_equal;
-    logic               earned_ahead;
+    logic               earned_reached;
     logic               quota_done;
 
     assign earn       = (pair_both | flushing) & !(!earned[28] & earned[27]);
     assign line_quota = line_credit[28] ? 23'd0 : line_credit[28:6];
-    assign quota_done = quota_equal & earned_ahead;
+    assign quota_done = quota_equal & earned_reached;
+
+    // A line is done when its quota is sent and earned has reached the line
+    // credit. With the quota sent, the line credit less 64 per beat is its
+    // low six bits, or the line credit itself while it is still negative,
+    // which is never below -2048. So earned >= line_credit reduces to a
+    // compare of the credit register with six or eleven bits.
+    always_comb begin
+        if (line_credit[28]) begin
+            earned_reached = !credit[28] | (credit[10:0] >= line_credit[10:0]);
+        end else begin
+            earned_reached = !credit[28] & ((credit[27:6] != 22'd0) | (credit[5:0] >= line_credit[5:0]));
+        end
+    end
 
     // The credit (earned less 64 per beat) is kept in its own register, and
     // its compare is registered for every pair of earn and beat, so that
@@ -110,8 +122,7 @@ module vce_pktz (
     // The quota flags are set up for the next cycle with the line credit
     // as it stands. A trailer or a frame start that moves the line credit
     // is always followed by a header cycle, which sets them up again
-    // before the next payload beat. The line threshold is the line credit
-    // less one earn.
+    // before the next payload beat.
     logic        below_quota;
     logic        at_quota;
     logic        next_at_quota;
@@ -152,58 +163,49 @@ module vce_pktz (
         end
     end
 
-    // The line credit and the line threshold add cfg_step in two parts, so
-    // that no carry runs over more than 15 bits. The upper part and its
+    // The line credit adds cfg_step in two parts, so that no carry runs
+    // over more than 15 bits. The upper part and its
     // increment are both registered, and the carry out of the lower part
     // selects between them.
     localparam logic [14:0] START_LOW  = 15'h7800;
     localparam logic [13:0] START_HIGH = 14'h3fff;
 
-    logic [14:0] line_low [2];
-    logic [13:0] line_high [2];
-    logic [13:0] line_high_up [2];
-    logic [14:0] start_low [2];
-    logic [15:0] low_step [2];
-    logic [15:0] low_start [2];
+    logic [14:0] line_low;
+    logic [13:0] line_high;
+    logic [13:0] line_high_up;
+    logic [15:0] low_step;
+    logic [15:0] low_start;
 
-    assign start_low[0] = START_LOW;
-    assign start_low[1] = START_LOW - {10'd0, cfg_target};
+    assign low_step  = {1'b0, line_low} + {1'b0, cfg_step};
+    assign low_start = {1'b0, START_LOW} + {1'b0, cfg_step};
 
-    for (genvar n = 0; n < 2; n++) begin : g_line
-        assign low_step[n]  = {1'b0, line_low[n]} + {1'b0, cfg_step};
-        assign low_start[n] = {1'b0, start_low[n]} + {1'b0, cfg_step};
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                line_low[n]     <= START_LOW;
-                line_high[n]    <= START_HIGH;
-                line_high_up[n] <= 14'd0;
-            end else if (frame_start) begin
-                line_low[n]     <= low_start[n][14:0];
-                line_high[n]    <= low_start[n][15] ? 14'd0 : START_HIGH;
-                line_high_up[n] <= low_start[n][15] ? 14'd1 : 14'd0;
-            end else if (emit_trailer) begin
-                line_low[n] <= low_step[n][14:0];
-                if (low_step[n][15]) begin
-                    line_high[n]    <= line_high_up[n];
-                    line_high_up[n] <= line_high_up[n] + 14'd1;
-                end
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_low     <= START_LOW;
+            line_high    <= START_HIGH;
+            line_high_up <= 14'd0;
+        end else if (frame_start) begin
+            line_low     <= low_start[14:0];
+            line_high    <= low_start[15] ? 14'd0 : START_HIGH;
+            line_high_up <= low_start[15] ? 14'd1 : 14'd0;
+        end else if (emit_trailer) begin
+            line_low <= low_step[14:0];
+            if (low_step[15]) begin
+                line_high    <= line_high_up;
+                line_high_up <= line_high_up + 14'd1;
             end
         end
     end
 
-    assign line_credit    = {line_high[0], line_low[0]};
-    assign line_threshold = {line_high[1], line_low[1]};
+    assign line_credit = {line_high, line_low};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            quota_ok     <= 1'b0;
-            quota_equal  <= 1'b0;
-            earned_ahead <= 1'b0;
+            quota_ok    <= 1'b0;
+            quota_equal <= 1'b0;
         end else begin
-            quota_ok     <= emit_beat ? (below_quota & !next_at_quota) : below_quota;
-            quota_equal  <= emit_beat ? next_at_quota : at_quota;
-            earned_ahead <= earn ? (earned >= line_threshold) : (earned >= line_credit);
+            quota_ok    <= emit_beat ? (below_quota & !next_at_quota) : below_quota;
+            quota_equal <= emit_beat ? next_at_quota : at_quota;
         end
     end
 
@@ -508,8 +510,8 @@ module vce_pktz (
     assert property (@(posedge clk) disable iff (!rst_n) !(state == PAYLOAD && quota_ok != ({1'b0, beats_sent} < line_quota)));
     assert property (@(posedge clk) disable iff (!rst_n) !(state == PAYLOAD && quota_done != (({1'b0, beats_sent} == line_quota) && earned >= line_credit)));
     assert property (@(posedge clk) disable iff (!rst_n) !(state != IDLE && last_line != (line + 12'd1 == cfg_lines)));
-    assert property (@(posedge clk) disable iff (!rst_n) line_high_up[0] == line_high[0] + 14'd1 && line_high_up[1] == line_high[1] + 14'd1);
-    assert property (@(posedge clk) disable iff (!rst_n) line_threshold == line_credit - $signed({24'd0, cfg_target}) || state == IDLE);
+    assert property (@(posedge clk) disable iff (!rst_n) line_high_up == line_high + 14'd1);
+    assert property (@(posedge clk) disable iff (!rst_n) !(quota_equal && state == PAYLOAD && earned_reached != (earned >= line_credit)));
     assert property (@(posedge clk) disable iff (!rst_n) !(state != IDLE && line_credit != CREDIT_START + $signed({14'd0, cfg_step}) * $signed({17'd0, line} + 29'sd1)));
     assert property (@(posedge clk) disable iff (!rst_n) !(push && skid_valid));
     assert property (@(posedge clk) disable iff (!rst_n) (pop & ~lane_valid) == 2'b00);
