@@ -120,17 +120,22 @@ module vce_pwr_ctrl (
         end
     end
 
-    // Frame numbers and the start pulse
+    // Frame numbers and the start pulse. The next count is kept in its own
+    // register, so that the late start only selects.
+    logic [15:0] frames_next;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_start    <= 1'b0;
             frame_number   <= 16'd0;
             frames_started <= 16'd0;
+            frames_next    <= 16'd1;
         end else begin
             frame_start <= start_now;
             if (start_now) begin
                 frame_number   <= frames_started;
-                frames_started <= frames_started + 16'd1;
+                frames_started <= frames_next;
+                frames_next    <= frames_next + 16'd1;
             end
         end
     end
@@ -389,6 +394,7 @@ module vce_pwr_ctrl (
     assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && frame_pair != 2'b00));
     assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && !pktz_idle));
     assert property (@(posedge clk) disable iff (!rst_n) !(clock_enable && !gate_enable));
+    assert property (@(posedge clk) disable iff (!rst_n) frames_next == frames_started + 16'd1);
     assert property (@(posedge clk) disable iff (!rst_n) !(!idle_restart && idle_count != 16'hffff && idle_reached != (idle_count > idle_cycles)));
 
 endmodule
