@@ -122,8 +122,8 @@ Where requests meet on one register, the outcome is as follows.
 * A frame start in the cycle in which a shadow setting is written: the
   frame takes the value before the write, and the new value applies from
   the next frame.
-* IDLE written while the idle count runs: the new value applies from the
-  next clk_core cycle.
+* IDLE written while the idle count runs: the count restarts from zero,
+  and the clocks stop when it reaches the new value.
 
 4 Packet beats
 ==============

@@ -381,7 +381,11 @@ per frame or 0.05% of throughput at 3840x2160.
 
 The slice and packetizer clocks are gated at the root. They are turned on
 when a frame starts and turned off when no frame is running, both slices
-and both lanes are empty, and IDLE cycles have passed. The ungated
+and both lanes are empty, and IDLE cycles have passed since the last of
+these conditions or the last write of IDLE. The gated clocks run while
+the core reset is asserted and for one clk_core cycle after its release,
+so that the registers behind the gates see the reset in every
+simulation. The ungated
 clk_core domain holds only the frame sequencing, the input handshake, the
 status capture and the reset synchronizer.
 

@@ -128,6 +128,11 @@ export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Setup repair after the tree ends after 3,000 moves. In run 9 it stalled
+# at -2.83 ns after 1,500 of 2,710 moves, on paths that only the RTL can
+# shorten.
+export CTS_REPAIR_ARGS        = -max_iterations 3000
 export HOLD_SLACK_MARGIN      = 0.15
 
 # A clkbuf_4 stage driving 0.34 pF took 1.26 ns with a 1.1 ns slew at the
