@@ -112,7 +112,11 @@ foreach iterm [[$block findNet clk_axi] getITerms] {
     }
 }
 for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack_cmd max
     set axi_latency [branch_latency clk_axi]
+    if {$axi_latency <= 0.0} {
+        utl::error FLW 960 "No clk_axi sink arrival found for the balance"
+    }
     set stages [expr {int(floor(($target - $axi_latency) / $stage_delay + 0.25))}]
     utl::report [format "Branch clk_axi: %.3f ns, %d balance stages" $axi_latency $stages]
     if {$stages < 1} break
