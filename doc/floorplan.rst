@@ -221,36 +221,35 @@ row. A clkbuf_16 40 um below the pin drives the trunk down the gap to the
 root at the die centre, where the three clock gates and a buf_8 for the
 ungated registers sit. The trunk net is not rebuffered.
 
-Below the root, each branch is split into regions of equal sink count, as
-given in table 7 for the placement of run 7. Every region has a buf_16
-spine driver beside its branch root, which drives an unbranched spine to the regional tree that
-the tree builder builds below it (clkbuf_8 and clkbuf_16, 800 um between
-buffers on long wires). A clkbuf_16 beside each slice gate feeds up to
-eight spine drivers, so that the gate drives only short wires. Each SRAM has a
-spine driver of its own for its clock pins and no tree. The tree builder
-balances each region alone, so clkbuf_8 stages (0.23 ns each at the slow
-corner) are then added ahead of the spine driver of each faster region
-until its latest sink is level with the slowest region. clk_axi has one
-tree from its own pin at the north-east.
+Below the root, the sinks of each branch are split in halves across the
+longer side of their spread, at the median, until every region holds at
+most 250 sinks within 500 um, so that the tree builder makes a tree of
+two levels below each region. Every region has a buf_16 spine driver
+beside its branch root, which drives an unbranched spine to its regional
+tree (clkbuf_8 and clkbuf_16, 800 um between buffers on long wires). A
+clkbuf_16 beside each slice gate feeds up to eight spine drivers, so that
+the gate drives only short wires. Each SRAM clock pin in use has a spine
+driver of its own and no tree, and port 1 of each line buffer has its
+clock tied off. The tree builder balances each region alone, so clkbuf_8
+stages (about 0.23 ns each at the slow corner) are then added ahead of
+the spine driver of each faster region until its latest sink is level
+with the slowest region. clk_axi has one tree from its own pin at the
+north-east, delayed at its root by clkbuf_8 stages to the same level,
+because the two clock pins carry one tester clock in shift mode and the
+crossings between the clocks are timed as synchronous. Spare cells lie
+over the logic only, since spare flops at the die edges set the slowest
+regions of the earlier trees (run 10).
 
-Table 7. Clock regions
+The number of regions follows the placement. In run 11 the slices had
+about 38 regions each, at 2.03 to 3.49 ns before balance at the slow
+corner.
 
-=============== ========== ============== ===================
-Branch          Sinks      Regions        Sinks a region
-=============== ========== ============== ===================
-clk_slice0      4,014      8 x 2          251
-clk_slice1      4,018      8 x 2          251
-free            340        2 x 2          85
-clk_pktz        435        1 x 2          217
-SRAM clock pins 20         one a macro    2
-=============== ========== ============== ===================
-
-The trial trees are given in table 8. Figures are the rising clock
+The trial trees are given in table 7. Figures are the rising clock
 arrival at every flip-flop and SRAM clock pin, at ss_100C_1v60 and
 ff_n40C_1v95, with placement parasitics. Runs 4 and 5 used one tree for
 each branch. Run 8 used the regions, on the placement of run 7.
 
-Table 8. Trial clock trees
+Table 7. Trial clock trees
 
 =============== ======= ========== ========== ========== ========== ========== ==========
 Clock           Corner  Insertion, Skew,      Insertion, Skew,      Insertion, Skew,
@@ -274,10 +273,10 @@ the slow corner (run 8).
 =========
 
 The budgets are checked against the placements of runs 3 and 5 and the
-trial trees of runs 4, 5 and 8 in table 9. Timing is at ss_100C_1v60 with
+trial trees of runs 4, 5 and 8 in table 8. Timing is at ss_100C_1v60 with
 ideal clocks and placement parasitics.
 
-Table 9. Budgets against runs
+Table 8. Budgets against runs
 
 ====================================== ====================== ============================ =====
 Item                                   Budget                 Measured                     Run
