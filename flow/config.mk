@@ -93,7 +93,6 @@ export MACRO_CHANNEL         = 60
 export MACRO_EDGE_GAP        = 20
 export CENTRE_GAP            = 120
 export RATEBUF_OFFSET        = 150
-export RATEBUF_CHANNEL       = 250
 export CORNER_KEEPOUT        = 250
 
 export MIN_ROUTING_LAYER     = met1

@@ -143,10 +143,11 @@ foreach inst $macros {
         if {$orient ne "R0" || $top > 40} { lappend bad "$name $orient [format %.1f $top] um below the north edge" }
     } elseif {[regexp {u_slice0[./](?:\w+[./])*u_pred[./]u_linebuf_\d[./]u_macro$} $name]} {
         if {$orient ne "MX" || $bottom > 40} { lappend bad "$name $orient [format %.1f $bottom] um above the south edge" }
-    } elseif {[regexp {u_slice1[./](?:\w+[./])*u_ratebuf[./]u_ram[./]u_macro$} $name]} {
-        if {$orient ne "R0" || [microns [$box yMin]] < $centre_y} { lappend bad "$name $orient below the centre line" }
-    } elseif {[regexp {u_slice0[./](?:\w+[./])*u_ratebuf[./]u_ram[./]u_macro$} $name]} {
-        if {$orient ne "MX" || [microns [$box yMax]] > $centre_y} { lappend bad "$name $orient above the centre line" }
+    } elseif {[regexp {u_slice([01])[./](?:\w+[./])*u_ratebuf[./]u_ram[./]u_macro$} $name -> slice]} {
+        set want [expr {$slice ? "MX" : "R0"}]
+        if {$orient ne $want || [microns [$box yMin]] > $centre_y || [microns [$box yMax]] < $centre_y || [microns [$box xMin]] < $centre_x} {
+            lappend bad "$name $orient off the centre line row east of the root"
+        }
     } else {
         lappend bad "$name has no place in the floorplan"
     }
@@ -164,7 +165,7 @@ foreach inst $macros {
     }
 }
 result "macro places and orientations" [expr {![llength $bad]}] \
-    [expr {[llength $bad] ? [join $bad "; "] : "line buffers R0 north and MX south, rate buffers either side of the centre line"}]
+    [expr {[llength $bad] ? [join $bad "; "] : "line buffers R0 north and MX south, rate buffers on the centre line east of the root"}]
 
 # Every macro needs a hard blockage over its halo, and no cell may sit in it.
 set hard {}

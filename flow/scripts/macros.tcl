@@ -55,13 +55,15 @@ set row_orient [dict create 1 R0 0 MX]
 # Rate buffers
 # ----------------------------------------------------------------------
 
-# East of the clock root, slice 1 above and slice 0 below the centre line,
-# with a channel between their write ports.
-set ratebuf_x [expr {$centre_x + $::env(RATEBUF_OFFSET)}]
-set ratebuf_gap $::env(RATEBUF_CHANNEL)
-set ratebuf_y [dict create \
-    1 [expr {[snap_top [expr {$centre_y + $ratebuf_gap / 2.0 + $macro_height + 6.9}]] - $macro_height}] \
-    0 [expr {[snap_top [expr {$centre_y - $ratebuf_gap / 2.0}]] - $macro_height}]]
+# One row on the centre line east of the clock root, slice 1 to the west
+# with its write port facing north (MX), slice 0 to the east facing south
+# (R0), and the packetizer beyond. Stacked either side of the centre line
+# they left channels of under 180 um beside the line-buffer rows, and
+# global routing overflowed there (run 11).
+set ratebuf_west [expr {$centre_x + $::env(RATEBUF_OFFSET)}]
+set ratebuf_row  [expr {[snap_top [expr {$centre_y + $macro_height / 2.0}]] - $macro_height}]
+set ratebuf_x [dict create 1 $ratebuf_west 0 [expr {$ratebuf_west + $macro_width + $channel}]]
+set ratebuf_orient [dict create 1 MX 0 R0]
 
 # ----------------------------------------------------------------------
 # Placement by instance name
@@ -75,8 +77,10 @@ foreach inst [$block getInsts] {
         set x [lindex $column_x $word]
         set y [dict get $row_y $slice]
     } elseif {[regexp {u_slice([01])[./](?:\w+[./])*u_ratebuf[./]u_ram[./]u_macro$} $name -> slice]} {
-        set x $ratebuf_x
-        set y [dict get $ratebuf_y $slice]
+        place_macro -macro_name $name -location [list [snap_x [dict get $ratebuf_x $slice]] $ratebuf_row] \
+            -orientation [dict get $ratebuf_orient $slice]
+        incr placed
+        continue
     } else {
         utl::error FLW 901 "SRAM $name has no place in the floorplan"
     }
@@ -108,6 +112,8 @@ foreach slice {0 1} {
         create_blockage -soft -region [list $x0 $y0 [expr {$x0 + $channel - 2 * $halo}] [expr {$y0 + $macro_height}]]
     }
 }
+set x0 [expr {$ratebuf_west + $macro_width + $halo}]
+create_blockage -soft -region [list $x0 $ratebuf_row [expr {$x0 + $channel - 2 * $halo}] [expr {$ratebuf_row + $macro_height}]]
 
 # Registers far from the clock root would overrun the insertion delay,
 # so the die corners are kept free of cells. The rows there are cut back
