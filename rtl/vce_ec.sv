@@ -20,9 +20,8 @@ module vce_ec #(
   input  logic [IW-1:0]    q_index_right,
   input  logic [5:0][12:0] q_res,
 
-  // Rate controller
-  output logic [4:0]       pair_fixed,
-  output logic [6:0]       pair_residual,
+  // Rate controller, size and stuffing at S8
+  output logic [6:0]       pair_size,
   input  logic [4:0]       stuff_size,
   input  logic [6:0]       pair_bits,
 
@@ -166,13 +165,12 @@ module vce_ec #(
     endcase
   end
 
-  // The rate loop gets the part known from the mode alone apart from the
-  // part that waits for the sizes
-  logic [6:0] pair_size;
+  // Coded size without stuffing
+  logic [4:0] fixed_bits;
+  logic [6:0] coded_size;
 
-  assign pair_fixed    = 5'(head_size) + ((residual_count == 2'd0) ? 5'd0 : 5'd3);
-  assign pair_residual = residual_bits;
-  assign pair_size     = 7'(pair_fixed) + pair_residual;
+  assign fixed_bits = 5'(head_size) + ((residual_count == 2'd0) ? 5'd0 : 5'd3);
+  assign coded_size = 7'(fixed_bits) + residual_bits;
 
   // Mode and indices
   always_comb begin
@@ -206,7 +204,7 @@ module vce_ec #(
   end
 
   // ====================================================================
-  // Bit packer (S8)
+  // Code fields held for the stuffing decision (S8)
   // ====================================================================
 
   logic                s8_valid;
@@ -214,8 +212,6 @@ module vce_ec #(
   logic [HEAD_W-1:0]   s8_head;
   logic [BLOCK_W-1:0]  s8_block [3];
   logic [6:0]          s8_offset [4];
-  logic [4:0]          s8_stuff;
-  logic [6:0]          s8_total;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -232,9 +228,37 @@ module vce_ec #(
     s8_offset[0] <= 7'(head_size);
     s8_offset[1] <= 7'(head_size) + 7'(block_size[0]);
     s8_offset[2] <= 7'(head_size) + 7'(block_size[0]) + 7'(block_size[1]);
-    s8_offset[3] <= pair_size;
-    s8_stuff     <= stuff_size;
-    s8_total     <= pair_bits;
+    s8_offset[3] <= coded_size;
+  end
+
+  assign pair_size = s8_offset[3];
+
+  // ====================================================================
+  // Bit packer (S9)
+  // ====================================================================
+
+  logic                s9_valid;
+  logic                s9_last;
+  logic [HEAD_W-1:0]   s9_head;
+  logic [BLOCK_W-1:0]  s9_block [3];
+  logic [6:0]          s9_offset [4];
+  logic [4:0]          s9_stuff;
+  logic [6:0]          s9_total;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      s9_valid <= 1'b0;
+    else
+      s9_valid <= s8_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    s9_last   <= s8_last;
+    s9_head   <= s8_head;
+    s9_block  <= s8_block;
+    s9_offset <= s8_offset;
+    s9_stuff  <= stuff_size;
+    s9_total  <= pair_bits;
   end
 
   // Each field is placed straight into the window after the bits that
@@ -249,18 +273,18 @@ module vce_ec #(
   logic [31:0]           out_word [4];
   logic [2:0]            write_count;
 
-  assign stuff_count = s8_stuff - 5'd8;
+  assign stuff_count = s9_stuff - 5'd8;
 
   always_comb begin
     window = {partial, {(WINDOW_W - 32){1'b0}}};
-    window = window | ({s8_head, {(WINDOW_W - HEAD_W){1'b0}}} >> partial_size);
+    window = window | ({s9_head, {(WINDOW_W - HEAD_W){1'b0}}} >> partial_size);
     for (int c = 0; c < 3; c++)
-      window = window | ({s8_block[c], {(WINDOW_W - BLOCK_W){1'b0}}} >> (8'(partial_size) + 8'(s8_offset[c])));
-    if (s8_stuff != 5'd0)
-      window = window | ({3'b100, stuff_count, {(WINDOW_W - 8){1'b0}}} >> (8'(partial_size) + 8'(s8_offset[3])));
+      window = window | ({s9_block[c], {(WINDOW_W - BLOCK_W){1'b0}}} >> (8'(partial_size) + 8'(s9_offset[c])));
+    if (s9_stuff != 5'd0)
+      window = window | ({3'b100, stuff_count, {(WINDOW_W - 8){1'b0}}} >> (8'(partial_size) + 8'(s9_offset[3])));
   end
 
-  assign packed_size  = 8'(partial_size) + 8'(s8_total);
+  assign packed_size  = 8'(partial_size) + 8'(s9_total);
   assign packed_words = packed_size[7:5];
 
   always_comb begin
@@ -273,7 +297,7 @@ module vce_ec #(
   always_comb begin
     if (flush_pending)
       write_count = 3'd1;
-    else if (s8_valid)
+    else if (s9_valid)
       write_count = packed_words;
     else
       write_count = 3'd0;
@@ -291,9 +315,9 @@ module vce_ec #(
     end else if (flush_pending) begin
       partial_size  <= 5'd0;
       flush_pending <= 1'b0;
-    end else if (s8_valid) begin
+    end else if (s9_valid) begin
       partial_size  <= packed_size[4:0];
-      flush_pending <= s8_last & (packed_size[4:0] != 5'd0);
+      flush_pending <= s9_last & (packed_size[4:0] != 5'd0);
     end
   end
 
@@ -302,7 +326,7 @@ module vce_ec #(
   always_ff @(posedge clk) begin
     if (frame_start | flush_pending)
       partial <= 32'd0;
-    else if (s8_valid)
+    else if (s9_valid)
       partial <= window[WINDOW_W - 1 - 32 * packed_words -: 32];
   end
 
@@ -337,7 +361,7 @@ module vce_ec #(
     end else begin
       fill_word      = out_word;
       fill_count     = write_count;
-      fill_last      = flush_pending | (s8_valid & s8_last & (packed_size[4:0] == 5'd0));
+      fill_last      = flush_pending | (s9_valid & s9_last & (packed_size[4:0] == 5'd0));
       fill_last_slot = flush_pending ? 2'd0 : 2'(packed_words - 3'd1);
     end
   end
@@ -419,11 +443,11 @@ module vce_ec #(
       end_pad <= 5'd0;
     else if (flush_pending)
       end_pad <= 5'd0 - partial_size;
-    else if (s8_valid & s8_last)
+    else if (s9_valid & s9_last)
       end_pad <= 5'd0;
   end
 
-  assign idle = ~s8_valid & ~flush_pending & (partial_size == 5'd0) & (stage_count == 5'd0);
+  assign idle = ~s8_valid & ~s9_valid & ~flush_pending & (partial_size == 5'd0) & (stage_count == 5'd0);
 
   // ====================================================================
   // Assertions
@@ -440,7 +464,7 @@ module vce_ec #(
         assert (lane_valid)
           else $error("bypass lane popped while empty");
       if (flush_pending)
-        assert (!s8_valid)
+        assert (!s9_valid)
           else $error("pair in the flush cycle");
       assert (stage_empty_next == (stage_count_next == 5'd0))
         else $error("staging FIFO empty flag differs from its count");
@@ -453,8 +477,8 @@ module vce_ec #(
       if (q_valid & q_hist[0])
         assert (q_res[1] == 13'd0 && q_res[3] == 13'd0 && q_res[5] == 13'd0)
           else $error("right pixel coded by index has residuals");
-      if (q_valid)
-        assert (32'(pair_size) + 32'(stuff_size) <= 86)
+      if (s8_valid)
+        assert (32'(s8_offset[3]) + 32'(stuff_size) <= 86)
           else $error("pair and stuffing above 86 bits");
     end
   end

@@ -17,11 +17,10 @@ module vce_rc #(
   // Remaining pairs of the line, at S1
   input  logic [9:0]  s1_remaining,
 
-  // Pair size and stuffing, at S7
+  // Pair at S7, its size and stuffing at S8
   input  logic        pair_valid,
   input  logic        pair_first_line,
-  input  logic [4:0]  pair_fixed,
-  input  logic [6:0]  pair_residual,
+  input  logic [6:0]  pair_size,
   output logic [4:0]  stuff_size,
   output logic [6:0]  pair_bits,
 
@@ -33,14 +32,13 @@ module vce_rc #(
   // Rate loop for pair q whose record is at S7 in cycle t, with no
   // bubbles (bubbles only add slack):
   //
-  //   t    S7: size and stuffing of q, F(q) and the bits c_q registered.
-  //        The rows of R(q-1) * rv(n_q) are reduced to two.
-  //   t+1  S8: step of q+5 from F(q), S(q) and adj(q-1), written into
-  //        the queue. The rows of c_q * rv(n_q) and the limits are
-  //        taken off.
-  //   t+2  S9: adj(q) from the signs of both margins. It reaches the
-  //        step of q+6, which is computed in this cycle at the earliest.
-  //        q+5 is at S4 at the earliest and pops its step.
+  //   t    S7: the coder forms the size of q and registers it.
+  //   t+1  S8: stuffing of q, F(q), S(q) and the bits c_q. Step of q+5
+  //        from F(q), S(q) and adj(q-1), written into the queue. The rows
+  //        of (R(q-1) - size_q) * rv(n_q) less each limit are reduced to
+  //        two, and the rows of the stuffing bits times rv to two more.
+  //   t+2  S9: adj(q) from the signs of both margins, in time for the
+  //        step of q+6. q+5 is at S4 at the earliest and pops its step.
   //
   // rv(n_q) and the line start come from a delay line that starts at S1.
 
@@ -50,7 +48,7 @@ module vce_rc #(
   localparam int          QUEUE_DEPTH = 8;
 
   // ====================================================================
-  // Reciprocal of the remaining pairs, aligned with S7
+  // Reciprocal of the remaining pairs, aligned with S8
   // ====================================================================
 
   logic [9:0]  remaining_pipe [FRONT_LATENCY-1];
@@ -60,6 +58,8 @@ module vce_rc #(
   logic [3:0]  exponent_s7;
   logic        line_end_s7;
   logic        line_start_s7;
+  logic [15:0] recip_s8;
+  logic        line_end_s8;
 
   always_ff @(posedge clk) begin
     remaining_pipe[0] <= s1_remaining;
@@ -76,84 +76,87 @@ module vce_rc #(
   );
 
   always_ff @(posedge clk) begin
-    recip_s7    <= recip_s6;
-    exponent_s7 <= exponent_s6;
+    recip_s7      <= recip_s6;
+    exponent_s7   <= exponent_s6;
     line_end_s7   <= (remaining_pipe[FRONT_LATENCY-2] == 10'd0);
     line_start_s7 <= (remaining_pipe[FRONT_LATENCY-2] == cfg_pairs - 10'd1);
+    recip_s8      <= recip_s7;
+    line_end_s8   <= line_end_s7;
   end
 
   // ====================================================================
-  // Fullness, staging level and line budget (S7)
+  // Pair size (S7 to S8)
   // ====================================================================
 
   // Settings are copied locally, because they only change between
   // frames and the copy keeps the wire from the frame sequencing off the
   // rate loop
-  logic [14:0]        fullness;
   logic [4:0]         target;
+  logic [15:0]        target_negated;
+  logic [9:0]         pairs;
   logic [14:0]        line_budget;
 
   always_ff @(posedge clk) begin
-    target      <= cfg_target;
-    line_budget <= cfg_pairs * cfg_target;
+    target         <= cfg_target;
+    target_negated <= 16'd0 - 16'(cfg_target);
+    pairs          <= cfg_pairs;
+    line_budget    <= pairs * target;
   end
 
-  // The size arrives late in the cycle, so the results of the three
-  // stuffing cases are formed side by side and selected afterwards.
-  // Stuffing is only possible while F < 1024 + T, and then the pair must
-  // be shorter than the gap (gap = 1024 + T - F, at most 24 bits).
-  logic [15:0]        fullness_less;
-  logic [15:0]        fullness_fixed;
-  logic               gap_open;
-  logic [4:0]         gap;
-  logic signed [6:0]  gap_left;
+  logic               size_valid;
   logic [6:0]         size;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      size_valid <= 1'b0;
+    else
+      size_valid <= pair_valid;
+  end
+
+  assign size = pair_size;
+
+  // ====================================================================
+  // Fullness, staging level and line budget (S8)
+  // ====================================================================
+
+  // With E = F + size - T, a pair is stuffed where E < 1024, and the
+  // stuffing is wider than 8 bits where E < 1016. Both follow from E
+  // alone, because F never falls below 1024 and T is at most 24.
+  logic [14:0]        fullness;
+  logic [15:0]        excess;
+  logic [15:0]        excess_sum;
+  logic [15:0]        excess_carry;
   logic               stuffed;
   logic               stuffed_wide;
-  logic [15:0]        excess;
-  logic [14:0]        excess_padded;
+  logic [4:0]         gap;
+  logic [4:0]         wide_stuff;
   logic [14:0]        fullness_next;
-  logic [7:0]         excess_low;
-  logic [7:0]         padded_low;
-  logic [8:0]         fixed_high;
-  logic [8:0]         fixed_high_next;
 
-  assign fullness_less  = {1'b0, fullness} - 16'(target);
-  assign fullness_fixed = fullness_less + 16'(pair_fixed);
-  assign gap_open       = fullness_less < 16'(FULL_FLOOR);
-  assign gap            = 5'(16'(FULL_FLOOR) - fullness_less);
-  assign gap_left       = $signed({2'b00, gap}) - $signed({2'b00, pair_fixed});
+  assign excess_sum   = {1'b0, fullness} ^ 16'(size) ^ target_negated;
+  assign excess_carry = (({1'b0, fullness} & 16'(size)) | ({1'b0, fullness} & target_negated) | (16'(size) & target_negated)) << 1;
+  assign excess       = excess_sum + excess_carry;
+  assign stuffed      = (excess < 16'(FULL_FLOOR));
+  assign stuffed_wide = (excess < 16'(FULL_FLOOR) - 16'd8);
 
-  // Only the residual part of the size is late, and it meets sums and
-  // limits that are formed from the early part
-  assign size           = 7'(pair_fixed) + pair_residual;
-  assign stuffed        = gap_open & ($signed({1'b0, pair_residual}) < 8'(gap_left));
-  assign stuffed_wide   = gap_open & ($signed({1'b0, pair_residual}) < 8'(gap_left) - 8'sd8);
+  // Low bits only, because 1024 is a multiple of 32
+  assign gap          = 5'(target) - 5'(fullness);
+  assign wide_stuff   = gap - 5'(size);
 
-  // Carry select on bit 7, so that the late part only meets a short adder
-  assign fixed_high      = fullness_fixed[15:7];
-  assign fixed_high_next = fullness_fixed[15:7] + 9'd1;
-  assign excess_low      = {1'b0, fullness_fixed[6:0]} + {1'b0, pair_residual};
-  assign padded_low      = {1'b0, fullness_fixed[6:0]} + {1'b0, pair_residual} + 8'd8;
-  assign excess          = {excess_low[7] ? fixed_high_next : fixed_high, excess_low[6:0]};
-  assign excess_padded   = 15'({padded_low[7] ? fixed_high_next : fixed_high, padded_low[6:0]});
-
-  // Stuffing of max(d, 8) bits, d = gap - size, taken from the early
-  // gap_left so that the residual meets one short subtraction
   always_comb begin
     if (stuffed_wide)
-      stuff_size = 5'(gap_left) - 5'(pair_residual);
+      stuff_size = wide_stuff;
     else if (stuffed)
       stuff_size = 5'd8;
     else
       stuff_size = 5'd0;
   end
 
+  // E + 8 is 1024 + E[2:0] where the stuffing is exactly 8 bits
   always_comb begin
     if (stuffed_wide)
       fullness_next = FULL_FLOOR;
     else if (stuffed)
-      fullness_next = excess_padded;
+      fullness_next = FULL_FLOOR | 15'(excess[2:0]);
     else if (excess > 16'(FULL_LIMIT))
       fullness_next = FULL_LIMIT;
     else
@@ -167,61 +170,81 @@ module vce_rc #(
       fullness <= FULL_START;
     else if (frame_start)
       fullness <= FULL_START;
-    else if (pair_valid)
+    else if (size_valid)
       fullness <= fullness_next;
   end
 
-  // S and R are held as the level before the last pair and that pair's
-  // bits, so that only the bits wait for the size. The sums are formed
-  // from registers in the next cycle.
-  logic [8:0]         staging_base;
-  logic [6:0]         staging_bits;
-  logic signed [10:0] staging_sum;
+  // S(q) for each of the three stuffing outcomes, selected afterwards
+  logic [8:0]         staging;
+  logic signed [10:0] staging_plain;
+  logic signed [10:0] staging_padded;
+  logic signed [10:0] staging_gap;
+  logic [8:0]         level_plain;
+  logic [8:0]         level_padded;
+  logic [8:0]         level_gap;
   logic [8:0]         staging_level;
-  logic signed [17:0] line_base;
-  logic [6:0]         line_bits;
-  logic signed [17:0] line_left;
-  logic signed [17:0] line_left_before;
+  logic               over_high_plain;
+  logic               over_high_padded;
+  logic               over_high_gap;
+  logic               over_low_plain;
+  logic               over_low_padded;
+  logic               over_low_gap;
 
-  assign staging_sum   = $signed({2'b00, staging_base}) + $signed({4'b0000, staging_bits}) - 11'sd32;
-  assign staging_level = staging_sum[10] ? 9'd0 : staging_sum[8:0];
+  assign staging_plain  = $signed({2'b00, staging}) + $signed({4'b0000, size}) - 11'sd32;
+  assign staging_padded = $signed({2'b00, staging}) + $signed({4'b0000, size}) - 11'sd24;
+  assign staging_gap    = $signed({2'b00, staging}) + $signed({6'b000000, gap}) - 11'sd32;
+  assign level_plain    = staging_plain[10] ? 9'd0 : staging_plain[8:0];
+  assign level_padded   = staging_padded[10] ? 9'd0 : staging_padded[8:0];
+  assign level_gap      = staging_gap[10] ? 9'd0 : staging_gap[8:0];
+  assign staging_level  = stuffed_wide ? level_gap : (stuffed ? level_padded : level_plain);
+
+  // S > 96 as S >= 128 or 96 < S < 128, for each outcome
+  assign over_high_plain  = |level_plain[8:7];
+  assign over_high_padded = |level_padded[8:7];
+  assign over_high_gap    = |level_gap[8:7];
+  assign over_low_plain   = level_plain[6] & level_plain[5] & (|level_plain[4:0]);
+  assign over_low_padded  = level_padded[6] & level_padded[5] & (|level_padded[4:0]);
+  assign over_low_gap     = level_gap[6] & level_gap[5] & (|level_gap[4:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      staging_base <= 9'd0;
-      staging_bits <= 7'd0;
-    end else if (frame_start) begin
-      staging_base <= 9'd0;
-      staging_bits <= 7'd0;
-    end else if (pair_valid) begin
-      staging_base <= staging_level;
-      staging_bits <= pair_bits;
-    end
+    if (!rst_n)
+      staging <= 9'd0;
+    else if (frame_start)
+      staging <= 9'd0;
+    else if (size_valid)
+      staging <= staging_level;
   end
 
-  assign line_left        = line_base - $signed({11'd0, line_bits});
-  assign line_left_before = line_start_s7 ? $signed({3'b000, line_budget}) : line_left;
+  // R(q-1) is held as slice_base - slice_bits. The budget is loaded as
+  // the line's first pair enters S7, so that S8 reads both registers
+  // without a select.
+  logic signed [17:0] slice_base;
+  logic [6:0]         slice_bits;
 
   always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      line_base <= line_left_before;
-      line_bits <= pair_bits;
+    if (pair_valid & line_start_s7) begin
+      slice_base <= $signed({3'b000, line_budget});
+      slice_bits <= 7'd0;
+    end else if (size_valid) begin
+      slice_base <= slice_base - $signed({11'd0, slice_bits});
+      slice_bits <= pair_bits;
     end
   end
 
   // ====================================================================
-  // Line term (S7 to S9)
+  // Line term (S8 and S9)
   // ====================================================================
 
   // The product (R(q-1) - c_q) * rv(n_q) less each limit is only needed
-  // for its sign, so it stays in carry-save form up to S9. S7 reduces the
-  // rows of R(q-1) * rv, S8 takes off the rows of c_q * rv and the limits,
-  // and S9 forms the carry into the sign bit.
+  // for its sign. With c_q = size_q + stuffing, S8 reduces the rows of
+  // (R(q-1) - size_q) * rv and each limit to two, and the rows of the
+  // stuffing bits times rv to two more. S9 adds the four rows and forms
+  // the carry into the sign bit.
   //
   // Signed rows are entered with the sign bit inverted and the negated
   // rows with their field inverted. Both leave a constant per row, and
   // the constants of a stage are summed into one extra row.
-  localparam int ROWS  = 24;
+  localparam int ROWS  = 33;
   localparam int WIDTH = 36;
 
   typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
@@ -248,7 +271,7 @@ module vce_rc #(
     int left;
     reduce = rows;
     left   = count;
-    for (int level = 0; level < 8; level++) begin
+    for (int level = 0; level < 10; level++) begin
       if (left > 2) begin
         reduce = compress(reduce, left);
         left   = compressed(left);
@@ -271,146 +294,157 @@ module vce_rc #(
     sign_of_sum = a[WIDTH-1] ^ b[WIDTH-1] ^ generate_bits[WIDTH-2];
   endfunction
 
-  // Rows of R(q-1) * rv, with R(q-1) = slice_base - slice_bits (S7)
-  logic signed [17:0] slice_base;
-  logic [6:0]         slice_bits;
+  // 4b < 3T and 2b > 3T, compared before the shift by 15 + e. The limits
+  // are registered at S8 from the S7 exponent.
+  logic [4:0]       target_low;
+  logic [5:0]       target_high;
+  logic [WIDTH-1:0] limit_low;
+  logic [WIDTH-1:0] limit_high;
+
+  always_ff @(posedge clk) begin
+    target_low  <= 5'((7'(cfg_target) * 7'd3 + 7'd3) >> 2);
+    target_high <= 6'(((7'(cfg_target) * 7'd3) >> 1) + 7'd1);
+    limit_low   <= WIDTH'(target_low) << (5'd15 + 5'(exponent_s7));
+    limit_high  <= WIDTH'(target_high) << (5'd15 + 5'(exponent_s7));
+  end
+
+  // Rows of (R(q-1) - size_q) * rv. The constant also carries the +1 of
+  // each inverted limit and the +2 of the negated stuffing rows of S9.
   rows_t              base_rows;
   logic [WIDTH-1:0]   base_constant;
   rows_t              base_reduced;
-
-  assign slice_base = line_start_s7 ? $signed({3'b000, line_budget}) : line_base;
-  assign slice_bits = line_start_s7 ? 7'd0 : line_bits;
 
   always_comb begin
     logic [17:0] signed_row;
     logic [15:0] negated_row;
     base_rows     = '0;
-    base_constant = '0;
+    base_constant = WIDTH'(3);
     for (int k = 0; k < 16; k++) begin
-      signed_row    = {~(slice_base[17] & recip_s7[k]), slice_base[16:0] & {17{recip_s7[k]}}};
+      signed_row    = {~(slice_base[17] & recip_s8[k]), slice_base[16:0] & {17{recip_s8[k]}}};
       base_rows[k]  = WIDTH'(signed_row) << k;
       base_constant = base_constant - (WIDTH'(1) << (17 + k));
     end
     for (int k = 0; k < 7; k++) begin
-      negated_row     = ~(recip_s7 & {16{slice_bits[k]}});
+      negated_row     = ~(recip_s8 & {16{slice_bits[k]}});
       base_rows[16+k] = WIDTH'(negated_row) << k;
       base_constant   = base_constant + (WIDTH'(1) << k) - (WIDTH'(1) << (16 + k));
     end
-    base_rows[23] = base_constant;
+    for (int k = 0; k < 7; k++) begin
+      negated_row     = ~(recip_s8 & {16{size[k]}});
+      base_rows[23+k] = WIDTH'(negated_row) << k;
+      base_constant   = base_constant + (WIDTH'(1) << k) - (WIDTH'(1) << (16 + k));
+    end
+    base_rows[30] = base_constant;
   end
 
-  assign base_reduced = reduce(base_rows, 24);
+  assign base_reduced = reduce(base_rows, 31);
+
+  rows_t low_rows;
+  rows_t high_rows;
+  rows_t low_reduced;
+  rows_t high_reduced;
+
+  always_comb begin
+    low_rows     = '0;
+    high_rows    = '0;
+    low_rows[0]  = base_reduced[0];
+    low_rows[1]  = base_reduced[1];
+    low_rows[2]  = ~limit_low;
+    high_rows[0] = base_reduced[0];
+    high_rows[1] = base_reduced[1];
+    high_rows[2] = ~limit_high;
+  end
+
+  assign low_reduced  = reduce(low_rows, 3);
+  assign high_reduced = reduce(high_rows, 3);
+
+  // Stuffing bits times rv. The wide count does not wait for the
+  // stuffing decision, which only selects among the three products.
+  rows_t            wide_rows;
+  rows_t            wide_reduced;
+  logic [WIDTH-1:0] stuff_sum;
+  logic [WIDTH-1:0] stuff_carry;
+
+  always_comb begin
+    wide_rows = '0;
+    for (int k = 0; k < 5; k++)
+      wide_rows[k] = WIDTH'(recip_s8 & {16{wide_stuff[k]}}) << k;
+  end
+
+  assign wide_reduced = reduce(wide_rows, 5);
+
+  always_comb begin
+    if (stuffed_wide) begin
+      stuff_sum   = wide_reduced[0];
+      stuff_carry = wide_reduced[1];
+    end else if (stuffed) begin
+      stuff_sum   = WIDTH'(recip_s8) << 3;
+      stuff_carry = '0;
+    end else begin
+      stuff_sum   = '0;
+      stuff_carry = '0;
+    end
+  end
 
   logic               term_valid;
-  logic [WIDTH-1:0]   term_sum;
-  logic [WIDTH-1:0]   term_carry;
-  logic [WIDTH-1:0]   term_limit_low;
-  logic [WIDTH-1:0]   term_limit_high;
-  logic [6:0]         term_bits;
-  logic [15:0]        term_recip;
+  logic [WIDTH-1:0]   term_low_sum;
+  logic [WIDTH-1:0]   term_low_carry;
+  logic [WIDTH-1:0]   term_high_sum;
+  logic [WIDTH-1:0]   term_high_carry;
+  logic [WIDTH-1:0]   term_stuff_sum;
+  logic [WIDTH-1:0]   term_stuff_carry;
   logic               term_line_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       term_valid <= 1'b0;
     else
-      term_valid <= pair_valid;
-  end
-
-  // 4b < 3T and 2b > 3T, compared before the shift by 15 + e
-  logic [4:0]  target_low;
-  logic [5:0]  target_high;
-
-  always_ff @(posedge clk) begin
-    target_low  <= 5'((7'(cfg_target) * 7'd3 + 7'd3) >> 2);
-    target_high <= 6'(((7'(cfg_target) * 7'd3) >> 1) + 7'd1);
+      term_valid <= size_valid;
   end
 
   // Stage registers that are read only in the next cycle load in every
   // cycle, which avoids the slower enable flip-flops on these paths
   always_ff @(posedge clk) begin
-    term_sum        <= base_reduced[0];
-    term_carry      <= base_reduced[1];
-    term_limit_low  <= WIDTH'(target_low) << (5'd15 + 5'(exponent_s7));
-    term_limit_high <= WIDTH'(target_high) << (5'd15 + 5'(exponent_s7));
-    term_bits       <= pair_bits;
-    term_recip      <= recip_s7;
-    term_line_end   <= line_end_s7;
-  end
-
-  // Rows of c_q * rv taken off, then each limit (S8)
-  rows_t            bits_rows;
-  logic [WIDTH-1:0] bits_constant;
-  rows_t            bits_reduced;
-  rows_t            low_rows;
-  rows_t            high_rows;
-  rows_t            low_reduced;
-  rows_t            high_reduced;
-
-  always_comb begin
-    logic [15:0] negated_row;
-    bits_rows     = '0;
-    bits_constant = WIDTH'(1);
-    bits_rows[0]  = term_sum;
-    bits_rows[1]  = term_carry;
-    for (int k = 0; k < 7; k++) begin
-      negated_row    = ~(term_recip & {16{term_bits[k]}});
-      bits_rows[2+k] = WIDTH'(negated_row) << k;
-      bits_constant  = bits_constant + (WIDTH'(1) << k) - (WIDTH'(1) << (16 + k));
-    end
-    bits_rows[9] = bits_constant;
-  end
-
-  assign bits_reduced = reduce(bits_rows, 10);
-
-  always_comb begin
-    low_rows     = '0;
-    high_rows    = '0;
-    low_rows[0]  = bits_reduced[0];
-    low_rows[1]  = bits_reduced[1];
-    low_rows[2]  = ~term_limit_low;
-    high_rows[0] = bits_reduced[0];
-    high_rows[1] = bits_reduced[1];
-    high_rows[2] = ~term_limit_high;
-  end
-
-  assign low_reduced  = reduce(low_rows, 3);
-  assign high_reduced = reduce(high_rows, 3);
-
-  logic               product_valid;
-  logic [WIDTH-1:0]   product_low_sum;
-  logic [WIDTH-1:0]   product_low_carry;
-  logic [WIDTH-1:0]   product_high_sum;
-  logic [WIDTH-1:0]   product_high_carry;
-  logic               product_line_end;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      product_valid <= 1'b0;
-    else
-      product_valid <= term_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    product_low_sum    <= low_reduced[0];
-    product_low_carry  <= low_reduced[1];
-    product_high_sum   <= high_reduced[0];
-    product_high_carry <= high_reduced[1];
-    product_line_end   <= term_line_end;
+    term_low_sum     <= low_reduced[0];
+    term_low_carry   <= low_reduced[1];
+    term_high_sum    <= high_reduced[0];
+    term_high_carry  <= high_reduced[1];
+    term_stuff_sum   <= ~stuff_sum;
+    term_stuff_carry <= ~stuff_carry;
+    term_line_end    <= line_end_s8;
   end
 
   // Signs of both margins (S9)
+  rows_t             low_final;
+  rows_t             high_final;
+  rows_t             low_pair;
+  rows_t             high_pair;
   logic              below_low;
   logic              below_high;
   logic signed [1:0] adj_now;
   logic signed [1:0] adj_held;
   logic signed [1:0] adj;
 
-  assign below_low  = sign_of_sum(product_low_sum, product_low_carry);
-  assign below_high = sign_of_sum(product_high_sum, product_high_carry);
+  always_comb begin
+    low_final     = '0;
+    high_final    = '0;
+    low_final[0]  = term_low_sum;
+    low_final[1]  = term_low_carry;
+    low_final[2]  = term_stuff_sum;
+    low_final[3]  = term_stuff_carry;
+    high_final[0] = term_high_sum;
+    high_final[1] = term_high_carry;
+    high_final[2] = term_stuff_sum;
+    high_final[3] = term_stuff_carry;
+  end
+
+  assign low_pair   = reduce(low_final, 4);
+  assign high_pair  = reduce(high_final, 4);
+  assign below_low  = sign_of_sum(low_pair[0], low_pair[1]);
+  assign below_high = sign_of_sum(high_pair[0], high_pair[1]);
 
   always_comb begin
-    if (product_line_end)
+    if (term_line_end)
       adj_now = 2'sd0;
     else if (below_low)
       adj_now = 2'sd1;
@@ -425,13 +459,13 @@ module vce_rc #(
       adj_held <= 2'sd0;
     else if (frame_start)
       adj_held <= 2'sd0;
-    else if (product_valid)
+    else if (term_valid)
       adj_held <= adj_now;
   end
 
   // Pair q at S8 needs adj(q-1), which is in S9 in the same cycle when
   // the two pairs follow each other without a bubble
-  assign adj = product_valid ? adj_now : adj_held;
+  assign adj = term_valid ? adj_now : adj_held;
 
   // ====================================================================
   // Step of pair q + 5 (S8)
@@ -446,7 +480,9 @@ module vce_rc #(
   logic       staging_over_low;
   logic [3:0] step_next;
 
-  assign table_index = fullness[14] ? 4'd15 : fullness[13:10];
+  // F(q) is read from E, since a stuffed pair leaves F at index 1 and E
+  // at index 0, which give the same step
+  assign table_index = (excess[15] | excess[14]) ? 4'd15 : excess[13:10];
 
   always_comb begin
     case (table_index)
@@ -479,8 +515,8 @@ module vce_rc #(
   // that a further condition can be joined to it by a metal change.
   (* keep *) logic step_force;
 
-  assign staging_over_high = |staging_level[8:7];
-  assign staging_over_low  = staging_level[6] & staging_level[5] & (|staging_level[4:0]);
+  assign staging_over_high = stuffed_wide ? over_high_gap : (stuffed ? over_high_padded : over_high_plain);
+  assign staging_over_low  = stuffed_wide ? over_low_gap : (stuffed ? over_low_padded : over_low_plain);
   assign step_force        = staging_over_high | staging_over_low;
   assign step_next         = step_force ? 4'd12 : step_rule;
 
@@ -500,7 +536,7 @@ module vce_rc #(
   logic       queue_pop;
 
   assign lead_done  = (lead_count == 3'd5);
-  assign queue_push = term_valid;
+  assign queue_push = size_valid;
   assign queue_pop  = step_take & lead_done;
   assign step       = lead_done ? queue[queue_read] : 4'd0;
 
@@ -537,14 +573,15 @@ module vce_rc #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      if (pair_valid)
+      if (size_valid)
         assert (fullness_next >= FULL_FLOOR)
           else $error("fullness below 1024 after a pair");
-      if (pair_valid)
-        assert (!stuffed || gap - 5'(size) <= 5'd20)
+      if (size_valid)
+        assert (stuff_size <= 5'd20)
           else $error("stuffing longer than 20 bits");
-      assert (staging_sum < 11'sd512)
-        else $error("staging level above 511");
+      if (size_valid)
+        assert ((stuffed_wide ? staging_gap : (stuffed ? staging_padded : staging_plain)) < 11'sd512)
+          else $error("staging level above 511");
       if (pair_valid)
         assert (line_start_s7 == pair_first_line)
           else $error("line start differs from the front's");

@@ -142,8 +142,7 @@ module vce_slice #(
   // Coder, rate control and rate buffer
   // ====================================================================
 
-  logic [4:0]       pair_fixed;
-  logic [6:0]       pair_residual;
+  logic [6:0]       pair_size;
   logic [4:0]       stuff_size;
   logic [6:0]       pair_bits;
   logic             word_valid;
@@ -175,8 +174,7 @@ module vce_slice #(
     .q_index_left  (q_index_left),
     .q_index_right (q_index_right),
     .q_res         (q_res),
-    .pair_fixed    (pair_fixed),
-    .pair_residual (pair_residual),
+    .pair_size     (pair_size),
     .stuff_size    (stuff_size),
     .pair_bits     (pair_bits),
     .word_valid    (word_valid),
@@ -205,8 +203,7 @@ module vce_slice #(
     .s1_remaining    (cfg_pairs - 10'd1 - s1_j),
     .pair_valid      (q_valid),
     .pair_first_line (q_first_line),
-    .pair_fixed      (pair_fixed),
-    .pair_residual   (pair_residual),
+    .pair_size       (pair_size),
     .stuff_size      (stuff_size),
     .pair_bits       (pair_bits),
     .step_take       (rc_step_take),
