@@ -85,7 +85,7 @@ module vce_rc #(
   end
 
   // ====================================================================
-  // Pair size (S7 to S8)
+  // Settings and pair valid (S8)
   // ====================================================================
 
   // Settings are copied locally, because they only change between
@@ -104,7 +104,6 @@ module vce_rc #(
   end
 
   logic               size_valid;
-  logic [6:0]         size;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -112,8 +111,6 @@ module vce_rc #(
     else
       size_valid <= pair_valid;
   end
-
-  assign size = pair_size;
 
   // ====================================================================
   // Fullness, staging level and line budget (S8)
@@ -132,15 +129,15 @@ module vce_rc #(
   logic [4:0]         wide_stuff;
   logic [14:0]        fullness_next;
 
-  assign excess_sum   = {1'b0, fullness} ^ 16'(size) ^ target_negated;
-  assign excess_carry = (({1'b0, fullness} & 16'(size)) | ({1'b0, fullness} & target_negated) | (16'(size) & target_negated)) << 1;
+  assign excess_sum   = {1'b0, fullness} ^ 16'(pair_size) ^ target_negated;
+  assign excess_carry = (({1'b0, fullness} & 16'(pair_size)) | ({1'b0, fullness} & target_negated) | (16'(pair_size) & target_negated)) << 1;
   assign excess       = excess_sum + excess_carry;
   assign stuffed      = (excess < 16'(FULL_FLOOR));
   assign stuffed_wide = (excess < 16'(FULL_FLOOR) - 16'd8);
 
   // Low bits only, because 1024 is a multiple of 32
   assign gap          = 5'(target) - 5'(fullness);
-  assign wide_stuff   = gap - 5'(size);
+  assign wide_stuff   = gap - 5'(pair_size);
 
   always_comb begin
     if (stuffed_wide)
@@ -163,7 +160,7 @@ module vce_rc #(
       fullness_next = excess[14:0];
   end
 
-  assign pair_bits = stuffed_wide ? 7'(gap) : (stuffed ? size + 7'd8 : size);
+  assign pair_bits = stuffed_wide ? 7'(gap) : (stuffed ? pair_size + 7'd8 : pair_size);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -190,8 +187,8 @@ module vce_rc #(
   logic               over_low_padded;
   logic               over_low_gap;
 
-  assign staging_plain  = $signed({2'b00, staging}) + $signed({4'b0000, size}) - 11'sd32;
-  assign staging_padded = $signed({2'b00, staging}) + $signed({4'b0000, size}) - 11'sd24;
+  assign staging_plain  = $signed({2'b00, staging}) + $signed({4'b0000, pair_size}) - 11'sd32;
+  assign staging_padded = $signed({2'b00, staging}) + $signed({4'b0000, pair_size}) - 11'sd24;
   assign staging_gap    = $signed({2'b00, staging}) + $signed({6'b000000, gap}) - 11'sd32;
   assign level_plain    = staging_plain[10] ? 9'd0 : staging_plain[8:0];
   assign level_padded   = staging_padded[10] ? 9'd0 : staging_padded[8:0];
@@ -330,7 +327,7 @@ module vce_rc #(
       base_constant   = base_constant + (WIDTH'(1) << k) - (WIDTH'(1) << (16 + k));
     end
     for (int k = 0; k < 7; k++) begin
-      negated_row     = ~(recip_s8 & {16{size[k]}});
+      negated_row     = ~(recip_s8 & {16{pair_size[k]}});
       base_rows[23+k] = WIDTH'(negated_row) << k;
       base_constant   = base_constant + (WIDTH'(1) << k) - (WIDTH'(1) << (16 + k));
     end
