@@ -413,19 +413,22 @@ S4    b - c and v + c - b, history decision, step taken from the queue. A
       reconstructed pair here
 S5    Reconstruction loop, with h, the clamp bounds and the rebuilt b
       formed beside it. Reciprocal table read
-S6    Quantized values (minuend + h - subtrahend) and coded size. History
-      update queued. Pair queued for the line buffer write. Reciprocal
+S6    Quantized values (minuend + h - subtrahend). History update queued. Pair queued for the line buffer write. Reciprocal
       partial products summed
-S7    Code words. Fullness, staging level and stuffing. Line term rows of
-      R(p - 1) rv reduced to two
-S8    Bit packer to 32-bit words, staging FIFO. c(p) rv and both limits
-      taken off in carry-save form. Step of pair p + 5
-S9    Sign of each line-term margin, which gives adj(p)
+S7    Code words and component sizes. Coded size registered
+S8    Stuffing, fullness and staging level from E = F + c - T, step of pair
+      p + 5. Rows of (R(p - 1) - c(p)) rv less both limits, and of the
+      stuffing bits times rv, reduced to two each
+S9    Bit packer to 32-bit words, staging FIFO. The four line-term rows
+      added, and the sign of each margin gives adj(p)
 ===== =====================================================================
 
 Lane words leave the rate buffer read-ahead, or the bypass staging FIFO,
 through a two-entry lane register, so the pop from the packetizer ends at
-a flip-flop and the next word is shown in the cycle after a pop.
+a flip-flop and the next word is shown in the cycle after a pop. Both
+stuffing flags come from E alone (stuffed where E < 1024, more than 8 bits
+where E < 1016), which is exact because F is at least 1024 and T at most
+24.
 
 The loop in S5 uses ``v' = (v + h) - ((v + h - P) mod 2^k)`` before the
 clamp, which is the same value as section 2.4. Only the three
