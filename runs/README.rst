@@ -8,9 +8,11 @@ vce_top flow runs
 ==================
 
 Each run that decided something has a record in this folder. The runs
-are listed in table 1. Slack is at ss_100C_1v60 with ideal clocks and
-placement parasitics, from the placed database. Overflow and DRC count
-need global and detailed routing, which no run has reached yet. Runs 1
+are listed in table 1. Slack is at ss_100C_1v60 with placement
+parasitics, with ideal clocks up to run 8 and propagated clocks after a
+tree. Hold is at the fast corner. Overflow is the count of
+gcells over capacity at global routing. No run has reached detailed
+routing, so no DRC count is given. Runs 1
 to 6 were made on an uncommitted tree over commit 7f9a877, with the RTL
 as it stood at the time, and run 7 on a clean clone of its commit.
 
@@ -28,4 +30,10 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
 6    06_checks_on_bad_input       checks only       n/a      n/a        n/a     n/a      n/a   n/a                              7f9a877+
 7    07_ci_after_path_fixes       detailed place    -4.75    -4668.6    +0.42   not run  n/a   0.929 mm2 cells, 44.0%           1f0ce64
 8    08_clock_structure           trial tree        not run  not run    not run not run  n/a   insertion 4.113 ns, skew 0.803   1f0ce64+
+9    09_repair_after_tree         tree, repair      -2.825   -4681.5    not run not run  n/a   1,496 resized, 303 buffers       8f96b66+
+                                  (stopped)
+10   10_clock_regions             trial trees       n/a      n/a        n/a     not run  n/a   insertion 3.633 ns, skew 0.344   8f96b66+
+11   11_first_pass_global_route   global route      -8.37    -3248.1    +0.15   4,808    n/a   44.8%, insertion 3.511 ns,       a020e64+
+                                  (stopped)                                     gcells         skew 0.389
+12   12_synthesis_by_module       synthesis         n/a      n/a        n/a     n/a      n/a   84,952 cells, 0.686 mm2          0877064
 ==== ============================ ================= ======== ========== ======= ======== ===== ================================ =========

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------
-.. 11_first_pass_to_global_route.rst
+.. 11_first_pass_global_route.rst
 .. First pass through the tree to global routing
 .. ----------------------------------------------------------------------
 
@@ -8,10 +8,11 @@ Run 11: first pass to global routing
 ==============================================
 
 Run 11 took the synthesized netlist of run 7 (RTL of commit 1f0ce64)
-through the new floorplan and placement scripts, the clock tree with
+through the floorplan and placement scripts of the tree at commit
+a020e64, the clock tree with
 regions by size, timing repair and global routing, on eight threads in a
 build folder of its own. Its aim was to meet every class of violation of
-the later stages before the RTL fixes of run 13 and 14 arrived. Setup
+the later stages before the RTL fixes of run 13 arrived. Setup
 repair after the tree was cut at 600 moves and the repair at global
 routing was skipped, so that the run would reach routing.
 
