@@ -59,9 +59,13 @@ The line buffers of a slice are a row of four macros, word 0 at the west
 end, so the 128-bit word of two pairs spans the row. The rows lie along
 the north (slice 1) and south (slice 0) edges of the core with their data
 pins facing the logic in the middle band, so the flip-flops that capture
-the read data sit at the pins. The rate buffers lie in the middle band east
-of the clock root, either side of the centre line, with their write ports
-facing the channel between them. The rules are given in table 3.
+the read data sit at the pins. The rate buffers lie in one row on the
+centre line east of the clock root, slice 1 to the west with its write
+port facing north and slice 0 to the east facing south, and the
+packetizer lies beyond them at the east edge. Stacked either side of the
+centre line, as first planned, they left channels of under 180 um beside
+the line-buffer rows, where global routing overflowed (run 11). The rules
+are given in table 3.
 
 Table 3. Macro placement rules
 
@@ -70,13 +74,13 @@ Rule                             Value
 ================================ =====================================
 Slice 1 line buffers             north row, R0, data pins south
 Slice 0 line buffers             south row, MX, data pins north
-Slice 1 rate buffer              above the centre line, R0
-Slice 0 rate buffer              below the centre line, MX
+Slice 1 rate buffer              on the centre line, MX, west
+Slice 0 rate buffer              on the centre line, R0, east
 Channel west of each macro       60 um (address and control pins)
 Centre gap of each row           120 um (clock trunk)
 Row to core edge                 20 um at least (port 1 tie-offs)
-Rate buffer channel              250 um
 Rate buffer west edge            150 um east of the die centre
+Channel between rate buffers     60 um
 Halo (hard placement blockage)   10 um on every side
 Macro top edge                   0.8 um above a multiple of 6.9 um
 ================================ =====================================
@@ -87,7 +91,7 @@ Each top edge is therefore rounded down to that grid. The channels between line 
 carry soft blockages, so that only repair buffers are placed there, because
 logic packed into such channels overflowed global routing at their mouths.
 
-The resulting places, from the floorplan of run 5, are given in table 4.
+The resulting places, from the floorplan of run 13, are given in table 4.
 place_macro moves each macro onto its placement grid after the rounding,
 by up to 0.33 um, so the north row ends 19.87 um below the core edge.
 
@@ -100,8 +104,8 @@ u_slice1.u_front.u_pred.u_linebuf_0        R0     376.35   1889.19
 u_slice1.u_front.u_pred.u_linebuf_1        R0     1118.79  1889.19
 u_slice1.u_front.u_pred.u_linebuf_2        R0     1921.95  1889.19
 u_slice1.u_front.u_pred.u_linebuf_3        R0     2665.31  1889.19
-u_slice1.u_ratebuf.u_ram                   R0     2012.11  1295.55
-u_slice0.u_ratebuf.u_ram                   MX     2012.11  626.43
+u_slice1.u_ratebuf.u_ram                   MX     2012.11  957.59
+u_slice0.u_ratebuf.u_ram                   R0     2755.47  957.59
 u_slice0.u_front.u_pred.u_linebuf_0        MX     376.35   32.79
 u_slice0.u_front.u_pred.u_linebuf_1        MX     1118.79  32.79
 u_slice0.u_front.u_pred.u_linebuf_2        MX     1921.95  32.79
