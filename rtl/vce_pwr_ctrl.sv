@@ -64,6 +64,8 @@ module vce_pwr_ctrl (
     logic [59:0] pix_data [2];
     logic [1:0]  slice_space;
     logic [1:0]  ready;
+    logic [1:0]  in_valid;
+    logic [1:0]  in_first;
 
     assign pix_valid   = {pix1_valid, pix0_valid};
     assign pix_sof     = {pix1_sof, pix0_sof};
@@ -72,18 +74,26 @@ module vce_pwr_ctrl (
     assign slice_space = {slice_space1, slice_space0};
     assign pix0_ready  = ready[0];
     assign pix1_ready  = ready[1];
+    assign in_valid0   = in_valid[0];
+    assign in_valid1   = in_valid[1];
+    assign in_first0   = in_first[0];
+    assign in_first1   = in_first[1];
 
     // ------------------------------------------------------------------
     // Frame start
     // ------------------------------------------------------------------
 
+    // Each stream's pins reach only that stream's input registers (ready,
+    // in_frame, sof_held, in_valid, in_first and in_data), which are placed
+    // at its pins. Logic that joins the two streams starts from these
+    // registers, so it sees a pair one cycle after the port.
     logic [1:0] in_frame;
-    logic [1:0] held;
+    logic [1:0] sof_held;
     logic       start_now;
 
-    // A start-of-frame pair is held when it waits with ready low
-    assign held      = pix_valid & pix_sof & ~ready;
-    assign start_now = shadow_enable & (in_frame == 2'b00) & (held == 2'b11) & pktz_idle;
+    // A held pair seen in the last cycle is still at the port while ready
+    // stays low
+    assign start_now = shadow_enable & (in_frame == 2'b00) & ((sof_held & ~ready) == 2'b11) & pktz_idle;
 
     // Active settings, with out-of-range values mapped
     logic [3:0]  bpp_used;
@@ -141,66 +151,89 @@ module vce_pwr_ctrl (
     end
 
     // ------------------------------------------------------------------
-    // Pair position and skew
+    // Pair position
     // ------------------------------------------------------------------
 
-    logic [1:0]        frame_pair;
-    logic [1:0]        in_frame_next;
-    logic [1:0]        first_pair;
-    logic [1:0]        line_end;
-    logic [1:0]        frame_end;
-    logic [9:0]        pair_index [2];
-    logic [11:0]       line_index [2];
-    logic signed [7:0] skew;
-    logic signed [7:0] skew_next;
+    // The position follows the pairs in in_valid, one cycle behind the
+    // port, and frame_end_next says whether the pair at the port now is
+    // the last of the frame. The flags are set up from the active settings
+    // in the frame_start cycle, which is also the first cycle a pair can be
+    // taken, so first_pair is set by the start itself.
+    logic [1:0]  frame_pair;
+    logic [1:0]  in_frame_next;
+    logic [1:0]  first_pair;
+    logic [1:0]  line_end;
+    logic [1:0]  frame_end;
+    logic [1:0]  line_end_next;
+    logic [1:0]  frame_end_next;
+    logic [9:0]  pair_index [2];
+    logic [11:0] line_index [2];
+    logic [9:0]  pair_index_next [2];
+    logic [11:0] line_index_next [2];
 
     assign frame_pair = pix_valid & ready & in_frame;
 
     for (genvar n = 0; n < 2; n++) begin : g_stream
-        assign in_frame_next[n] = start_now | (in_frame[n] & !(frame_pair[n] & frame_end[n]));
+        always_comb begin
+            pair_index_next[n] = pair_index[n];
+            line_index_next[n] = line_index[n];
+            line_end_next[n]   = line_end[n];
+            frame_end_next[n]  = frame_end[n];
+            if (frame_start) begin
+                pair_index_next[n] = 10'd0;
+                line_index_next[n] = 12'd0;
+                line_end_next[n]   = (cfg_pairs == 10'd1);
+                frame_end_next[n]  = (cfg_pairs == 10'd1) && (cfg_lines == 12'd1);
+            end else if (in_valid[n]) begin
+                if (line_end[n]) begin
+                    pair_index_next[n] = 10'd0;
+                    line_index_next[n] = line_index[n] + 12'd1;
+                    line_end_next[n]   = (cfg_pairs == 10'd1);
+                    frame_end_next[n]  = (cfg_pairs == 10'd1) && (line_index[n] + 12'd2 == cfg_lines);
+                end else begin
+                    pair_index_next[n] = pair_index[n] + 10'd1;
+                    line_end_next[n]   = (pair_index[n] + 10'd2 == cfg_pairs);
+                    frame_end_next[n]  = (pair_index[n] + 10'd2 == cfg_pairs) && (line_index[n] + 12'd1 == cfg_lines);
+                end
+            end
+        end
 
-        // The position flags are set up from the active settings in the
-        // cycle after the start, before the first pair is accepted.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                in_frame[n]   <= 1'b0;
                 first_pair[n] <= 1'b0;
                 line_end[n]   <= 1'b0;
                 frame_end[n]  <= 1'b0;
                 pair_index[n] <= 10'd0;
                 line_index[n] <= 12'd0;
             end else begin
-                in_frame[n] <= in_frame_next[n];
-
-                if (frame_start) begin
+                line_end[n]   <= line_end_next[n];
+                frame_end[n]  <= frame_end_next[n];
+                pair_index[n] <= pair_index_next[n];
+                line_index[n] <= line_index_next[n];
+                if (start_now) begin
                     first_pair[n] <= 1'b1;
-                    pair_index[n] <= 10'd0;
-                    line_index[n] <= 12'd0;
-                    line_end[n]   <= (cfg_pairs == 10'd1);
-                    frame_end[n]  <= (cfg_pairs == 10'd1) && (cfg_lines == 12'd1);
-                end else if (frame_pair[n]) begin
+                end else if (in_valid[n]) begin
                     first_pair[n] <= 1'b0;
-                    if (line_end[n]) begin
-                        pair_index[n] <= 10'd0;
-                        line_index[n] <= line_index[n] + 12'd1;
-                        line_end[n]   <= (cfg_pairs == 10'd1);
-                        frame_end[n]  <= (cfg_pairs == 10'd1) && (line_index[n] + 12'd2 == cfg_lines);
-                    end else begin
-                        pair_index[n] <= pair_index[n] + 10'd1;
-                        line_end[n]   <= (pair_index[n] + 10'd2 == cfg_pairs);
-                        frame_end[n]  <= (pair_index[n] + 10'd2 == cfg_pairs) && (line_index[n] + 12'd1 == cfg_lines);
-                    end
                 end
             end
         end
+
+        assign in_frame_next[n] = start_now | (in_frame[n] & !(frame_pair[n] & frame_end_next[n]));
     end
+
+    // ------------------------------------------------------------------
+    // Skew
+    // ------------------------------------------------------------------
+
+    logic signed [7:0] skew;
+    logic signed [7:0] skew_next;
 
     // Stream 0 leads when skew is positive
     always_comb begin
         skew_next = skew;
-        if (frame_pair == 2'b01) begin
+        if (in_valid == 2'b01) begin
             skew_next = skew + 8'sd1;
-        end else if (frame_pair == 2'b10) begin
+        end else if (in_valid == 2'b10) begin
             skew_next = skew - 8'sd1;
         end
         if (start_now) begin
@@ -228,40 +261,22 @@ module vce_pwr_ctrl (
     logic [1:0] discard_ready;
     logic [1:0] ready_next;
 
-    // Skew room is compared on the registered skew for each step, and the
-    // late pixel valid only selects the result. A start forces ready low in
-    // a frame, so its reset of the skew needs no case here.
-    logic [2:0] lead_room;
-    logic [2:0] lag_room;
-
-    assign lead_room = {skew < 8'sd65, skew < 8'sd63, skew < 8'sd64};
-    assign lag_room  = {skew > -8'sd63, skew > -8'sd65, skew > -8'sd64};
-
-    always_comb begin
-        case (frame_pair)
-            2'b01:   skew_room = {lag_room[1], lead_room[1]};
-            2'b10:   skew_room = {lag_room[2], lead_room[2]};
-            default: skew_room = {lag_room[0], lead_room[0]};
-        endcase
-    end
+    // skew_next counts the pairs up to the last cycle. Each stream counts
+    // its own pair at the port and takes the other stream to have none,
+    // because the other stream's pins must not reach this register. The
+    // leading stream can therefore be held for a cycle at a skew of 63.
+    assign skew_room[0] = frame_pair[0] ? (skew_next < 8'sd63) : (skew_next < 8'sd64);
+    assign skew_room[1] = frame_pair[1] ? (skew_next > -8'sd63) : (skew_next > -8'sd64);
 
     assign discard_ready = {2{!shadow_enable}} | (pix_valid & ~pix_sof & ~ready);
 
     always_comb begin
         for (int n = 0; n < 2; n++) begin
             if (in_frame_next[n]) begin
-                ready_next[n] = !start_now & skew_room[n] & slice_space[n];
+                ready_next[n] = skew_room[n] & slice_space[n];
             end else begin
                 ready_next[n] = discard_ready[n];
             end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ready <= 2'b00;
-        end else begin
-            ready <= ready_next;
         end
     end
 
@@ -271,15 +286,17 @@ module vce_pwr_ctrl (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_valid0 <= 1'b0;
-            in_first0 <= 1'b0;
-            in_valid1 <= 1'b0;
-            in_first1 <= 1'b0;
+            ready    <= 2'b00;
+            in_frame <= 2'b00;
+            sof_held <= 2'b00;
+            in_valid <= 2'b00;
+            in_first <= 2'b00;
         end else begin
-            in_valid0 <= frame_pair[0];
-            in_first0 <= frame_pair[0] & first_pair[0];
-            in_valid1 <= frame_pair[1];
-            in_first1 <= frame_pair[1] & first_pair[1];
+            ready    <= ready_next;
+            in_frame <= in_frame_next;
+            sof_held <= pix_valid & pix_sof & ~ready;
+            in_valid <= frame_pair;
+            in_first <= frame_pair & first_pair & ~in_valid;
         end
     end
 
@@ -299,9 +316,9 @@ module vce_pwr_ctrl (
     logic both_step;
 
     // The lower of the two pair counts moves up by one
-    assign both_step = (frame_pair == 2'b11) |
-                       (frame_pair == 2'b01 && skew < 8'sd0) |
-                       (frame_pair == 2'b10 && skew > 8'sd0);
+    assign both_step = (in_valid == 2'b11) |
+                       (in_valid == 2'b01 && skew < 8'sd0) |
+                       (in_valid == 2'b10 && skew > 8'sd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -309,7 +326,7 @@ module vce_pwr_ctrl (
             last_pair_both <= 1'b0;
         end else begin
             pair_both      <= both_step;
-            last_pair_both <= both_step & (in_frame_next == 2'b00);
+            last_pair_both <= both_step & (in_frame == 2'b00);
         end
     end
 
@@ -366,7 +383,7 @@ module vce_pwr_ctrl (
             end
 
             clock_enable  <= clock_enable_next;
-            frame_running <= (in_frame_next != 2'b00) | !pktz_idle;
+            frame_running <= start_now | (in_frame != 2'b00) | !pktz_idle;
         end
     end
 
@@ -391,7 +408,7 @@ module vce_pwr_ctrl (
     // Skew bound, clocks on in a frame, no pair in the start cycle
     assert property (@(posedge clk) disable iff (!rst_n) skew <= 8'sd64 && skew >= -8'sd64);
     assert property (@(posedge clk) disable iff (!rst_n) !(in_frame != 2'b00 && !clock_enable));
-    assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && frame_pair != 2'b00));
+    assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && in_valid != 2'b00));
     assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && !pktz_idle));
     assert property (@(posedge clk) disable iff (!rst_n) !(clock_enable && !gate_enable));
     assert property (@(posedge clk) disable iff (!rst_n) frames_next == frames_started + 16'd1);
