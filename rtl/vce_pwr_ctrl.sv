@@ -89,11 +89,23 @@ module vce_pwr_ctrl (
     // registers, so it sees a pair one cycle after the port.
     logic [1:0] in_frame;
     logic [1:0] sof_held;
+    logic       start_allowed;
     logic       start_now;
 
     // A held pair seen in the last cycle is still at the port while ready
-    // stays low
-    assign start_now = shadow_enable & (in_frame == 2'b00) & ((sof_held & ~ready) == 2'b11) & pktz_idle;
+    // stays low. Enable and packetizer idle must also have been high in the
+    // last cycle, so that a start they release is as late as one released
+    // by the second start-of-frame pair, and the pairs are taken two cycles
+    // after the port condition in both cases.
+    assign start_now = start_allowed & shadow_enable & pktz_idle & (in_frame == 2'b00) & ((sof_held & ~ready) == 2'b11);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_allowed <= 1'b0;
+        end else begin
+            start_allowed <= shadow_enable & pktz_idle;
+        end
+    end
 
     // Active settings, with out-of-range values mapped
     logic [3:0]  bpp_used;
