@@ -358,7 +358,10 @@ every pair, except that a start-of-frame pair is held (ready low) while
 the shadow enable is set. When both streams hold a start-of-frame pair and
 the previous frame's last trailer has been accepted by the link, the
 block takes the settings, starts the slice clocks and, two cycles later,
-accepts the two held pairs as pair 0 of the new frame. A frame ends for a
+accepts the two held pairs as pair 0 of the new frame. The start is
+judged from registers, one cycle after the held pairs, the enable and the
+idle packetizer are seen at the ports, so a shadow write or a clear of
+the enable in that cycle still applies to this start. A frame ends for a
 stream when it has accepted W * H pairs, after which the stream returns to
 discarding. If the shadow enable is cleared while a start-of-frame pair is
 held, the pair is accepted and discarded. Because pixN_ready comes from a
@@ -368,7 +371,9 @@ enable is set, and at one per cycle while it is clear.
 Inside a frame ``pixN_sof`` and ``pixN_sol`` are not used, because the
 line and frame structure comes from W and H. A skew between the two
 streams is absorbed up to 64 pairs in compress mode, beyond which the
-leading stream is held. In bypass the skew is absorbed by the lane FIFOs,
+leading stream is held. Each stream's ready is formed from its own pins
+and registers only, so the leading stream can also be held for one cycle
+at a skew of 63. In bypass the skew is absorbed by the lane FIFOs,
 about six lane words, because a lane word leaves only when both lanes
 hold one.
 

@@ -92,6 +92,42 @@ set setup_report [file join [file dirname $odb_file] check_setup_$mode.txt]
 check_setup -verbose -unconstrained_endpoints \
     -no_clock -multiple_clock -loops -generated_clocks > $setup_report
 set findings [string trim [read [open $setup_report]]]
+
+# Port 1 of each line buffer has its clock tied high, so its clock pin is
+# reported as an unclocked register pin. Such pins, and only such, are
+# dropped, with the warning line when every pin under it is dropped.
+proc tied_macro_clock {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ![regexp {/clk[01]$} $name]} { return 0 }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return 0 }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[regexp {__conb_1$} [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+    }
+    return 0
+}
+set kept {}
+set header ""
+set dropped 0
+foreach line [split $findings "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+        if {[tied_macro_clock $name]} {
+            incr dropped
+            continue
+        }
+        if {$header ne ""} { lappend kept $header }
+        set header ""
+        lappend kept $line
+    } else {
+        set header $line
+        if {![regexp {unclocked register} $line]} {
+            lappend kept $line
+            set header ""
+        }
+    }
+}
+set findings [string trim [join $kept "\n"]]
+if {$dropped} { puts "note: $dropped tied-off SRAM clock pins left out of check_setup" }
 result "$mode check_setup" [expr {$findings eq ""}] \
     [expr {$findings eq "" ? "no unconstrained endpoint, unclocked register or loop" : [lindex [split $findings "\n"] 0]}]
 
