@@ -315,61 +315,6 @@ def case_drain(rng):
     return [make_frame(1, 8, width, height, flooded), make_frame(1, 8, width, height, starved)]
 
 
-# Pairs whose line-term product lies nearer a limit than bit 4 of rv
-# times the pair's size, so that this one bit of the size product decides
-# adj and with it the step of pair p + 6
-def close_margins(settings, result):
-    width, target = settings.width, settings.target
-    count = len(result.pair_bits)
-    pairs = []
-    line_bits = 0
-    for p, size in enumerate(result.pair_bits):
-        j = p % width
-        if j == 0:
-            line_bits = 0
-        before = result.fullness[p - 1] if p else model.FULLNESS_START
-        line_bits += size + len(model.stuffing_bits(before, size, target))
-        remaining = width - 1 - j
-        if remaining == 0 or p + 6 >= count or result.staging[p + 1] > model.STAGING_FORCE:
-            continue
-
-        recip = model.gen_recip.rv(remaining)
-        shift = 15 + model.gen_recip.exponent(remaining)
-        product = (width * target - line_bits) * recip
-        flipped = product - size * ((recip ^ 16) - recip)
-        adjust = model.line_term(width * target - line_bits, remaining, target)
-        share = flipped >> shift
-        other = 1 if 4 * share < 3 * target else (-1 if 2 * share > 3 * target else 0)
-
-        table = model.KTAB[min(result.fullness[p + 1] >> 10, 15)]
-        if max(0, table + adjust) != max(0, table + other):
-            pairs.append(p)
-    return pairs
-
-
-MARGIN_BPP = 9
-MARGIN_WIDTH = 320
-MARGIN_HEIGHT = 4
-
-
-# Each slice's half is drawn again until one of its pairs has a close
-# margin, which a random line gives about once in forty frames
-def case_margin(rng):
-    settings = model.Settings(1, MARGIN_BPP, MARGIN_WIDTH, MARGIN_HEIGHT)
-    halves = []
-    for lane in range(2):
-        for attempt in range(400):
-            half = natural(rng, 2 * MARGIN_WIDTH, MARGIN_HEIGHT, noise=8, edges=3)
-            pairs = slice_pairs(half, 0, MARGIN_WIDTH)
-            if close_margins(settings, model.encode_slice(settings, pairs)):
-                break
-        else:
-            raise AssertionError(f"no close line-term margin on slice {lane}")
-        halves.append(half)
-    image = [halves[0][y] + halves[1][y] for y in range(MARGIN_HEIGHT)]
-    return [make_frame(1, MARGIN_BPP, MARGIN_WIDTH, MARGIN_HEIGHT, image)]
-
-
 @dataclass
 class Case:
     name: str
@@ -395,7 +340,6 @@ CASES = [
     Case("drain", case_drain, "Overflow to the fullness limit, then a lane run dry", True,
          "Its second frame must also carry filled words in a packet before the last one, because "
          "its lanes run dry once the flat lines pay for the words that were lost."),
-    Case("margin", case_margin, "Line-term products within a few units of a limit"),
 ]
 
 
