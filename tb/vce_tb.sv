@@ -1055,6 +1055,7 @@ module vce_tb;
     run_case_after_reset("narrow");
     run_case_after_reset("budget");
     run_case_after_reset("distance");
+    run_case_after_reset("margin");
   endtask
 
   // Discarded words are flagged in the trailer and in STATUS

@@ -315,6 +315,100 @@ def case_drain(rng):
     return [make_frame(1, 8, width, height, flooded), make_frame(1, 8, width, height, starved)]
 
 
+# Remaining budgets R, by remaining pairs n, at which bit 4 of rv(n) in
+# the line-term row of pair-size bit 6 decides the side of a limit
+def close_budgets(target):
+    limits = ((3 * target + 3) >> 2, ((3 * target) >> 1) + 1)
+    budgets = {}
+    for remaining in range(1, 960):
+        recip = model.gen_recip.rv(remaining)
+        shift = 15 + model.gen_recip.exponent(remaining)
+        change = 64 * ((recip ^ 16) - recip)
+        for limit in limits:
+            start = (limit << shift) // recip
+            for budget in range(start - 2, start + 3):
+                margin = budget * recip - (limit << shift)
+                if (margin < 0) != (margin - change < 0):
+                    budgets.setdefault(remaining, set()).add(budget)
+    return budgets
+
+
+# Distance in bits from a close budget, over the pairs of 64 bits or more
+# whose line term can still move the step of pair p + 6
+def budget_distance(settings, result, budgets):
+    width, target = settings.width, settings.target
+    count = len(result.pair_bits)
+    distance = None
+    line_bits = 0
+    for p, size in enumerate(result.pair_bits):
+        j = p % width
+        if j == 0:
+            line_bits = 0
+        before = result.fullness[p - 1] if p else model.FULLNESS_START
+        line_bits += size + len(model.stuffing_bits(before, size, target))
+        remaining = width - 1 - j
+        if remaining not in budgets or size < 64 or p + 6 >= count or result.staging[p + 1] > model.STAGING_FORCE:
+            continue
+
+        budget = width * target - line_bits
+        near = min(abs(budget - close) for close in budgets[remaining])
+        if near == 0:
+            recip = model.gen_recip.rv(remaining)
+            shift = 15 + model.gen_recip.exponent(remaining)
+            share = (budget * recip - 64 * ((recip ^ 16) - recip)) >> shift
+            other = 1 if 4 * share < 3 * target else (-1 if 2 * share > 3 * target else 0)
+            adjust = model.line_term(budget, remaining, target)
+            table = model.KTAB[min(result.fullness[p + 1] >> 10, 15)]
+            if max(0, table + adjust) == max(0, table + other):
+                near = 1
+        distance = near if distance is None else min(distance, near)
+    return distance
+
+
+MARGIN_BPP = 8
+MARGIN_WIDTH = 320
+MARGIN_FLAT = (400, 512, 600)
+
+
+# A flat line, then a flat line with a noise pair every third pair. The
+# noise pairs at the start of the second line are redrawn with other
+# amplitudes until one later noise pair lands on a close budget.
+def case_margin(rng):
+    settings = model.Settings(1, MARGIN_BPP, MARGIN_WIDTH, 2)
+    budgets = close_budgets(settings.target)
+
+    def noisy(amplitude):
+        return tuple(clamp(value + rng.randint(-amplitude, amplitude)) for value in MARGIN_FLAT)
+
+    halves = []
+    for lane in range(2):
+        half = [[MARGIN_FLAT] * (2 * MARGIN_WIDTH), []]
+        for x in range(2 * MARGIN_WIDTH):
+            half[1].append(noisy(511) if x // 2 % 3 == 2 else MARGIN_FLAT)
+
+        def distance(image):
+            result = model.encode_slice(settings, slice_pairs(image, 0, MARGIN_WIDTH))
+            return budget_distance(settings, result, budgets)
+
+        best = distance(half)
+        for attempt in range(4000):
+            if best == 0:
+                break
+            j = 3 * rng.randrange(40) + 2
+            amplitude = rng.choice((1, 3, 7, 15, 31, 63, 127, 255, 511))
+            trial = [half[0], list(half[1])]
+            trial[1][2 * j] = noisy(amplitude)
+            trial[1][2 * j + 1] = noisy(amplitude)
+            score = distance(trial)
+            if score is not None and score <= best:
+                half, best = trial, score
+        assert best == 0, f"no close budget on slice {lane}"
+        halves.append(half)
+
+    image = [halves[0][y] + halves[1][y] for y in range(2)]
+    return [make_frame(1, MARGIN_BPP, MARGIN_WIDTH, 2, image)]
+
+
 @dataclass
 class Case:
     name: str
@@ -340,6 +434,7 @@ CASES = [
     Case("drain", case_drain, "Overflow to the fullness limit, then a lane run dry", True,
          "Its second frame must also carry filled words in a packet before the last one, because "
          "its lanes run dry once the flat lines pay for the words that were lost."),
+    Case("margin", case_margin, "A noise pair of 64 bits or more on a close line-term margin"),
 ]
 
 
