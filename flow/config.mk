@@ -145,6 +145,9 @@ export CTS_BUF_DISTANCE       = 800
 export CLOCK_REGION_SINKS     = 250
 export CLOCK_REGION_SIZE      = 500
 
+# A region of 16 sinks or fewer gets no tree below its spine.
+export CLOCK_DIRECT_SINKS     = 16
+
 # ----------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------

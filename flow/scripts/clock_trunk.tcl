@@ -23,7 +23,7 @@ set pin_y [ord::dbu_to_microns [$pin_box yMin]]
 # insert_buffer appends a number to the names it is given.
 set trunk [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net clk_core \
     -location [list $pin_x [expr {$pin_y - 40}]] \
-    -buffer_name clk_core_trunk -net_name clk_core_trunk]
+    -buffer_name clk_core_trunk -net_name clk_core_trunk_net]
 set trunk_net [get_nets -of_objects [get_pins [get_full_name $trunk]/X]]
 
 set gate_pins {}
@@ -44,7 +44,7 @@ if {[llength $gate_pins] != 3} {
 # the gate delay so the four branches start level.
 set free [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_full_name $trunk_net] -load_pins $free_pins \
     -location [list [expr {$centre_x - 20}] $centre_y] \
-    -buffer_name clk_core_free -net_name clk_core_free]
+    -buffer_name clk_core_free -net_name clk_core_free_net]
 set free_net [get_nets -of_objects [get_pins [get_full_name $free]/X]]
 
 # ----------------------------------------------------------------------
@@ -103,8 +103,12 @@ foreach branch $branch_nets {
     set spine_pins {}
     foreach region [split_sinks $sinks $::env(CLOCK_REGION_SINKS) [ord::microns_to_dbu $::env(CLOCK_REGION_SIZE)]] {
         set pins [lmap sink $region {get_pins "[get_full_name [get_cells [[lindex $sink 0] getName]]]/[lindex $sink 3]"}]
+        # A region of a few sinks, such as the port registers at the die
+        # edge, hangs on its spine with no tree, since a tree of two
+        # levels below a long spine made it the latest region (run 13).
+        set kind [expr {[llength $pins] <= $::env(CLOCK_DIRECT_SINKS) ? "direct" : "region"}]
         set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $branch -load_pins $pins \
-            -buffer_name ${branch}_spine -net_name ${branch}_region]
+            -buffer_name ${branch}_spine -net_name ${branch}_${kind}]
         lappend ::clock_spine_places [list [get_full_name $spine] $column_x [expr {$root_y + ([llength $spine_pins] + 1) * 2720}]]
         lappend ::clock_branch_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine]/X]]]
         lappend spine_pins [get_pins [get_full_name $spine]/A]
@@ -116,7 +120,7 @@ foreach branch $branch_nets {
     dict for {macro iterms} $macros {
         set pins [lmap iterm $iterms {get_pins "[get_full_name [get_cells [$macro getName]]]/[[$iterm getMTerm] getName]"}]
         set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $branch -load_pins $pins \
-            -buffer_name ${branch}_sram -net_name ${branch}_sram]
+            -buffer_name ${branch}_sram -net_name ${branch}_sram_net]
         lappend ::clock_spine_places [list [get_full_name $spine] $column_x [expr {$root_y + ([llength $spine_pins] + 1) * 2720}]]
         lappend ::clock_branch_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine]/X]]]
         lappend spine_pins [get_pins [get_full_name $spine]/A]
@@ -128,7 +132,7 @@ foreach branch $branch_nets {
     for {set first 0} {$first < [llength $spine_pins]} {incr first 8} {
         set feed [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $branch \
             -load_pins [lrange $spine_pins $first [expr {$first + 7}]] \
-            -buffer_name ${branch}_feed -net_name ${branch}_feed]
+            -buffer_name ${branch}_feed -net_name ${branch}_feed_net]
         lappend ::clock_spine_places [list [get_full_name $feed] [expr {$root_x - [ord::microns_to_dbu 20]}] \
             [expr {$root_y + ($first / 8 + 1) * 2720}]]
     }
@@ -138,7 +142,7 @@ foreach branch $branch_nets {
 # Regional trees
 # ----------------------------------------------------------------------
 
-set tree_nets [concat [lsearch -all -inline -not $::clock_branch_nets *_sram*] clk_axi]
+set tree_nets [concat [lsearch -all -inline -not -regexp $::clock_branch_nets {_sram|_direct}] clk_axi]
 utl::report "Clock tree nets: $tree_nets"
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \

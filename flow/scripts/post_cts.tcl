@@ -98,7 +98,7 @@ dict for {root latency} $latencies {
     set spine_input [get_pins [get_full_name [get_cells [$driver getName]]]/A]
     for {set i 0} {$i < $stages} {incr i} {
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_full_name [get_nets -of_objects $spine_input]] \
-            -load_pins $spine_input -buffer_name clk_balance -net_name clk_balance
+            -load_pins $spine_input -buffer_name clk_balance -net_name clk_balance_net
     }
 }
 
@@ -122,7 +122,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {$stages < 1} break
     for {set i 0} {$i < $stages} {incr i} {
         set stage [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net clk_axi -load_pins $axi_loads \
-            -buffer_name clk_axi_balance -net_name clk_axi_balance]
+            -buffer_name clk_axi_balance -net_name clk_axi_balance_net]
         set axi_loads [list [get_pins [get_full_name $stage]/A]]
     }
     estimate_parasitics -placement
