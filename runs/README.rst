@@ -36,4 +36,6 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
 11   11_first_pass_global_route   global route      -8.37    -3248.1    +0.15   4,808    n/a   44.8%, insertion 3.511 ns,       a020e64+
                                   (stopped)                                     gcells         skew 0.389
 12   12_synthesis_by_module       synthesis         n/a      n/a        n/a     n/a      n/a   84,952 cells, 0.686 mm2          0877064
+13   13_rtl_fixes_placed          global route      -2.53    -432.0     +0.15   732      n/a   86,321 cells, 44.5%, insertion   bd1c8f6
+                                  (stopped)                                     gcells         4.351 ns, skew 0.432
 ==== ============================ ================= ======== ========== ======= ======== ===== ================================ =========
