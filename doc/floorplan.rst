@@ -244,9 +244,24 @@ crossings between the clocks are timed as synchronous. Spare cells lie
 over the logic only, since spare flops at the die edges set the slowest
 regions of the earlier trees (run 10).
 
-The number of regions follows the placement. In run 11 the slices had
-about 38 regions each, at 2.03 to 3.49 ns before balance at the slow
-corner.
+A region of 16 sinks or fewer, such as a few port registers at the die
+edge, hangs on its spine with no tree below it. The number of regions
+follows the placement. In run 13 the block had 132 spines, and the trees
+built on it are given in table 6a.
+
+Table 6a. Clock trees on the run 7, 11 and 13 placements, slow corner
+
+=============== ============================== ========== ======= ============
+Run             Structure                      Insertion  Skew    Shift skew
+=============== ============================== ========== ======= ============
+8               equal-count regions            4.113 ns   0.803   2.546 ns
+11              regions by size                3.511 ns   0.389   clk_axi
+                                                                  over-delayed
+13              regions by size, clk_axi       4.351 ns   0.432   0.489 ns
+                balanced
+t17, on run 13  as 13, small regions without   3.540 ns   0.296   n/a
+                a tree
+=============== ============================== ========== ======= ============
 
 The trial trees are given in table 7. Figures are the rising clock
 arrival at every flip-flop and SRAM clock pin, at ss_100C_1v60 and
@@ -276,26 +291,25 @@ the slow corner (run 8).
 7 Budgets
 =========
 
-The budgets are checked against the placements of runs 3 and 5 and the
-trial trees of runs 4, 5 and 8 in table 8. Timing is at ss_100C_1v60 with
-ideal clocks and placement parasitics.
+The budgets are checked against the placement and tree of run 13, and
+the trial tree t17 on that placement, in table 8. Timing is at
+ss_100C_1v60 with placement parasitics and ideal clocks.
 
 Table 8. Budgets against runs
 
-====================================== ====================== ============================ =====
+====================================== ====================== ============================ ======
 Item                                   Budget                 Measured                     Run
-====================================== ====================== ============================ =====
-Reconstruction loop and history        setup slack 0          -4.59 ns (quantizer),        5
-search                                                        -4.91 ns (history search)    3
-Pixel input to first register          6.2 ns, within 200 um  -0.44 ns slack, 1538 um      5
-Last register to packet output         5.7 ns, within 200 um  +3.74 ns slack               5
-Line buffer read, falling edge         5.0 ns                 +1.54 ns slack               5
-Rate controller reserve                3 ns of setup slack    not measured
-Clock insertion delay                  3.1 ns (limit 3.5)     4.113 ns                     8
-Clock skew                             0.4 ns (limit 0.6)     0.803 ns                     8
-Spare cells                            2% of cell area        1.86% (151 clusters)         5
-====================================== ====================== ============================ =====
+====================================== ====================== ============================ ======
+Reconstruction loop and history        setup slack 0          -0.51 ns (quantizer)         13
+search
+Pixel input to first register          6.2 ns, within 200 um  494 registers over 200 um    13
+Rate controller reserve                3 ns of setup slack    2.80 ns wire-free, not       RTL
+                                                              placed                       only
+Clock insertion delay                  3.1 ns (limit 3.5)     4.351 ns, 3.540 ns in t17    13
+Clock skew                             0.4 ns (limit 0.6)     0.432 ns, 0.296 ns in t17    13
+Spare cells                            2% of cell area        2.05% (178 clusters)         13
+====================================== ====================== ============================ ======
 
-The distance of the packet output registers from their pins was not
-measured apart from the pixel registers. Static IR drop and idle power are
+The line buffer read from the falling edge and the packet output
+registers were not measured in run 13. Static IR drop and idle power are
 judged by sign-off and the power runs and are not derived here.
