@@ -247,9 +247,9 @@ regions of the earlier trees (run 10).
 A region of 16 sinks or fewer, such as a few port registers at the die
 edge, hangs on its spine with no tree below it. The number of regions
 follows the placement. In run 13 the block had 132 spines, and the trees
-built on it are given in table 6a.
+built on it are given in table 7.
 
-Table 6a. Clock trees on the run 7, 11 and 13 placements, slow corner
+Table 7. Clock trees on the run 7, 11 and 13 placements, slow corner
 
 =============== ============================== ========== ======= ============
 Run             Structure                      Insertion  Skew    Shift skew
@@ -263,12 +263,12 @@ t17, on run 13  as 13, small regions without   3.540 ns   0.296   n/a
                 a tree
 =============== ============================== ========== ======= ============
 
-The trial trees are given in table 7. Figures are the rising clock
+The earlier trial trees are given in table 8. Figures are the rising clock
 arrival at every flip-flop and SRAM clock pin, at ss_100C_1v60 and
 ff_n40C_1v95, with placement parasitics. Runs 4 and 5 used one tree for
 each branch. Run 8 used the regions, on the placement of run 7.
 
-Table 7. Trial clock trees
+Table 8. Trial clock trees
 
 =============== ======= ========== ========== ========== ========== ========== ==========
 Clock           Corner  Insertion, Skew,      Insertion, Skew,      Insertion, Skew,
@@ -292,10 +292,10 @@ the slow corner (run 8).
 =========
 
 The budgets are checked against the placement and tree of run 13, and
-the trial tree t17 on that placement, in table 8. Timing is at
+the trial tree t17 on that placement, in table 9. Timing is at
 ss_100C_1v60 with placement parasitics and ideal clocks.
 
-Table 8. Budgets against runs
+Table 9. Budgets against runs
 
 ====================================== ====================== ============================ ======
 Item                                   Budget                 Measured                     Run
