@@ -49,7 +49,11 @@ Die                              3723.70 um x 2336.48 um, 1.594:1
 
 The RTL shrank after run 3, and run 5 placed 0.941 mm2 of cells on this
 die, 44.2% with the macros. The die is fixed from the placed area of the
-RTL at freeze, so it moves with the RTL until then. The macro rows need a core of about 3100 um x
+RTL at freeze, so it moves with the RTL until then. Run 13 placed
+A = 0.971 mm2 (86,321 cells synthesized), 44.5% of this die. At 46% and
+1.6:1 that area gives C = 8.296 mm2, a core of 3643 um x 2277 um and a
+die of about 3664 um x 2299 um. The die was not changed, since the RTL is
+not frozen yet and 44.5% lies within the 2-point tolerance. The macro rows need a core of about 3100 um x
 2040 um whatever the cell area, which sets the smallest die.
 
 2 Macros
