@@ -16,11 +16,13 @@ that held is listed below with its failing case, its severity, the fix
 now in the specification and the bench run or flow run that covers it.
 Bench runs are named as in the testbench's test plan (tb/README.rst), and
 flow runs as in runs/README.rst. Every bench run named below passes on
-commit 1f0ce64 (flow run 7). Of the flow items, DR-8 (placed timing) and
-DR-9 (clock insertion and skew) are still missed and stand in
-signoff/pending, DR-13 waits for the first full clock tree with spares,
-DR-12 is met at placement in run 7, and the pixel input paths of DR-11
-still miss by 0.45 ns there.
+commit a873b93. Of the flow items, DR-8 (placed timing) and DR-9 (clock
+insertion) are still missed and stand in signoff/pending. DR-9's skew is
+met in run 13 (0.43 ns, 0.49 ns in shift mode), DR-12 is met at
+placement in run 13 (44.5%), DR-13 is met, since the trees of runs 11 and
+13 were built with every spare flop free, and the pixel input registers
+of DR-11 still lie over 200 um from their pins in run 13 where both
+streams reach them.
 
 2 First review
 ==============
@@ -81,8 +83,8 @@ Table 1. First review
    * - DR-9
      - Serious
      - Farthest registers 2.5 mm from a centre root gave more than 3.5 ns of insertion
-     - met4 trunk and spines, registers out of the corners
-     - trial clock tree, clock report script
+     - met4 trunk and spines, registers out of the corners, regions split by size, small regions hung on their spines
+     - clock report script, flow runs 8, 10, 11 and 13
    * - DR-10
      - Serious
      - A colour edge at the finest step needs more than the planned 72 bits
@@ -102,7 +104,7 @@ Table 1. First review
      - Minor
      - dont_touch spare flip-flops stop the clock tree builder
      - Only combinational spares are dont_touch
-     - first clock tree pass
+     - flow runs 11 and 13
    * - DR-14
      - Minor
      - Reciprocal indexed by pair position
