@@ -10,11 +10,12 @@ compressed to a target of 8 to 12 bits per pixel or passed through. The
 block is implemented flat as `vce_top` in sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, for 82.5 MHz at ss_100C_1v60.
 
-![Placement of vce_top, flow run 7](doc/layout.png)
+![Placement of vce_top, flow run 13](doc/layout.png)
 
-The picture shows the placement of flow run 7: the line buffers of the
-two slices along the north and south edges, the rate buffers east of the
-centre, and the logic in the middle band.
+The picture shows the placement of flow run 13: the line buffers of the
+two slices along the north and south edges, the two rate buffers in one
+row on the centre line east of the clock root, and the logic in the
+middle band.
 
 ## Targets and results
 
@@ -24,30 +25,36 @@ the typical-only SRAM models are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, flow run 7 (commit 1f0ce64) |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | WNS -4.75 ns after placement, ideal clocks | flow run 7 |
-| Size | about 37,000 cells | 79,573 cells synthesized, 8 history entries | flow run 7 |
-| Utilization and aspect ratio | 46% at 1.6:1 | 44.0% at 1.594:1 | flow run 7 |
-| Clock insertion delay | at most 3.5 ns | 4.11 ns, trial tree with regional spines | flow run 8 on the run 7 placement |
-| Clock skew | within 0.6 ns | 0.80 ns, same tree | flow run 8 |
+| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, commit 23fabaf |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | WNS -4.85 ns after placement (ideal clocks), -2.53 ns after the tree and repair | flow run 13 (commit bd1c8f6) |
+| Size | about 37,000 cells | 86,321 cells synthesized, 8 history entries | flow run 13 |
+| Utilization and aspect ratio | 46% at 1.6:1 | 44.5% at 1.594:1 | flow run 13 |
+| Clock insertion delay | at most 3.5 ns | 4.351 ns; 3.540 ns with small regions hung on their spines | flow run 13; trial t17 on its placement |
+| Clock skew | within 0.6 ns | 0.432 ns (0.489 ns in shift mode); 0.296 ns | flow run 13; trial t17 |
+| Global routing | no overflow | 584 to 732 gcells over capacity at the clock root, not converging | flow run 13 |
 | Static IR drop | 3% per rail | not run | |
-| Idle power | at most 15% of full load | not run | |
-| Spare cells | about 2% of cell area | 1.86% in 151 clusters | flow run 5 |
-| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | `signoff run --only mutants` |
-| Reset, four-state | no control output unknown | pass | `make check-reset-x`, flow run 7 |
+| Idle power | at most 15% of full load | 10.6% at ss_100C_1v60 (8.75 of 82.6 mW scaled to 248.8 Mpixel/s), 10.0% at tt, placement parasitics, SRAM power excluded | `make check-idle-power` on trial tree t17 of the run 13 placement |
+| Spare cells | about 2% of cell area, spread evenly | 2.05% in 178 clusters; spread check fails at the core edges | `make check-spares`, flow run 13 |
+| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | `signoff run --only coverage`, commit 23fabaf |
+| Mutants caught | 85% of 30, 70% of 20 control | pass, 3 survivors | `signoff run --only mutants`, commit 23fabaf |
+| Reset, four-state | no control output unknown | pass | `make check-reset-x` |
+| Scan shift | every chain flushed | pass on 8 chains of 1,110 to 1,111 flops | `make check-scan-shift`, flow run 7 database |
 
 The block is not signed off. No `signoff` run has covered the layout
-checks yet, because the design has not been routed, and the open items
+checks, because no run has reached detailed routing, and the open items
 are listed in signoff/pending. The known misses are placed timing, the
-clock insertion delay and skew, the distance of the pixel input
-registers from their pins, and the size, which is about twice the
-planned 37,000 cells even with the smallest history (specification
-section 7).
+clock insertion delay, the distance of the handshake registers that both
+pixel streams reach from their pins, and the size, which is about twice
+the planned 37,000 cells even with the smallest history (specification
+section 7). The design's own checks of clock slew on clock paths are not
+needed, because the SDC limits slew on the whole design and not on clock
+paths.
 
 ## Build and test
 
 The project needs the tools installed on the build machine: the
-`signoff` command, which is the project's sign-off, OpenROAD-flow-scripts
+`signoff` command, which is the project's sign-off (only its SIGNOFF PASS
+signs the block off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with OpenROAD and Yosys (with read_slang), Verilator,
 Icarus Verilog, KLayout and Python 3 with pytest. The sky130 kit is found
 through `$PDK_ROOT`.
@@ -55,9 +62,12 @@ through `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The checks of every landing, about 40 minutes on 15 cores |
-| `signoff run signoff/vce_top.toml --only lock,design,bench,mutants` | RTL testbench and mutants under the sign-off command |
+| `signoff run signoff/vce_top.toml --only lock,design,bench,coverage,mutants` | RTL testbench, coverage and mutants under the sign-off command |
 | `make flow-ci` | Synthesis through placement, the placement check in both modes, early sign-off and the four-state reset simulation |
-| `make trial-cts clock-report` | Trial clock tree and its insertion delay and skew over every sink |
+| `make cts clock-report` | Clock tree with repair, and its insertion delay and skew over every sink in both modes |
+| `make route finish handoff` | Global and detailed routing, fill and GDS, and the hand-off views under build/handoff |
+| `make signoff` | The whole build to GDS, the `signoff` command and the project's own checks on the final database |
+| `make check-scan-shift check-spares check-idle-power` | Scan flush through every chain, spare share and spread, idle against full-load power |
 | `make layout-image` | doc/layout.png from the last placement |
 | `python3 tests/cases/gen_cases.py --check` | Bench cases equal their generator's output |
 | `python3 -m pytest model/test_model.py` | Reference model and decoder self-checks |
