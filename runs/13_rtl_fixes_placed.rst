@@ -106,3 +106,20 @@ The run was stopped at iteration 20. The overflow lay at x = 1700 to
 spine drivers stood in four columns between the root and the west edge
 of the slice 1 rate buffer. Clock nets made 23% of the nets named in the
 congestion report. Detailed routing, fill, GDS and sign-off were not run.
+
+4 Idle power
+============
+
+scripts/idle_power was run on the database of trial tree t17, with
+placement parasitics, after the nets that the clock scripts had named
+like their buffers were renamed in a scratch copy (the flow now names
+them apart). All 353,300 pins took activity from the simulation::
+
+    ss_100C_1v60  load            43.018        31.702    34.775       538.1   109.495
+    ss_100C_1v60  idle             6.658         1.193     0.899       517.7     8.750
+    PASS idle power ss_100C_1v60: 8.750 mW is 10.6% of 82.562 mW at 248.8 Mpixel/s, limit 15%
+    PASS idle power tt_025C_1v80: 10.339 mW is 10.0% of 103.855 mW at 248.8 Mpixel/s, limit 15%
+
+The ungated clock tree (trunk, free branch and clk_axi) is three quarters
+of idle power. The figures exclude the SRAMs, whose models are typical
+only, and lack routed parasitics.
