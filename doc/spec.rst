@@ -513,4 +513,5 @@ entries is about 7,700 cells smaller per slice than with 16. Even the
 smallest allowed history leaves the block far above the planned size, so
 ``ICH_ENTRIES`` is 8 and the index is 3 bits. The history is about 60% of
 a slice's front end, and the planned size of 37,000 cells was an
-underestimate of the coder as specified here.
+underestimate of the coder as specified here. With the path fixes of the slice and the packetizer, mapped by
+module, the block has 86,321 cells (flow run 13).
