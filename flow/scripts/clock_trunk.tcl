@@ -71,6 +71,18 @@ proc split_sinks {sinks most widest} {
         [split_sinks [lrange $sorted $half end] $most $widest]]
 }
 
+# A spine driver goes out from its branch root toward its region, at most
+# 150 um, so that the spines leave the root from every side. Stacked in
+# columns beside the root they overflowed global routing there (run 13).
+proc toward {root_x root_y x y} {
+    set dx [expr {double($x - $root_x)}]
+    set dy [expr {double($y - $root_y)}]
+    set distance [expr {hypot($dx, $dy)}]
+    set reach [expr {min([ord::microns_to_dbu 150], $distance)}]
+    if {$distance < 1.0} { return [list $root_x $root_y] }
+    return [list [expr {int($root_x + $dx * $reach / $distance)}] [expr {int($root_y + $dy * $reach / $distance)}]]
+}
+
 set branch_nets [list [get_full_name $free_net]]
 foreach pin $gate_pins {
     lappend branch_nets [get_full_name [get_nets -of_objects [get_pins [regsub {/CLK$} [get_full_name $pin] /GCLK]]]]
@@ -85,7 +97,6 @@ set ::clock_spine_places {}
 foreach branch $branch_nets {
     set driver [lindex [lmap iterm [[$block findNet $branch] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
     lassign [$driver getLocation] root_x root_y
-    set column_x [expr {$root_x + [ord::microns_to_dbu [expr {20 + 40 * [lsearch $branch_nets $branch]}]]}]
 
     set sinks {}
     set macros {}
@@ -109,7 +120,9 @@ foreach branch $branch_nets {
         set kind [expr {[llength $pins] <= $::env(CLOCK_DIRECT_SINKS) ? "direct" : "region"}]
         set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $branch -load_pins $pins \
             -buffer_name ${branch}_spine -net_name ${branch}_${kind}]
-        lappend ::clock_spine_places [list [get_full_name $spine] $column_x [expr {$root_y + ([llength $spine_pins] + 1) * 2720}]]
+        set mean_x [expr {[tcl::mathop::+ {*}[lmap sink $region {lindex $sink 1}]] / [llength $region]}]
+        set mean_y [expr {[tcl::mathop::+ {*}[lmap sink $region {lindex $sink 2}]] / [llength $region]}]
+        lappend ::clock_spine_places [list [get_full_name $spine] {*}[toward $root_x $root_y $mean_x $mean_y]]
         lappend ::clock_branch_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine]/X]]]
         lappend spine_pins [get_pins [get_full_name $spine]/A]
     }
@@ -121,20 +134,25 @@ foreach branch $branch_nets {
         set pins [lmap iterm $iterms {get_pins "[get_full_name [get_cells [$macro getName]]]/[[$iterm getMTerm] getName]"}]
         set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $branch -load_pins $pins \
             -buffer_name ${branch}_sram -net_name ${branch}_sram_net]
-        lappend ::clock_spine_places [list [get_full_name $spine] $column_x [expr {$root_y + ([llength $spine_pins] + 1) * 2720}]]
+        lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+        lappend ::clock_spine_places [list [get_full_name $spine] {*}[toward $root_x $root_y $pin_x $pin_y]]
         lappend ::clock_branch_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine]/X]]]
         lappend spine_pins [get_pins [get_full_name $spine]/A]
     }
 
     # A gate that fed all the buf_16 inputs itself would take over 1 ns, so
     # a clkbuf_16 beside it feeds each group of eight spines.
+    # Each feed sits halfway out toward the drivers that it feeds.
     if {[llength $spine_pins] <= 4} continue
+    set driver_places [lrange $::clock_spine_places end-[expr {[llength $spine_pins] - 1}] end]
     for {set first 0} {$first < [llength $spine_pins]} {incr first 8} {
+        set group [lrange $driver_places $first [expr {$first + 7}]]
         set feed [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $branch \
             -load_pins [lrange $spine_pins $first [expr {$first + 7}]] \
             -buffer_name ${branch}_feed -net_name ${branch}_feed_net]
-        lappend ::clock_spine_places [list [get_full_name $feed] [expr {$root_x - [ord::microns_to_dbu 20]}] \
-            [expr {$root_y + ($first / 8 + 1) * 2720}]]
+        set mean_x [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}]
+        set mean_y [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 2}]] / [llength $group]}]
+        lappend ::clock_spine_places [list [get_full_name $feed] [expr {($root_x + $mean_x) / 2}] [expr {($root_y + $mean_y) / 2}]]
     }
 }
 
