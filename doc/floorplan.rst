@@ -32,29 +32,24 @@ Die                              core plus 10.12 um (x) and 10.88 um (y)
 
 The first placement (run 3) was made on an estimated die of 3450 um x
 2160 um, from an expected 0.55 mm2 of placed cells. It held A = 1.098 mm2
-after placement, so the die was sized again from that area, as given in
-table 2.
+after placement, and the die was then sized from that area to 3723.70 um
+x 2336.48 um. The RTL changed after that, and the die was sized again
+from the cells that the CI run of commit a873b93 placed on that die, as
+given in table 2. On the old die those cells filled 43.9% with the
+macros, below the 2-point tolerance. The macro rows need a core of about
+3100 um x 2040 um whatever the cell area, which sets the smallest die.
 
-Table 2. Die from the placed area of run 3
+Table 2. Die from the placed area of commit a873b93
 
 ================================ =====================================
 Quantity                         Value
 ================================ =====================================
-A, run 3                         1.098 mm2 (100,159 cells synthesized)
-C = (A + M) / 0.46               8.573 mm2
-Core                             3703.46 um x 2314.72 um
-                                 (8,051 sites x 851 rows)
-Die                              3723.70 um x 2336.48 um, 1.594:1
+A, commit a873b93                0.922 mm2 (85,426 cells synthesized)
+C = (A + M) / 0.46               8.19 mm2
+Core                             3620.16 um x 2263.04 um
+                                 (7,870 sites x 832 rows)
+Die                              3640.40 um x 2284.80 um, 1.593:1
 ================================ =====================================
-
-The RTL shrank after run 3, and run 5 placed 0.941 mm2 of cells on this
-die, 44.2% with the macros. The die is fixed from the placed area of the
-RTL at freeze, so it moves with the RTL until then. Run 13 placed
-A = 0.971 mm2 (86,321 cells synthesized), 44.5% of this die. At 46% and
-1.6:1 that area gives C = 8.296 mm2, a core of 3643 um x 2277 um and a
-die of about 3664 um x 2299 um. The die was not changed, since the RTL is
-not frozen yet and 44.5% lies within the 2-point tolerance. The macro rows need a core of about 3100 um x
-2040 um whatever the cell area, which sets the smallest die.
 
 2 Macros
 ========

@@ -72,10 +72,11 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Sized from the placed area of run 3 at 46% and 1.6:1, as derived in
-# Banian-VCE floorplan and clocking, section 1.
-export DIE_AREA  = 0 0 3723.70 2336.48
-export CORE_AREA = 10.12 10.88 3713.58 2325.60
+# Sized at 46% and 1.6:1 from the cells placed at commit a873b93, as
+# derived in Banian-VCE floorplan and clocking, section 1. The core is
+# 7,870 sites by 832 rows.
+export DIE_AREA  = 0 0 3640.40 2284.80
+export CORE_AREA = 10.12 10.88 3630.28 2273.92
 
 # The floorplan's own setup repair spent over ten minutes on the reset
 # and enable nets before any buffering, so it only strips ABC's buffers.
