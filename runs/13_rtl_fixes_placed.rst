@@ -123,3 +123,32 @@ them apart). All 353,300 pins took activity from the simulation::
 The ungated clock tree (trunk, free branch and clk_axi) is three quarters
 of idle power. The figures exclude the SRAMs, whose models are typical
 only, and lack routed parasitics.
+
+5 Trials on this placement
+==========================
+
+Two trial trees were built on the placement of run 13 with the flow's cts
+step and copies of the clock scripts, without timing repair, and the
+second was taken through global routing without repair as well. The
+figures are given in table 3.
+
+Table 3. Trials on the run 13 placement, slow corner
+
+====== ================================= ========== ======= =========== ==============
+Trial  Change                            clk_core   Skew    clk_axi     Global routing
+                                         insertion                      overflow
+====== ================================= ========== ======= =========== ==============
+run 13 as run                            4.351 ns   0.432   4.408 ns    732 gcells at
+                                                                        iteration 15
+t17    regions of 16 sinks or fewer on   3.540 ns   0.296   3.578 ns    not run
+       their spines, no tree
+t18    as t17, spine drivers up to       3.692 ns   0.330   3.800 ns    21 gcells at 15,
+       150 um out toward their regions                                  none after 28
+====== ================================= ========== ======= =========== ==============
+
+Spreading the spine drivers cleared the overflow at the root, and the
+global route of t18 ended with none (25.4% of the derated resources in
+use, 8.7% on met4), after which antenna repair inserted 603 diodes. It
+cost 0.15 ns of insertion, because each feed now drives spines spread
+over up to 150 um. Both changes are in the flow since commits f8159d7
+and f8217d7. The insertion limit of 3.5 ns is still missed by 0.19 ns.
