@@ -29,9 +29,9 @@ the typical-only SRAM models are estimates.
 | Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | WNS -4.85 ns after placement (ideal clocks), -2.53 ns after the tree and repair | flow run 13 (commit bd1c8f6) |
 | Size | about 37,000 cells | 86,321 cells synthesized, 8 history entries | flow run 13 |
 | Utilization and aspect ratio | 46% at 1.6:1 | 44.5% at 1.594:1 | flow run 13 |
-| Clock insertion delay | at most 3.5 ns | 4.351 ns; 3.540 ns with small regions hung on their spines | flow run 13; trial t17 on its placement |
-| Clock skew | within 0.6 ns | 0.432 ns (0.489 ns in shift mode); 0.296 ns | flow run 13; trial t17 |
-| Global routing | no overflow | 584 to 732 gcells over capacity at the clock root, not converging | flow run 13 |
+| Clock insertion delay | at most 3.5 ns | 4.351 ns; 3.692 ns with small regions hung on their spines and spine drivers spread | flow run 13; trial t18 on its placement |
+| Clock skew | within 0.6 ns | 0.432 ns (0.489 ns in shift mode); 0.330 ns | flow run 13; trial t18 |
+| Global routing | no overflow | 584 to 732 gcells over capacity at the clock root, not converging; none with spine drivers spread (no repair) | flow run 13; trial t18 |
 | Static IR drop | 3% per rail | not run | |
 | Idle power | at most 15% of full load | 10.6% at ss_100C_1v60 (8.75 of 82.6 mW scaled to 248.8 Mpixel/s), 10.0% at tt, placement parasitics, SRAM power excluded | `make check-idle-power` on trial tree t17 of the run 13 placement |
 | Spare cells | about 2% of cell area, spread evenly | 2.05% in 178 clusters; spread check fails at the core edges | `make check-spares`, flow run 13 |
