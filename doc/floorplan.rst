@@ -227,11 +227,13 @@ ungated registers sit. The trunk net is not rebuffered.
 Below the root, the sinks of each branch are split in halves across the
 longer side of their spread, at the median, until every region holds at
 most 250 sinks within 500 um, so that the tree builder makes a tree of
-two levels below each region. Every region has a buf_16 spine driver
-beside its branch root, which drives an unbranched spine to its regional
-tree (clkbuf_8 and clkbuf_16, 800 um between buffers on long wires). A
-clkbuf_16 beside each slice gate feeds up to eight spine drivers, so that
-the gate drives only short wires. Each SRAM clock pin in use has a spine
+two levels below each region. Every region has a buf_16 spine driver,
+placed up to 150 um out from its branch root toward its region, which
+drives an unbranched spine to its regional tree (clkbuf_8 and clkbuf_16,
+800 um between buffers on long wires). A clkbuf_16 halfway out toward
+each group of eight spine drivers feeds them, so that the gate drives
+only short wires. Stacked in columns beside the root, the drivers
+overflowed global routing there (run 13). Each SRAM clock pin in use has a spine
 driver of its own and no tree, and port 1 of each line buffer has its
 clock tied off. The tree builder balances each region alone, so clkbuf_8
 stages (about 0.23 ns each at the slow corner) are then added ahead of
