@@ -25,7 +25,7 @@ the typical-only SRAM models are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, commit 23fabaf |
+| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit c5fbc57 |
 | Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | WNS -4.85 ns after placement (ideal clocks), -2.53 ns after the tree and repair | flow run 13 (commit bd1c8f6) |
 | Size | about 37,000 cells | 86,321 cells synthesized, 8 history entries | flow run 13 |
 | Utilization and aspect ratio | 46% at 1.6:1 | 44.5% at 1.594:1 | flow run 13 |
@@ -35,8 +35,8 @@ the typical-only SRAM models are estimates.
 | Static IR drop | 3% per rail | not run | |
 | Idle power | at most 15% of full load | 10.6% at ss_100C_1v60 (8.75 of 82.6 mW scaled to 248.8 Mpixel/s), 10.0% at tt, placement parasitics, SRAM power excluded | `make check-idle-power` on trial tree t17 of the run 13 placement |
 | Spare cells | about 2% of cell area, spread evenly | 2.05% in 178 clusters; spread check fails at the core edges | `make check-spares`, flow run 13 |
-| Coverage | 90% of lines and branches | 100% and 100%, two exclusions | `signoff run --only coverage`, commit 23fabaf |
-| Mutants caught | 85% of 30, 70% of 20 control | pass, 3 survivors | `signoff run --only mutants`, commit 23fabaf |
+| Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit c5fbc57 |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | `.ci/run`, commit c5fbc57 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x` |
 | Scan shift | every chain flushed | pass on 8 chains of 1,110 to 1,111 flops | `make check-scan-shift`, flow run 7 database |
 
