@@ -38,7 +38,7 @@ the typical-only SRAM models are estimates.
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit c5fbc57 |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | `.ci/run`, commit c5fbc57 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x` |
-| Scan shift | every chain flushed | pass on 8 chains of 1,110 to 1,111 flops | `make check-scan-shift`, flow run 7 database |
+| Scan shift | every chain flushed | pass on 8 chains of 1,202 to 1,203 flops, one lockup latch | `make check-scan-shift`, flow run 13 placement |
 
 The block is not signed off. No `signoff` run has covered the layout
 checks, because no run has reached detailed routing, and the open items
