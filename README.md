@@ -26,9 +26,9 @@ the typical-only SRAM models are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit c5fbc57 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | WNS -4.85 ns after placement (ideal clocks), -2.53 ns after the tree and repair | flow run 13 (commit bd1c8f6) |
-| Size | about 37,000 cells | 86,321 cells synthesized, 8 history entries | flow run 13 |
-| Utilization and aspect ratio | 46% at 1.6:1 | 44.5% at 1.594:1 | flow run 13 |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | WNS -1.35 ns after placement (ideal clocks), 210 endpoints | flow run 14 (commit c5fbc57) |
+| Size | about 37,000 cells | 85,426 cells synthesized, 8 history entries | flow run 14 |
+| Utilization and aspect ratio | 46% at 1.6:1 | 45.9% at 1.593:1 | flow run 14 |
 | Clock insertion delay | at most 3.5 ns | 4.351 ns; 3.692 ns with small regions hung on their spines and spine drivers spread | flow run 13; trial t18 on its placement |
 | Clock skew | within 0.6 ns | 0.432 ns (0.489 ns in shift mode); 0.330 ns | flow run 13; trial t18 |
 | Global routing | no overflow | 584 to 732 gcells over capacity at the clock root, not converging; none with spine drivers spread (no repair) | flow run 13; trial t18 |
@@ -42,13 +42,14 @@ the typical-only SRAM models are estimates.
 
 The block is not signed off. No `signoff` run has covered the layout
 checks, because no run has reached detailed routing, and the open items
-are listed in signoff/pending. The known misses are placed timing, the
-clock insertion delay, the distance of the handshake registers that both
-pixel streams reach from their pins, and the size, which is about twice
-the planned 37,000 cells even with the smallest history (specification
-section 7). The design's own checks of clock slew on clock paths are not
-needed, because the SDC limits slew on the whole design and not on clock
-paths.
+are listed in signoff/pending. The known misses are placed timing (the
+pixel ready registers, the rate controller's step queue and the coder's
+staging FIFO), the clock insertion delay, which a trial tree brought to
+3.69 ns against 3.5 ns, the spread of the spare cells at the core edges,
+and the size, which is more than twice the planned 37,000 cells even
+with the smallest history (specification section 7). The SDC limits
+slew on the whole design and not on clock paths, so the design's own
+check of clock-path slew is not needed.
 
 ## Build and test
 
