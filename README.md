@@ -29,8 +29,8 @@ the typical-only SRAM models are estimates.
 | Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | WNS -1.35 ns after placement (ideal clocks), 210 endpoints | flow run 14 (commit c5fbc57) |
 | Size | about 37,000 cells | 85,426 cells synthesized, 8 history entries | flow run 14 |
 | Utilization and aspect ratio | 46% at 1.6:1 | 45.9% at 1.593:1 | flow run 14 |
-| Clock insertion delay | at most 3.5 ns | 4.351 ns; 3.692 ns with small regions hung on their spines and spine drivers spread | flow run 13; trial t18 on its placement |
-| Clock skew | within 0.6 ns | 0.432 ns (0.489 ns in shift mode); 0.330 ns | flow run 13; trial t18 |
+| Clock insertion delay | at most 3.5 ns | 3.696 ns (clk_core), 3.666 ns (clk_axi) | trial tree t19 on the run 14 placement |
+| Clock skew | within 0.6 ns | 0.312 ns in both modes | trial tree t19 on the run 14 placement |
 | Global routing | no overflow | 584 to 732 gcells over capacity at the clock root, not converging; none with spine drivers spread (no repair) | flow run 13; trial t18 |
 | Static IR drop | 3% per rail | not run | |
 | Idle power | at most 15% of full load | 10.6% at ss_100C_1v60 (8.75 of 82.6 mW scaled to 248.8 Mpixel/s), 10.0% at tt, placement parasitics, SRAM power excluded | `make check-idle-power` on trial tree t17 of the run 13 placement |
@@ -45,7 +45,7 @@ checks, because no run has reached detailed routing, and the open items
 are listed in signoff/pending. The known misses are placed timing (the
 pixel ready registers, the rate controller's step queue and the coder's
 staging FIFO), the clock insertion delay, which a trial tree brought to
-3.69 ns against 3.5 ns, the spread of the spare cells at the core edges,
+3.70 ns against 3.5 ns, the spread of the spare cells at the core edges,
 and the size, which is more than twice the planned 37,000 cells even
 with the smallest history (specification section 7). The SDC limits
 slew on the whole design and not on clock paths, so the design's own
