@@ -16,13 +16,13 @@ that held is listed below with its failing case, its severity, the fix
 now in the specification and the bench run or flow run that covers it.
 Bench runs are named as in the testbench's test plan (tb/README.rst), and
 flow runs as in runs/README.rst. Every bench run named below passes on
-commit a873b93. Of the flow items, DR-8 (placed timing) and DR-9 (clock
-insertion) are still missed and stand in signoff/pending. DR-9's skew is
-met in run 13 (0.43 ns, 0.49 ns in shift mode), DR-12 is met at
-placement in run 13 (44.5%), DR-13 is met, since the trees of runs 11 and
-13 were built with every spare flop free, and the pixel input registers
-of DR-11 still lie over 200 um from their pins in run 13 where both
-streams reach them.
+commit c5fbc57 (flow run 14). Of the flow items, DR-8 (placed timing) and
+DR-9 (clock insertion) are still missed and stand in signoff/pending.
+DR-9's skew is met (0.31 ns in both modes on a trial tree of the run 14
+placement), DR-12 is met at placement in run 14 (45.9%), DR-13 is met,
+since the trees of runs 11 and 13 were built with every spare flop free,
+and the port registers of DR-11 lie within 150 um of their pins in run
+14, where the pixel ready paths still miss by 1.35 ns.
 
 2 First review
 ==============
