@@ -56,3 +56,24 @@ register's first place, so 2 ns of repeaters join them. Moving the port
 registers before the last global placement, and holding them there while
 it runs, would let the placer put that logic beside them. That was not
 tried in this run.
+
+Trial tree and global route
+===========================
+
+A trial tree (t19) was built on this run's placement with the flow's
+clock scripts of commit f8217d7 and taken through global routing, both
+without timing repair, on eight threads. The clock report read, at the
+slow corner::
+
+    func   clk_core  slow      9528     3.384     3.696   0.312    FAIL
+    func   clk_axi   slow       105     3.646     3.666   0.020    FAIL
+    shift  clk_scan  slow      9633     3.384     3.696   0.312    FAIL
+
+Global routing converged with no overflow after 17 extra iterations
+(551, 29 and 3 gcells over capacity at iterations 5, 10 and 15), at 20.6%
+of the derated resources (7.2% on met4). The antenna repair after it
+inserted 4,176 diodes and left 1,073 of 1,717 violations, with warnings
+that nets that already had diodes could not be repaired further. Those
+violations, timing repair after the tree and at global routing, and
+detailed routing are the next steps. Clock insertion still misses the
+3.5 ns limit by 0.20 ns.

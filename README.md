@@ -31,7 +31,7 @@ the typical-only SRAM models are estimates.
 | Utilization and aspect ratio | 46% at 1.6:1 | 45.9% at 1.593:1 | flow run 14 |
 | Clock insertion delay | at most 3.5 ns | 3.696 ns (clk_core), 3.666 ns (clk_axi) | trial tree t19 on the run 14 placement |
 | Clock skew | within 0.6 ns | 0.312 ns in both modes | trial tree t19 on the run 14 placement |
-| Global routing | no overflow | 584 to 732 gcells over capacity at the clock root, not converging; none with spine drivers spread (no repair) | flow run 13; trial t18 |
+| Global routing | no overflow | none after 17 extra iterations; 1,073 antenna violations left after repair | trial t19 on the run 14 placement, no timing repair |
 | Static IR drop | 3% per rail | not run | |
 | Idle power | at most 15% of full load | 10.6% at ss_100C_1v60 (8.75 of 82.6 mW scaled to 248.8 Mpixel/s), 10.0% at tt, placement parasitics, SRAM power excluded | `make check-idle-power` on trial tree t17 of the run 13 placement |
 | Spare cells | about 2% of cell area, spread evenly | 2.05% in 178 clusters; spread check fails at the core edges | `make check-spares`, flow run 13 |
