@@ -38,5 +38,7 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
 12   12_synthesis_by_module       synthesis         n/a      n/a        n/a     n/a      n/a   84,952 cells, 0.686 mm2          0877064
 13   13_rtl_fixes_placed          global route      -2.53    -432.0     +0.15   732      n/a   86,321 cells, 44.5%, insertion   bd1c8f6
                                   (stopped)                                     gcells         4.351 ns, skew 0.432
-14   14_ci_resized_die            detailed place    -1.35    -48.5      +0.31   not run  n/a   85,426 cells, 45.9%              c5fbc57
+14   14_ci_resized_die            detailed place,   -1.35    -48.5      +0.31   0 (t19)  n/a   85,426 cells, 45.9%,             c5fbc57
+                                  trial tree and                                               insertion 3.696 ns, skew 0.312
+                                  global route
 ==== ============================ ================= ======== ========== ======= ======== ===== ================================ =========
