@@ -50,10 +50,10 @@ Trial Regions                                         Branches Insertion   Skew 
 ===== =============================================== ======== =========== ======== ===========
 run 8 equal count, 8 x 2 a slice                      48       4.113 ns    0.803 ns 2.546 ns
 t12   as run 8, 300 um between buffers                48       4.365 ns    0.544 ns 3.004 ns
-t13   as t12, leaf clusters of 16 within 60 um         48       4.199 ns    0.727 ns 2.838 ns
-t14   400 um tiles, fewer than 60 sinks merged         36       4.318 ns    0.743 ns 2.953 ns
-t15   halves to 160 sinks and 400 um                   166      3.682 ns    0.365 ns 2.317 ns
-t16   halves to 250 sinks and 500 um                   149      3.633 ns    0.344 ns 2.268 ns
+t13   as t12, leaf clusters of 16 within 60 um        48       4.199 ns    0.727 ns 2.838 ns
+t14   400 um tiles, fewer than 60 sinks merged        36       4.318 ns    0.743 ns 2.953 ns
+t15   halves to 160 sinks and 400 um                  166      3.682 ns    0.365 ns 2.317 ns
+t16   halves to 250 sinks and 500 um                  149      3.633 ns    0.344 ns 2.268 ns
 ===== =============================================== ======== =========== ======== ===========
 
 In t16 the slowest region before balance was again a corner spare,
