@@ -160,12 +160,18 @@ routability-driven mode is off, because its inflation passes took most of
 the placement time; congestion is judged by a global route of the placed
 design instead.
 
-Global placement pulls a port register toward the logic that it feeds.
-After global placement, each register that a pixel or packet pin reaches
-through logic (forward from an input, backward to an output, up to the
-first flip-flop) is therefore moved to the mean height of those pins, in
-one of five columns 15 um apart beside its edge, and legalization spreads
-the registers from there.
+Each register that a pixel or packet pin reaches through logic (forward
+from an input, backward to an output, up to the first flip-flop) is placed
+at the mean height of those pins, in one of five columns 15 um apart
+beside its edge, before the timing-driven global placement, and held there
+(FIRM) while it runs, so that the placer draws the logic between pin and
+register to the edge. After global placement the registers are released
+at the same places, and legalization spreads them from there. In run 14
+the registers were moved only after global placement; their input logic
+then stayed near the middle of the die, and pix1_valid to
+u_pwr_ctrl/ready[1] took 2 ns of repeaters back to the pin (-1.35 ns).
+Held during placement (run 16), no path of the block missed
+at placement.
 
 Spare cells are added after global placement as clusters on a regular
 grid over the logic, which is every 100 um bin that placed cells fill to a

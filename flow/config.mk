@@ -112,6 +112,7 @@ export GPL_TIMING_DRIVEN      = 1
 # is judged by a global route of the placed design instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scripts/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/placement_padding.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/supply_connect.tcl

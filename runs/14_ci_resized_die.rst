@@ -72,8 +72,10 @@ slow corner::
 Global routing converged with no overflow after 17 extra iterations
 (551, 29 and 3 gcells over capacity at iterations 5, 10 and 15), at 20.6%
 of the derated resources (7.2% on met4). The antenna repair after it
-inserted 4,176 diodes and left 1,073 of 1,717 violations, with warnings
-that nets that already had diodes could not be repaired further. Those
-violations, timing repair after the tree and at global routing, and
-detailed routing are the next steps. Clock insertion still misses the
+found 1,717 violations; jumpers left 1,073, and 4,176 diodes left 264.
+The second round left 213 after jumpers and inserted 1,426 diodes, and
+the trial was stopped there, before that round's count. (An earlier
+version of this record read 1,073 as the count after the diodes; it is
+the count before them.) Timing repair after the tree and at global
+routing, and detailed routing, are the next steps. Clock insertion still misses the
 3.5 ns limit by 0.20 ns.
