@@ -158,6 +158,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/placement_padding.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR    = 1
 
+# After detailed routing, antenna repair and another detailed route run
+# at most three times: each round reroutes the whole block.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
 # ----------------------------------------------------------------------
 # Detailed routing and finishing
 # ----------------------------------------------------------------------
