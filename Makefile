@@ -92,9 +92,9 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 	touch $@
 
+# The flow's do-route runs global routing before detailed routing.
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
 	$(ORFS) clean_route
-	$(ORFS) do-grt
 	$(ORFS) do-route
 	touch $@
 
