@@ -6,6 +6,10 @@
 include = "signoff/vce_top.limits.toml"
 design  = "design.json"
 
+# The block is flat at about 100,000 placed cells and 8.3 mm2 of die, so
+# every tool of the sign-off command gets three times its usual time.
+patience = 3
+
 # clk_axi is divided by two from the source of clk_core outside the block,
 # so the two rise together and their crossings are timed by STA.
 related_clocks = [["clk_core", "clk_axi"]]

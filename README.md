@@ -69,7 +69,7 @@ through `$PDK_ROOT`.
 | `make route finish handoff` | Global and detailed routing, fill and GDS, and the hand-off views under build/handoff |
 | `make signoff` | The whole build to GDS, the `signoff` command and the project's own checks on the final database |
 | `make check-scan-shift check-spares check-idle-power` | Scan flush through every chain, spare share and spread, idle against full-load power |
-| `make layout-image` | doc/layout.png from the last placement |
+| `make layout-image` | doc/layout.png from the final database (or `LAYOUT_ODB=...`) |
 | `python3 tests/cases/gen_cases.py --check` | Bench cases equal their generator's output |
 | `python3 -m pytest model/test_model.py` | Reference model and decoder self-checks |
 
