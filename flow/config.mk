@@ -154,7 +154,7 @@ export CLOCK_DIRECT_SINKS     = 16
 # Global routing
 # ----------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/placement_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR    = 1
 
