@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------
 # pre_global_route.tcl
-# Tie-cell padding and clock nets on default rules before global routing
+# Tie-cell padding, layer capacities and clock nets on default rules
+# before global routing
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] placement_padding.tcl]
@@ -17,3 +18,14 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 utl::report "Non-default rules taken off $cleared nets"
+
+# With 20% taken off every layer, global routing put a quarter of met1's
+# tracks to use (25.5%, the most of any layer, against 7.2% on met4), and
+# detailed routing of run 15 met 144,345 violations after its first pass,
+# 89,754 of them shorts on met1, where cell pins and rails leave the least
+# room. Global routing now leaves met1 to pin access and moves wires up.
+# Set here, after placement, so that the placer never reads them.
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
