@@ -23,9 +23,12 @@ utl::report "Non-default rules taken off $cleared nets"
 # tracks to use (25.5%, the most of any layer, against 7.2% on met4), and
 # detailed routing of run 15 met 144,345 violations after its first pass,
 # 89,754 of them shorts on met1, where cell pins and rails leave the least
-# room. Global routing now leaves met1 to pin access and moves wires up.
-# Set here, after placement, so that the placer never reads them.
-set_global_routing_layer_adjustment met1 0.6
-set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
+# room. With 60%, 45%, 20% and 15% taken off met1 to met4, global routing
+# still had 3,907 gcells over capacity after 15 extra iterations, most of
+# them horizontal in the slices' history and predictor (run 17). Global
+# routing now takes 45%, 35%, 10% and 10% off met1 to met4. They are set
+# here, after placement, so that the placer never reads them.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
