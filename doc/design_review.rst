@@ -16,13 +16,18 @@ that held is listed below with its failing case, its severity, the fix
 now in the specification and the bench run or flow run that covers it.
 Bench runs are named as in the testbench's test plan (tb/README.rst), and
 flow runs as in runs/README.rst. Every bench run named below passes on
-commit c5fbc57 (flow run 14). Of the flow items, DR-8 (placed timing) and
-DR-9 (clock insertion) are still missed and stand in signoff/pending.
-DR-9's skew is met (0.31 ns in both modes on a trial tree of the run 14
-placement), DR-12 is met at placement in run 14 (45.9%), DR-13 is met,
-since the trees of runs 11 and 13 were built with every spare flop free,
-and the port registers of DR-11 lie within 150 um of their pins in run
-14, where the pixel ready paths still miss by 1.35 ns.
+commit ac7f9ec (.ci/run). Of the flow items, DR-8 (placed timing) is met
+at placement in run 16 (no miss with ideal clocks, worst +0.02 ns) and
+after the tree and its repair in run 17 (+0.03 ns setup, +0.15 ns hold,
+placement parasitics), but sign-off slack has not been measured, since
+no run has finished detailed routing. DR-9's clock insertion is still
+missed (3.64 ns for clk_core and 3.66 ns for clk_axi in run 17, against
+3.5 ns) and stands in signoff/pending; its skew is met (0.35 ns, and
+0.38 ns over both clocks in shift mode). DR-12 is met at placement in
+runs 16 and 17 (45.9%). DR-13 is met, since the trees of runs 15 and 17
+were built with every spare flop free. The port registers of DR-11 lie
+within 149 um of their pins, and the pixel ready paths, which missed by
+1.35 ns in run 14, now meet at placement.
 
 2 First review
 ==============

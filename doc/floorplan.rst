@@ -170,7 +170,7 @@ at the same places, and legalization spreads them from there. In run 14
 the registers were moved only after global placement; their input logic
 then stayed near the middle of the die, and pix1_valid to
 u_pwr_ctrl/ready[1] took 2 ns of repeaters back to the pin (-1.35 ns).
-Held during placement (run 16), no path of the block missed
+Held during placement (run 17), no path of the block missed
 at placement.
 
 Spare cells are added after global placement as clusters on a regular
@@ -256,7 +256,7 @@ edge, hangs on its spine with no tree below it. The number of regions
 follows the placement. In run 13 the block had 132 spines, and the trees
 built on it are given in table 7.
 
-Table 7. Clock trees on the run 7, 11 and 13 placements, slow corner
+Table 7. Clock trees of the flow runs, slow corner
 
 =============== ============================== ========== ======= ============
 Run             Structure                      Insertion  Skew    Shift skew
@@ -268,7 +268,23 @@ Run             Structure                      Insertion  Skew    Shift skew
                 balanced
 t17, on run 13  as 13, small regions without   3.540 ns   0.296   n/a
                 a tree
+15              as t17, spine drivers spread   3.696 ns   0.312   0.312 ns
+                out from the root
+17              as 15, on the placement with   3.664 ns   0.354   0.382 ns
+                the port registers held
 =============== ============================== ========== ======= ============
+
+For runs 15 and 17, insertion is the latest sink of either clock. In run 17 the
+slowest regions lie 1.2 to 1.4 mm from the root at the die ends: the
+slice gate takes 0.70 ns, the feed of nine spines 0.45 ns, the spine
+driver with its wire 0.55 ns and the region root, which drives 17 loads
+with an input slew of about 0.5 ns, 0.65 to 0.70 ns, and every other
+branch is delayed to them. The block still misses the 3.5 ns limit.
+
+The tree builder gives the root nets of each regional tree a non-default
+rule. The router's antenna repair stopped on one of them (run 17), so
+the rules are taken off before global routing, and clock nets are routed
+on the default rule on met3 and met4.
 
 The earlier trial trees are given in table 8. Figures are the rising clock
 arrival at every flip-flop and SRAM clock pin, at ss_100C_1v60 and

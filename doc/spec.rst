@@ -515,3 +515,16 @@ smallest allowed history leaves the block far above the planned size, so
 a slice's front end, and the planned size of 37,000 cells was an
 underestimate of the coder as specified here. With the path fixes of the slice and the packetizer, mapped by
 module, the block has 86,321 cells (flow run 13).
+
+8 RTL freeze
+============
+
+The RTL is frozen as it stands at commit 4066a7d; rtl/ has not changed
+since. The layout of that RTL placed 915,497 um2 of standard cells (taps,
+spares and placement buffers included) beside the ten SRAMs' 2,845,385
+um2, which at 46% utilization and an aspect ratio of 1.6:1 gives a core
+of 3,620.16 x 2,263.04 um and a die of 3,640.40 x 2,284.80 um (flow run
+17; the die was derived from the cells placed at commit a873b93, as
+Banian-VCE floorplan and clocking, section 1, gives). After the freeze, an
+RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.

@@ -10,35 +10,44 @@ vce_top flow runs
 Each run that decided something has a record in this folder. The runs
 are listed in table 1. Slack is at ss_100C_1v60 with placement
 parasitics, with ideal clocks up to run 8 and propagated clocks after a
-tree. Hold is at the fast corner. Overflow is the count of
-gcells over capacity at global routing. No run has reached detailed
-routing, so no DRC count is given. Runs 1
+tree. Runs 15 and 17 give the slack after repair at global routing,
+with global-route parasitics. Hold is at the fast corner. Overflow is the count of
+gcells over capacity at global routing. DRC is the detailed router's
+violation count. Runs 1
 to 6 were made on an uncommitted tree over commit 7f9a877, with the RTL
 as it stood at the time, and run 7 on a clean clone of its commit.
 
 Table 1. Runs
 
-==== ============================ ================= ======== ========== ======= ======== ===== ================================ =========
-Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    Overflow DRC   Area                             Commit
-==== ============================ ================= ======== ========== ======= ======== ===== ================================ =========
-1    01_synthesis_recipe          synthesis         n/a      n/a        n/a     n/a      n/a   102,568 to 128,756 cells         7f9a877+
-2    02_first_floorplan           floorplan, failed n/a      n/a        n/a     n/a      n/a   100,159 cells                    7f9a877+
-3    03_placement_first_die       detailed place    -4.91    -5557.7    +0.50   not run  n/a   1.098 mm2 cells, 53.8%           7f9a877+
-4    04_trial_clock_tree          trial tree        -4.91    -5557.7    n/a     not run  n/a   insertion 5.266 ns, skew 1.697   7f9a877+
-5    05_flow_ci_resized_die       detailed place,   -4.59    -5047.9    +0.42   not run  n/a   0.941 mm2 cells, 44.2%,          7f9a877+
-                                  trial tree                                                   insertion 5.199 ns, skew 1.320
-6    06_checks_on_bad_input       checks only       n/a      n/a        n/a     n/a      n/a   n/a                              7f9a877+
-7    07_ci_after_path_fixes       detailed place    -4.75    -4668.6    +0.42   not run  n/a   0.929 mm2 cells, 44.0%           1f0ce64
-8    08_clock_structure           trial tree        not run  not run    not run not run  n/a   insertion 4.113 ns, skew 0.803   1f0ce64+
-9    09_repair_after_tree         tree, repair      -2.825   -4681.5    not run not run  n/a   1,496 resized, 303 buffers       8f96b66+
+==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
+Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    Overflow DRC       Area                             Commit
+==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
+1    01_synthesis_recipe          synthesis         n/a      n/a        n/a     n/a      n/a       102,568 to 128,756 cells         7f9a877+
+2    02_first_floorplan           floorplan, failed n/a      n/a        n/a     n/a      n/a       100,159 cells                    7f9a877+
+3    03_placement_first_die       detailed place    -4.91    -5557.7    +0.50   not run  n/a       1.098 mm2 cells, 53.8%           7f9a877+
+4    04_trial_clock_tree          trial tree        -4.91    -5557.7    n/a     not run  n/a       insertion 5.266 ns, skew 1.697   7f9a877+
+5    05_flow_ci_resized_die       detailed place,   -4.59    -5047.9    +0.42   not run  n/a       0.941 mm2 cells, 44.2%,          7f9a877+
+                                  trial tree                                                       insertion 5.199 ns, skew 1.320
+6    06_checks_on_bad_input       checks only       n/a      n/a        n/a     n/a      n/a       n/a                              7f9a877+
+7    07_ci_after_path_fixes       detailed place    -4.75    -4668.6    +0.42   not run  n/a       0.929 mm2 cells, 44.0%           1f0ce64
+8    08_clock_structure           trial tree        not run  not run    not run not run  n/a       insertion 4.113 ns, skew 0.803   1f0ce64+
+9    09_repair_after_tree         tree, repair      -2.825   -4681.5    not run not run  n/a       1,496 resized, 303 buffers       8f96b66+
                                   (stopped)
-10   10_clock_regions             trial trees       n/a      n/a        n/a     not run  n/a   insertion 3.633 ns, skew 0.344   8f96b66+
-11   11_first_pass_global_route   global route      -8.37    -3248.1    +0.15   4,808    n/a   44.8%, insertion 3.511 ns,       a020e64+
-                                  (stopped)                                     gcells         skew 0.389
-12   12_synthesis_by_module       synthesis         n/a      n/a        n/a     n/a      n/a   84,952 cells, 0.686 mm2          0877064
-13   13_rtl_fixes_placed          global route      -2.53    -432.0     +0.15   732      n/a   86,321 cells, 44.5%, insertion   bd1c8f6
-                                  (stopped)                                     gcells         4.351 ns, skew 0.432
-14   14_ci_resized_die            detailed place,   -1.35    -48.5      +0.31   0 (t19)  n/a   85,426 cells, 45.9%,             c5fbc57
-                                  trial tree and                                               insertion 3.696 ns, skew 0.312
+10   10_clock_regions             trial trees       n/a      n/a        n/a     not run  n/a       insertion 3.633 ns, skew 0.344   8f96b66+
+11   11_first_pass_global_route   global route      -8.37    -3248.1    +0.15   4,808    n/a       44.8%, insertion 3.511 ns,       a020e64+
+                                  (stopped)                                     gcells             skew 0.389
+12   12_synthesis_by_module       synthesis         n/a      n/a        n/a     n/a      n/a       84,952 cells, 0.686 mm2          0877064
+13   13_rtl_fixes_placed          global route      -2.53    -432.0     +0.15   732      n/a       86,321 cells, 44.5%, insertion   bd1c8f6
+                                  (stopped)                                     gcells             4.351 ns, skew 0.432
+14   14_ci_resized_die            detailed place,   -1.35    -48.5      +0.31   0 (t19)  n/a       85,426 cells, 45.9%,             c5fbc57
+                                  trial tree and                                                   insertion 3.696 ns, skew 0.312
                                   global route
-==== ============================ ================= ======== ========== ======= ======== ===== ================================ =========
+15   15_first_full_pass           global route,     -0.021   -0.04      +0.15   0        144,345   run 14 placement; insertion      c5fbc57+
+                                  detailed route                                         after     3.696 ns, skew 0.312; 6,624
+                                  (stopped)                                              pass 1    diodes, 13 antenna nets left
+16   16_port_registers_held       detailed place    +0.02    0          +0.29   not run  n/a       85,426 cells, 45.9%; CI          95846bf
+17   17_full_pass                 global route,     +0.001   0          +0.15   0        in        run 16 placement; insertion      ac7f9ec
+                                  detailed route                                         progress  3.664 ns, skew 0.354; 7,691
+                                  (in progress)                                                    diodes, 13 antenna nets left
+==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
+

@@ -1,0 +1,76 @@
+.. ----------------------------------------------------------------------
+.. 17_full_pass.rst
+.. Full pass of the placement with held port registers
+.. ----------------------------------------------------------------------
+
+===============================================
+Run 17: tree, repair and routing of run 16
+===============================================
+
+Run 17 took the design through the flow on eight threads in a build
+folder of its own, from the synthesis and floorplan of run 14 (their
+inputs did not change), with the scripts of the commits named below. Its
+placement equals run 16's.
+
+1 Placement
+===========
+
+Placement (commit e483855) took 27 minutes. The placement check passed
+in both modes with the figures of run 16, and OpenSTA read no setup miss
+at ss_100C_1v60 with ideal clocks (worst +0.02 ns, hold +0.29 ns).
+
+2 Clock tree and repair
+=======================
+
+The clock tree step took 7 minutes. Before repair, setup slack was
+-0.30 ns and hold slack -0.23 ns; repair took 27 seconds, inserted 5
+buffers, resized 8 cells and added 354 hold buffers, and left::
+
+    worst slack max 0.03
+    worst slack min 0.15
+    tns max 0.00
+
+scripts/clock_report.tcl read the tree at the slow corner::
+
+    func   clk_axi   slow       104     3.643     3.664   0.021    FAIL
+    func   clk_core  slow      9536     3.282     3.636   0.354    FAIL
+    shift  clk_scan  slow      9640     3.282     3.664   0.382    FAIL
+
+and at the fast corner 1.364 to 1.376 ns (clk_axi) and 1.293 to
+1.625 ns (clk_core), skew 0.332 ns. The slowest branches before
+balancing were again regions at the die ends (3.607 and 3.584 ns, slice
+0, east; 3.577 ns, slice 1, west), 1.2 to 1.4 mm from the root: 0.70 ns
+in the slice gate, 0.45 ns in a feed of nine spines, 0.55 ns in the
+spine driver and its wire, and 0.65 to 0.70 ns in the region root, which
+drives 17 loads with a 0.46 to 0.52 ns input slew.
+
+3 Global routing
+================
+
+The first global route (commit e483855, with the tree's non-default
+rules on the clock root nets) repaired timing to
+WNS -0.016 ns (one endpoint) and hold to +0.151 ns, then stopped in
+antenna repair with GRT-0183, a heap underflow in 3D maze routing on
+clknet_0_clk_slice0_region25276, a regional root net with a non-default
+rule. The rules are now taken off before global routing (commit
+8fff5bb).
+
+The second global route, with 60%, 45%, 20% and 15% taken off met1 to
+met4 to keep met1 for pin access (commit 190c80a, after run 15's
+detailed routing), had 10,899, 5,250 and 3,907 gcells over capacity
+after 5, 10 and 15 extra iterations, mostly horizontal in the history
+and predictor of each slice, and was stopped. The third takes 45%, 35%,
+10% and 10% off (commit ac7f9ec).
+
+The third global route converged with no overflow after 25 extra
+iterations (516, 73, 33 and 4 gcells over capacity at iterations 5, 10,
+15 and 20), at 24.2% of the derated resources: met1 28.5%, met2 22.9%,
+met3 28.0%, met4 14.4%, 7.66 m of wire. Against run 15, met1 carries 26%
+less wire and met4 more than twice as much. With global-route parasitics
+1,633 endpoints missed setup before repair (WNS -1.945 ns, worst in the coder's staging FIFO). repair_design inserted 242
+buffers and resized 153 cells (3 minutes); repair_timing inserted 102
+buffers, resized 515 cells and added 26 hold buffers (6 minutes), and
+ended at WNS +0.001 ns with no setup miss and hold at +0.150 ns.
+Antenna repair found 1,926 violations and, with jumpers and 7,691 diodes
+in five rounds, left 13 nets (13 pins) over the rule. Global routing
+took 32 minutes, 8.5 of them in pin access.

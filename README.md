@@ -10,12 +10,13 @@ compressed to a target of 8 to 12 bits per pixel or passed through. The
 block is implemented flat as `vce_top` in sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, for 82.5 MHz at ss_100C_1v60.
 
-![Placement of vce_top, flow run 13](doc/layout.png)
+![Placement of vce_top, flow runs 16 and 17](doc/layout.png)
 
-The picture shows the placement of flow run 13: the line buffers of the
-two slices along the north and south edges, the two rate buffers in one
-row on the centre line east of the clock root, and the logic in the
-middle band.
+The picture shows the placement of flow runs 16 and 17: the line buffers
+of the two slices along the north and south edges, the two rate buffers
+in one row on the centre line east of the clock root, the logic in the
+middle band, and the port registers beside their pins on the west and
+east edges.
 
 ## Targets and results
 
@@ -25,31 +26,39 @@ the typical-only SRAM models are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit c5fbc57 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | WNS -1.35 ns after placement (ideal clocks), 210 endpoints | flow run 14 (commit c5fbc57) |
-| Size | about 37,000 cells | 85,426 cells synthesized, 8 history entries | flow run 14 |
-| Utilization and aspect ratio | 46% at 1.6:1 | 45.9% at 1.593:1 | flow run 14 |
-| Clock insertion delay | at most 3.5 ns | 3.696 ns (clk_core), 3.666 ns (clk_axi) | trial tree t19 on the run 14 placement |
-| Clock skew | within 0.6 ns | 0.312 ns in both modes | trial tree t19 on the run 14 placement |
-| Global routing | no overflow | none after 17 extra iterations; 1,073 antenna violations left after repair | trial t19 on the run 14 placement, no timing repair |
+| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit ac7f9ec |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | no miss after placement with ideal clocks (worst +0.02 ns); +0.03 ns setup and +0.15 ns hold after the tree and its repair (placement parasitics); sign-off slack not yet measured | flow runs 16 and 17 (commit e483855) |
+| Size | about 37,000 cells | 85,426 cells synthesized, 8 history entries | flow run 14 (RTL unchanged since) |
+| Utilization and aspect ratio | 46% at 1.6:1 | 45.9% at 1.593:1 | flow runs 16 and 17 |
+| Clock insertion delay | at most 3.5 ns | 3.636 ns (clk_core), 3.664 ns (clk_axi) | flow run 17, `scripts/clock_report.tcl` |
+| Clock skew | within 0.6 ns | 0.354 ns (func), 0.382 ns over both clocks (shift) | flow run 17 |
+| Global routing | no overflow | none after 30 extra iterations, timing repaired to -0.021 ns (2 endpoints); 13 antenna nets left after 6,624 diodes | flow run 15 (run 14 placement) |
+| Detailed routing | no violation | stopped after 144,345 violations in the first pass, mostly met1 shorts; global routing now keeps more of met1 for pin access | flow run 15 |
 | Static IR drop | 3% per rail | not run | |
 | Idle power | at most 15% of full load | 10.6% at ss_100C_1v60 (8.75 of 82.6 mW scaled to 248.8 Mpixel/s), 10.0% at tt, placement parasitics, SRAM power excluded | `make check-idle-power` on trial tree t17 of the run 13 placement |
-| Spare cells | about 2% of cell area, spread evenly | 2.05% in 178 clusters; spread check fails at the core edges | `make check-spares`, flow run 13 |
-| Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit c5fbc57 |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | `.ci/run`, commit c5fbc57 |
-| Reset, four-state | no control output unknown | pass | `make check-reset-x` |
-| Scan shift | every chain flushed | pass on 8 chains of 1,202 to 1,203 flops, one lockup latch | `make check-scan-shift`, flow run 13 placement |
+| Spare cells | about 2% of cell area, spread evenly | 2.27% in 188 clusters; spread check fails at the core edges (2,914 of 88,620 logic cells beyond one pitch) | `make check-spares`, flow run 16 placement |
+| Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit ac7f9ec |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | `.ci/run`, commit ac7f9ec |
+| Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
+| Scan shift | every chain flushed | pass: 8 chains of 1,203 to 1,204 flops, 1,269 shift cycles through the built tree | `make check-scan-shift`, flow run 17 tree |
 
 The block is not signed off. No `signoff` run has covered the layout
-checks, because no run has reached detailed routing, and the open items
-are listed in signoff/pending. The known misses are placed timing (the
-pixel ready registers, the rate controller's step queue and the coder's
-staging FIFO), the clock insertion delay, which a trial tree brought to
-3.70 ns against 3.5 ns, the spread of the spare cells at the core edges,
-and the size, which is more than twice the planned 37,000 cells even
-with the smallest history (specification section 7). The SDC limits
-slew on the whole design and not on clock paths, so the design's own
-check of clock-path slew is not needed.
+checks, because no run has finished detailed routing, and the open items
+are listed in signoff/pending. The known misses are the clock insertion
+delay (3.64 to 3.66 ns against 3.5 ns), detailed routing, the spread of
+the spare cells at the core edges, and the size, which is more than
+twice the planned 37,000 cells even with the smallest history
+(specification section 7). The SDC limits slew on the whole design and
+not on clock paths, so the design's own check of clock-path slew is not
+needed.
+
+## RTL freeze
+
+The RTL is frozen as it stands at commit 4066a7d (rtl/ has not changed
+since). It placed 915,497 um2 of standard cells beside 2,845,385 um2 of
+SRAMs, and 46% utilization at 1.6:1 gives the die of 3,640.40 x 2,284.80
+um (specification section 8, flow run 17). A later RTL change needs a
+reason from a report, a review finding or a failing test.
 
 ## Build and test
 
