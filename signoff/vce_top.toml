@@ -88,6 +88,31 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches on the scan chains between the clk_core and clk_axi trees, open while the launching clock is low"
 
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), as Banian-VCE interface specification section 2 gives"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_rdata[18]", "axi_rdata[19]", "axi_rdata[20]", "axi_rdata[21]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[27]", "axi_rdata[29]", "axi_rdata[31]"]
+reason = "only the ID register reaches above bit 15, and its value 0x56434531 has 0 in these bits (interface specification, table 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the slave ignores the low two address bits (interface specification section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no writable register has a bit above 15 (interface specification, table 2), so the upper two byte lanes are never written"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pix0_sol", "pix1_sol"]
+reason = "the line and frame structure comes from W and H, so start of line is never read: between frames pairs are discarded and only start of frame is looked at (Banian-VCE specification section 4.2)"
+
 # ----------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------
