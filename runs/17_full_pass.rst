@@ -44,6 +44,19 @@ in the slice gate, 0.45 ns in a feed of nine spines, 0.55 ns in the
 spine driver and its wire, and 0.65 to 0.70 ns in the region root, which
 drives 17 loads with a 0.46 to 0.52 ns input slew.
 
+A trial tree on this placement (tF1, not committed) hung every spine of
+a region more than 1 mm from its branch root on the branch driver itself,
+without a feed, to save the feed's 0.45 ns on the slowest regions. The
+extra loads slowed the gates and the free branch's buf_8 more than that:
+clk_core reached 3.875 ns with 0.877 ns of skew, and clk_axi 3.866 ns.
+
+The project's checks on the tree's database, with placement parasitics:
+scripts/scan_shift flushed all eight chains (1,203 and 1,204 flops,
+1,269 shift cycles, 336 s), and scripts/idle_power read::
+
+    PASS idle power ss_100C_1v60: 8.524 mW is 10.5% of 80.913 mW at 248.8 Mpixel/s, limit 15%
+    PASS idle power tt_025C_1v80: 10.079 mW is 9.9% of 101.811 mW at 248.8 Mpixel/s, limit 15%
+
 3 Global routing
 ================
 
@@ -74,3 +87,46 @@ ended at WNS +0.001 ns with no setup miss and hold at +0.150 ns.
 Antenna repair found 1,926 violations and, with jumpers and 7,691 diodes
 in five rounds, left 13 nets (13 pins) over the rule. Global routing
 took 32 minutes, 8.5 of them in pin access.
+
+Detailed routing on eight threads then left, after each pass::
+
+    pass 1   81,089 violations   19.8 minutes
+    pass 2   47,024
+    pass 3   43,367
+    pass 4   12,010
+
+The first pass found 34,872 met1 shorts (89,754 in run 15), 10,683 met3
+shorts, 11,527 met1 spacing and 14,113 recheck markers. The count fell
+by 42% in the second pass, by 8% in the third and by 72% in the fourth.
+The route was still running when this record was written, and no GDS
+exists. Global routing had needed 25 extra iterations to clear its
+overflow, which lay in the logic band of both slices (history,
+predictor, coder) and the power control; the logic is placed at a target
+density of 0.55 in a band across the middle of the die, with the west
+end between the macro rows left nearly empty (doc/layout.png). Should
+the route not converge, a lower placement density, or routability-driven
+placement, is the next change to try, judged by the overflow at global
+routing.
+
+4 Logic checks on the global-routed netlist
+===========================================
+
+While detailed routing ran, the sign-off command's logic group was run
+on the netlist of the global-routed database (antenna diodes and fill
+aside, the final netlist), with --only size,structure,crossings,equiv,rtl::
+
+    PASS  size         2 of 2 items passed, 25 s
+    FAIL  structure    5 of 7 items passed, 40 s
+            fail constant_output: 11 constant outputs not listed under [[allow]] ...
+            fail unread_input: 24 unread inputs not listed under [[allow]] ...
+    PASS  equiv        6 of 6 items passed, 55 s
+    PASS  crossings    4 of 4 items passed, 65 s
+    PASS  rtl          6 of 6 items passed, 568 s
+
+The constant outputs are axi_bresp[0] and axi_rresp[0] (only OKAY and
+SLVERR are answered) and nine read-data bits above 15 that only the ID
+register reaches, with 0 there; the unread inputs are the low two
+address bits, the write lanes above bit 15 and pixN_sol. Each is listed
+under [[allow]] with its reason from the specifications (commit
+7ededd6), after which structure passed (7 of 7). equiv and rtl compared
+with scan_en = 0 only, and left the scan outputs out.

@@ -26,31 +26,35 @@ the typical-only SRAM models are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit ac7f9ec |
+| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 7ededd6 |
 | Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | no miss after placement with ideal clocks (worst +0.02 ns); +0.03 ns setup and +0.15 ns hold after the tree and its repair (placement parasitics); sign-off slack not yet measured | flow runs 16 and 17 (commit e483855) |
 | Size | about 37,000 cells | 85,426 cells synthesized, 8 history entries | flow run 14 (RTL unchanged since) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 45.9% at 1.593:1 | flow runs 16 and 17 |
 | Clock insertion delay | at most 3.5 ns | 3.636 ns (clk_core), 3.664 ns (clk_axi) | flow run 17, `scripts/clock_report.tcl` |
 | Clock skew | within 0.6 ns | 0.354 ns (func), 0.382 ns over both clocks (shift) | flow run 17 |
-| Global routing | no overflow | none after 30 extra iterations, timing repaired to -0.021 ns (2 endpoints); 13 antenna nets left after 6,624 diodes | flow run 15 (run 14 placement) |
-| Detailed routing | no violation | stopped after 144,345 violations in the first pass, mostly met1 shorts; global routing now keeps more of met1 for pin access | flow run 15 |
+| Global routing | no overflow | none after 25 extra iterations; setup repaired to +0.001 ns with no miss, hold +0.150 ns (global-route parasitics); 13 antenna nets left after 7,691 diodes | flow run 17 |
+| Detailed routing | no violation | not finished: 81,089, 47,024, 43,367 and 12,010 violations after passes 1 to 4 | flow run 17 (run 15 stopped at 144,345 after its first pass) |
 | Static IR drop | 3% per rail | not run | |
-| Idle power | at most 15% of full load | 10.6% at ss_100C_1v60 (8.75 of 82.6 mW scaled to 248.8 Mpixel/s), 10.0% at tt, placement parasitics, SRAM power excluded | `make check-idle-power` on trial tree t17 of the run 13 placement |
+| Idle power | at most 15% of full load | 10.5% at ss_100C_1v60 (8.52 of 80.9 mW scaled to 248.8 Mpixel/s), 9.9% at tt, placement parasitics, SRAM power excluded | `make check-idle-power` on the run 17 tree |
 | Spare cells | about 2% of cell area, spread evenly | 2.27% in 188 clusters; spread check fails at the core edges (2,914 of 88,620 logic cells beyond one pitch) | `make check-spares`, flow run 16 placement |
-| Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit ac7f9ec |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | `.ci/run`, commit ac7f9ec |
+| Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 7ededd6 |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (survivor 26; 29 survived in the CI run of ac7f9ec, 28 of 30) | `.ci/run`, commit 7ededd6 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
 | Scan shift | every chain flushed | pass: 8 chains of 1,203 to 1,204 flops, 1,269 shift cycles through the built tree | `make check-scan-shift`, flow run 17 tree |
 
-The block is not signed off. No `signoff` run has covered the layout
-checks, because no run has finished detailed routing, and the open items
-are listed in signoff/pending. The known misses are the clock insertion
-delay (3.64 to 3.66 ns against 3.5 ns), detailed routing, the spread of
-the spare cells at the core edges, and the size, which is more than
-twice the planned 37,000 cells even with the smallest history
-(specification section 7). The SDC limits slew on the whole design and
-not on clock paths, so the design's own check of clock-path slew is not
-needed.
+The block is not signed off. Detailed routing has not finished: run 17
+left 81,089, 47,024, 43,367 and 12,010 violations after its first four
+passes, mostly met1 and met3 shorts in the first, and was still running
+when this was written, so no GDS exists and the `signoff` command has not
+run its timing, layout and deck checks. Its logic checks (size, structure, crossings, equivalence and
+RTL match) pass on the global-routed netlist, and its function checks
+pass in CI. The open items are listed in signoff/pending: detailed
+routing, the antenna nets left after global routing, the clock insertion
+delay (3.64 to 3.66 ns against 3.5 ns), the spread of the spare cells at
+the core edges, and the size, which is more than twice the planned
+37,000 cells even with the smallest history (specification section 7).
+The SDC limits slew on the whole design and not on clock paths, so the
+design's own check of clock-path slew is not needed.
 
 ## RTL freeze
 
