@@ -1660,6 +1660,7 @@ module vce_tb;
     core_edges(2);
     judge_core = 1'b1;
     judge_axi  = 1'b1;
+    u_axi.judge = 1'b1;
     core_edges(8);
     axi_step();
     core_reset_release();

@@ -37,6 +37,10 @@ module vce_tb_axi (
   realtime read_accept_time;
   bit      write_aborted;
   bit      read_aborted;
+  // Set by the bench once a reset has been applied. Before that the
+  // design's registers hold whatever they started with, and nothing that
+  // it drives is judged.
+  bit      judge;
 
   initial begin
     awvalid           = 1'b0;
@@ -57,6 +61,7 @@ module vce_tb_axi (
     read_accept_time  = 0;
     write_aborted     = 1'b0;
     read_aborted      = 1'b0;
+    judge             = 1'b0;
   end
 
   task automatic fail(input string message);
@@ -66,11 +71,11 @@ module vce_tb_axi (
 
   // Stray responses, and address and data taken apart
   always @(posedge clk) begin
-    if (rst_n && !split_write && (awvalid && awready) != (wvalid && wready))
+    if (judge && rst_n && !split_write && (awvalid && awready) != (wvalid && wready))
       fail("write address and data not accepted together");
-    if (rst_n && bvalid && !write_open)
+    if (judge && rst_n && bvalid && !write_open)
       fail("write response without a write");
-    if (rst_n && rvalid && !read_open)
+    if (judge && rst_n && rvalid && !read_open)
       fail("read response without a read");
   end
 
