@@ -94,12 +94,20 @@ Detailed routing on eight threads then left, after each pass::
     pass 2   47,024
     pass 3   43,367
     pass 4   12,010
+    pass 5    3,586
+    pass 6    1,492
+    pass 7      860
+    pass 8      541
+    pass 9      377
 
 The first pass found 34,872 met1 shorts (89,754 in run 15), 10,683 met3
 shorts, 11,527 met1 spacing and 14,113 recheck markers. The count fell
-by 42% in the second pass, by 8% in the third and by 72% in the fourth.
-The route was still running when this record was written, and no GDS
-exists. Global routing had needed 25 extra iterations to clear its
+by 42% in the second pass, by 8% in the third and by 72% in the fourth,
+and then by 30 to 70% in each pass. Of the 1,492 markers after
+the sixth pass, 1,312 lie on met1 (900 shorts, 583 spacing in all), and
+the nets that they name belong mostly to the coder (978 references to
+u_ec nets) and the history (771 to u_ich nets) of the two slices. The route was still running when this
+record was written, and no GDS exists. Global routing had needed 25 extra iterations to clear its
 overflow, which lay in the logic band of both slices (history,
 predictor, coder) and the power control; the logic is placed at a target
 density of 0.55 in a band across the middle of the die, with the west
@@ -130,3 +138,20 @@ address bits, the write lanes above bit 15 and pixN_sol. Each is listed
 under [[allow]] with its reason from the specifications (commit
 7ededd6), after which structure passed (7 of 7). equiv and rtl compared
 with scan_en = 0 only, and left the scan outputs out.
+
+gatesim (the bench on the synthesized netlist and on this netlist, from
+three random starts and from all ones) first failed all 24 items from
+all ones, at the first clock edge: the AXI agent judged axi_bvalid and
+axi_rvalid before the bench had applied a reset, against the test plan,
+which judges outputs only from the second edge of the first reset. The
+agent now waits for it (commit 4ca4842). Run again, all 12 runs passed
+on the synthesized netlist from all four starts, and all 12 failed on
+this netlist from every start with::
+
+    BENCH FAIL scan_out not 0 in operation (cycle 2, 30.303 ns)
+
+The interface specification gives scan_out as 0 in operation, which the
+RTL does by tying the ports low; after stitching, each scan_out is the
+last flip-flop of its chain and toggles with it. The scan stitch has to
+gate each scan_out with scan_en to meet the specification. The miss is
+listed in signoff/pending, and the bench check stays.

@@ -46,8 +46,8 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                   detailed route                                         after     3.696 ns, skew 0.312; 6,624
                                   (stopped)                                              pass 1    diodes, 13 antenna nets left
 16   16_port_registers_held       detailed place    +0.02    0          +0.29   not run  n/a       85,426 cells, 45.9%; CI          95846bf
-17   17_full_pass                 global route,     +0.001   0          +0.15   0        12,010    run 16 placement; insertion      ac7f9ec
+17   17_full_pass                 global route,     +0.001   0          +0.15   0        377       run 16 placement; insertion      ac7f9ec
                                   detailed route                                         after     3.664 ns, skew 0.354; 7,691
-                                  (running)                                              pass 4    diodes, 13 antenna nets left
+                                  (running)                                              pass 9    diodes, 13 antenna nets left
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 

@@ -33,7 +33,7 @@ the typical-only SRAM models are estimates.
 | Clock insertion delay | at most 3.5 ns | 3.636 ns (clk_core), 3.664 ns (clk_axi) | flow run 17, `scripts/clock_report.tcl` |
 | Clock skew | within 0.6 ns | 0.354 ns (func), 0.382 ns over both clocks (shift) | flow run 17 |
 | Global routing | no overflow | none after 25 extra iterations; setup repaired to +0.001 ns with no miss, hold +0.150 ns (global-route parasitics); 13 antenna nets left after 7,691 diodes | flow run 17 |
-| Detailed routing | no violation | not finished: 81,089, 47,024, 43,367 and 12,010 violations after passes 1 to 4 | flow run 17 (run 15 stopped at 144,345 after its first pass) |
+| Detailed routing | no violation | not finished: 81,089 violations after the first pass, 1,492 after the sixth and 377 after the ninth | flow run 17 (run 15 stopped at 144,345 after its first pass) |
 | Static IR drop | 3% per rail | not run | |
 | Idle power | at most 15% of full load | 10.5% at ss_100C_1v60 (8.52 of 80.9 mW scaled to 248.8 Mpixel/s), 9.9% at tt, placement parasitics, SRAM power excluded | `make check-idle-power` on the run 17 tree |
 | Spare cells | about 2% of cell area, spread evenly | 2.27% in 188 clusters; spread check fails at the core edges (2,914 of 88,620 logic cells beyond one pitch) | `make check-spares`, flow run 16 placement |
@@ -43,13 +43,17 @@ the typical-only SRAM models are estimates.
 | Scan shift | every chain flushed | pass: 8 chains of 1,203 to 1,204 flops, 1,269 shift cycles through the built tree | `make check-scan-shift`, flow run 17 tree |
 
 The block is not signed off. Detailed routing has not finished: run 17
-left 81,089, 47,024, 43,367 and 12,010 violations after its first four
-passes, mostly met1 and met3 shorts in the first, and was still running
-when this was written, so no GDS exists and the `signoff` command has not
-run its timing, layout and deck checks. Its logic checks (size, structure, crossings, equivalence and
-RTL match) pass on the global-routed netlist, and its function checks
-pass in CI. The open items are listed in signoff/pending: detailed
-routing, the antenna nets left after global routing, the clock insertion
+left 377 violations after its ninth pass (81,089 after the first),
+mostly on met1 in the coder and history of each slice, and was still
+running when this was written, so no GDS exists and the `signoff`
+command has not run its timing, layout, deck, power and IR checks. Its
+logic checks (size, structure, crossings, equivalence and RTL match)
+pass on the global-routed netlist, and its function checks pass in CI.
+Its gate simulation passes on the synthesized netlist but fails on the
+global-routed one, where each scan_out follows the last flop of its
+chain instead of staying 0 in operation as the interface specification
+gives. The open items are listed in signoff/pending: detailed
+routing, scan_out in operation, the antenna nets left after global routing, the clock insertion
 delay (3.64 to 3.66 ns against 3.5 ns), the spread of the spare cells at
 the core edges, and the size, which is more than twice the planned
 37,000 cells even with the smallest history (specification section 7).
