@@ -16,7 +16,7 @@ that held is listed below with its failing case, its severity, the fix
 now in the specification and the bench run or flow run that covers it.
 Bench runs are named as in the testbench's test plan (tb/README.rst), and
 flow runs as in runs/README.rst. Every bench run named below passes on
-commit 7ededd6 (.ci/run). Of the flow items, DR-8 (placed timing) is met
+commit 4ca4842 (.ci/run). Of the flow items, DR-8 (placed timing) is met
 at placement in run 16 (no miss with ideal clocks, worst +0.02 ns) and
 after the tree and its repair in run 17 (+0.03 ns setup, +0.15 ns hold,
 placement parasitics), but sign-off slack has not been measured, since

@@ -26,7 +26,7 @@ the typical-only SRAM models are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 7ededd6 |
+| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
 | Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | no miss after placement with ideal clocks (worst +0.02 ns); +0.03 ns setup and +0.15 ns hold after the tree and its repair (placement parasitics); sign-off slack not yet measured | flow runs 16 and 17 (commit e483855) |
 | Size | about 37,000 cells | 85,426 cells synthesized, 8 history entries | flow run 14 (RTL unchanged since) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 45.9% at 1.593:1 | flow runs 16 and 17 |
@@ -37,8 +37,8 @@ the typical-only SRAM models are estimates.
 | Static IR drop | 3% per rail | not run | |
 | Idle power | at most 15% of full load | 10.5% at ss_100C_1v60 (8.52 of 80.9 mW scaled to 248.8 Mpixel/s), 9.9% at tt, placement parasitics, SRAM power excluded | `make check-idle-power` on the run 17 tree |
 | Spare cells | about 2% of cell area, spread evenly | 2.27% in 188 clusters; spread check fails at the core edges (2,914 of 88,620 logic cells beyond one pitch) | `make check-spares`, flow run 16 placement |
-| Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 7ededd6 |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 (survivor 26; 29 survived in the CI run of ac7f9ec, 28 of 30) | `.ci/run`, commit 7ededd6 |
+| Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 4ca4842 |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 29; a proof settled 29 in the CI run of 7ededd6) | `.ci/run`, commit 4ca4842 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
 | Scan shift | every chain flushed | pass: 8 chains of 1,203 to 1,204 flops, 1,269 shift cycles through the built tree | `make check-scan-shift`, flow run 17 tree |
 
