@@ -108,6 +108,15 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/scripts/fastroute.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 
+# With cells abutting (no padding), detailed routing of run 17 still had
+# 1,492 violations after its sixth pass, 1,312 of them on met1, nearly all
+# between nets of the index colour history and the entropy coder, the
+# slices' densest logic, where every pin must be reached on met1 between
+# neighbours. A site on each side of every cell leaves room for that
+# access and spreads the dense units (flow run 18).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # Routability-driven passes took most of the placement time, so congestion
 # is judged by a global route of the placed design instead.
 export GPL_ROUTABILITY_DRIVEN = 0

@@ -386,6 +386,11 @@ proc trace_chain {block k} {
                 if {$pin eq "D" && [regexp {__dlxtn_} [[$inst getMaster] getName]]} {
                     lappend nets [[$inst findITerm Q] getNet]
                 }
+                # The chain's last Q reaches scan_out through its gate with
+                # scan_en (flow/scripts/scan_out_gate.tcl).
+                if {$pin eq "A" && [$inst getName] eq "scan_out_gate_$k"} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
             }
         }
         if {$next eq ""} { return [list $chain 0] }

@@ -6,6 +6,8 @@
 set block [ord::get_db_block]
 set chain_count 8
 
+source [file join [file dirname [info script]] scan_out_gate.tcl]
+
 # ----------------------------------------------------------------------
 # Port nets
 # ----------------------------------------------------------------------
@@ -324,18 +326,20 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
 
     # scan_out is tied low in the RTL. The port, or its port buffer, takes
-    # the chain's last Q, and the tie logic behind it is removed.
+    # the AND of the chain's last Q and scan_en (scan_out_gate.tcl), and
+    # the tie logic behind it is removed.
+    set gated [gate_scan_out $block $k $previous $enable_net]
     set port [$block findBTerm "scan_out\[$k\]"]
     set driver [net_driver [$port getNet]]
     if {$driver ne "" && [regexp {^output\d+$} [[$driver getInst] getName]]} {
         set input [[$driver getInst] findITerm A]
         set old_net [$input getNet]
-        $input connect $previous
+        $input connect $gated
     } else {
         set old_net [$port getNet]
-        $port connect $previous
+        $port connect $gated
     }
-    if {$old_net ne $previous} { remove_dead_logic $old_net }
+    remove_dead_logic $old_net
     utl::report "Scan chain $k: [llength [lindex $chains $k]] flops, $changes domain changes"
 }
 

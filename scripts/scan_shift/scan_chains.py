@@ -315,6 +315,12 @@ class Graph:
                     output = self.pin_net(instance, "Y" if is_inverter(cell) else "X")
                     if output is not None:
                         stack.append((output, inverted ^ is_inverter(cell)))
+                elif instance.startswith("scan_out_gate_") and pin == "A":
+                    # The chain's last Q reaches scan_out through its AND
+                    # gate with scan_en (flow/scripts/scan_out_gate.tcl).
+                    output = self.pin_net(instance, "X")
+                    if output is not None:
+                        stack.append((output, inverted))
         return found
 
 

@@ -391,6 +391,11 @@ proc chain_members {block k} {
                 if {[regexp {__(buf|clkbuf|dlygate4sd[0-9]|clkdlybuf4s[0-9]+)_} [[$inst getMaster] getName]]} {
                     lappend nets [[$inst findITerm X] getNet]
                 }
+                # The chain's last Q reaches scan_out through its gate with
+                # scan_en (flow/scripts/scan_out_gate.tcl).
+                if {[[$iterm getMTerm] getName] eq "A" && [$inst getName] eq "scan_out_gate_$k"} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
             }
         }
         if {$next eq "" || [dict exists $members $next]} { return [list $members 0] }
