@@ -91,6 +91,10 @@ utl::report "ECO: scan_out gates to add on chains $missing"
 source $script_dir/fastroute.tcl
 source $script_dir/pre_global_route.tcl
 
+# Antenna repair after the ECO's route runs only for violations that the
+# ECO added: what the flow's own rounds left stays for them to report.
+set antennas_before [check_antennas]
+
 remove_fillers
 global_route -start_incremental
 
@@ -149,7 +153,7 @@ global_route -end_incremental
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$drt_args
 set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+while {[check_antennas] > $antennas_before && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
     detailed_route {*}$drt_args
     incr rounds
