@@ -147,12 +147,13 @@ check-floorplan: $(STAMPS)/place.done
 check-early: $(STAMPS)/place.done
 	signoff run signoff/vce_top.toml --early $(RESULTS)/3_place.odb
 
-CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_ODB  ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
 
 clock-report: $(STAMPS)/cts.done
 	status=0; \
 	for mode in func shift; do \
-		CHECK_ODB=$(CLOCK_ODB) CHECK_MODE=$$mode \
+		CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_MODE=$$mode \
 			openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
@@ -196,7 +197,7 @@ signoff: $(STAMPS)/finish.done
 	status=0; \
 	signoff run signoff/vce_top.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan check-reset-x || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_DESIGN=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-spares SPARE_CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-idle-power IDLE_POWER_ODB=$(RESULTS)/6_final.odb IDLE_POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \

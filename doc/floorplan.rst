@@ -198,7 +198,12 @@ clk_core and clk_axi trees, a lockup latch (dlxtn_1) clocked by the
 launching flip-flop's clock is placed beside it. The gated branches of
 clk_core need no latch, because scan_en holds every root gate open in
 shift mode and the branches are balanced under one root. No chain ends on
-the first stage of a reset synchronizer. scripts/scan_shift flushes every
+the first stage of a reset synchronizer. Each chain's last flip-flop
+reaches its scan_out through an AND gate with scan_en (scan_out_gate_K,
+placed beside the port), so that scan_out is 0 in operation as the
+interface specification gives it; a database routed before the stitch
+made the gate gets it from the scripted ECO stage after routing
+(flow/scripts/eco_route.tcl). scripts/scan_shift flushes every
 chain of a placed or routed database in a gate-level simulation.
 
 5 Power grid

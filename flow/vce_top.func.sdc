@@ -82,6 +82,8 @@ set_output_delay {*}$outside -min 0.0  $axi_outputs
 # Scan chain ports
 # The chains are read only during shift. In this mode scan_in and scan_out
 # take the pixel budget against clk_core so that no port is left untimed.
+# scan_out is gated with scan_en, so with scan_en held at 0 it is constant;
+# the flow leaves scan_en free, and the budget then times the gate's path.
 set outside [at_mean_arrival clk_core]
 set_input_delay  {*}$outside -max 4.8 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0.0 [get_ports scan_in*]

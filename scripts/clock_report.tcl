@@ -21,7 +21,22 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set ::clock_tree_built 1
 read_sdc flow/vce_top.$mode.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed database is read with its extracted parasitics (CHECK_SPEF,
+# one file for both corners, as the flow writes it); a placed one with
+# placement estimates.
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    if {![file readable $::env(CHECK_SPEF)]} {
+        utl::error FLW 970 "Parasitics $::env(CHECK_SPEF) not found"
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(CHECK_SPEF)
+    }
+    puts "Parasitics: extracted, $::env(CHECK_SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "Parasitics: placement estimates"
+}
 
 # ----------------------------------------------------------------------
 # Sinks
