@@ -173,14 +173,24 @@ u_pwr_ctrl/ready[1] took 2 ns of repeaters back to the pin (-1.35 ns).
 Held during placement (run 17), no path of the block missed
 at placement.
 
-Spare cells are added after global placement as clusters on a regular
-grid over the logic, which is every 100 um bin that placed cells fill to a
-fifth or more, outside the macros and keep-outs. Spare flops are clock
-sinks, so spares on bare core far from the logic would stretch the clock
-tree. A cluster holds two inv_2, nand2_2, nor2_2, a21oi_2, a22o_2,
-xor2_2, mux2_2 and one sdfrtp_1 with a conb_1 tie, about 101 um2, and the
-grid pitch is chosen so that the clusters come to 2.15% of the cell area
-at global placement, which repair and the clock tree dilute to about 2%. Combinational spares have their
+Spare cells are added after global placement as clusters spread over
+the logic, which is every 20 um tile that holds a placed cell, outside
+the macros and keep-outs. Each cluster goes on the tile farthest from
+every cluster so far, starting at the core's centre, until the count
+gives 2.15% of the cell area at global placement (which repair and the
+clock tree dilute to about 2%), and then on while a tile lies more than
+0.85 of the pitch from every cluster, up to 15% more. Where a channel
+between macros is too narrow for a row of the cluster, the cluster
+stands as a column, one cell a row. Spare flops are clock sinks, so no
+cluster goes on bare core away from the logic. Up to flow run 18 the
+clusters stood on a regular grid over the 100 um bins that placed cells
+filled to a fifth or more, which left the sparse logic along the core
+edges up to 866 um from a cluster; on run 18's global placement the
+spread over tiles left 83 of 88,221 logic cells beyond one pitch, at
+most 111 um for a pitch of 107 um (a trial of flow/scripts/spares.tcl
+on that database, legalized, with scripts/spare_check; the clock tree
+has not been built on it). A cluster holds two inv_2, nand2_2, nor2_2, a21oi_2, a22o_2,
+xor2_2, mux2_2 and one sdfrtp_1 with a conb_1 tie, about 101 um2. Combinational spares have their
 inputs tied low and are dont_touch. Spare flip-flops are left free, take
 the clock and reset of the nearest flip-flop, and are stitched into the
 scan chains. Two more spare flip-flops are placed beside the clk_core

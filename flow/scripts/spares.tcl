@@ -60,63 +60,138 @@ proc inside_any {x y boxes} {
     return 0
 }
 
-# Logic bins of 100 um hold at least a fifth of their area in placed
-# cells. Spares on bare core far from the logic would only stretch the
-# clock tree, since every spare flop is a clock sink.
+# ----------------------------------------------------------------------
+# Sites
+# ----------------------------------------------------------------------
+
+# About 2% of the final cell area. Repair and the clock tree add about 7%
+# to the cells after this point (1.86% left of 2.0% in flow run 5), so
+# 2.15% is placed here.
+set cluster_count [expr {int(ceil(0.0215 * $cell_area / $cluster_area))}]
 set core [$block getCoreArea]
-set bin [ord::microns_to_dbu 100]
-set bin_area [expr {100.0 * 100.0}]
-set bin_fill [dict create]
+
+# The sites spread over every 20 um tile that holds a placed cell. A
+# regular grid over the bins of 100 um that were at least a fifth full
+# left the sparse logic along the core edges, the port buffers and
+# registers above all, up to 866 um from a cluster in flow run 16
+# (scripts/spare_check); a grid over every bin would put clusters on
+# bare core. Each site goes instead on the tile farthest from every site
+# so far, starting nearest the core's centre, which spreads the clusters
+# in proportion to the logic's extent and leaves no tile far from one.
+set tile [ord::microns_to_dbu 20]
+set logic_tiles [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
     lassign [$inst getLocation] x y
-    set key [list [expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]]
-    if {![dict exists $bin_fill $key]} { dict set bin_fill $key 0.0 }
-    dict set bin_fill $key [expr {[dict get $bin_fill $key] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    dict set logic_tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] 1
 }
-proc in_logic {x y} {
-    upvar 1 bin_fill bin_fill bin bin bin_area bin_area core core
-    set key [list [expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]]
-    return [expr {[dict exists $bin_fill $key] && [dict get $bin_fill $key] >= 0.2 * $bin_area}]
-}
+set pitch [expr {sqrt([dict size $logic_tiles] * 400.0 / $cluster_count)}]
+utl::report [format "Spares: cell area %.0f um2, %d clusters of %.1f um2 over %d logic tiles, pitch %.1f um" \
+    $cell_area $cluster_count $cluster_area [dict size $logic_tiles] $pitch]
 
-set free_area 0.0
-set step [ord::microns_to_dbu 20]
-for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
-    for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
-        if {![inside_any $x $y $obstacles] && [in_logic $x $y]} { set free_area [expr {$free_area + 400.0}] }
-    }
-}
-
-# ----------------------------------------------------------------------
-# Grid
-# ----------------------------------------------------------------------
-
-# About 2% of the final cell area, spread evenly over the logic. Repair
-# and the clock tree add about 7% to the cells after this point (1.86%
-# left of 2.0% in flow run 5), so 2.15% is placed here.
-set cluster_count [expr {int(ceil(0.0215 * $cell_area / $cluster_area))}]
-set pitch [expr {sqrt($free_area / $cluster_count)}]
-utl::report [format "Spares: cell area %.0f um2, %d clusters of %.1f um2, pitch %.1f um" \
-    $cell_area $cluster_count $cluster_area $pitch]
-
-# Sites that fall on a macro or keep-out are dropped, so the pitch shrinks
-# until the grid holds enough clusters.
+# A cluster starts at its site and runs east for its width, clear of
+# macros, hard blockages and the core edge.
 set margin [ord::microns_to_dbu [expr {$cluster_width + 10}]]
-while {1} {
-    set sites {}
-    set pitch_dbu [ord::microns_to_dbu $pitch]
-    for {set y [expr {[$core yMin] + $pitch_dbu / 2}]} {$y < [$core yMax]} {incr y $pitch_dbu} {
-        for {set x [expr {[$core xMin] + $pitch_dbu / 2}]} {$x < [$core xMax] - $margin} {incr x $pitch_dbu} {
-            if {![in_logic $x $y] || [inside_any $x $y $obstacles] || [inside_any [expr {$x + $margin}] $y $obstacles]} continue
-            lappend sites [list $x $y]
+proc free_site {x y} {
+    upvar 1 obstacles obstacles margin margin core core
+    return [expr {$x >= [$core xMin] && $x < [$core xMax] - $margin && $y >= [$core yMin] && $y < [$core yMax]
+        && ![inside_any $x $y $obstacles] && ![inside_any [expr {$x + $margin}] $y $obstacles]}]
+}
+
+# In a channel between macros, too narrow for a row of the cluster, the
+# cluster stands as a column, one cell a row.
+set column_width 0
+dict for {kind name} $spare_kinds {
+    set column_width [expr {max($column_width, [[$db findMaster $name] getWidth])}]
+}
+set column_margin [expr {$column_width + [ord::microns_to_dbu 4]}]
+set column_height [expr {([dict size $spare_kinds] + 1) * [$tie_master getHeight]}]
+proc free_column {x y} {
+    upvar 1 obstacles obstacles column_margin column_margin column_height column_height core core
+    set x2 [expr {$x + $column_margin}]
+    set y2 [expr {$y + $column_height}]
+    return [expr {$x >= [$core xMin] && $x2 < [$core xMax] && $y >= [$core yMin] && $y2 < [$core yMax]
+        && ![inside_any $x $y $obstacles] && ![inside_any $x2 $y $obstacles]
+        && ![inside_any $x $y2 $obstacles] && ![inside_any $x2 $y2 $obstacles]}]
+}
+
+# The tile's centre, held inside the core, or the nearest free point
+# within 100 um of it, for a row and else for a column
+proc site_near {tx ty} {
+    upvar 1 obstacles obstacles margin margin core core column_margin column_margin column_height column_height
+    set cx [expr {max([$core xMin], min(int($tx), [$core xMax] - $margin - 1))}]
+    set cy [expr {max([$core yMin], min(int($ty), [$core yMax] - 1))}]
+    foreach shape {row column} {
+        foreach r {0 10 20 40 60 80 100} {
+            set d [ord::microns_to_dbu $r]
+            foreach {dx dy} [list 0 0 $d 0 -$d 0 0 $d 0 -$d $d $d -$d $d $d -$d -$d -$d] {
+                set x [expr {$cx + $dx}]
+                set y [expr {$cy + $dy}]
+                if {$shape eq "row" && [free_site $x $y]} { return [list $x $y row] }
+                if {$shape eq "column" && [free_column $x $y]} { return [list $x $y column] }
+            }
         }
     }
-    if {[llength $sites] >= $cluster_count} break
-    set pitch [expr {$pitch * 0.97}]
+    return ""
 }
-utl::report [format "Spares: grid pitch %.1f um, %d sites" $pitch [llength $sites]]
+
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set nearest [dict create]
+foreach key [dict keys $logic_tiles] {
+    lassign $key i j
+    set tx [expr {($i + 0.5) * $tile}]
+    set ty [expr {($j + 0.5) * $tile}]
+    # Before the first site, distance from the centre ranks the tiles
+    # the other way round, so the first pick is the most central tile.
+    dict set nearest $key [list $tx $ty [expr {1e15 - hypot($tx - $centre_x, $ty - $centre_y)}]]
+}
+# Past the planned count, sites are added while a tile lies more than
+# 0.85 of the pitch from every site, up to 15% more clusters.
+set tile_area [expr {[dict size $logic_tiles] * [ord::microns_to_dbu 20] * double([ord::microns_to_dbu 20])}]
+set sites {}
+set given_up 0
+while {1} {
+    set far_key ""
+    set far -1.0
+    dict for {key entry} $nearest {
+        if {[lindex $entry 2] > $far} {
+            set far [lindex $entry 2]
+            set far_key $key
+        }
+    }
+    if {$far <= 0.0} break
+    set count [llength $sites]
+    if {$count >= $cluster_count && ($far <= 0.85 * sqrt($tile_area / $count) || $count >= 1.15 * $cluster_count)} break
+    lassign [dict get $nearest $far_key] tx ty
+    set site [site_near $tx $ty]
+    if {$site eq ""} {
+        dict set nearest $far_key [list $tx $ty 0.0]
+        incr given_up
+        continue
+    }
+    lassign $site x y
+    lappend sites $site
+    # Distances count from the cluster's centre.
+    if {[lindex $site 2] eq "column"} {
+        set x [expr {$x + $column_width / 2}]
+        set y [expr {$y + $column_height / 2}]
+    } else {
+        set x [expr {$x + [ord::microns_to_dbu $cluster_width] / 2}]
+        set y [expr {$y + [$tie_master getHeight] / 2}]
+    }
+    dict for {key entry} $nearest {
+        lassign $entry ex ey ed
+        set d [expr {hypot($ex - $x, $ey - $y)}]
+        if {$d < $ed} { dict set nearest $key [list $ex $ey $d] }
+    }
+}
+set reach 0.0
+dict for {key entry} $nearest { set reach [expr {max($reach, [lindex $entry 2])}] }
+set columns [llength [lsearch -all -index 2 $sites column]]
+utl::report [format "Spares: %d sites (%d columns), every logic tile within %.1f um of one, %d tiles without a free site within 100 um" \
+    [llength $sites] $columns [ord::dbu_to_microns [expr {int($reach)}]] $given_up]
 
 # Two spare flops go beside the status capture and register read mux on
 # the ungated clk_core leaf, where revision B adds its sticky status bit.
@@ -174,7 +249,7 @@ proc connect {inst pin net} {
 set index 0
 set untouchable {}
 foreach site [concat $status_sites $sites] {
-    lassign $site x y
+    lassign $site x y shape
     set prefix [format "spare_%03d" $index]
     incr index
 
@@ -185,15 +260,20 @@ foreach site [concat $status_sites $sites] {
     connect $tie LO $low
     lappend untouchable $tie
 
-    set offset [$tie_master getWidth]
+    set offset [expr {$shape eq "column" ? [$tie_master getHeight] : [$tie_master getWidth]}]
     # The status spares hold the flop only.
     set kinds [expr {$index <= [llength $status_sites] ? {flop} : [dict keys $spare_kinds]}]
     foreach kind $kinds {
         set master [$db findMaster [dict get $spare_kinds $kind]]
         set inst [odb::dbInst_create $block $master ${prefix}_$kind]
-        $inst setLocation [expr {$x + $offset}] $y
+        if {$shape eq "column"} {
+            $inst setLocation $x [expr {$y + $offset}]
+            set offset [expr {$offset + [$master getHeight]}]
+        } else {
+            $inst setLocation [expr {$x + $offset}] $y
+            set offset [expr {$offset + [$master getWidth]}]
+        }
         $inst setPlacementStatus PLACED
-        set offset [expr {$offset + [$master getWidth]}]
 
         if {$kind eq "flop"} {
             # Spare flops stay free for the tree builder, on the clock and
