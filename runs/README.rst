@@ -49,9 +49,9 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
 17   17_full_pass                 global route,     +0.001   0          +0.15   0        377       run 16 placement; insertion      ac7f9ec
                                   detailed route                                         after     3.664 ns, skew 0.354; 7,691
                                   (running)                                              pass 9    diodes, 13 antenna nets left
-18   18_padded_placement          global route,     -0.026   -0.03      +0.15   0        running   cells padded by a site, HPWL     2b63f0a
-                                  detailed route                                                   +11.5%; insertion 3.684 ns,
-                                  (running)                                                        skew 0.342; 9,568 diodes,
+18   18_padded_placement          global route,     -0.026   -0.03      +0.15   0        28,385    cells padded by a site, HPWL     2b63f0a
+                                  detailed route                                         after     +11.5%; insertion 3.684 ns,
+                                  (stopped)                                              pass 3    skew 0.342; 9,568 diodes,
                                                                                                    24 antenna nets left
 19   19_clock_trials              trial trees       +0.02    0          +0.15   not run  n/a       best insertion 3.672 ns          4a43f04+
                                   (run 18 place)                                                   (far regions split), skew 0.355
