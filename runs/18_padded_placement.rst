@@ -81,5 +81,5 @@ Pass   Run 17       Run 18
 ====== ============ ============
 
 With a site of padding, each pass left a third fewer violations than in
-run 17. Run 18 has not been routed to the end, so run 17 stays the
-database that was finished and signed off in this session.
+run 17. Run 18 has not been routed to the end, so the database taken
+further in this session is run 17's.
