@@ -396,6 +396,10 @@ proc chain_members {block k} {
                 if {[[$iterm getMTerm] getName] eq "A" && [$inst getName] eq "scan_out_gate_$k"} {
                     lappend nets [[$inst findITerm X] getNet]
                 }
+                # Lockup latches between clock trees pass the chain on.
+                if {[[$iterm getMTerm] getName] eq "D" && [regexp {__dlxtn_} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm Q] getNet]
+                }
             }
         }
         if {$next eq "" || [dict exists $members $next]} { return [list $members 0] }
