@@ -16,6 +16,9 @@
 # repair, fill and supply connection.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# The flow's padding is read before the route stage's variables are
+# trimmed to its own; a flow without it pads nothing.
+set eco_padding [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
 erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
@@ -132,9 +135,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $eco_padding -right $eco_padding
 source $script_dir/placement_padding.tcl
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
