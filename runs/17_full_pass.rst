@@ -99,6 +99,12 @@ Detailed routing on eight threads then left, after each pass::
     pass 7      860
     pass 8      541
     pass 9      377
+    pass 10     296
+    pass 11      59
+    pass 12      31
+    pass 13      12
+    pass 14      12
+    pass 15       0
 
 The first pass found 34,872 met1 shorts (89,754 in run 15), 10,683 met3
 shorts, 11,527 met1 spacing and 14,113 recheck markers. The count fell
@@ -106,15 +112,28 @@ by 42% in the second pass, by 8% in the third and by 72% in the fourth,
 and then by 30 to 70% in each pass. Of the 1,492 markers after
 the sixth pass, 1,312 lie on met1 (900 shorts, 583 spacing in all), and
 the nets that they name belong mostly to the coder (978 references to
-u_ec nets) and the history (771 to u_ich nets) of the two slices. The route was still running when this
-record was written, and no GDS exists. Global routing had needed 25 extra iterations to clear its
+u_ec nets) and the history (771 to u_ich nets) of the two slices. The
+route was stopped at the end of the session after pass 9 and run again
+from the saved global route in the next one, on the same eight threads,
+and it repeated the same counts. The fifteenth pass left no violation,
+2 h 50 min after the start, with 5.95 m of wire (met1 1.95 m, met2
+1.59 m, met3 1.81 m, met4 0.59 m) and 835,700 vias.
+
+The flow's antenna check then found 128 violations. Three rounds of
+repair and rerouting followed (MAX_REPAIR_ANTENNAS_ITER_DRT = 3): 333
+diodes, rerouted from 10,993 violations to none in 13 passes, then 14
+nets and 56 diodes (1,017 to none in 7 passes), then 3 nets and 25
+diodes (63 to none). The last check found no antenna violation on any
+net or pin. The whole detailed routing step took 4 h 3 min (14,581 s)
+at 8.0 GB, and fill 20 s.
+
+Global routing had needed 25 extra iterations to clear its
 overflow, which lay in the logic band of both slices (history,
 predictor, coder) and the power control; the logic is placed at a target
 density of 0.55 in a band across the middle of the die, with the west
-end between the macro rows left nearly empty (doc/layout.png). Should
-the route not converge, a lower placement density, or routability-driven
-placement, is the next change to try, judged by the overflow at global
-routing.
+end between the macro rows left nearly empty. Run 18 pads every cell by
+a site instead, which cut global routing to 17 extra iterations and the
+first detailed passes by a third.
 
 4 Logic checks on the global-routed netlist
 ===========================================
