@@ -19,13 +19,14 @@ flow runs as in runs/README.rst. Every bench run named below passes on
 commit 4ca4842 (.ci/run). Of the flow items, DR-8 (placed timing) is met
 at placement in run 16 (no miss with ideal clocks, worst +0.02 ns) and
 after the tree and its repair in run 17 (+0.03 ns setup, +0.15 ns hold,
-placement parasitics), but sign-off slack has not been measured, since
-no run has finished detailed routing. DR-9's clock insertion is still
-missed (3.64 ns for clk_core and 3.66 ns for clk_axi in run 17, against
-3.5 ns) and stands in signoff/pending; its skew is met (0.35 ns, and
-0.38 ns over both clocks in shift mode). DR-12 is met at placement in
-runs 16 and 17 (45.9%). DR-13 is met, since the trees of runs 15 and 17
-were built with every spare flop free. The port registers of DR-11 lie
+placement parasitics), but the sign-off command read -1.991 ns of setup
+slack at 588 endpoints on run 17's routed database with extracted
+parasitics (hold met), so it is not met at sign-off. DR-9 is missed:
+with extracted parasitics clk_core reaches 3.867 ns with 0.980 ns of
+skew (3.636 and 0.354 ns with placement parasitics), and three trials of
+the tree missed 3.5 ns (run 19); both stand in signoff/pending. DR-12 is
+met at placement in runs 16 and 17 (45.9%). DR-13 is met, since the
+trees of runs 15 and 17 were built with every spare flop free. The port registers of DR-11 lie
 within 149 um of their pins, and the pixel ready paths, which missed by
 1.35 ns in run 14, now meet at placement.
 

@@ -174,3 +174,100 @@ RTL does by tying the ports low; after stitching, each scan_out is the
 last flip-flop of its chain and toggles with it. The scan stitch has to
 gate each scan_out with scan_en to meet the specification. The miss is
 listed in signoff/pending, and the bench check stays.
+
+5 ECO stage, finish and GDS
+===========================
+
+The scan stitch now gates each scan_out with scan_en (commit 2b63f0a),
+but run 17 was placed before that, so the scripted ECO stage
+(flow/scripts/eco_route.tcl) was run on its routed and filled database
+in a copy of the build. It added the eight AND gates beside the ports
+(each B input on the scan_en leaf net nearest the port) and legalized
+them (at most 5.7 um of movement, every other cell locked). The first
+round stopped at the placement padding, which run 17's settings never
+set (fixed in commit 78262f2). In the second, detailed routing stopped
+after 12 minutes with::
+
+    [ERROR DRT-1231] Pin u_slice0/u_front.u_quant/q_res\[49\]$_DFFE_PN0P_/RESET_B does not have access point
+
+on a reset pin 1.9 mm from the new gates, on a net that the ECO did not
+touch. The round was not repeated in this session, so the finished
+database of run 17 has no scan_out gates, and the gate simulation miss
+stays (signoff/pending). The stage is not yet proved on a routed
+database; a flow run from the stitch has the gates already, and the
+stage then writes the database back unchanged.
+
+The flow's finishing steps then ran on run 17's routed database as it
+was: fill, the final report with OpenRCX extraction (8 min) and the GDS
+(30 s, every LEF cell matched by a GDS cell). The final database has
+693,567 instances, 526,478 of them fill and 64,979 taps, 8,105 antenna
+diodes, 10,658 repair buffers, 1,857 clock buffers and 930 clock
+inverters, and 9,629 sequential cells.
+
+6 Sign-off
+==========
+
+`signoff run signoff/vce_top.toml -j 8 --record` ran on the final
+database and GDS of this run, from a clone of commit c31190a, in both
+modes. Its verdict lines::
+
+    PASS  lock, design, size, structure, bench, crossings, equiv,
+          coverage, antenna, grid, mutants, macros, placement,
+          parasitics, corners, exceptions, constrained, rtl
+    OPEN  gatesim      12 of 24 items passed
+    FAIL  electrical   8 of 19 items passed
+    FAIL  slack        44 of 45 items passed
+    ERROR power        0 of 1 items passed
+    ERROR ir           0 of 1 items passed
+    FAIL  clocks       11 of 13 items passed
+    FAIL  sdc          17 of 21 items passed
+
+Worst slack by mode and corner (from its timing reports)::
+
+    mode   corner         setup      hold
+    func   ss_100C_1v60   -1.991     +0.534
+    func   tt_025C_1v80   +2.545     +0.187
+    func   ff_n40C_1v95   +3.494     +0.092
+    shift  ss_100C_1v60  +11.375     +0.528
+    shift  tt_025C_1v80  +15.413     +0.187
+    shift  ff_n40C_1v95  +17.118     +0.092
+
+The worst setup path runs from u_slice1/u_rc/queue_read[0] through the
+history's match logic to the quantizer (stored_s5[0][15]). Its launch
+clock arrives 0.125 ns after the capture clock, but most of the miss is
+in cells that drive long routed wires with slow edges: an o21ai_1 into
+90 fF with a 2.76 ns slew (1.62 ns), a nand3_1 into 43 fF (1.87 ns) and
+a nor2_8 into 293 fF (1.29 ns). Global routing's estimates had shown no
+setup miss after repair (+0.001 ns), and the flow does no repair after
+detailed routing. The electrical check shows the same nets: 1,308 pins
+over the 1.5 ns slew limit at ss_100C_1v60 (worst 3.444 ns) and 150
+drivers over their capacitance limit; besides, SRAM dout0 pins drive up
+to 161.9 fF against the 27.56 fF of the SRAM view at tt and ff, and
+scan_in[0], scan_in[1] and scan_out[0] to [2] meet logic without a port
+buffer. The clocks check finds clock pin slew up to 797 ps against
+150 ps at tt_025C_1v80 on 147 of 9,629 pins (worst at the pixel port
+register u_pwr_ctrl/in_data1[59]).
+
+gatesim fails all 12 runs on the final netlist (scan_out not 0 in
+operation, section 4), and the same failure in the workload run stops
+the power and IR checks. sdc fails on the port budgets that the limits
+do not give, as at the early sign-off, and on scan_out in func mode,
+which the gate would make constant.
+
+The project's own checks on the same database (scripts/clock_report.tcl
+with the extracted SPEF, scripts/scan_shift, scripts/idle_power with the
+SPEF, scripts/spare_check)::
+
+    func   clk_axi   slow       104     3.569     3.593   0.025    FAIL
+    func   clk_core  slow      9536     2.886     3.867   0.980    FAIL
+    shift  clk_scan  slow      9640     2.886     3.867   0.980    FAIL
+    scan_shift: PASS  1269 shift cycles
+    PASS idle power ss_100C_1v60: 8.395 mW is 9.9% of 85.111 mW at 248.8 Mpixel/s, limit 15%
+    PASS idle power tt_025C_1v80: 9.903 mW is 9.2% of 107.091 mW at 248.8 Mpixel/s, limit 15%
+    FAIL spread: largest distance 866 um for at most one pitch, 103 um (186 clusters over 1986800 um2)
+    FAIL flop clocks: 0 off the clock network, 1 on a leaf without functional flops, first spare_142_flop
+
+The clock skew read with extracted parasitics (0.98 ns) is nearly three
+times the placement estimate (0.354 ns); the clock nets were routed on
+the default rule, since their non-default rules were taken off against
+GRT-0183 (section 3).

@@ -10,8 +10,9 @@ vce_top flow runs
 Each run that decided something has a record in this folder. The runs
 are listed in table 1. Slack is at ss_100C_1v60 with placement
 parasitics, with ideal clocks up to run 8 and propagated clocks after a
-tree. Runs 15 and 17 give the slack after repair at global routing,
-with global-route parasitics. Hold is at the fast corner. Overflow is the count of
+tree. Run 15 gives the slack after repair at global routing,
+with global-route parasitics, and run 17 the sign-off command's slack on
+the routed database with extracted parasitics. Hold is at the fast corner. Overflow is the count of
 gcells over capacity at global routing. DRC is the detailed router's
 violation count. Runs 1
 to 6 were made on an uncommitted tree over commit 7f9a877, with the RTL
@@ -46,9 +47,9 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                   detailed route                                         after     3.696 ns, skew 0.312; 6,624
                                   (stopped)                                              pass 1    diodes, 13 antenna nets left
 16   16_port_registers_held       detailed place    +0.02    0          +0.29   not run  n/a       85,426 cells, 45.9%; CI          95846bf
-17   17_full_pass                 global route,     +0.001   0          +0.15   0        377       run 16 placement; insertion      ac7f9ec
-                                  detailed route                                         after     3.664 ns, skew 0.354; 7,691
-                                  (running)                                              pass 9    diodes, 13 antenna nets left
+17   17_full_pass                 GDS, sign-off     -1.991   -174.5     +0.092  0        0         run 16 placement; 8,105 diodes;  ac7f9ec
+                                  (not signed off)                                                 extracted: insertion 3.867 ns,
+                                                                                                   skew 0.980; 588 setup misses
 18   18_padded_placement          global route,     -0.026   -0.03      +0.15   0        28,385    cells padded by a site, HPWL     2b63f0a
                                   detailed route                                         after     +11.5%; insertion 3.684 ns,
                                   (stopped)                                              pass 3    skew 0.342; 9,568 diodes,

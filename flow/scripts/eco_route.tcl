@@ -14,6 +14,11 @@
 # the edits, legalization of new cells only, the wires of every net whose
 # pins changed taken off, global routing closed, detailed routing, antenna
 # repair, fill and supply connection.
+#
+# Not yet proved on a routed database: on run 17's, detailed routing
+# stopped with DRT-1231 (a reset pin far from the edit without an access
+# point, on a net that the ECO did not touch). The usual remedy is to
+# take that net's wires off too and route again; it is not scripted yet.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # The flow's padding is read before the route stage's variables are

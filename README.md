@@ -10,13 +10,13 @@ compressed to a target of 8 to 12 bits per pixel or passed through. The
 block is implemented flat as `vce_top` in sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, for 82.5 MHz at ss_100C_1v60.
 
-![Placement of vce_top, flow runs 16 and 17](doc/layout.png)
+![Routed layout of vce_top, flow run 17](doc/layout.png)
 
-The picture shows the placement of flow runs 16 and 17: the line buffers
-of the two slices along the north and south edges, the two rate buffers
-in one row on the centre line east of the clock root, the logic in the
-middle band, and the port registers beside their pins on the west and
-east edges.
+The picture shows the routed and filled layout of flow run 17 (cell
+outlines in blue, met4 in green, met5 straps in yellow): the line
+buffers of the two slices along the north and south edges, the two rate
+buffers in one row on the centre line east of the clock root, and the
+logic in the middle band, where most met4 wiring runs.
 
 ## Targets and results
 
@@ -27,36 +27,41 @@ the typical-only SRAM models are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | no miss after placement with ideal clocks (worst +0.02 ns); +0.03 ns setup and +0.15 ns hold after the tree and its repair (placement parasitics); sign-off slack not yet measured | flow runs 16 and 17 (commit e483855) |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | sign-off on the routed database with extracted parasitics: setup -1.991 ns, 588 of 19,452 endpoints (-174.5 ns in all); hold met in both modes at every corner. Before routing: +0.001 ns after repair at global routing, +0.03 ns after the tree (estimates) | `signoff run`, flow run 17 |
 | Size | about 37,000 cells | 85,426 cells synthesized, 8 history entries | flow run 14 (RTL unchanged since) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 45.9% at 1.593:1 | flow runs 16 and 17 |
-| Clock insertion delay | at most 3.5 ns | 3.636 ns (clk_core), 3.664 ns (clk_axi) | flow run 17, `scripts/clock_report.tcl` |
-| Clock skew | within 0.6 ns | 0.354 ns (func), 0.382 ns over both clocks (shift) | flow run 17 |
+| Clock insertion delay | at most 3.5 ns | 3.867 ns (clk_core), 3.593 ns (clk_axi) with extracted parasitics; 3.636 and 3.664 ns after the tree with placement parasitics | flow run 17, `scripts/clock_report.tcl`; trials in run 19 |
+| Clock skew | within 0.6 ns | 0.980 ns (clk_core, extracted parasitics); 0.354 ns after the tree with placement parasitics | flow run 17 |
 | Global routing | no overflow | none after 25 extra iterations; setup repaired to +0.001 ns with no miss, hold +0.150 ns (global-route parasitics); 13 antenna nets left after 7,691 diodes | flow run 17 |
-| Detailed routing | no violation | not finished: 81,089 violations after the first pass, 1,492 after the sixth and 377 after the ninth | flow run 17 (run 15 stopped at 144,345 after its first pass) |
-| Static IR drop | 3% per rail | not run | |
-| Idle power | at most 15% of full load | 10.5% at ss_100C_1v60 (8.52 of 80.9 mW scaled to 248.8 Mpixel/s), 9.9% at tt, placement parasitics, SRAM power excluded | `make check-idle-power` on the run 17 tree |
-| Spare cells | about 2% of cell area, spread evenly | 2.27% in 188 clusters; spread check fails at the core edges (2,914 of 88,620 logic cells beyond one pitch) | `make check-spares`, flow run 16 placement |
+| Detailed routing | no violation | none after 15 passes (81,089 after the first) and three antenna rounds (414 diodes); no antenna violation; sign-off's antenna and routing checks: see below | flow run 17 |
+| Static IR drop | 3% per rail | not computed by the sign-off command: its workload run fails on the final netlist (scan_out) | flow run 17 |
+| Idle power | at most 15% of full load | 9.9% at ss_100C_1v60 (8.40 of 85.1 mW scaled to 248.8 Mpixel/s), 9.2% at tt, extracted parasitics, SRAM power excluded | `make check-idle-power` on the final database of run 17 |
+| Spare cells | about 2% of cell area, spread evenly | 2.11% in 186 clusters; spread fails at the core edges (3,216 of 92,131 logic cells beyond one pitch, up to 866 um) and one spare flop sits alone on a clock leaf. The spread of commit 888e318 left 155 cells beyond one pitch, at most 256 um, on the CI placement of d6ee241 | `make check-spares`, final database of run 17 |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 4ca4842 |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 29; a proof settled 29 in the CI run of 7ededd6) | `.ci/run`, commit 4ca4842 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
-| Scan shift | every chain flushed | pass: 8 chains of 1,203 to 1,204 flops, 1,269 shift cycles through the built tree | `make check-scan-shift`, flow run 17 tree |
+| Scan shift | every chain flushed | pass: 8 chains, 1,269 shift cycles, on the routed database | `make check-scan-shift`, final database of run 17 |
 
-The block is not signed off. Detailed routing has not finished: run 17
-left 377 violations after its ninth pass (81,089 after the first),
-mostly on met1 in the coder and history of each slice, and was still
-running when this was written, so no GDS exists and the `signoff`
-command has not run its timing, layout, deck, power and IR checks. Its
-logic checks (size, structure, crossings, equivalence and RTL match)
-pass on the global-routed netlist, and its function checks pass in CI.
-Its gate simulation passes on the synthesized netlist but fails on the
-global-routed one, where each scan_out follows the last flop of its
-chain instead of staying 0 in operation as the interface specification
-gives. The open items are listed in signoff/pending: detailed
-routing, scan_out in operation, the antenna nets left after global routing, the clock insertion
-delay (3.64 to 3.66 ns against 3.5 ns), the spread of the spare cells at
-the core edges, and the size, which is more than twice the planned
-37,000 cells even with the smallest history (specification section 7).
+The block is not signed off. Flow run 17 was routed to the end (no
+violation, no antenna violation), finished and streamed to GDS, and the
+`signoff` command was run on it in both modes (runs/17_full_pass.rst
+section 6). Lock, design, size, structure, bench, coverage, mutants,
+equivalence, RTL match, crossings, placement, macros, grid, antenna,
+parasitics, corners, constraints and exceptions pass. Open or failed:
+setup slack (-1.991 ns at 588 endpoints with extracted parasitics,
+where the estimates at global routing had shown none; the flow repairs
+nothing after detailed routing yet), electrical limits (slew and
+capacitance on long nets, the SRAM outputs' own load limit, five scan
+ports without a port buffer), clock pin slew at the typical corner
+(port registers), and the gate simulation, since run 17 was placed
+before the scan stitch gated scan_out with scan_en; its failing workload
+also stops the power and IR checks. The ECO stage that adds those gates
+to the routed database stopped with DRT-1231. Of the project's own
+checks on the routed database, scan shift and idle power pass; clock
+insertion (3.867 ns) and skew (0.980 ns) with extracted parasitics and
+the spare spread fail. Every miss is listed in signoff/pending with its
+figure, as is the size, which is more than twice the planned 37,000
+cells even with the smallest history (specification section 7).
 The SDC limits slew on the whole design and not on clock paths, so the
 design's own check of clock-path slew is not needed.
 
