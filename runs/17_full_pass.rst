@@ -213,7 +213,8 @@ modes. Its verdict lines::
 
     PASS  lock, design, size, structure, bench, crossings, equiv,
           coverage, antenna, grid, mutants, macros, placement,
-          parasitics, corners, exceptions, constrained, rtl
+          parasitics, corners, exceptions, constrained, rtl, routing,
+          lvs (10 of 10 items, 2,813 s into the run)
     OPEN  gatesim      12 of 24 items passed
     FAIL  electrical   8 of 19 items passed
     FAIL  slack        44 of 45 items passed
@@ -253,6 +254,11 @@ operation, section 4), and the same failure in the workload run stops
 the power and IR checks. sdc fails on the port budgets that the limits
 do not give, as at the early sign-off, and on scan_out in func mode,
 which the gate would make constant.
+
+The DRC deck (KLayout, sky130A_mr.drc) was still running on the GDS
+after 48 minutes when this record was written, so the run's verdict, the
+levels, goals, faults and record checks and runs/signoff.csv are not
+here.
 
 The project's own checks on the same database (scripts/clock_report.tcl
 with the extracted SPEF, scripts/scan_shift, scripts/idle_power with the

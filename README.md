@@ -47,7 +47,8 @@ violation, no antenna violation), finished and streamed to GDS, and the
 `signoff` command was run on it in both modes (runs/17_full_pass.rst
 section 6). Lock, design, size, structure, bench, coverage, mutants,
 equivalence, RTL match, crossings, placement, macros, grid, antenna,
-parasitics, corners, constraints and exceptions pass. Open or failed:
+parasitics, corners, constraints, exceptions, routing and LVS pass;
+the DRC deck had not finished when this was written. Open or failed:
 setup slack (-1.991 ns at 588 endpoints with extracted parasitics,
 where the estimates at global routing had shown none; the flow repairs
 nothing after detailed routing yet), electrical limits (slew and
