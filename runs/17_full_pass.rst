@@ -256,7 +256,7 @@ do not give, as at the early sign-off, and on scan_out in func mode,
 which the gate would make constant.
 
 The DRC deck (KLayout, sky130A_mr.drc) was still running on the GDS
-after 48 minutes when this record was written, so the run's verdict, the
+after an hour when this record was written, so the run's verdict, the
 levels, goals, faults and record checks and runs/signoff.csv are not
 here.
 
