@@ -258,7 +258,21 @@ which the gate would make constant.
 The DRC deck (KLayout, sky130A_mr.drc) was still running on the GDS
 after an hour when this record was written, so the run's verdict, the
 levels, goals, faults and record checks and runs/signoff.csv are not
-here.
+here. The DRC check alone was run again on the same GDS in the next
+session (`signoff run signoff/vce_top.toml --only drc -j 4` from the
+same clone, output folder of its own). It took 3,340 s and found two
+violations of one rule::
+
+    FAIL  drc          3 of 4 items passed, 3340 s
+            fail rule/m3.6: 2 of 'm3.6 : min. m3 area : 0.240um²' at (0.30, 1714.62) in vce_top, (0.30, 572.22) in vce_top
+            note: black boxes, not checked inside: sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+            note: density was not checked
+
+Both are the met3 pins of pix1_sol and pix0_sol, 0.6 by 0.3 um
+(0.18 um2): these inputs are never read, so no wire merges with their
+pins. The pins are 1.0 um long from then on (flow/scripts/pins.tcl), and
+the ECO stage lengthens such a pin on a routed database
+(flow/scripts/port_min_area.tcl, run 20).
 
 The project's own checks on the same database (scripts/clock_report.tcl
 with the extracted SPEF, scripts/scan_shift, scripts/idle_power with the

@@ -1,24 +1,37 @@
 # ----------------------------------------------------------------------
 # eco_route.tcl
-# Scripted ECO on the routed database
+# Scripted ECO on the routed database: repair on extracted parasitics
 # ----------------------------------------------------------------------
 #
 # Run by the Makefile's route target after the flow's detailed routing and
-# fill, in the flow's environment (its 'run' target). Reads 5_3_fillcell.odb
-# and writes 5_route.odb, which the flow's finishing steps read.
+# fill and after eco_extract.tcl, in the flow's environment (its 'run'
+# target). Reads 5_3_fillcell.odb with the SPEF of each corner and writes
+# 5_route.odb, which the flow's finishing steps read.
 #
-# Today it adds what a database routed before the scan stitch gated each
-# scan_out with scan_en still lacks (flow/scripts/scan_out_gate.tcl). A
-# database stitched with the gates is written back unchanged. The round
-# follows the usual order: fillers out, incremental global routing opened,
-# the edits, legalization of new cells only, the wires of every net whose
-# pins changed taken off, global routing closed, detailed routing, antenna
-# repair, fill and supply connection.
+# The round, in order:
+#   1. the scan_out gates (scan_out_gate.tcl) that a database routed
+#      before the stitch gated each scan_out still lacks;
+#   2. a buffer at each scan port that meets logic without one;
+#   3. a clock buffer beside the sinks of each register clock net whose
+#      driver lies far from them;
+#   4. repair_design, then setup and hold repair, with the extracted
+#      parasitics of both corners. Flow run 17 left +0.001 ns of setup
+#      with global routing's estimates and -1.991 ns once extracted,
+#      with 1,308 pins over the 1.5 ns slew limit: small cells driving
+#      long routed wires;
+#   5. legalization of new and resized cells only, every other cell
+#      locked;
+#   6. the wires of every net whose pins changed taken off, global
+#      routing of every net, detailed routing (again, with the wires of
+#      a pin's net taken off, where the router finds a pin without an
+#      access point: DRT-1231, seen on run 17 on a net that the ECO had
+#      not touched), antenna repair while the ECO added violations;
+#   7. port shapes lengthened to their layer's minimum area
+#      (port_min_area.tcl), fill and supply connection.
 #
-# Not yet proved on a routed database: on run 17's, detailed routing
-# stopped with DRT-1231 (a reset pin far from the edit without an access
-# point, on a net that the ECO did not touch). The usual remedy is to
-# take that net's wires off too and route again; it is not scripted yet.
+# Every change is found by comparing each cell's master, place and nets
+# before and after the edits, so pin swaps, clones and removed buffers
+# count as well as new cells.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # The flow's padding is read before the route stage's variables are
@@ -26,10 +39,109 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set eco_padding [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
 erase_non_stage_variables route
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+# The flow's steps bar the platform's unusable cells themselves; without
+# this the repair picked a probe cell whose output lies on met5 (GRT-0029).
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
 
 set script_dir [file dirname [info script]]
 source $script_dir/scan_out_gate.tcl
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Parasitics and the starting point
+# ----------------------------------------------------------------------
+
+# The nets that the round adds or splits have no parasitics until they
+# are routed: the repair sees their pin loads only (OpenROAD's resizer
+# stops with EST-0104 when placement estimates are mixed with a SPEF).
+foreach corner {slow fast} {
+    set spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    if {![file exists $spef]} {
+        utl::error FLW 952 "No extracted parasitics $spef (eco_extract.tcl runs first)"
+    }
+    read_spef -corner $corner $spef
+}
+
+proc eco_report {label} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set tns [sta::total_negative_slack -max]
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    utl::report [format "ECO %s: setup %.3f ns (TNS %.2f), hold %.3f ns, %d slew and %d capacitance violations" \
+        $label $setup $tns $hold $slews $caps]
+}
+eco_report "extracted"
+
+# ----------------------------------------------------------------------
+# Change tracking
+# ----------------------------------------------------------------------
+
+# Each cell's master, place, orientation and nets by pin; each port's net.
+proc eco_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    set ports [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        dict set ports [$bterm getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list $cells $ports]
+}
+
+# Compares two snapshots. Returns the cells that are new or changed master
+# or place (these are legalized) and the nets whose pins changed (these are
+# routed again).
+proc eco_changes {before after} {
+    lassign $before cells_before ports_before
+    lassign $after cells_after ports_after
+    set moved {}
+    set nets [dict create]
+    dict for {name state} $cells_after {
+        lassign $state master location orient pin_nets
+        if {![dict exists $cells_before $name]} {
+            lappend moved $name
+            foreach net $pin_nets { dict set nets $net 1 }
+            continue
+        }
+        lassign [dict get $cells_before $name] old_master old_location old_orient old_nets
+        if {$master ne $old_master || $location ne $old_location || $orient ne $old_orient} {
+            lappend moved $name
+            foreach net [concat $pin_nets $old_nets] { dict set nets $net 1 }
+        } elseif {$pin_nets ne $old_nets} {
+            foreach net [concat $pin_nets $old_nets] { dict set nets $net 1 }
+        }
+    }
+    dict for {name state} $cells_before {
+        if {![dict exists $cells_after $name]} {
+            foreach net [lindex $state 3] { dict set nets $net 1 }
+        }
+    }
+    dict for {name net} $ports_after {
+        set old [expr {[dict exists $ports_before $name] ? [dict get $ports_before $name] : ""}]
+        if {$net ne $old} {
+            dict set nets $net 1
+            dict set nets $old 1
+        }
+    }
+    dict unset nets ""
+    return [list $moved [dict keys $nets]]
+}
+
+# ----------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------
 
 proc eco_net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -84,58 +196,176 @@ proc eco_nearest_enable_net {nets x y} {
     return [list $best $best_gap]
 }
 
-# Chains whose port is not yet driven through a gate
-set missing {}
-for {set k 0} {$k < 8} {incr k} {
-    if {[$block findInst [scan_out_gate_name $k]] eq "NULL"} { lappend missing $k }
+# The signoff rules want a buffer at each port that switches. The flow's
+# buffer_ports gives none to a port that the RTL leaves unread or ties,
+# and the scan stitch connects those afterwards. A port buffer goes in
+# beside the port wherever the port's net meets anything but one buffer.
+set ::eco_port_buffer_master sky130_fd_sc_hd__buf_4
+
+proc eco_port_buffer {block port} {
+    set net [$port getNet]
+    if {$net eq "NULL"} { return "" }
+    # Antenna diodes on the port's net don't count as logic.
+    set iterms [lsearch -all -inline -not -regexp [lmap iterm [$net getITerms] {
+        list $iterm [[[$iterm getInst] getMaster] getName]
+    }] {__diode_}]
+    set iterms [lmap pair $iterms {lindex $pair 0}]
+    if {[llength $iterms] == 1 && [eco_is_buffer [[lindex $iterms 0] getInst]]} {
+        set inst [[lindex $iterms 0] getInst]
+        if {[[$inst findITerm X] getNet] ne "NULL" || [$port getIoType] eq "INPUT"} { return "" }
+    }
+    if {![llength $iterms]} { return "" }
+    set master [[ord::get_db] findMaster $::eco_port_buffer_master]
+    set name "scan_port_buf_[regsub -all {[\[\]]} [$port getName] _]"
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign [scan_out_gate_site $block $port $master] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block "${name}_net"]
+    if {[$port getIoType] eq "INPUT"} {
+        # The port keeps its net, which now reaches only the buffer and
+        # any diode on it.
+        foreach iterm $iterms { $iterm connect $new_net }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+    } else {
+        $port connect $new_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+    }
+    return $buffer
 }
-if {![llength $missing]} {
-    utl::report "ECO: every scan_out is gated, database written unchanged"
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    exit
-}
-utl::report "ECO: scan_out gates to add on chains $missing"
+
+# ----------------------------------------------------------------------
+# The round
+# ----------------------------------------------------------------------
 
 source $script_dir/fastroute.tcl
 source $script_dir/pre_global_route.tcl
 
-# Antenna repair after the ECO's route runs only for violations that the
-# ECO added: what the flow's own rounds left stays for them to report.
+# Antenna repair after the ECO's route runs only while there are more
+# violations than the flow's own rounds left.
 set antennas_before [check_antennas]
 
 remove_fillers
-global_route -start_incremental
+set before [eco_snapshot $block]
 
-set enable_nets [eco_enable_nets $block]
-set touched {}
-set added {}
-foreach k $missing {
-    set port [$block findBTerm "scan_out\[$k\]"]
-    set port_net [$port getNet]
-    set driver [eco_net_driver $port_net]
-    if {$driver ne "" && [regexp {^output\d+$} [[$driver getInst] getName]]} {
-        set tap [[$driver getInst] findITerm A]
-        set q_net [$tap getNet]
-    } else {
-        set tap $port
-        set q_net $port_net
+# 1. scan_out gates
+set missing {}
+for {set k 0} {$k < 8} {incr k} {
+    if {[$block findInst [scan_out_gate_name $k]] eq "NULL"} { lappend missing $k }
+}
+if {[llength $missing]} {
+    utl::report "ECO: scan_out gates to add on chains $missing"
+    set enable_nets [eco_enable_nets $block]
+    foreach k $missing {
+        set port [$block findBTerm "scan_out\[$k\]"]
+        set port_net [$port getNet]
+        set driver [eco_net_driver $port_net]
+        if {$driver ne "" && [regexp {^output\d+$} [[$driver getInst] getName]]} {
+            set tap [[$driver getInst] findITerm A]
+            set q_net [$tap getNet]
+        } else {
+            set tap $port
+            set q_net $port_net
+        }
+        set master [[ord::get_db] findMaster $::scan_out_gate_master]
+        lassign [scan_out_gate_site $block $port $master] x y
+        lassign [eco_nearest_enable_net $enable_nets $x $y] enable_net gap
+        set out_net [gate_scan_out $block $k $q_net $enable_net]
+        $tap connect $out_net
+        utl::report [format "ECO: chain %d  A %s  B %s (sink %.0f um away)  X drives %s" \
+            $k [$q_net getName] [$enable_net getName] [ord::dbu_to_microns $gap] [$out_net getName]]
     }
-    set master [[ord::get_db] findMaster $::scan_out_gate_master]
-    lassign [scan_out_gate_site $block $port $master] x y
-    lassign [eco_nearest_enable_net $enable_nets $x $y] enable_net gap
-    set out_net [gate_scan_out $block $k $q_net $enable_net]
-    $tap connect $out_net
-    lappend touched $q_net $enable_net $out_net
-    lappend added [$block findInst [scan_out_gate_name $k]]
-    utl::report [format "ECO: chain %d  A %s  B %s (sink %.0f um away)  X drives %s" \
-        $k [$q_net getName] [$enable_net getName] [ord::dbu_to_microns $gap] [$out_net getName]]
+} else {
+    utl::report "ECO: every scan_out is gated"
 }
 
-# Only the new gates move: every other placed cell is locked around the
-# legalization and released after it.
+# 2. scan port buffers
+foreach port [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[\d+\]$} [$port getName]]} continue
+    set buffer [eco_port_buffer $block $port]
+    if {$buffer ne ""} {
+        utl::report "ECO: port buffer [$buffer getName] on [$port getName]"
+    }
+}
+
+# 3. clock leaves far from their driver. The tree hangs regions of 16
+# sinks or fewer straight on their spine buffer at the die centre, and
+# the SRAM clock feeds run there too: on flow run 17 such a net reached
+# pixel port registers 1.6 mm away, whose clock pins then saw up to
+# 797 ps of slew at tt_025C_1v80 against the 150 ps of the sign-off
+# rules. Each register clock net whose driver lies more than
+# ECO_CLOCK_REACH um from its sinks' centre gets a clock buffer at that
+# centre, which then drives all of them.
+set eco_clock_reach [expr {[info exists ::env(ECO_CLOCK_REACH)] ? $::env(ECO_CLOCK_REACH) : 300}]
+set clock_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict lappend clock_sinks [[$iterm getNet] getName] $pin
+}
+set clock_buffers 0
+dict for {net_name pins} $clock_sinks {
+    set net [$block findNet $net_name]
+    set driver [eco_net_driver $net]
+    if {$driver eq ""} continue
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set cx [expr {$sx / [llength $pins]}]
+    set cy [expr {$sy / [llength $pins]}]
+    lassign [[$driver getInst] getLocation] dx dy
+    set reach [ord::dbu_to_microns [expr {abs($dx - $cx) + abs($dy - $cy)}]]
+    if {$reach <= $eco_clock_reach} continue
+    set cell [expr {[llength $pins] > 16 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+    set name "eco_clkbuf_$clock_buffers"
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+        -buffer_name $name -net_name ${name}_net
+    incr clock_buffers
+    utl::report [format "ECO: %s (%s) on %s for %d sinks %.0f um from the driver" \
+        $name $cell $net_name [llength $pins] $reach]
+}
+utl::report "ECO: $clock_buffers clock buffers near far sinks"
+
+# 4. repair on the extracted parasitics. The nets that the edits above
+# made have none yet; the repair estimates them.
+eco_report "after scan edits"
+# The platform asks for sizing within a cell's footprint. Here every
+# changed cell is legalized anyway, so the repair may change a cell's
+# width. The slews that remain come from long detoured routes: on run 17,
+# net21043 of u_pred ran 2.6 mm (1.06 mm of it on met1) for loads 0.92 mm
+# from their buffer, 0.47 pF, and reached 2.3 ns at its loads. The
+# resizer sizes new wires by their Steiner length with the platform's
+# per-micron RC, which sees such a net as fast, so repeaters go in on
+# every net longer than ECO_MAX_WIRE_LENGTH (600 um), and slew and
+# capacitance are repaired with 20% to spare. Without these, repair_design
+# left 243 slew and 26 capacitance misses of 1,308 and 150 (first try on
+# run 17's database).
+set ::env(MATCH_CELL_FOOTPRINT) 0
+set eco_wire [expr {[info exists ::env(ECO_MAX_WIRE_LENGTH)] ? $::env(ECO_MAX_WIRE_LENGTH) : 600}]
+log_cmd repair_design -verbose -max_wire_length $eco_wire -slew_margin 20 -cap_margin 20
+eco_report "after repair_design"
+# The nets that the round adds are seen without wires until routed, so
+# setup is repaired with 0.1 ns and hold with 0.02 ns to spare.
+repair_timing_helper -setup -setup_margin 0.1
+eco_report "after setup repair"
+repair_timing_helper -hold -hold_margin 0.02
+eco_report "after hold repair"
+
+# 5. legalization of new and resized cells only
+lassign [eco_changes $before [eco_snapshot $block]] moved touched
+utl::report "ECO: [llength $moved] cells new or changed, [llength $touched] nets to route again"
+set free [dict create]
+foreach name $moved { dict set free $name 1 }
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -144,28 +374,84 @@ set_placement_padding -global -left $eco_padding -right $eco_padding
 source $script_dir/placement_padding.tcl
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach inst $added {
-    lassign [$inst getLocation] x y
-    utl::report [format "ECO: %s at %.2f %.2f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
 source $script_dir/supply_connect.tcl
 
-foreach net [lsort -unique $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
+# Legalization moved only the free cells, whose nets are already listed.
+lassign [eco_changes $before [eco_snapshot $block]] moved touched
+utl::report "ECO: after legalization [llength $moved] cells new or changed, [llength $touched] nets to route again"
 
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$drt_args
+# 6. routing
+set destroyed 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::report "ECO: wires taken off $destroyed nets"
+# Global routing runs again over every net, as in the flow's own step,
+# and gives the nets without wires their guides; the router keeps the
+# wires of every other net. Incremental global routing (global_route
+# -start_incremental before the edits, -end_incremental here) was tried
+# first on run 17's database: for 12,764 changed nets it was still in
+# maze routing after 30 minutes, with 50 congestion iterations and with
+# 5, while the whole round took about 13 minutes. What overflow is left
+# after 30 iterations, detailed routing resolves on real tracks.
+global_route -congestion_iterations 30 -allow_congestion -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+
+# The router can stop on a pin that has no access point left among the
+# kept wires (DRT-1231). That pin's net loses its wires and the router
+# runs again, up to eight times.
+proc eco_detailed_route {block} {
+    set log $::env(REPORTS_DIR)/5_4_eco_drt.log
+    set args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    if {[info exists ::env(OR_SEED)]} { lappend args -or_seed $::env(OR_SEED) }
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
+            return
+        }
+        set text [read [set channel [open $log]]]
+        close $channel
+        # The step's own log holds the message too.
+        set step_log $::env(LOG_DIR)/5_4_eco.log
+        if {![regexp {DRT-1231} $text] && [file exists $step_log]} {
+            set text [read [set channel [open $step_log]]]
+            close $channel
+            set text [lindex [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text] end]
+        }
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            utl::error FLW 953 "Detailed routing stopped: $message"
+        }
+        set pin [string map {\\ ""} $pin]
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 954 "DRT-1231 on $pin, an instance that the database does not hold"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+        utl::report "ECO: attempt $attempt stopped with DRT-1231 at $pin; wires taken off [$net getName]"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    utl::error FLW 955 "Detailed routing stopped with DRT-1231 eight times"
+}
+
+eco_detailed_route $block
 set rounds 0
 while {[check_antennas] > $antennas_before && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    detailed_route {*}$drt_args
+    eco_detailed_route $block
     incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# 7. port shapes, fill and supplies
+source $script_dir/port_min_area.tcl
+port_min_area $block
 filler_placement $::env(FILL_CELLS)
 source $script_dir/supply_connect.tcl
 check_placement

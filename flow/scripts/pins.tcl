@@ -25,6 +25,10 @@ place_pin -pin_name clk_core -layer met2 -location [list $centre_x $die_height] 
 # Pixel input and packet output
 # ----------------------------------------------------------------------
 
+# Each pin is 1.0 by 0.3 um, over met3's minimum area of 0.24 um2: at
+# 0.6 um the unread pix0_sol and pix1_sol, which no wire joins, failed the
+# kit's DRC deck (m3.6) on flow run 17's GDS.
+#
 # These pins are placed one by one on met3 tracks, data bits in order with
 # the handshake and framing pins in the middle, so that every register
 # that a pin reaches can lie within 200 um of it (Banian-VCE floorplan and
@@ -36,7 +40,7 @@ proc place_column {names edge middle pitch} {
     set index 0
     foreach name $names {
         set y [expr {round(($first + $index * $pitch - 0.34) / 0.68) * 0.68 + 0.34}]
-        place_pin -pin_name $name -layer met3 -location [list $x $y] -pin_size {0.6 0.3} -force_to_die_boundary
+        place_pin -pin_name $name -layer met3 -location [list $x $y] -pin_size {1.0 0.3} -force_to_die_boundary
         incr index
     }
 }
