@@ -53,7 +53,7 @@ SYNTH_INPUTS     := design.json $(RTL_FILES) flow/config.mk flow/vce_top.func.sd
 FLOORPLAN_INPUTS := $(addprefix flow/scripts/,pins.tcl macros.tcl scan_replace.tcl tapcell.tcl clock_root.tcl pdn.tcl fastroute.tcl)
 PLACE_INPUTS     := $(addprefix flow/scripts/,pre_global_place.tcl post_global_place.tcl port_moves.tcl port_registers.tcl spares.tcl scan_stitch.tcl scan_out_gate.tcl placement_padding.tcl supply_connect.tcl)
 CTS_INPUTS       := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl placement_padding.tcl) flow/vce_top.func.sdc
-ROUTE_INPUTS     := $(addprefix flow/scripts/,fastroute.tcl placement_padding.tcl pre_global_route.tcl post_global_route.tcl eco_extract.tcl eco_route.tcl port_min_area.tcl scan_out_gate.tcl supply_connect.tcl)
+ROUTE_INPUTS     := $(addprefix flow/scripts/,fastroute.tcl placement_padding.tcl pre_global_route.tcl post_global_route.tcl eco_extract.tcl eco_route.tcl eco_detail.tcl port_min_area.tcl scan_out_gate.tcl supply_connect.tcl)
 
 define stage_hash
 $(STAMPS)/$(1).sha: FORCE $(2)
@@ -94,12 +94,15 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
 
 # The flow's do-route runs global routing before detailed routing. The
 # scripted ECO stage then extracts 5_3_fillcell.odb at both corners in a
-# session of its own, repairs on those parasitics and writes 5_route.odb.
+# session of its own, repairs on those parasitics and routes the changes
+# globally (5_4_eco_grt.odb), then routes them in detail and writes
+# 5_route.odb.
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
 	$(ORFS) clean_route
 	$(ORFS) do-route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=5_5_eco_detail
 	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/route.done

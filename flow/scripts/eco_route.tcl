@@ -6,6 +6,7 @@
 # Run by the Makefile's route target after the flow's detailed routing and
 # fill and after eco_extract.tcl, in the flow's environment (its 'run'
 # target). Reads 5_3_fillcell.odb with the SPEF of each corner and writes
+# 5_4_eco_grt.odb, from which eco_detail.tcl routes and writes
 # 5_route.odb, which the flow's finishing steps read.
 #
 # The round, in order:
@@ -21,13 +22,11 @@
 #      long routed wires;
 #   5. legalization of new and resized cells only, every other cell
 #      locked;
-#   6. the wires of every net whose pins changed taken off, global
-#      routing of every net, detailed routing (again, with the wires of
-#      a pin's net taken off, where the router finds a pin without an
-#      access point: DRT-1231, seen on run 17 on a net that the ECO had
-#      not touched), antenna repair while the ECO added violations;
-#   7. port shapes lengthened to their layer's minimum area
-#      (port_min_area.tcl), fill and supply connection.
+#   6. the wires of every net whose pins changed taken off, and global
+#      routing of every net;
+#   7. in eco_detail.tcl: detailed routing, antenna repair, port shapes
+#      lengthened to their layer's minimum area (port_min_area.tcl),
+#      fill and supply connection.
 #
 # Every change is found by comparing each cell's master, place and nets
 # before and after the edits, so pin swaps, clones and removed buffers
@@ -398,65 +397,10 @@ utl::report "ECO: wires taken off $destroyed nets"
 # -start_incremental before the edits, -end_incremental here) was tried
 # first on run 17's database: for 12,764 changed nets it was still in
 # maze routing after 30 minutes, with 50 congestion iterations and with
-# 5, while the whole round took about 13 minutes. What overflow is left
+# 5, while the whole round before it took about 13 minutes. What overflow is left
 # after 30 iterations, detailed routing resolves on real tracks.
 global_route -congestion_iterations 30 -allow_congestion -verbose
+
+# Detailed routing, antenna repair, port shapes and fill follow in a
+# session of their own (eco_detail.tcl), which can be run again from here.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-
-# The router can stop on a pin that has no access point left among the
-# kept wires (DRT-1231). That pin's net loses its wires and the router
-# runs again, up to eight times.
-proc eco_detailed_route {block} {
-    set log $::env(REPORTS_DIR)/5_4_eco_drt.log
-    set args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-    if {[info exists ::env(OR_SEED)]} { lappend args -or_seed $::env(OR_SEED) }
-    for {set attempt 1} {$attempt <= 8} {incr attempt} {
-        if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
-            return
-        }
-        set text [read [set channel [open $log]]]
-        close $channel
-        # The step's own log holds the message too.
-        set step_log $::env(LOG_DIR)/5_4_eco.log
-        if {![regexp {DRT-1231} $text] && [file exists $step_log]} {
-            set text [read [set channel [open $step_log]]]
-            close $channel
-            set text [lindex [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $text] end]
-        }
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-            utl::error FLW 953 "Detailed routing stopped: $message"
-        }
-        set pin [string map {\\ ""} $pin]
-        set cut [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-        if {$inst eq "NULL"} {
-            utl::error FLW 954 "DRT-1231 on $pin, an instance that the database does not hold"
-        }
-        set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-        utl::report "ECO: attempt $attempt stopped with DRT-1231 at $pin; wires taken off [$net getName]"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    utl::error FLW 955 "Detailed routing stopped with DRT-1231 eight times"
-}
-
-eco_detailed_route $block
-set rounds 0
-while {[check_antennas] > $antennas_before && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    eco_detailed_route $block
-    incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# 7. port shapes, fill and supplies
-source $script_dir/port_min_area.tcl
-port_min_area $block
-filler_placement $::env(FILL_CELLS)
-source $script_dir/supply_connect.tcl
-check_placement
-
-if {![design_is_routed]} {
-    utl::error FLW 951 "ECO left unrouted nets"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
