@@ -14,6 +14,7 @@ erase_non_stage_variables route
 load_design 5_4_eco_grt.odb 5_1_grt.sdc
 
 set script_dir [file dirname [info script]]
+source $script_dir/eco_wires.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
@@ -57,15 +58,7 @@ proc eco_free_pin {block pin} {
             if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
         }
     }
-    set freed 0
-    foreach net [lsort -unique $nets] {
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr freed
-        }
-    }
+    set freed [eco_take_wires $nets]
     utl::report "ECO: pin $pin freed, wires taken off $freed nets around it"
 }
 

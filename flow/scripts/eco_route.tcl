@@ -380,16 +380,8 @@ lassign [eco_changes $before [eco_snapshot $block]] moved touched
 utl::report "ECO: after legalization [llength $moved] cells new or changed, [llength $touched] nets to route again"
 
 # 6. routing
-set destroyed 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
+source $script_dir/eco_wires.tcl
+set destroyed [eco_take_wires [lmap name $touched {$block findNet $name}]]
 utl::report "ECO: wires taken off $destroyed nets"
 # Global routing runs again over every net, as in the flow's own step,
 # and gives the nets without wires their guides; the router keeps the
