@@ -11,8 +11,9 @@ Each run that decided something has a record in this folder. The runs
 are listed in table 1. Slack is at ss_100C_1v60 with placement
 parasitics, with ideal clocks up to run 8 and propagated clocks after a
 tree. Run 15 gives the slack after repair at global routing,
-with global-route parasitics, and run 17 the sign-off command's slack on
-the routed database with extracted parasitics. Hold is at the fast corner. Overflow is the count of
+with global-route parasitics, run 17 the sign-off command's slack on
+the routed database with extracted parasitics, and run 20 the ECO's
+slack on extracted parasitics before its own changes were routed. Hold is at the fast corner. Overflow is the count of
 gcells over capacity at global routing. DRC is the detailed router's
 violation count. Runs 1
 to 6 were made on an uncommitted tree over commit 7f9a877, with the RTL
@@ -56,5 +57,9 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    24 antenna nets left
 19   19_clock_trials              trial trees       +0.02    0          +0.15   not run  n/a       best insertion 3.672 ns          4a43f04+
                                   (run 18 place)                                                   (far regions split), skew 0.355
+20   20_post_route_eco            ECO on run 17's   -0.035   -0.04      +0.113  7,709    12,585    run 17's routed database;        78518c0,
+                                  routed database,  (ECO,    (ECO,      (ECO,   gcells   after     2,112 cells new or changed       f36221a
+                                  detailed route    before   before     before  (ECO)    pass 3    (1,198 repeaters, 51 clock
+                                  (in progress)     routing) routing)   routing)                   buffers)
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 

@@ -23,7 +23,7 @@
 #   5. legalization of new and resized cells only, every other cell
 #      locked;
 #   6. the wires of every net whose pins changed taken off, and global
-#      routing of every net;
+#      routing of those nets;
 #   7. in eco_detail.tcl: detailed routing, antenna repair, port shapes
 #      lengthened to their layer's minimum area (port_min_area.tcl),
 #      fill and supply connection.
@@ -383,14 +383,15 @@ utl::report "ECO: after legalization [llength $moved] cells new or changed, [lle
 source $script_dir/eco_wires.tcl
 set destroyed [eco_take_wires [lmap name $touched {$block findNet $name}]]
 utl::report "ECO: wires taken off $destroyed nets"
-# Global routing runs again over every net, as in the flow's own step,
-# and gives the nets without wires their guides; the router keeps the
-# wires of every other net. Incremental global routing (global_route
+# Global routing runs as in the flow's own step. It routes the nets
+# without wires (12,444 on run 20) around the wires of the others, which
+# it leaves as they are. Incremental global routing (global_route
 # -start_incremental before the edits, -end_incremental here) was tried
 # first on run 17's database: for 12,764 changed nets it was still in
-# maze routing after 30 minutes, with 50 congestion iterations and with
-# 5, while the whole round before it took about 13 minutes. What overflow is left
-# after 30 iterations, detailed routing resolves on real tracks.
+# maze routing after about 20 minutes with 50 congestion iterations and
+# after 44 with 5, while the whole round before it took about 13
+# minutes. What overflow is left after 30 iterations, detailed routing
+# resolves on real tracks.
 global_route -congestion_iterations 30 -allow_congestion -verbose
 
 # Detailed routing, antenna repair, port shapes and fill follow in a

@@ -27,13 +27,14 @@ the typical-only SRAM models are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | sign-off on the routed database with extracted parasitics: setup -1.991 ns, 588 of 19,452 endpoints (-174.5 ns in all); hold met in both modes at every corner. Before routing: +0.001 ns after repair at global routing, +0.03 ns after the tree (estimates) | `signoff run`, flow run 17 |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | sign-off on the routed database with extracted parasitics: setup -1.991 ns, 588 of 19,452 endpoints (-174.5 ns in all); hold met in both modes at every corner. Before routing: +0.001 ns after repair at global routing, +0.03 ns after the tree (estimates). The ECO stage's repair on the extracted parasitics of that database: -0.035 ns (TNS -0.04 ns) before its own changes were routed | `signoff run`, flow run 17; ECO: flow run 20 (commit 78518c0) |
 | Size | about 37,000 cells | 85,426 cells synthesized, 8 history entries | flow run 14 (RTL unchanged since) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 45.9% at 1.593:1 | flow runs 16 and 17 |
 | Clock insertion delay | at most 3.5 ns | 3.867 ns (clk_core), 3.593 ns (clk_axi) with extracted parasitics; 3.636 and 3.664 ns after the tree with placement parasitics | flow run 17, `scripts/clock_report.tcl`; trials in run 19 |
 | Clock skew | within 0.6 ns | 0.980 ns (clk_core, extracted parasitics); 0.354 ns after the tree with placement parasitics | flow run 17 |
 | Global routing | no overflow | none after 25 extra iterations; setup repaired to +0.001 ns with no miss, hold +0.150 ns (global-route parasitics); 13 antenna nets left after 7,691 diodes | flow run 17 |
 | Detailed routing | no violation | none after 15 passes (81,089 after the first) and three antenna rounds (414 diodes); no antenna violation; sign-off's antenna and routing checks: see below | flow run 17 |
+| Design rules | the kit's DRC deck clean | 2 violations of m3.6 (met3 minimum area) at the unread pins pix0_sol and pix1_sol; every other rule clean | `signoff run --only drc` on the GDS of flow run 17 |
 | Static IR drop | 3% per rail | not computed by the sign-off command: its workload run fails on the final netlist (scan_out) | flow run 17 |
 | Idle power | at most 15% of full load | 9.9% at ss_100C_1v60 (8.40 of 85.1 mW scaled to 248.8 Mpixel/s), 9.2% at tt, extracted parasitics, SRAM power excluded | `make check-idle-power` on the final database of run 17 |
 | Spare cells | about 2% of cell area, spread evenly | 2.11% in 186 clusters; spread fails at the core edges (3,216 of 92,131 logic cells beyond one pitch, up to 866 um) and one spare flop sits alone on a clock leaf. The spread of commit 888e318 left 155 cells beyond one pitch, at most 256 um, on the CI placement of d6ee241 | `make check-spares`, final database of run 17 |
@@ -47,8 +48,12 @@ violation, no antenna violation), finished and streamed to GDS, and the
 `signoff` command was run on it in both modes (runs/17_full_pass.rst
 section 6). Lock, design, size, structure, bench, coverage, mutants,
 equivalence, RTL match, crossings, placement, macros, grid, antenna,
-parasitics, corners, constraints, exceptions, routing and LVS pass;
-the DRC deck had not finished when this was written. Open or failed:
+parasitics, corners, constraints, exceptions, routing and LVS pass.
+The DRC deck, run alone on the same GDS afterwards, found only two
+met3 pins under the minimum area, at the unread inputs pix0_sol and
+pix1_sol, which no wire joins: pins are 1.0 um long from commit 78518c0
+on, and the ECO stage lengthens such pins on a routed database. Open or
+failed:
 setup slack (-1.991 ns at 588 endpoints with extracted parasitics,
 where the estimates at global routing had shown none; the flow repairs
 nothing after detailed routing yet), electrical limits (slew and
@@ -56,8 +61,14 @@ capacitance on long nets, the SRAM outputs' own load limit, five scan
 ports without a port buffer), clock pin slew at the typical corner
 (port registers), and the gate simulation, since run 17 was placed
 before the scan stitch gated scan_out with scan_en; its failing workload
-also stops the power and IR checks. The ECO stage that adds those gates
-to the routed database stopped with DRT-1231. Of the project's own
+also stops the power and IR checks. The ECO stage of the route target
+now repairs the routed database on its own extracted parasitics (flow
+run 20, on run 17's database): it adds the scan_out gates and port
+buffers, buffers far clock leaves near their sinks, and repairs slew and
+timing with repeaters on long wires, which took setup from -1.991 to
+-0.035 ns and slew misses from 1,308 to 35 before its own 12,764
+changed nets were routed. Their detailed routing was still running when
+this was written, so run 20 has no sign-off yet. Of the project's own
 checks on the routed database, scan shift and idle power pass; clock
 insertion (3.867 ns) and skew (0.980 ns) with extracted parasitics and
 the spare spread fail. Every miss is listed in signoff/pending with its
@@ -89,7 +100,7 @@ through `$PDK_ROOT`.
 | `signoff run signoff/vce_top.toml --only lock,design,bench,coverage,mutants` | RTL testbench, coverage and mutants under the sign-off command |
 | `make flow-ci` | Synthesis through placement, the placement check in both modes, early sign-off and the four-state reset simulation |
 | `make cts clock-report` | Clock tree with repair, and its insertion delay and skew over every sink in both modes |
-| `make route finish handoff` | Global and detailed routing, the scripted ECO stage on the routed database (flow/scripts/eco_route.tcl), fill and GDS, and the hand-off views under build/handoff |
+| `make route finish handoff` | Global and detailed routing, the scripted ECO stage on the routed database (extraction at both corners, repair on those parasitics, routing of the changes: flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl), fill and GDS, and the hand-off views under build/handoff |
 | `make signoff` | The whole build to GDS, the `signoff` command and the project's own checks on the final database |
 | `make check-scan-shift check-spares check-idle-power` | Scan flush through every chain, spare share and spread, idle against full-load power |
 | `make layout-image` | doc/layout.png from the final database (or `LAYOUT_ODB=...`) |
