@@ -21,7 +21,9 @@ at placement in run 16 (no miss with ideal clocks, worst +0.02 ns) and
 after the tree and its repair in run 17 (+0.03 ns setup, +0.15 ns hold,
 placement parasitics), but the sign-off command read -1.991 ns of setup
 slack at 588 endpoints on run 17's routed database with extracted
-parasitics (hold met), so it is not met at sign-off. DR-9 is missed:
+parasitics (hold met), so it is not met at sign-off; the ECO stage's
+repair on those parasitics (run 20) reached -0.035 ns before its own
+changes were routed, and has not been through sign-off. DR-9 is missed:
 with extracted parasitics clk_core reaches 3.867 ns with 0.980 ns of
 skew (3.636 and 0.354 ns with placement parasitics), and three trials of
 the tree missed 3.5 ns (run 19); both stand in signoff/pending. DR-12 is
