@@ -64,7 +64,9 @@ proc eco_free_pin {block pin} {
 
 proc eco_detailed_route {block} {
     set log $::env(REPORTS_DIR)/5_4_eco_drt.log
-    set args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    # A violation report every five passes shows where a slow route is
+    # stuck while it runs.
+    set args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
     if {[info exists ::env(OR_SEED)]} { lappend args -or_seed $::env(OR_SEED) }
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
         if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
