@@ -140,10 +140,44 @@ threads, the first pass finished in 9 minutes with 59,191 violations
 
 Later passes (threads as above)::
 
-    pass        1       2       3      4      5      6      7
-    violations  59,191  14,918  12,585 4,867  3,066  2,534  2,332
+    pass         1      2      3      4      5      6      7      8
+    violations  59,191 14,918 12,585  4,867  3,066  2,534  2,332  2,214
+
+    pass         9     10     11     12     13     14     15     16
+    violations   2,128  2,037  1,926  1,885  1,865  1,832  1,780  1,741
+
+    pass        17     18     19     20     21     22     23     24
+    violations   1,707  2,213  2,022  1,954  1,652  1,563  1,526  1,458
+
+    pass        25     26     27     28     29     30     31     32
+    violations   1,394  2,378  1,905  1,784  1,692  1,634  1,236  1,108
+
+    pass        33     34     35     36     37     38     39     40
+    violations   1,048  1,409  1,185  1,107  1,058    963    929    912
+
+    pass        41     42     43     44     45     46     47     48
+    violations     826  1,189  1,071    979    872    833    769    757
+
+After pass 11 the remaining violations were nearly all shorts (met1
+383, met2 672, met3 592, met4 196, with 82 spacing), and they fall by
+2 to 8% a pass where run 17's own route (81,089 after its first pass)
+went from 1,492 to none in nine. The router stops at its 64th pass.
+Where the shorts lie was not read: the router writes its report only at
+the end, and the stage now asks for one every five passes (commit
+fed45be). Likely causes, not yet separated: the 7,709 gcells that
+global routing left over capacity, and new cells placed into the
+crowded slices (1,198 repeaters, and the clock and port buffers beside
+dense pin rows).
 
 6 Finish and sign-off
 =====================
 
-Not reached at this writing.
+Not reached: detailed routing was at pass 48 with 757 violations when
+this record was written, about 3 h 5 min after the final attempt's
+edits began (38 minutes of it in the first detailed route, which
+stopped at DRT-1231); the incremental global routing tried before had
+taken another 1 h 15 min. The stage's repair is shown to work on the extracted
+parasitics; its routing of so many changed nets in the crowded slices
+is not. The next round of the stage, or a new full run with the flow's
+own repair closer to the extracted figures (section 2), should leave
+the ECO fewer nets to route.

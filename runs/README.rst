@@ -57,9 +57,9 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    24 antenna nets left
 19   19_clock_trials              trial trees       +0.02    0          +0.15   not run  n/a       best insertion 3.672 ns          4a43f04+
                                   (run 18 place)                                                   (far regions split), skew 0.355
-20   20_post_route_eco            ECO on run 17's   -0.035   -0.04      +0.113  7,709    12,585    run 17's routed database;        78518c0,
+20   20_post_route_eco            ECO on run 17's   -0.035   -0.04      +0.113  7,709    757       run 17's routed database;        78518c0,
                                   routed database,  (ECO,    (ECO,      (ECO,   gcells   after     2,112 cells new or changed       f36221a
-                                  detailed route    before   before     before  (ECO)    pass 3    (1,198 repeaters, 51 clock
+                                  detailed route    before   before     before  (ECO)    pass 48   (1,198 repeaters, 51 clock
                                   (in progress)     routing) routing)   routing)                   buffers)
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 

@@ -68,7 +68,9 @@ buffers, buffers far clock leaves near their sinks, and repairs slew and
 timing with repeaters on long wires, which took setup from -1.991 to
 -0.035 ns and slew misses from 1,308 to 35 before its own 12,764
 changed nets were routed. Their detailed routing was still running when
-this was written, so run 20 has no sign-off yet. Of the project's own
+this was written, at 757 violations after 48 of at most 64 passes and
+falling slowly (mostly shorts in the crowded slices), so run 20 has no
+finished database and no sign-off. Of the project's own
 checks on the routed database, scan shift and idle power pass; clock
 insertion (3.867 ns) and skew (0.980 ns) with extracted parasitics and
 the spare spread fail. Every miss is listed in signoff/pending with its
