@@ -11,9 +11,12 @@ RESULTS   := $(BUILD)/results/sky130hd/vce_top/base
 PYTHON    ?= python3
 
 # Yosys's abc hangs under a long TMPDIR when TERM is unset, as in CI.
+# The platform sets MATCH_CELL_FOOTPRINT, which lets every repair of the
+# flow swap a cell only for one of equal width, and its config.mk is read
+# after the design's, so the setting is overridden here.
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-	NUM_CORES=$(NUM_CORES)
+	NUM_CORES=$(NUM_CORES) MATCH_CELL_FOOTPRINT=0
 
 .PHONY: all synth floorplan place cts route finish handoff signoff flow-ci check-floorplan check-early clock-report clean-flow layout-image FORCE
 

@@ -131,6 +131,11 @@ export TIE_SEPARATION         = 20
 # cost the port paths 0.5 to 0.8 ns.
 export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
 
+# Sign-off of run 17 found 1,308 slew and 150 capacitance misses that the
+# flow's repair had not seen, so every repair_design keeps 20% in hand.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------

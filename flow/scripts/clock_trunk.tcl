@@ -122,6 +122,16 @@ foreach branch $branch_nets {
             -buffer_name ${branch}_spine -net_name ${branch}_${kind}]
         set mean_x [expr {[tcl::mathop::+ {*}[lmap sink $region {lindex $sink 1}]] / [llength $region]}]
         set mean_y [expr {[tcl::mathop::+ {*}[lmap sink $region {lindex $sink 2}]] / [llength $region]}]
+
+        # A direct region lies up to 2.2 mm from its spine driver. Driven
+        # over that wire, its clock pins saw up to 797 ps of slew at the
+        # typical corner (run 17), so a clkbuf_8 at the sinks drives them.
+        if {$kind eq "direct"} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+                -net [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine]/X]]] -load_pins $pins \
+                -location [list [ord::dbu_to_microns $mean_x] [ord::dbu_to_microns $mean_y]] \
+                -buffer_name ${branch}_leaf -net_name ${branch}_leaf_net
+        }
         lappend ::clock_spine_places [list [get_full_name $spine] {*}[toward $root_x $root_y $mean_x $mean_y]]
         lappend ::clock_branch_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine]/X]]]
         lappend spine_pins [get_pins [get_full_name $spine]/A]
@@ -135,6 +145,17 @@ foreach branch $branch_nets {
         set spine [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $branch -load_pins $pins \
             -buffer_name ${branch}_sram -net_name ${branch}_sram_net]
         lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+
+        # The two clock pins sit at opposite corners of the macro, so each
+        # gets a clkbuf_8 of its own beside it, for the same reason as a
+        # direct region.
+        set spine_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine]/X]]]
+        foreach iterm $iterms pin $pins {
+            lassign [$iterm getAvgXY] found leaf_x leaf_y
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $spine_net -load_pins $pin \
+                -location [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]] \
+                -buffer_name ${branch}_sram_leaf -net_name ${branch}_sram_leaf_net
+        }
         lappend ::clock_spine_places [list [get_full_name $spine] {*}[toward $root_x $root_y $pin_x $pin_y]]
         lappend ::clock_branch_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine]/X]]]
         lappend spine_pins [get_pins [get_full_name $spine]/A]

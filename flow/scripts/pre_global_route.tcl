@@ -32,3 +32,15 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# Wire capacitance per layer
+# A fit of extracted capacitance against routed length over 35,914 nets of
+# run 17 gave 0.175, 0.191, 0.217 and 0.202 fF/um on met1 to met4, against
+# the platform's 0.172, 0.136, 0.215 and 0.148. With the fitted values
+# run 17's global route read -2.00 ns at the slow corner, and sign-off
+# read -1.991 ns on its routed database. Repair at global routing uses
+# the fitted values.
+set_layer_rc -layer met1 -capacitance 1.75e-04
+set_layer_rc -layer met2 -capacitance 1.91e-04
+set_layer_rc -layer met3 -capacitance 2.17e-04
+set_layer_rc -layer met4 -capacitance 2.02e-04
