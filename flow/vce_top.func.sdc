@@ -51,7 +51,12 @@ if {![info exists ::env(SDC_TEST_PINS)] || $::env(SDC_TEST_PINS) ne "free"} {
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# Sign-off helpers, installed beside the signoff command
+set signoff_command [lindex [auto_execok signoff] 0]
+while {[file type $signoff_command] eq "link"} {
+    set signoff_command [file join [file dirname $signoff_command] [file readlink $signoff_command]]
+}
+source [file join [file dirname [file dirname $signoff_command]] sdc.tcl]
 
 # Pixel input, both slices
 set outside [at_mean_arrival clk_core]

@@ -44,7 +44,12 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# Sign-off helpers, installed beside the signoff command
+set signoff_command [lindex [auto_execok signoff] 0]
+while {[file type $signoff_command] eq "link"} {
+    set signoff_command [file join [file dirname $signoff_command] [file readlink $signoff_command]]
+}
+source [file join [file dirname [file dirname $signoff_command]] sdc.tcl]
 set outside [at_mean_arrival clk_scan]
 
 # Scan chain ports
