@@ -10,15 +10,21 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # Repair after the diodes
-# Antenna repair reroutes nets through jumpers and moves cells to make
-# room for diodes. Reloaded after it, run 17's global route read -1.06 ns
-# and slews up to 2.3 ns where the flow's repair had left +0.001 ns, and
-# this matched what sign-off later read on the routed database. Slew,
-# capacitance, setup and hold are therefore repaired once more here.
+# The flow's repair left run 17 at +0.001 ns, but its written global
+# route, reloaded, read -1.06 ns and slews up to 2.3 ns, the same with
+# the diodes taken out. The nets rerouted after that repair, by the
+# incremental routing and by the jumpers and cell moves of antenna
+# repair, are timed only here, so slew, capacitance, setup and hold are
+# repaired once more on the final routes.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design_helper
+
+# Detailed routing detoured long nets in the crowded slices (a 0.9 mm
+# span ran 2.6 mm in run 17), so nets over 600 um get repeaters, as the
+# ECO stage gives them on the routed database.
+log_cmd repair_design -verbose -max_wire_length 600 \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
