@@ -254,9 +254,9 @@ drives an unbranched spine to its regional tree (clkbuf_8 and clkbuf_16,
 800 um between buffers on long wires). A clkbuf_16 halfway out toward
 each group of eight spine drivers feeds them, so that the gate drives
 only short wires. Stacked in columns beside the root, the drivers
-overflowed global routing there (run 13). Each SRAM clock pin in use has a spine
-driver of its own and no tree, and port 1 of each line buffer has its
-clock tied off. The tree builder balances each region alone, so clkbuf_8
+overflowed global routing there (run 13). Each SRAM has a spine
+driver of its own and no tree, with a clkbuf_8 beside each clock pin in
+use, and port 1 of each line buffer has its clock tied off. The tree builder balances each region alone, so clkbuf_8
 stages (about 0.23 ns each at the slow corner) are then added ahead of
 the spine driver of each faster region until its latest sink is level
 with the slowest region. clk_axi has one tree from its own pin at the
@@ -267,7 +267,10 @@ over the logic only, since spare flops at the die edges set the slowest
 regions of the earlier trees (run 10).
 
 A region of 16 sinks or fewer, such as a few port registers at the die
-edge, hangs on its spine with no tree below it. The number of regions
+edge, has no tree below its spine, only a clkbuf_8 at the mean place of
+its sinks. Driven over the spine directly, such registers and the SRAM
+clock pins saw up to 797 ps of clock slew at the typical corner on run
+17's routed database, against the 150 ps that sign-off allows. The number of regions
 follows the placement. In run 13 the block had 132 spines, and the trees
 built on it are given in table 7.
 
