@@ -147,6 +147,15 @@ report_clock_latency -include_internal_latency
 
 # The flow's own repair after the tree is skipped, because it would run
 # before the SDC above has set the port budgets from the built tree.
+
+# Detailed routing detoured long nets in the crowded slices (a 0.9 mm
+# span ran 2.6 mm in run 17), so nets over 600 um get repeaters, as the
+# ECO stage gives them on the routed database. This is done here, since
+# after antenna repair at global routing repair_design with a wire length
+# limit stopped with EST-0104.
+log_cmd repair_design -verbose -max_wire_length 600 \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper {*}[expr {[info exists ::env(CTS_REPAIR_ARGS)] ? $::env(CTS_REPAIR_ARGS) : ""}]

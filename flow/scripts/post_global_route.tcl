@@ -19,12 +19,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-
-# Detailed routing detoured long nets in the crowded slices (a 0.9 mm
-# span ran 2.6 mm in run 17), so nets over 600 um get repeaters, as the
-# ECO stage gives them on the routed database.
-log_cmd repair_design -verbose -max_wire_length 600 \
-    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design_helper
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
