@@ -71,8 +71,8 @@ Table 1. First review
    * - DR-5
      - Serious
      - Input gaps moved line buffer slots, history and step, so the code depended on cycles
-     - Every rule in pair order, step from a           b pair-indexed queue
-     - ench gaps
+     - Every rule in pair order, step from a pair-indexed queue
+     - bench gaps
    * - DR-6
      - Serious
      - History visibility misstated, indices moved between search and value read
