@@ -246,6 +246,12 @@ proc connect {inst pin net} {
     [$inst findITerm $pin] connect $net
 }
 
+# The reset synchronizers' own flops see the reset port. A spare flop
+# given their reset looked like the first stage of another synchronizer
+# to the sign-off crossing check (spare_023, 063 and 163 of run 21), so
+# spares take the synchronized reset of other flops.
+set reset_flops [lmap inst $flops {expr {[regexp {^u_rst_(core|axi)[./]} [$inst getName]] ? [continue] : $inst}}]
+
 set index 0
 set untouchable {}
 foreach site [concat $status_sites $sites] {
@@ -285,7 +291,7 @@ foreach site [concat $status_sites $sites] {
             } else {
                 set clock_source [nearest_flop $x $y $flops CLK]
             }
-            set reset_source [nearest_flop $x $y $flops RESET_B]
+            set reset_source [nearest_flop $x $y $reset_flops RESET_B]
             connect $inst CLK [[$clock_source findITerm CLK] getNet]
             connect $inst RESET_B [[$reset_source findITerm RESET_B] getNet]
             connect $inst D $low
