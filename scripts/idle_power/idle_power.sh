@@ -43,6 +43,13 @@ for file in "$odb" "$sdc" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sra
     [ -s "$file" ] || fail "missing input $file"
 done
 
+# Paths given from the project's root still hold once the work folder is
+# entered.
+odb=$(realpath -m "$odb")
+sdc=$(realpath -m "$sdc")
+[ -n "$netlist" ] && netlist=$(realpath -m "$netlist")
+[ -n "$spef" ] && spef=$(realpath -m "$spef")
+
 mkdir -p "$work" || fail "cannot create $work"
 cd "$work" || fail "cannot enter $work"
 rm -f vce_top.v primitives_init.v sram_quiet.v power_tb.vvp ./*.log ./*.rpt idle.vcd
