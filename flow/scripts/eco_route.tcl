@@ -289,9 +289,9 @@ foreach port [$block getBTerms] {
     }
 }
 
-# 3. clock leaves far from their driver. The tree hangs regions of 16
-# sinks or fewer straight on their spine buffer at the die centre, and
-# the SRAM clock feeds run there too: on flow run 17 such a net reached
+# 3. clock leaves far from their driver. Up to run 20 the tree hung
+# regions of 16 sinks or fewer straight on their spine buffer at the die
+# centre, and the SRAM clock feeds ran there too: on flow run 17 such a net reached
 # pixel port registers 1.6 mm away, whose clock pins then saw up to
 # 797 ps of slew at tt_025C_1v80 against the 150 ps of the sign-off
 # rules. Each register clock net whose driver lies more than
@@ -309,6 +309,12 @@ dict for {net_name pins} $clock_sinks {
     set net [$block findNet $net_name]
     set driver [eco_net_driver $net]
     if {$driver eq ""} continue
+
+    # The tree builder balances its own leaves. A stage added below five
+    # of them made run 21's rate-buffer capture registers 0.3 to 0.5 ns
+    # later than the rest (insertion 4.245 ns, skew 1.438 ns extracted),
+    # so only nets that no tree buffer drives are buffered here.
+    if {[regexp {^clkbuf_} [[$driver getInst] getName]]} continue
     set sx 0
     set sy 0
     foreach pin $pins {
