@@ -12,8 +12,10 @@ are listed in table 1. Slack is at ss_100C_1v60 with placement
 parasitics, with ideal clocks up to run 8 and propagated clocks after a
 tree. Run 15 gives the slack after repair at global routing,
 with global-route parasitics, run 17 the sign-off command's slack on
-the routed database with extracted parasitics, and run 20 the ECO's
-slack on extracted parasitics before its own changes were routed. Hold is at the fast corner. Overflow is the count of
+the routed database with extracted parasitics, run 20 the ECO's
+slack on extracted parasitics before its own changes were routed, and
+run 21 the sign-off command's worst slack on its final database, with
+the TNS that OpenSTA read on the same parasitics in the ECO session. Hold is at the fast corner. Overflow is the count of
 gcells over capacity at global routing. DRC is the detailed router's
 violation count. Runs 1
 to 6 were made on an uncommitted tree over commit 7f9a877, with the RTL
@@ -60,6 +62,10 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
 20   20_post_route_eco            ECO on run 17's   -0.035   -0.04      +0.113  7,709    757       run 17's routed database;        78518c0,
                                   routed database,  (ECO,    (ECO,      (ECO,   gcells   after     2,112 cells new or changed       f36221a
                                   detailed route    before   before     before  (ECO)    pass 48   (1,198 repeaters, 51 clock
-                                  (in progress)     routing) routing)   routing)                   buffers)
+                                  (stopped)         routing) routing)   routing)                   buffers)
+21   21_calibrated_repair         GDS, sign-off     -6.749   -744.4     -0.008  0        0         46.1%, 927,734 um2 placed;       99b9e8b,
+                                  (not signed off)                      (shift)                    5,622 + 567 diodes; ECO 420      2eb9056
+                                                                                                   cells; extracted: insertion
+                                                                                                   4.245 ns, skew 1.438
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 

@@ -10,9 +10,9 @@ compressed to a target of 8 to 12 bits per pixel or passed through. The
 block is implemented flat as `vce_top` in sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, for 82.5 MHz at ss_100C_1v60.
 
-![Routed layout of vce_top, flow run 17](doc/layout.png)
+![Routed layout of vce_top, flow run 21](doc/layout.png)
 
-The picture shows the routed and filled layout of flow run 17 (cell
+The picture shows the routed and filled layout of flow run 21 (cell
 outlines in blue, met4 in green, met5 straps in yellow): the line
 buffers of the two slices along the north and south edges, the two rate
 buffers in one row on the centre line east of the clock root, and the
@@ -27,55 +27,51 @@ the typical-only SRAM models are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | sign-off on the routed database with extracted parasitics: setup -1.991 ns, 588 of 19,452 endpoints (-174.5 ns in all); hold met in both modes at every corner. Before routing: +0.001 ns after repair at global routing, +0.03 ns after the tree (estimates). The ECO stage's repair on the extracted parasitics of that database: -0.035 ns (TNS -0.04 ns) before its own changes were routed | `signoff run`, flow run 17; ECO: flow run 20 (commit 78518c0) |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | sign-off on the final database of run 21: setup -6.749 ns in func mode, 817 of 19,467 endpoints, -744.4 ns in all (worst path u_regs.shadow_enable to u_pwr_ctrl/gate_enable); hold -0.008 ns at ff_n40C_1v95 in both modes at one endpoint between rate-buffer registers of slice 0. The ECO stage's own repair on extracted parasitics had read +0.055 ns before its changes were routed, and its new repeaters then drove long routed wires (runs/21_calibrated_repair.rst, section 6). Run 17: -1.991 ns at 588 endpoints | `signoff run`, flow run 21 (commit 2eb9056) |
 | Size | about 37,000 cells | 85,426 cells synthesized, 8 history entries | flow run 14 (RTL unchanged since) |
-| Utilization and aspect ratio | 46% at 1.6:1 | 45.9% at 1.593:1 | flow runs 16 and 17 |
-| Clock insertion delay | at most 3.5 ns | 3.867 ns (clk_core), 3.593 ns (clk_axi) with extracted parasitics; 3.636 and 3.664 ns after the tree with placement parasitics | flow run 17, `scripts/clock_report.tcl`; trials in run 19 |
-| Clock skew | within 0.6 ns | 0.980 ns (clk_core, extracted parasitics); 0.354 ns after the tree with placement parasitics | flow run 17 |
-| Global routing | no overflow | none after 25 extra iterations; setup repaired to +0.001 ns with no miss, hold +0.150 ns (global-route parasitics); 13 antenna nets left after 7,691 diodes | flow run 17 |
-| Detailed routing | no violation | none after 15 passes (81,089 after the first) and three antenna rounds (414 diodes); no antenna violation; sign-off's antenna and routing checks: see below | flow run 17 |
-| Design rules | the kit's DRC deck clean | 2 violations of m3.6 (met3 minimum area) at the unread pins pix0_sol and pix1_sol; every other rule clean | `signoff run --only drc` on the GDS of flow run 17 |
-| Static IR drop | 3% per rail | not computed by the sign-off command: its workload run fails on the final netlist (scan_out) | flow run 17 |
-| Idle power | at most 15% of full load | 9.9% at ss_100C_1v60 (8.40 of 85.1 mW scaled to 248.8 Mpixel/s), 9.2% at tt, extracted parasitics, SRAM power excluded | `make check-idle-power` on the final database of run 17 |
-| Spare cells | about 2% of cell area, spread evenly | 2.11% in 186 clusters; spread fails at the core edges (3,216 of 92,131 logic cells beyond one pitch, up to 866 um) and one spare flop sits alone on a clock leaf. The spread of commit 888e318 left 155 cells beyond one pitch, at most 256 um, on the CI placement of d6ee241 | `make check-spares`, final database of run 17 |
+| Utilization and aspect ratio | 46% at 1.6:1 | 46.1% at 1.593:1 (927,734 um2 of cells) | flow run 21, `make check-floorplan` |
+| Clock insertion delay | at most 3.5 ns | 4.245 ns (clk_core), 3.587 ns (clk_axi) with extracted parasitics, the latest sinks behind five clock buffers that the ECO put below tree leaves (no longer from commit 3e52572); 3.688 and 3.708 ns after the tree with placement parasitics | flow run 21, `scripts/clock_report.tcl`; trials in run 19 |
+| Clock skew | within 0.6 ns | 1.438 ns (clk_core, extracted parasitics: port registers of the direct regions at 2.81 ns, the ECO-buffered leaves at up to 4.245 ns); 0.327 ns after the tree with placement parasitics | flow run 21 |
+| Global routing | no overflow | none after 20 extra iterations; setup repaired to -0.133 ns on fitted wire capacitance, -0.48 ns after antenna repair (5,622 diodes, one antenna net left), hold +0.13 ns (global-route parasitics) | flow run 21 |
+| Detailed routing | no violation | none after 12 passes in 42 minutes (70,110 after the first), then three antenna rounds; the ECO's changes routed clean in 8 passes and two antenna rounds; no antenna violation | flow run 21 |
+| Design rules | the kit's DRC deck clean | not read at this writing: the deck of the sign-off run on run 21 was still running. Run 17: 2 violations of m3.6 at the unread pins pix0_sol and pix1_sol, which are 1.0 um long from commit 78518c0 on | `signoff run`, flow run 21 |
+| Static IR drop | 3% per rail | 0.07% on VDD, 0.09% on VSS, with 6 mW for each SRAM (estimate) | `signoff run`, flow run 21 |
+| Idle power | at most 15% of full load | 7.1% at ss_100C_1v60 (6.37 of 89.3 mW scaled to 248.8 Mpixel/s), 6.5% at tt, extracted parasitics, SRAM power excluded | `make check-idle-power` on the final database of run 21 |
+| Spare cells | about 2% of cell area, spread evenly | 2.14% in 198 clusters; spread fails (largest gap 314 um for one pitch of 111 um); 13 spare flops sit on clock leaves without functional flops | `make check-spares`, final database of run 21 |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 4ca4842 |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 29; a proof settled 29 in the CI run of 7ededd6) | `.ci/run`, commit 4ca4842 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
-| Scan shift | every chain flushed | pass: 8 chains, 1,269 shift cycles, on the routed database | `make check-scan-shift`, final database of run 17 |
+| Scan shift | every chain flushed | pass: 8 chains, 1,270 shift cycles, on the routed database | `make check-scan-shift`, final database of run 21 |
 
-The block is not signed off. Flow run 17 was routed to the end (no
-violation, no antenna violation), finished and streamed to GDS, and the
-`signoff` command was run on it in both modes (runs/17_full_pass.rst
-section 6). Lock, design, size, structure, bench, coverage, mutants,
-equivalence, RTL match, crossings, placement, macros, grid, antenna,
-parasitics, corners, constraints, exceptions, routing and LVS pass.
-The DRC deck, run alone on the same GDS afterwards, found only two
-met3 pins under the minimum area, at the unread inputs pix0_sol and
-pix1_sol, which no wire joins: pins are 1.0 um long from commit 78518c0
-on, and the ECO stage lengthens such pins on a routed database. Open or
-failed:
-setup slack (-1.991 ns at 588 endpoints with extracted parasitics,
-where the estimates at global routing had shown none; the flow repairs
-nothing after detailed routing yet), electrical limits (slew and
-capacitance on long nets, the SRAM outputs' own load limit, five scan
-ports without a port buffer), clock pin slew at the typical corner
-(port registers), and the gate simulation, since run 17 was placed
-before the scan stitch gated scan_out with scan_en; its failing workload
-also stops the power and IR checks. The ECO stage of the route target
-now repairs the routed database on its own extracted parasitics (flow
-run 20, on run 17's database): it adds the scan_out gates and port
-buffers, buffers far clock leaves near their sinks, and repairs slew and
-timing with repeaters on long wires, which took setup from -1.991 to
--0.035 ns and slew misses from 1,308 to 35 before its own 12,764
-changed nets were routed. Their detailed routing was still running when
-this was written, at 757 violations after 48 of at most 64 passes and
-falling slowly (mostly shorts in the crowded slices), so run 20 has no
-finished database and no sign-off. Of the project's own
-checks on the routed database, scan shift and idle power pass; clock
-insertion (3.867 ns) and skew (0.980 ns) with extracted parasitics and
-the spare spread fail. Every miss is listed in signoff/pending with its
-figure, as is the size, which is more than twice the planned 37,000
-cells even with the smallest history (specification section 7).
+The block is not signed off. Flow run 21 is the whole flow of commit
+2eb9056 from synthesis to GDS, with the scripted ECO stage, and the
+`signoff` command was run on its final database in both modes
+(runs/21_calibrated_repair.rst). Global routing now repairs on wire
+capacitance per layer fitted to an earlier extraction, which brought
+its estimate within 0.07 ns of the extracted slack (-0.48 against
+-0.542 ns, where run 17 read +0.001 against -1.991 ns), and the clock
+tree gives each direct region and SRAM clock pin a leaf buffer. Both
+routings converged quickly: 12 passes in 42 minutes for the block, 8
+passes for the ECO's 3,641 changed nets. Lock, design, size, structure,
+bench, coverage, mutants, equivalence, RTL match, gate simulation,
+placement, macros, grid, antenna, power, IR drop, parasitics, corners,
+constraints, exceptions, routing and LVS pass; the DRC deck had not
+finished when this was written. Open or failed: setup slack (-6.749 ns
+at 817 endpoints) and one hold miss of 8 ps, slew and capacitance
+(605 and 68 pins at the slow corner), clock pin slew at the typical
+corner (102 pins, up to 485 ps) and port register skew (0.571 ns
+against 0.5), and the crossing check, which read three spare flops on
+the raw reset as synchronizer stages (fixed in the spare script from
+commit ad15f45, not yet through a routed run). The cause of the setup and slew misses is the
+ECO stage itself: its repair sees the nets that it adds without
+parasitics, so repeaters such as clkbuf_1 went in to drive what became
+up to 185 fF of routed wire with 3.4 ns of slew. A second extraction and
+repair round on the ECO's routed database is the next change. Of the
+project's own checks on run 21's final database, scan shift and idle
+power pass; clock insertion, skew and the spare spread and spare flop
+clocks fail. Every miss is listed in signoff/pending with its figure,
+as is the size, which is more than twice the planned 37,000 cells even
+with the smallest history (specification section 7).
 The SDC limits slew on the whole design and not on clock paths, so the
 design's own check of clock-path slew is not needed.
 
