@@ -203,7 +203,7 @@ clean-flow:
 # another fails, and the target fails when any did.
 signoff: $(STAMPS)/finish.done
 	status=0; \
-	signoff run signoff/vce_top.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/vce_top.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan check-reset-x || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_DESIGN=$(RESULTS)/6_final.odb || status=1; \

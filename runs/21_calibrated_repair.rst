@@ -218,8 +218,16 @@ checks (shortened)::
     fail slew/func/ss_100C_1v60: 605 pins over; worst u_slice0/u_front.u_ich/place21832/A 5.85 ns (at most 1.5)
     fail capacitance/func/ss_100C_1v60: 68 pins over; worst wire30157/X 320.5 fF (at most 81.49)
 
-The DRC deck, started 20 minutes into the run, was still running when
-this record was written, so the run has no verdict line here. Each OPEN
+The DRC deck then passed every rule (4,650 s; density not checked, the
+SRAMs black boxes), and the run ended::
+
+    FAIL  drc          3 of 4 items passed, 4650 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for vce_top: run once with --record, and commit it
+    SIGNOFF FAIL vce_top (not signed off): 20 passed; failed: gatesim, crossings, power, ir, drc, sdc, record; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The drc FAIL only asks for the row of run 17's two m3.6 misses to be
+removed. Each OPEN
 check failed only on items that signoff/pending lists; the three FAIL
 lines of gatesim, power and ir, and one of sdc, only asked for rows
 that nothing fails under any more to be removed.

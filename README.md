@@ -34,7 +34,7 @@ the typical-only SRAM models are estimates.
 | Clock skew | within 0.6 ns | 1.438 ns (clk_core, extracted parasitics: port registers of the direct regions at 2.81 ns, the ECO-buffered leaves at up to 4.245 ns); 0.327 ns after the tree with placement parasitics | flow run 21 |
 | Global routing | no overflow | none after 20 extra iterations; setup repaired to -0.133 ns on fitted wire capacitance, -0.48 ns after antenna repair (5,622 diodes, one antenna net left), hold +0.13 ns (global-route parasitics) | flow run 21 |
 | Detailed routing | no violation | none after 12 passes in 42 minutes (70,110 after the first), then three antenna rounds; the ECO's changes routed clean in 8 passes and two antenna rounds; no antenna violation | flow run 21 |
-| Design rules | the kit's DRC deck clean | not read at this writing: the deck of the sign-off run on run 21 was still running. Run 17: 2 violations of m3.6 at the unread pins pix0_sol and pix1_sol, which are 1.0 um long from commit 78518c0 on | `signoff run`, flow run 21 |
+| Design rules | the kit's DRC deck clean | clean: every rule of the deck passes on run 21's GDS (4,650 s); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 21 |
 | Static IR drop | 3% per rail | 0.07% on VDD, 0.09% on VSS, with 6 mW for each SRAM (estimate) | `signoff run`, flow run 21 |
 | Idle power | at most 15% of full load | 7.1% at ss_100C_1v60 (6.37 of 89.3 mW scaled to 248.8 Mpixel/s), 6.5% at tt, extracted parasitics, SRAM power excluded | `make check-idle-power` on the final database of run 21 |
 | Spare cells | about 2% of cell area, spread evenly | 2.14% in 198 clusters; spread fails (largest gap 314 um for one pitch of 111 um); 13 spare flops sit on clock leaves without functional flops | `make check-spares`, final database of run 21 |
@@ -55,14 +55,15 @@ routings converged quickly: 12 passes in 42 minutes for the block, 8
 passes for the ECO's 3,641 changed nets. Lock, design, size, structure,
 bench, coverage, mutants, equivalence, RTL match, gate simulation,
 placement, macros, grid, antenna, power, IR drop, parasitics, corners,
-constraints, exceptions, routing and LVS pass; the DRC deck had not
-finished when this was written. Open or failed: setup slack (-6.749 ns
+constraints, exceptions, routing, LVS and the DRC deck pass, and the
+run ended with SIGNOFF FAIL. Open or failed: setup slack (-6.749 ns
 at 817 endpoints) and one hold miss of 8 ps, slew and capacitance
 (605 and 68 pins at the slow corner), clock pin slew at the typical
 corner (102 pins, up to 485 ps) and port register skew (0.571 ns
 against 0.5), and the crossing check, which read three spare flops on
 the raw reset as synchronizer stages (fixed in the spare script from
-commit ad15f45, not yet through a routed run). The cause of the setup and slew misses is the
+commit ad15f45, not yet through a routed run), and the record check,
+since the run was made without --record. The cause of the setup and slew misses is the
 ECO stage itself: its repair sees the nets that it adds without
 parasitics, so repeaters such as clkbuf_1 went in to drive what became
 up to 185 fF of routed wire with 3.4 ns of slew. A second extraction and
