@@ -18,7 +18,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
 	NUM_CORES=$(NUM_CORES) MATCH_CELL_FOOTPRINT=0
 
-.PHONY: all synth floorplan place cts route finish handoff signoff flow-ci check-floorplan check-early clock-report clean-flow layout-image FORCE
+.PHONY: all synth floorplan place cts route eco finish handoff signoff flow-ci check-floorplan check-early clock-report clean-flow layout-image FORCE
 
 all: place
 
@@ -56,7 +56,8 @@ SYNTH_INPUTS     := design.json $(RTL_FILES) flow/config.mk flow/vce_top.func.sd
 FLOORPLAN_INPUTS := $(addprefix flow/scripts/,pins.tcl macros.tcl scan_replace.tcl tapcell.tcl clock_root.tcl pdn.tcl fastroute.tcl)
 PLACE_INPUTS     := $(addprefix flow/scripts/,pre_global_place.tcl post_global_place.tcl port_moves.tcl port_registers.tcl spares.tcl scan_stitch.tcl scan_out_gate.tcl placement_padding.tcl supply_connect.tcl)
 CTS_INPUTS       := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl placement_padding.tcl) flow/vce_top.func.sdc
-ROUTE_INPUTS     := $(addprefix flow/scripts/,fastroute.tcl placement_padding.tcl pre_global_route.tcl post_global_route.tcl eco_extract.tcl eco_route.tcl eco_detail.tcl eco_wires.tcl port_min_area.tcl scan_out_gate.tcl supply_connect.tcl)
+ROUTE_INPUTS     := $(addprefix flow/scripts/,fastroute.tcl placement_padding.tcl pre_global_route.tcl post_global_route.tcl)
+ECO_INPUTS       := $(addprefix flow/scripts/,eco_extract.tcl eco_route.tcl eco_detail.tcl eco_wires.tcl fastroute.tcl pre_global_route.tcl placement_padding.tcl port_min_area.tcl scan_out_gate.tcl supply_connect.tcl)
 
 define stage_hash
 $(STAMPS)/$(1).sha: FORCE $(2)
@@ -70,6 +71,7 @@ $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stage_hash,place,$(PLACE_INPUTS)))
 $(eval $(call stage_hash,cts,$(CTS_INPUTS)))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS)))
+$(eval $(call stage_hash,eco,$(ECO_INPUTS)))
 
 # ----------------------------------------------------------------------
 # Flow stages
@@ -95,20 +97,25 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 	touch $@
 
-# The flow's do-route runs global routing before detailed routing. The
-# scripted ECO stage then extracts 5_3_fillcell.odb at both corners in a
-# session of its own, repairs on those parasitics and routes the changes
-# globally (5_4_eco_grt.odb), then routes them in detail and writes
-# 5_route.odb.
+# The flow's do-route runs global routing, then detailed routing and fill
+# (5_3_fillcell.odb).
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
 	$(ORFS) clean_route
 	$(ORFS) do-route
+	touch $@
+
+# The scripted ECO stage extracts 5_3_fillcell.odb at both corners in a
+# session of its own, repairs on those parasitics and routes the changes
+# globally (5_4_eco_grt.odb), then routes them in detail and writes
+# 5_route.odb. It restarts from the routed database when only its own
+# scripts change.
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=5_5_eco_detail
 	touch $@
 
-$(STAMPS)/finish.done: $(STAMPS)/route.done
+$(STAMPS)/finish.done: $(STAMPS)/eco.done
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -119,6 +126,7 @@ floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 finish:    $(STAMPS)/finish.done
 
 # ----------------------------------------------------------------------
