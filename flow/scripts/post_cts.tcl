@@ -19,6 +19,18 @@ foreach place $::clock_spine_places {
     $inst setPlacementStatus PLACED
 }
 detailed_placement
+
+# Clock wires are estimated as met4 wires. With the platform's met3
+# values (0.215 fF/um, 0.157 ohm/um) the long spines to the direct
+# regions, about 2.1 mm, read 0.355 pF and 0.86 ns from spine driver to
+# leaf buffer on run 21's tree; extracted on its routed database they had
+# 0.22 to 0.30 pF (0.11 to 0.14 fF/um of their Manhattan length, about
+# 0.19 ohm/um) and 0.45 ns. The branch balance below then left the direct
+# regions 0.5 to 0.63 ns early once routed, against 0.1 to 0.3 ns for the
+# regional trees, and the pixel port registers 0.571 ns from the mean of
+# the port registers at ss_100C_1v60 (sign-off allows 0.5). met4's
+# 0.148 fF/um and 0.157 ohm/um are the nearest layer values.
+set_wire_rc -clock -layer met4
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
