@@ -1,25 +1,27 @@
 # ----------------------------------------------------------------------
 # eco_route.tcl
-# Scripted ECO on the routed database: repair on extracted parasitics
+# Scripted ECO on the routed database: repair on global routing's estimates
 # ----------------------------------------------------------------------
 #
-# Run by the Makefile's route target after the flow's detailed routing and
+# Run by the Makefile's eco target after the flow's detailed routing and
 # fill and after eco_extract.tcl, in the flow's environment (its 'run'
-# target). Reads 5_3_fillcell.odb with the SPEF of each corner and writes
-# 5_4_eco_grt.odb, from which eco_detail.tcl routes and writes
-# 5_route.odb, which the flow's finishing steps read.
+# target). Reads 5_3_fillcell.odb, reports its slack with the SPEF of
+# each corner, and writes 5_4_eco_grt.odb, from which eco_detail.tcl
+# routes and writes 5_route.odb, which the flow's finishing steps read.
 #
 # The round, in order:
-#   1. the scan_out gates (scan_out_gate.tcl) that a database routed
+#   1. repair_design, then setup and hold repair, on global routing's
+#      estimates with the fitted layer capacitance, which the resizer
+#      keeps current for every net that it adds or changes. Flow run 17
+#      left +0.001 ns of setup at global routing and -1.991 ns once
+#      extracted; run 21 repaired on the SPEF, where new nets have no
+#      parasitics, and its small repeaters on routed wire read -6.749 ns
+#      at sign-off;
+#   2. the scan_out gates (scan_out_gate.tcl) that a database routed
 #      before the stitch gated each scan_out still lacks;
-#   2. a buffer at each scan port that meets logic without one;
-#   3. a clock buffer beside the sinks of each register clock net whose
-#      driver lies far from them;
-#   4. repair_design, then setup and hold repair, with the extracted
-#      parasitics of both corners. Flow run 17 left +0.001 ns of setup
-#      with global routing's estimates and -1.991 ns once extracted,
-#      with 1,308 pins over the 1.5 ns slew limit: small cells driving
-#      long routed wires;
+#   3. a buffer at each scan port that meets logic without one;
+#   4. a clock buffer beside the sinks of each register clock net whose
+#      driver lies far from them and is not a leaf of the tree builder;
 #   5. legalization of new and resized cells only, every other cell
 #      locked;
 #   6. the wires of every net whose pins changed taken off, and global
@@ -53,17 +55,6 @@ set block [ord::get_db_block]
 # Parasitics and the starting point
 # ----------------------------------------------------------------------
 
-# The nets that the round adds or splits have no parasitics until they
-# are routed: the repair sees their pin loads only (OpenROAD's resizer
-# stops with EST-0104 when placement estimates are mixed with a SPEF).
-foreach corner {slow fast} {
-    set spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
-    if {![file exists $spef]} {
-        utl::error FLW 952 "No extracted parasitics $spef (eco_extract.tcl runs first)"
-    }
-    read_spef -corner $corner $spef
-}
-
 proc eco_report {label} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
@@ -73,7 +64,33 @@ proc eco_report {label} {
     utl::report [format "ECO %s: setup %.3f ns (TNS %.2f), hold %.3f ns, %d slew and %d capacitance violations" \
         $label $setup $tns $hold $slews $caps]
 }
+
+# The starting point with extracted parasitics, for the record.
+foreach corner {slow fast} {
+    set spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    if {![file exists $spef]} {
+        utl::error FLW 952 "No extracted parasitics $spef (eco_extract.tcl runs first)"
+    }
+    read_spef -corner $corner $spef
+}
 eco_report "extracted"
+
+# The repair runs on global routing's estimates with the fitted layer
+# capacitance of pre_global_route.tcl, for every net alike. Run 21's
+# round repaired on the SPEF, in which the nets that the round adds or
+# splits have no parasitics (OpenROAD's resizer stops with EST-0104
+# when placement estimates are mixed with a SPEF): it put clkbuf_1 and
+# buf_2 repeaters on up to 185 fF of routed wire, and sign-off read
+# -6.749 ns where the round had read +0.055. On run 21's routed
+# database these estimates read -0.479 ns (TNS -35.13) against -0.542
+# (TNS -8.92) extracted, and new or changed nets are routed again
+# globally as the resizer edits them. The repair comes before the scan
+# edits below, which change nets outside the resizer: with the edits
+# between the estimates and the repair, repair_design stopped with
+# EST-0104 (inconsistent parasitics state), and with the estimates after
+# the edits and the removal of fillers they read +1.317 ns and the
+# resizer stopped with RSZ-0074 (no global route to a pin); both were
+# trials on run 21's database.
 
 # ----------------------------------------------------------------------
 # Change tracking
@@ -239,17 +256,40 @@ proc eco_port_buffer {block port} {
 # The round
 # ----------------------------------------------------------------------
 
-source $script_dir/fastroute.tcl
-source $script_dir/pre_global_route.tcl
-
 # Antenna repair after the ECO's route runs only while there are more
 # violations than the flow's own rounds left.
 set antennas_before [check_antennas]
 
-remove_fillers
 set before [eco_snapshot $block]
 
-# 1. scan_out gates
+# 1. repair on global routing's estimates. The edits of steps 2 to 4
+# change nets outside the resizer, so they come after it.
+source $script_dir/fastroute.tcl
+source $script_dir/pre_global_route.tcl
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+eco_report "global route estimate"
+# The platform asks for sizing within a cell's footprint. Here every
+# changed cell is legalized anyway, so the repair may change a cell's
+# width. Slew and capacitance are repaired with 20% to spare. Global
+# routing's estimates see detoured nets at their routed length, so no
+# wire length limit applies here: with one of 600 um, the trial on run
+# 21's database found 898 long wires, inserted 1,034 buffers and took
+# setup from -0.479 to -1.231 ns (TNS -187.75) before setup repair.
+set ::env(MATCH_CELL_FOOTPRINT) 0
+log_cmd repair_design -verbose -slew_margin 20 -cap_margin 20
+eco_report "after repair_design"
+# Global routing's estimates read run 21's worst setup path 0.063 ns
+# better and hold 0.056 ns better than extraction, so setup is repaired
+# with 0.15 ns and hold with 0.1 ns to spare.
+repair_timing_helper -setup -setup_margin 0.15
+eco_report "after setup repair"
+repair_timing_helper -hold -hold_margin 0.1
+eco_report "after hold repair"
+
+remove_fillers
+
+# 2. scan_out gates
 set missing {}
 for {set k 0} {$k < 8} {incr k} {
     if {[$block findInst [scan_out_gate_name $k]] eq "NULL"} { lappend missing $k }
@@ -280,7 +320,7 @@ if {[llength $missing]} {
     utl::report "ECO: every scan_out is gated"
 }
 
-# 2. scan port buffers
+# 3. scan port buffers
 foreach port [$block getBTerms] {
     if {![regexp {^scan_(in|out)\[\d+\]$} [$port getName]]} continue
     set buffer [eco_port_buffer $block $port]
@@ -289,7 +329,7 @@ foreach port [$block getBTerms] {
     }
 }
 
-# 3. clock leaves far from their driver. Up to run 20 the tree hung
+# 4. clock leaves far from their driver. Up to run 20 the tree hung
 # regions of 16 sinks or fewer straight on their spine buffer at the die
 # centre, and the SRAM clock feeds ran there too: on flow run 17 such a net reached
 # pixel port registers 1.6 mm away, whose clock pins then saw up to
@@ -338,47 +378,47 @@ dict for {net_name pins} $clock_sinks {
 }
 utl::report "ECO: $clock_buffers clock buffers near far sinks"
 
-# 4. repair on the extracted parasitics. The nets that the edits above
-# made have none yet; the repair estimates them.
-eco_report "after scan edits"
-# The platform asks for sizing within a cell's footprint. Here every
-# changed cell is legalized anyway, so the repair may change a cell's
-# width. The slews that remain come from long detoured routes: on run 17,
-# net21043 of u_pred ran 2.6 mm (1.06 mm of it on met1) for loads 0.92 mm
-# from their buffer, 0.47 pF, and reached 2.3 ns at its loads. The
-# resizer sizes new wires by their Steiner length with the platform's
-# per-micron RC, which sees such a net as fast, so repeaters go in on
-# every net longer than ECO_MAX_WIRE_LENGTH (600 um), and slew and
-# capacitance are repaired with 20% to spare. Without these, repair_design
-# left 243 slew and 26 capacitance misses of 1,308 and 150 (first try on
-# run 17's database).
-set ::env(MATCH_CELL_FOOTPRINT) 0
-set eco_wire [expr {[info exists ::env(ECO_MAX_WIRE_LENGTH)] ? $::env(ECO_MAX_WIRE_LENGTH) : 600}]
-log_cmd repair_design -verbose -max_wire_length $eco_wire -slew_margin 20 -cap_margin 20
-eco_report "after repair_design"
-# The nets that the round adds are seen without wires until routed, so
-# setup is repaired with 0.1 ns and hold with 0.02 ns to spare.
-repair_timing_helper -setup -setup_margin 0.1
-eco_report "after setup repair"
-repair_timing_helper -hold -hold_margin 0.02
-eco_report "after hold repair"
-
-# 5. legalization of new and resized cells only
-lassign [eco_changes $before [eco_snapshot $block]] moved touched
-utl::report "ECO: [llength $moved] cells new or changed, [llength $touched] nets to route again"
-set free [dict create]
-foreach name $moved { dict set free $name 1 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+# 5. legalization of new and resized cells only, then a second repair
+# on the legalized places and its own legalization. On run 21's
+# database the first legalization took setup from +0.097 to -0.129 ns
+# (TNS -0.51) and left 4 slew and 3 capacitance misses, on global
+# routing's estimates.
 set_placement_padding -global -left $eco_padding -right $eco_padding
 source $script_dir/placement_padding.tcl
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Legalizes the named cells, every other placed cell locked, and routes
+# their nets again globally, so that the estimates follow.
+proc eco_legalize {block names} {
+    set free [dict create]
+    foreach name $names { dict set free $name 1 }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    estimate_parasitics -global_routing
+}
+
+lassign [eco_changes $before [eco_snapshot $block]] moved touched
+utl::report "ECO: [llength $moved] cells new or changed, [llength $touched] nets to route again"
+eco_legalize $block $moved
+eco_report "after legalization"
+
+set legalized [eco_snapshot $block]
+log_cmd repair_design -verbose -slew_margin 20 -cap_margin 20
+repair_timing_helper -setup -setup_margin 0.15
+repair_timing_helper -hold -hold_margin 0.1
+eco_report "after second repair"
+lassign [eco_changes $legalized [eco_snapshot $block]] moved_again
+utl::report "ECO: second repair changed [llength $moved_again] cells"
+eco_legalize $block $moved_again
+eco_report "after second legalization"
 source $script_dir/supply_connect.tcl
 
 # Legalization moved only the free cells, whose nets are already listed.
