@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------
 #
 # Run by the Makefile's route target after eco_route.tcl, in the flow's
-# environment (its 'run' target). Reads 5_4_eco_grt.odb, in which the
-# nets that the ECO changed have guides and no wires, and writes
+# environment (its 'run' target). Reads 5_4_eco_grt.odb, in which every
+# signal net has guides and no wires, and writes
 # 5_route.odb, which the flow's finishing steps read. It can be run again
 # from the same database.
 
@@ -66,7 +66,8 @@ proc eco_detailed_route {block} {
     set log $::env(REPORTS_DIR)/5_4_eco_drt.log
     # A violation report every five passes shows where a slow route is
     # stuck while it runs.
-    set args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+    set args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
     if {[info exists ::env(OR_SEED)]} { lappend args -or_seed $::env(OR_SEED) }
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
         if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
@@ -98,8 +99,8 @@ if {[file exists $::eco_pin_file]} {
 # Routing and antennas
 # ----------------------------------------------------------------------
 
-# The flow's own rounds leave no antenna violation, so every one found
-# now came with the ECO's wires.
+# The whole block is routed again, so antenna repair runs as in the
+# flow's own step, up to its number of rounds.
 eco_detailed_route $block
 set rounds 0
 while {[check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {

@@ -24,8 +24,8 @@
 #      driver lies far from them and is not a leaf of the tree builder;
 #   5. legalization of new and resized cells only, every other cell
 #      locked;
-#   6. the wires of every net whose pins changed taken off, and global
-#      routing of those nets;
+#   6. the wires of every signal net taken off, and global routing of
+#      the whole block;
 #   7. in eco_detail.tcl: detailed routing, antenna repair, port shapes
 #      lengthened to their layer's minimum area (port_min_area.tcl),
 #      fill and supply connection.
@@ -256,9 +256,8 @@ proc eco_port_buffer {block port} {
 # The round
 # ----------------------------------------------------------------------
 
-# Antenna repair after the ECO's route runs only while there are more
-# violations than the flow's own rounds left.
-set antennas_before [check_antennas]
+# The antenna violations that the flow's own rounds left, for the record.
+utl::report "ECO: [check_antennas] antenna violations before the round"
 
 set before [eco_snapshot $block]
 
@@ -425,20 +424,22 @@ source $script_dir/supply_connect.tcl
 lassign [eco_changes $before [eco_snapshot $block]] moved touched
 utl::report "ECO: after legalization [llength $moved] cells new or changed, [llength $touched] nets to route again"
 
-# 6. routing
+# 6. routing. Every signal net loses its wires and the whole block is
+# routed again from a new global route, as in the flow's own steps.
+# Routed again alone, around the kept wires, the changed nets detoured:
+# on the trial of this round on run 21's database, 68 of them gained
+# over 50 fF once routed (u_quant's _05141_, 70 um between its pins, went
+# from 19 to 114 fF and a slew of 5.9 ns), and extraction read -2.902 ns
+# where the estimates had read -0.129 ns. The flow's own global and
+# detailed routing came within 0.07 ns of extraction on run 21.
 source $script_dir/eco_wires.tcl
-set destroyed [eco_take_wires [lmap name $touched {$block findNet $name}]]
-utl::report "ECO: wires taken off $destroyed nets"
-# Global routing runs as in the flow's own step. It routes the nets
-# without wires (12,444 on run 20) around the wires of the others, which
-# it leaves as they are. Incremental global routing (global_route
-# -start_incremental before the edits, -end_incremental here) was tried
-# first on run 17's database: for 12,764 changed nets it was still in
-# maze routing after about 20 minutes with 50 congestion iterations and
-# after 44 with 5, while the whole round before it took about 13
-# minutes. What overflow is left after 30 iterations, detailed routing
-# resolves on real tracks.
+set destroyed [eco_take_wires [$block getNets]]
+utl::report "ECO: wires taken off $destroyed nets, [llength $touched] of them changed by the round"
 global_route -congestion_iterations 30 -allow_congestion -verbose
+if {[catch {estimate_parasitics -global_routing; eco_report "after global routing of the whole block"} message]} {
+    # A progress report only; the figures that count come from extraction.
+    utl::report "ECO: no estimate after global routing: $message"
+}
 
 # Detailed routing, antenna repair, port shapes and fill follow in a
 # session of their own (eco_detail.tcl), which can be run again from here.
