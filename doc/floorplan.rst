@@ -259,7 +259,11 @@ driver of its own and no tree, with a clkbuf_8 beside each clock pin in
 use, and port 1 of each line buffer has its clock tied off. The tree builder balances each region alone, so clkbuf_8
 stages (about 0.23 ns each at the slow corner) are then added ahead of
 the spine driver of each faster region until its latest sink is level
-with the slowest region. clk_axi has one tree from its own pin at the
+with the slowest region. The balance estimates clock wires as met4
+wires (0.148 fF/um): with met3's 0.215 fF/um, the 2.1 mm spines of the
+direct regions read 0.86 ns from spine driver to leaf buffer on run 21's
+tree, against 0.45 ns once routed and extracted, and those regions came
+out 0.5 to 0.63 ns early (flow run 22 is the first with met4). clk_axi has one tree from its own pin at the
 north-east, delayed at its root by clkbuf_8 stages to the same level,
 because the two clock pins carry one tester clock in shift mode and the
 crossings between the clocks are timed as synchronous. Spare cells lie
