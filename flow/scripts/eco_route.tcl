@@ -21,7 +21,9 @@
 #      before the stitch gated each scan_out still lacks;
 #   3. a buffer at each scan port that meets logic without one;
 #   4. a clock buffer beside the sinks of each register clock net whose
-#      driver lies far from them and is not a leaf of the tree builder;
+#      driver lies far from them and is not a leaf of the tree builder,
+#      and spare flops moved off clock leaves that drive no functional
+#      flop (spare_clocks.tcl);
 #   5. legalization of new and resized cells only, every other cell
 #      locked;
 #   6. the wires of every signal net taken off, and global routing of
@@ -376,6 +378,12 @@ dict for {net_name pins} $clock_sinks {
         $name $cell $net_name [llength $pins] $reach]
 }
 utl::report "ECO: $clock_buffers clock buffers near far sinks"
+
+# Spare flops that the tree builder left on leaves of their own move to
+# the leaf of a nearby functional flop (spare_clocks.tcl).
+source $script_dir/spare_clocks.tcl
+lassign [spare_clocks_rehang $block] spares_moved spares_kept buffers_removed
+utl::report "ECO: $spares_moved spare flops onto functional leaves, $spares_kept kept (none near), $buffers_removed clock buffers removed"
 
 # 5. legalization of new and resized cells only, then a second repair
 # on the legalized places and its own legalization. On run 21's
