@@ -197,6 +197,14 @@ scan chains. Two more spare flip-flops are placed beside the clk_core
 flip-flops of u_regs (status capture and read data), on the ungated
 clk_core leaf.
 
+The tree builder clusters spare flip-flops onto leaves of their own (13
+of them on run 21's final database), so the ECO stage moves each spare
+flip-flop on a leaf without functional flip-flops to the leaf of the
+nearest functional flip-flop behind the same clock gate, where one lies
+within 200 um, and removes the clock buffers left idle
+(flow/scripts/spare_clocks.tcl). On run 21's routed database that moved
+8 of the 13; the other five had no such flip-flop nearer than 640 um.
+
 Scan flip-flops replace every flip-flop at the floorplan. After global
 placement the flip-flops, spares included, are grouped by the clock tree
 that reaches them (clk_axi, the ungated clk_core and each gated branch),
