@@ -10,27 +10,28 @@
 # routes and writes 5_route.odb, which the flow's finishing steps read.
 #
 # The round, in order:
-#   1. repair_design, then setup and hold repair, on global routing's
-#      estimates with the fitted layer capacitance, which the resizer
-#      keeps current for every net that it adds or changes. Flow run 17
-#      left +0.001 ns of setup at global routing and -1.991 ns once
-#      extracted; run 21 repaired on the SPEF, where new nets have no
-#      parasitics, and its small repeaters on routed wire read -6.749 ns
-#      at sign-off;
-#   2. the scan_out gates (scan_out_gate.tcl) that a database routed
+#   1. the scan_out gates (scan_out_gate.tcl) that a database routed
 #      before the stitch gated each scan_out still lacks;
-#   3. a buffer at each scan port that meets logic without one;
-#   4. a clock buffer beside the sinks of each register clock net whose
+#   2. a buffer at each scan port that meets logic without one;
+#   3. a clock buffer beside the sinks of each register clock net whose
 #      driver lies far from them and is not a leaf of the tree builder,
 #      and spare flops moved off clock leaves that drive no functional
 #      flop (spare_clocks.tcl);
-#   5. legalization of new and resized cells only, every other cell
-#      locked;
-#   6. the wires of every signal net taken off, and global routing of
-#      the whole block;
-#   7. in eco_detail.tcl: detailed routing, antenna repair, port shapes
-#      lengthened to their layer's minimum area (port_min_area.tcl),
-#      fill and supply connection.
+#   4. the wires of every signal net taken off and the whole block
+#      routed again globally, with the flow's antenna diodes in place;
+#   5. repair_design, then setup and hold repair, on those global
+#      routing estimates with the fitted layer capacitance, which the
+#      resizer keeps current for every net that it adds or changes.
+#      Flow run 17 left +0.001 ns of setup at global routing and
+#      -1.991 ns once extracted, since antenna repair and detailed
+#      routing came after its repair; run 21 repaired on the SPEF, where
+#      new nets have no parasitics, and its small repeaters on routed
+#      wire read -6.749 ns at sign-off;
+#   6. legalization of new and resized cells only, every other cell
+#      locked, then a second repair and its own legalization;
+#   7. in eco_detail.tcl: detailed routing of the whole block, antenna
+#      repair, port shapes lengthened to their layer's minimum area
+#      (port_min_area.tcl), fill and supply connection.
 #
 # Every change is found by comparing each cell's master, place and nets
 # before and after the edits, so pin swaps, clones and removed buffers
@@ -262,35 +263,9 @@ proc eco_port_buffer {block port} {
 utl::report "ECO: [check_antennas] antenna violations before the round"
 
 set before [eco_snapshot $block]
-
-# 1. repair on global routing's estimates. The edits of steps 2 to 4
-# change nets outside the resizer, so they come after it.
-source $script_dir/fastroute.tcl
-source $script_dir/pre_global_route.tcl
-global_route -congestion_iterations 30 -allow_congestion
-estimate_parasitics -global_routing
-eco_report "global route estimate"
-# The platform asks for sizing within a cell's footprint. Here every
-# changed cell is legalized anyway, so the repair may change a cell's
-# width. Slew and capacitance are repaired with 20% to spare. Global
-# routing's estimates see detoured nets at their routed length, so no
-# wire length limit applies here: with one of 600 um, the trial on run
-# 21's database found 898 long wires, inserted 1,034 buffers and took
-# setup from -0.479 to -1.231 ns (TNS -187.75) before setup repair.
-set ::env(MATCH_CELL_FOOTPRINT) 0
-log_cmd repair_design -verbose -slew_margin 20 -cap_margin 20
-eco_report "after repair_design"
-# Global routing's estimates read run 21's worst setup path 0.063 ns
-# better and hold 0.056 ns better than extraction, so setup is repaired
-# with 0.15 ns and hold with 0.1 ns to spare.
-repair_timing_helper -setup -setup_margin 0.15
-eco_report "after setup repair"
-repair_timing_helper -hold -hold_margin 0.1
-eco_report "after hold repair"
-
 remove_fillers
 
-# 2. scan_out gates
+# 1. scan_out gates
 set missing {}
 for {set k 0} {$k < 8} {incr k} {
     if {[$block findInst [scan_out_gate_name $k]] eq "NULL"} { lappend missing $k }
@@ -321,7 +296,7 @@ if {[llength $missing]} {
     utl::report "ECO: every scan_out is gated"
 }
 
-# 3. scan port buffers
+# 2. scan port buffers
 foreach port [$block getBTerms] {
     if {![regexp {^scan_(in|out)\[\d+\]$} [$port getName]]} continue
     set buffer [eco_port_buffer $block $port]
@@ -330,7 +305,7 @@ foreach port [$block getBTerms] {
     }
 }
 
-# 4. clock leaves far from their driver. Up to run 20 the tree hung
+# 3. clock leaves far from their driver. Up to run 20 the tree hung
 # regions of 16 sinks or fewer straight on their spine buffer at the die
 # centre, and the SRAM clock feeds ran there too: on flow run 17 such a net reached
 # pixel port registers 1.6 mm away, whose clock pins then saw up to
@@ -385,7 +360,46 @@ source $script_dir/spare_clocks.tcl
 lassign [spare_clocks_rehang $block] spares_moved spares_kept buffers_removed
 utl::report "ECO: $spares_moved spare flops onto functional leaves, $spares_kept kept (none near), $buffers_removed clock buffers removed"
 
-# 5. legalization of new and resized cells only, then a second repair
+# 4. routing. Every signal net loses its wires and the whole block is
+# routed again globally, as in the flow's own step, with the antenna
+# diodes of the flow's rounds in place. Run 21's ECO routed only the
+# changed nets again, around the kept wires, and they detoured: on a
+# trial on run 21's database, 68 of them gained over 50 fF once routed
+# (u_quant's _05141_, 70 um between its pins, went from 19 to 114 fF and
+# a slew of 5.9 ns), and extraction read -2.902 ns where the estimates
+# had read -0.129 ns. A repair on the first global route's estimates
+# followed by a new one (a second trial) read -0.287 ns with 127 slew
+# misses on the new routes, so the repair runs on the new global route.
+source $script_dir/fastroute.tcl
+source $script_dir/pre_global_route.tcl
+source $script_dir/eco_wires.tcl
+set destroyed [eco_take_wires [$block getNets]]
+utl::report "ECO: wires taken off $destroyed nets"
+global_route -congestion_iterations 30 -allow_congestion -verbose
+estimate_parasitics -global_routing
+eco_report "global route estimate"
+
+# 5. repair on global routing's estimates, which the resizer keeps
+# current for every net that it adds or changes.
+# The platform asks for sizing within a cell's footprint. Here every
+# changed cell is legalized anyway, so the repair may change a cell's
+# width. Slew and capacitance are repaired with 20% to spare. Global
+# routing's estimates see detoured nets at their routed length, so no
+# wire length limit applies here: with one of 600 um, the trial on run
+# 21's database found 898 long wires, inserted 1,034 buffers and took
+# setup from -0.479 to -1.231 ns (TNS -187.75) before setup repair.
+set ::env(MATCH_CELL_FOOTPRINT) 0
+log_cmd repair_design -verbose -slew_margin 20 -cap_margin 20
+eco_report "after repair_design"
+# Global routing's estimates read run 21's worst setup path 0.063 ns
+# better and hold 0.056 ns better than extraction, so setup is repaired
+# with 0.15 ns and hold with 0.1 ns to spare.
+repair_timing_helper -setup -setup_margin 0.15
+eco_report "after setup repair"
+repair_timing_helper -hold -hold_margin 0.1
+eco_report "after hold repair"
+
+# 6. legalization of new and resized cells only, then a second repair
 # on the legalized places and its own legalization. On run 21's
 # database the first legalization took setup from +0.097 to -0.129 ns
 # (TNS -0.51) and left 4 slew and 3 capacitance misses, on global
@@ -431,23 +445,6 @@ source $script_dir/supply_connect.tcl
 # Legalization moved only the free cells, whose nets are already listed.
 lassign [eco_changes $before [eco_snapshot $block]] moved touched
 utl::report "ECO: after legalization [llength $moved] cells new or changed, [llength $touched] nets to route again"
-
-# 6. routing. Every signal net loses its wires and the whole block is
-# routed again from a new global route, as in the flow's own steps.
-# Routed again alone, around the kept wires, the changed nets detoured:
-# on the trial of this round on run 21's database, 68 of them gained
-# over 50 fF once routed (u_quant's _05141_, 70 um between its pins, went
-# from 19 to 114 fF and a slew of 5.9 ns), and extraction read -2.902 ns
-# where the estimates had read -0.129 ns. The flow's own global and
-# detailed routing came within 0.07 ns of extraction on run 21.
-source $script_dir/eco_wires.tcl
-set destroyed [eco_take_wires [$block getNets]]
-utl::report "ECO: wires taken off $destroyed nets, [llength $touched] of them changed by the round"
-global_route -congestion_iterations 30 -allow_congestion -verbose
-if {[catch {estimate_parasitics -global_routing; eco_report "after global routing of the whole block"} message]} {
-    # A progress report only; the figures that count come from extraction.
-    utl::report "ECO: no estimate after global routing: $message"
-}
 
 # Detailed routing, antenna repair, port shapes and fill follow in a
 # session of their own (eco_detail.tcl), which can be run again from here.
