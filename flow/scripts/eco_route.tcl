@@ -27,8 +27,7 @@
 #      routing came after its repair; run 21 repaired on the SPEF, where
 #      new nets have no parasitics, and its small repeaters on routed
 #      wire read -6.749 ns at sign-off;
-#   6. legalization of new and resized cells only, every other cell
-#      locked, then a second repair and its own legalization;
+#   6. legalization, then a second repair and its own legalization;
 #   7. in eco_detail.tcl: detailed routing of the whole block, antenna
 #      repair, port shapes lengthened to their layer's minimum area
 #      (port_min_area.tcl), fill and supply connection.
@@ -399,36 +398,31 @@ eco_report "after setup repair"
 repair_timing_helper -hold -hold_margin 0.1
 eco_report "after hold repair"
 
-# 6. legalization of new and resized cells only, then a second repair
-# on the legalized places and its own legalization. On run 21's
-# database the first legalization took setup from +0.097 to -0.129 ns
-# (TNS -0.51) and left 4 slew and 3 capacitance misses, on global
-# routing's estimates.
+# 6. legalization, then a second repair on the legalized places and its
+# own legalization. On run 21's database the first legalization (with
+# unchanged cells locked) took setup from +0.014 to -0.321 ns (TNS
+# -1.91) and left 14 slew and 6 capacitance misses, on global routing's
+# estimates.
 set_placement_padding -global -left $eco_padding -right $eco_padding
 source $script_dir/placement_padding.tcl
 
-# Legalizes the named cells, every other placed cell locked, and routes
-# their nets again globally, so that the estimates follow.
-proc eco_legalize {block names} {
-    set free [dict create]
-    foreach name $names { dict set free $name 1 }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+# Legalizes the placement, moving the named cells and their neighbours as
+# detailed placement needs, and routes the nets of every moved cell
+# again globally, so that the estimates follow. The whole block is
+# routed again in detail afterwards, so no cell needs to stay where it
+# is. With every other cell locked, the trial on run 21's database
+# moved new cells far from their nets: setup went from +0.097 to
+# -0.815 ns in the second legalization.
+proc eco_legalize {} {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
-    foreach inst $locked { $inst setPlacementStatus PLACED }
     estimate_parasitics -global_routing
 }
 
 lassign [eco_changes $before [eco_snapshot $block]] moved touched
 utl::report "ECO: [llength $moved] cells new or changed, [llength $touched] nets to route again"
-eco_legalize $block $moved
+eco_legalize
 eco_report "after legalization"
 
 set legalized [eco_snapshot $block]
@@ -438,7 +432,7 @@ repair_timing_helper -hold -hold_margin 0.1
 eco_report "after second repair"
 lassign [eco_changes $legalized [eco_snapshot $block]] moved_again
 utl::report "ECO: second repair changed [llength $moved_again] cells"
-eco_legalize $block $moved_again
+eco_legalize
 eco_report "after second legalization"
 source $script_dir/supply_connect.tcl
 
