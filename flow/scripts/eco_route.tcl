@@ -27,7 +27,8 @@
 #      routing came after its repair; run 21 repaired on the SPEF, where
 #      new nets have no parasitics, and its small repeaters on routed
 #      wire read -6.749 ns at sign-off;
-#   6. legalization, then a second repair and its own legalization;
+#   6. legalization, then further rounds of repair and legalization
+#      while legalization leaves misses, three rounds at most;
 #   7. in eco_detail.tcl: detailed routing of the whole block, antenna
 #      repair, port shapes lengthened to their layer's minimum area
 #      (port_min_area.tcl), fill and supply connection.
@@ -398,8 +399,8 @@ eco_report "after setup repair"
 repair_timing_helper -hold -hold_margin 0.1
 eco_report "after hold repair"
 
-# 6. legalization, then a second repair on the legalized places and its
-# own legalization. On run 21's database the first legalization (with
+# 6. legalization, then further rounds of repair and legalization. On
+# run 21's database the first legalization (with
 # unchanged cells locked) took setup from +0.014 to -0.321 ns (TNS
 # -1.91) and left 14 slew and 6 capacitance misses, on global routing's
 # estimates.
@@ -425,18 +426,28 @@ utl::report "ECO: [llength $moved] cells new or changed, [llength $touched] nets
 eco_legalize
 eco_report "after legalization"
 
-set legalized [eco_snapshot $block]
-log_cmd repair_design -verbose -slew_margin 20 -cap_margin 20
-repair_timing_helper -setup -setup_margin 0.15
-repair_timing_helper -hold -hold_margin 0.1
-eco_report "after second repair"
-lassign [eco_changes $legalized [eco_snapshot $block]] moved_again
-utl::report "ECO: second repair changed [llength $moved_again] cells"
-eco_legalize
-eco_report "after second legalization"
+# Each legalization costs a little again, so repair and legalization
+# repeat, at most ECO_ROUNDS (3) times, until legalization leaves no
+# setup, slew or capacitance miss on the estimates. On the trial on run
+# 21's database the second round ended at -0.070 ns with one slew and
+# four capacitance misses.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+for {set round 2} {$round <= $eco_rounds} {incr round} {
+    if {[sta::worst_slack -max] >= 0 && [sta::max_slew_violation_count] == 0
+        && [sta::max_capacitance_violation_count] == 0} break
+    set legalized [eco_snapshot $block]
+    log_cmd repair_design -verbose -slew_margin 20 -cap_margin 20
+    repair_timing_helper -setup -setup_margin 0.15
+    repair_timing_helper -hold -hold_margin 0.1
+    eco_report "after repair round $round"
+    lassign [eco_changes $legalized [eco_snapshot $block]] moved_again
+    utl::report "ECO: repair round $round changed [llength $moved_again] cells"
+    eco_legalize
+    eco_report "after legalization round $round"
+}
 source $script_dir/supply_connect.tcl
 
-# Legalization moved only the free cells, whose nets are already listed.
+# Cells new, changed or moved, for the record.
 lassign [eco_changes $before [eco_snapshot $block]] moved touched
 utl::report "ECO: after legalization [llength $moved] cells new or changed, [llength $touched] nets to route again"
 
