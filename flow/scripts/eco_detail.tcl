@@ -62,12 +62,16 @@ proc eco_free_pin {block pin} {
     utl::report "ECO: pin $pin freed, wires taken off $freed nets around it"
 }
 
+# The router takes its layers from set_routing_layers (its own
+# -bottom_routing_layer stops with DRT-0509 in this OpenROAD): met1 to
+# met4, as for global routing.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 proc eco_detailed_route {block} {
     set log $::env(REPORTS_DIR)/5_4_eco_drt.log
     # A violation report every five passes shows where a slow route is
     # stuck while it runs.
-    set args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+    set args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
     if {[info exists ::env(OR_SEED)]} { lappend args -or_seed $::env(OR_SEED) }
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
         if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
