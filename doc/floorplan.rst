@@ -267,11 +267,16 @@ driver of its own and no tree, with a clkbuf_8 beside each clock pin in
 use, and port 1 of each line buffer has its clock tied off. The tree builder balances each region alone, so clkbuf_8
 stages (about 0.23 ns each at the slow corner) are then added ahead of
 the spine driver of each faster region until its latest sink is level
-with the slowest region. The balance estimates clock wires as met4
-wires (0.148 fF/um): with met3's 0.215 fF/um, the 2.1 mm spines of the
-direct regions read 0.86 ns from spine driver to leaf buffer on run 21's
-tree, against 0.45 ns once routed and extracted, and those regions came
-out 0.5 to 0.63 ns early (flow run 22 is the first with met4). clk_axi has one tree from its own pin at the
+with the slowest region. The balance reads clock wires with the
+platform's met3 values (0.215 fF/um), with which the 2.1 mm spines of
+the direct regions read 0.86 ns from spine driver to leaf buffer on run
+21's tree, against 0.45 ns once routed and extracted, so those regions
+come out 0.5 to 0.63 ns early. Flow run 22 read every clock wire as met4
+(0.148 fF/um) instead: the direct regions' estimates before balance
+hardly moved (mean 2.844 against 2.850 ns), the balance target fell from
+3.708 to 3.578 ns, and once routed a pixel port register came out at
+2.722 ns against a latest sink at 3.922 ns, so the setting was taken
+out. Why the direct regions come out early is not yet found. clk_axi has one tree from its own pin at the
 north-east, delayed at its root by clkbuf_8 stages to the same level,
 because the two clock pins carry one tester clock in shift mode and the
 crossings between the clocks are timed as synchronous. Spare cells lie

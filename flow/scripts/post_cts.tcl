@@ -20,17 +20,15 @@ foreach place $::clock_spine_places {
 }
 detailed_placement
 
-# Clock wires are estimated as met4 wires. With the platform's met3
-# values (0.215 fF/um, 0.157 ohm/um) the long spines to the direct
-# regions, about 2.1 mm, read 0.355 pF and 0.86 ns from spine driver to
-# leaf buffer on run 21's tree; extracted on its routed database they had
-# 0.22 to 0.30 pF (0.11 to 0.14 fF/um of their Manhattan length, about
-# 0.19 ohm/um) and 0.45 ns. The branch balance below then left the direct
-# regions 0.5 to 0.63 ns early once routed, against 0.1 to 0.3 ns for the
-# regional trees, and the pixel port registers 0.571 ns from the mean of
-# the port registers at ss_100C_1v60 (sign-off allows 0.5). met4's
-# 0.148 fF/um and 0.157 ohm/um are the nearest layer values.
-set_wire_rc -clock -layer met4
+# Clock wires keep the platform's met3 estimate. Flow run 22 estimated
+# them as met4 wires (0.148 fF/um against 0.215), since run 21's 2.1 mm
+# spines to the direct regions had read 0.86 ns with met3's values and
+# 0.45 ns once extracted. The direct regions' estimates before balance
+# hardly moved (mean 2.844 against 2.850 ns), the target fell from 3.708
+# to 3.578 ns, and once routed a pixel port register came out at
+# 2.722 ns (run 21: 2.807) with the latest sink at 3.922 ns, so the
+# setting was taken out. Why the direct regions come out early is not
+# yet found.
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
