@@ -15,7 +15,9 @@ with global-route parasitics, run 17 the sign-off command's slack on
 the routed database with extracted parasitics, run 20 the ECO's
 slack on extracted parasitics before its own changes were routed, and
 run 21 the sign-off command's worst slack on its final database, with
-the TNS that OpenSTA read on the same parasitics in the ECO session. Hold is at the fast corner. Overflow is the count of
+the TNS that OpenSTA read on the same parasitics in the ECO session, and
+run 22 OpenSTA's slack on its final database with the flow's extracted
+parasitics (6_final.spef). Hold is at the fast corner. Overflow is the count of
 gcells over capacity at global routing. DRC is the detailed router's
 violation count. Runs 1
 to 6 were made on an uncommitted tree over commit 7f9a877, with the RTL
@@ -60,12 +62,17 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
 19   19_clock_trials              trial trees       +0.02    0          +0.15   not run  n/a       best insertion 3.672 ns          4a43f04+
                                   (run 18 place)                                                   (far regions split), skew 0.355
 20   20_post_route_eco            ECO on run 17's   -0.035   -0.04      +0.113  7,709    757       run 17's routed database;        78518c0,
-                                  routed database,  (ECO,    (ECO,      (ECO,   gcells   after     2,112 cells new or changed       f36221a
-                                  detailed route    before   before     before  (ECO)    pass 48   (1,198 repeaters, 51 clock
-                                  (stopped)         routing) routing)   routing)                   buffers)
+                                  routed database,  (ECO,    (ECO,      (ECO)   gcells   after     2,112 cells new or changed       f36221a
+                                  detailed route    before   before             (ECO)    pass 48   (1,198 repeaters, 51 clock
+                                  (stopped)         routing) routing)                              buffers); hold before routing
 21   21_calibrated_repair         GDS, sign-off     -6.749   -744.4     -0.008  0        0         46.1%, 927,734 um2 placed;       99b9e8b,
                                   (not signed off)                      (shift)                    5,622 + 567 diodes; ECO 420      2eb9056
                                                                                                    cells; extracted: insertion
                                                                                                    4.245 ns, skew 1.438
+22   22_reroute_eco               GDS, sign-off     -0.156   -0.20      +0.063  0        0         5,550 + 1,310 diodes; ECO        b27b893,
+                                  (see record)                                                     repaired on a new global route   7f5e22e,
+                                                                                                   and rerouted the block;          11f1a35,
+                                                                                                   extracted: insertion 3.922 ns,   2e0b566
+                                                                                                   skew 1.199
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 

@@ -10,9 +10,9 @@ compressed to a target of 8 to 12 bits per pixel or passed through. The
 block is implemented flat as `vce_top` in sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, for 82.5 MHz at ss_100C_1v60.
 
-![Routed layout of vce_top, flow run 21](doc/layout.png)
+![Routed layout of vce_top, flow run 22](doc/layout.png)
 
-The picture shows the routed and filled layout of flow run 21 (cell
+The picture shows the routed and filled layout of flow run 22 (cell
 outlines in blue, met4 in green, met5 straps in yellow): the line
 buffers of the two slices along the north and south edges, the two rate
 buffers in one row on the centre line east of the clock root, and the
@@ -27,13 +27,13 @@ the typical-only SRAM models are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | sign-off on the final database of run 21: setup -6.749 ns in func mode, 817 of 19,467 endpoints, -744.4 ns in all (worst path u_regs.shadow_enable to u_pwr_ctrl/gate_enable); hold -0.008 ns at ff_n40C_1v95 in both modes at one endpoint between rate-buffer registers of slice 0. The ECO stage's own repair on extracted parasitics had read +0.055 ns before its changes were routed, and its new repeaters then drove long routed wires (runs/21_calibrated_repair.rst, section 6). Run 17: -1.991 ns at 588 endpoints | `signoff run`, flow run 21 (commit 2eb9056) |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | run 22, OpenSTA on the final database with the flow's extracted parasitics: setup -0.156 ns at two endpoints (TNS -0.20 ns; worst a falling-edge read of a slice 0 line buffer into u_pred), hold +0.063 ns, no slew or capacitance miss (runs/22_reroute_eco.rst, section 5). Last sign-off figure, run 21: setup -6.749 ns at 817 endpoints, from its ECO's small repeaters on routed wire | flow run 22 (commits b27b893 to 2e0b566); `signoff run`, flow run 21 |
 | Size | about 37,000 cells | 85,426 cells synthesized, 8 history entries | flow run 14 (RTL unchanged since) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 46.1% at 1.593:1 (927,734 um2 of cells) | flow run 21, `make check-floorplan` |
-| Clock insertion delay | at most 3.5 ns | 4.245 ns (clk_core), 3.587 ns (clk_axi) with extracted parasitics, the latest sinks behind five clock buffers that the ECO put below tree leaves (no longer from commit 3e52572); 3.688 and 3.708 ns after the tree with placement parasitics | flow run 21, `scripts/clock_report.tcl`; trials in run 19 |
-| Clock skew | within 0.6 ns | 1.438 ns (clk_core, extracted parasitics: port registers of the direct regions at 2.81 ns, the ECO-buffered leaves at up to 4.245 ns); 0.327 ns after the tree with placement parasitics | flow run 21 |
-| Global routing | no overflow | none after 20 extra iterations; setup repaired to -0.133 ns on fitted wire capacitance, -0.48 ns after antenna repair (5,622 diodes, one antenna net left), hold +0.13 ns (global-route parasitics) | flow run 21 |
-| Detailed routing | no violation | none after 12 passes in 42 minutes (70,110 after the first), then three antenna rounds; the ECO's changes routed clean in 8 passes and two antenna rounds; no antenna violation | flow run 21 |
+| Clock insertion delay | at most 3.5 ns | 3.922 ns (clk_core), 3.556 ns (clk_axi) with extracted parasitics; run 21: 4.245 and 3.587 ns | flow run 22, `scripts/clock_report.tcl`; trials in run 19 |
+| Clock skew | within 0.6 ns | 1.199 ns (clk_core, extracted parasitics: pixel port registers of the direct regions from 2.722 ns, a slice 1 rate-buffer capture register at 3.922 ns); run 21: 1.438 ns | flow run 22 |
+| Global routing | no overflow | none after 24 extra iterations; setup repaired to -0.197 ns on fitted wire capacitance, -1.31 ns after antenna repair (5,550 diodes; extracted after detailed routing: -0.439 ns); the ECO stage's new global route of the whole block read -0.819 ns and its repair rounds ended at -0.412 ns on two endpoints (global-route parasitics) | flow run 22 |
+| Detailed routing | no violation | none after 14 passes (71,139 after the first), then three antenna rounds; the ECO stage's route of the whole block none after 11 passes, then two antenna rounds (567 and 25 nets); no antenna violation | flow run 22 |
 | Design rules | the kit's DRC deck clean | clean: every rule of the deck passes on run 21's GDS (4,650 s); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 21 |
 | Static IR drop | 3% per rail | 0.07% on VDD, 0.09% on VSS, with 6 mW for each SRAM (estimate) | `signoff run`, flow run 21 |
 | Idle power | at most 15% of full load | 7.1% at ss_100C_1v60 (6.37 of 89.3 mW scaled to 248.8 Mpixel/s), 6.5% at tt, extracted parasitics, SRAM power excluded | `make check-idle-power` on the final database of run 21 |
@@ -43,36 +43,32 @@ the typical-only SRAM models are estimates.
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
 | Scan shift | every chain flushed | pass: 8 chains, 1,270 shift cycles, on the routed database | `make check-scan-shift`, final database of run 21 |
 
-The block is not signed off. Flow run 21 is the whole flow of commit
-2eb9056 from synthesis to GDS, with the scripted ECO stage, and the
-`signoff` command was run on its final database in both modes
-(runs/21_calibrated_repair.rst). Global routing now repairs on wire
-capacitance per layer fitted to an earlier extraction, which brought
-its estimate within 0.07 ns of the extracted slack (-0.48 against
--0.542 ns, where run 17 read +0.001 against -1.991 ns), and the clock
-tree gives each direct region and SRAM clock pin a leaf buffer. Both
-routings converged quickly: 12 passes in 42 minutes for the block, 8
-passes for the ECO's 3,641 changed nets. Lock, design, size, structure,
-bench, coverage, mutants, equivalence, RTL match, gate simulation,
-placement, macros, grid, antenna, power, IR drop, parasitics, corners,
-constraints, exceptions, routing, LVS and the DRC deck pass, and the
-run ended with SIGNOFF FAIL. Open or failed: setup slack (-6.749 ns
-at 817 endpoints) and one hold miss of 8 ps, slew and capacitance
-(605 and 68 pins at the slow corner), clock pin slew at the typical
-corner (102 pins, up to 485 ps) and port register skew (0.571 ns
-against 0.5), and the crossing check, which read three spare flops on
-the raw reset as synchronizer stages (fixed in the spare script from
-commit ad15f45, not yet through a routed run), and the record check,
-since the run was made without --record. The cause of the setup and slew misses is the
-ECO stage itself: its repair sees the nets that it adds without
-parasitics, so repeaters such as clkbuf_1 went in to drive what became
-up to 185 fF of routed wire with 3.4 ns of slew. A second extraction and
-repair round on the ECO's routed database is the next change. Of the
-project's own checks on run 21's final database, scan shift and idle
-power pass; clock insertion, skew and the spare spread and spare flop
-clocks fail. Every miss is listed in signoff/pending with its figure,
-as is the size, which is more than twice the planned 37,000 cells even
-with the smallest history (specification section 7).
+The block is not signed off. Flow run 22 is the whole flow from
+synthesis to GDS on a clean clone (runs/22_reroute_eco.rst). Its ECO
+stage now takes the wires off every signal net of the routed database,
+routes the block again globally with the flow's antenna diodes in
+place, repairs on those estimates in up to three rounds of repair and
+legalization, moves spare flops off clock leaves of their own, and
+routes the whole block again in detail. Run 21's ECO had repaired on
+the SPEF, where the nets that it adds have no parasitics, and sign-off
+read -6.749 ns; run 22's final database reads -0.156 ns at two
+endpoints with no slew or capacitance miss (OpenSTA on the flow's own
+extraction). The `signoff` command was started on run 22's final
+database with `make signoff`, and its verdict had not been reached at
+this commit; the items in signoff/pending still carry run 21's figures
+where run 22 has none yet. Run 21 (runs/21_calibrated_repair.rst) ended
+with SIGNOFF FAIL: lock, design, size, structure, bench, coverage,
+mutants, equivalence, RTL match, gate simulation, placement, macros,
+grid, antenna, power, IR drop, parasitics, corners, constraints,
+exceptions, routing, LVS and the DRC deck passed; setup, hold, slew and
+capacitance, clock pin slew and port register skew, crossings and the
+record were open. Of the project's own checks, clock insertion (3.922
+ns) and skew (1.199 ns) on run 22 still miss: the direct regions' port
+registers come out about 0.7 ns earlier than the balance sets them, and
+run 22's met4 clock wire estimate, taken out again in commit d207104,
+did not change that. Every miss is listed in signoff/pending with its
+figure, as is the size, which is more than twice the planned 37,000
+cells even with the smallest history (specification section 7).
 The SDC limits slew on the whole design and not on clock paths, so the
 design's own check of clock-path slew is not needed.
 
