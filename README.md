@@ -27,7 +27,7 @@ the typical-only SRAM models are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | run 22, OpenSTA on the final database with the flow's extracted parasitics: setup -0.156 ns at two endpoints (TNS -0.20 ns; worst a falling-edge read of a slice 0 line buffer into u_pred), hold +0.063 ns, no slew or capacitance miss (runs/22_reroute_eco.rst, section 5). Last sign-off figure, run 21: setup -6.749 ns at 817 endpoints, from its ECO's small repeaters on routed wire | flow run 22 (commits b27b893 to 2e0b566); `signoff run`, flow run 21 |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | sign-off on the final database of run 22: setup -0.225 ns at 3 of 19,465 endpoints (-0.439 ns in all; worst a falling-edge read of a slice 0 line buffer into u_pred), hold met; no slew or capacitance miss. OpenSTA on the flow's own extraction read -0.156 ns (runs/22_reroute_eco.rst, section 5). Run 21: -6.749 ns at 817 endpoints | `signoff run`, flow run 22 (commits b27b893 to 2e0b566) |
 | Size | about 37,000 cells | 85,426 cells synthesized, 8 history entries | flow run 14 (RTL unchanged since) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 46.1% at 1.593:1 (927,734 um2 of cells) | flow run 21, `make check-floorplan` |
 | Clock insertion delay | at most 3.5 ns | 3.922 ns (clk_core), 3.556 ns (clk_axi) with extracted parasitics; run 21: 4.245 and 3.587 ns | flow run 22, `scripts/clock_report.tcl`; trials in run 19 |
@@ -54,9 +54,15 @@ the SPEF, where the nets that it adds have no parasitics, and sign-off
 read -6.749 ns; run 22's final database reads -0.156 ns at two
 endpoints with no slew or capacitance miss (OpenSTA on the flow's own
 extraction). The `signoff` command was started on run 22's final
-database with `make signoff`, and its verdict had not been reached at
-this commit; the items in signoff/pending still carry run 21's figures
-where run 22 has none yet. Run 21 (runs/21_calibrated_repair.rst) ended
+database with `make signoff`. At this commit it had passed lock, design,
+size, structure, bench, coverage, mutants, equivalence, RTL match, gate
+simulation, crossings, placement, macros, grid, antenna, power, IR drop,
+parasitics, corners, electrical (no slew, capacitance or fanout miss),
+constraints and exceptions, and read setup -0.225 ns at 3 of 19,465
+endpoints (hold met), clock pin slew at the typical corner up to 487 ps
+at 115 pins (the slice 1 rate-buffer capture registers on one long
+leaf, among others) and port register skew 0.678 ns; routing, LVS and
+the DRC deck had not ended. Run 21 (runs/21_calibrated_repair.rst) ended
 with SIGNOFF FAIL: lock, design, size, structure, bench, coverage,
 mutants, equivalence, RTL match, gate simulation, placement, macros,
 grid, antenna, power, IR drop, parasitics, corners, constraints,
