@@ -202,3 +202,36 @@ branches, against 2.850 in run 21), while the balance target fell from
 3.708 to 3.578 ns. The setting was taken out again after this run
 (commit named in runs/README.rst); why the direct regions come out
 0.7 ns earlier than their estimate is not yet found.
+
+6 Sign-off
+==========
+
+`make signoff NUM_CORES=14` ran the `signoff` command with --record on
+the final database. Its checks in the order they ended, as far as they
+had at the commit that adds this section:
+
+* pass: lock, design, size, structure, bench, equivalence, coverage,
+  mutants, gate simulation, placement, grid, antenna, power, macros,
+  parasitics, corners, IR drop, RTL match, exceptions, constraints;
+* crossings and electrical: every item passes, and the check fails only
+  because signoff/pending still held a row for each (run 21's three spare
+  flops on the raw reset, and its 605 slew and 68 capacitance misses);
+  the rows are removed;
+* slack: setup -0.225 ns at ss_100C_1v60 in func mode, 3 of 19,465
+  endpoints, -0.439 ns in all, worst u_slice0's line buffer 1 dout0[20]
+  to u_pred/above_right_s4[20]; hold met at every corner in both modes;
+* clocks: clock pin slew at tt_025C_1v80 up to 486.67 ps at 115 of 9,641
+  pins in both modes, worst u_slice1/u_ratebuf.capture_word[19], whose
+  leaf buffer clkbuf_2_0__f_clk_slice1_region27229 drives 0.347 pF to
+  nine sinks (slew 0.234 ns at the buffer, 0.440 ns at the far pin with
+  the flow's extraction at the slow corner); port register skew 0.678 ns
+  at ss_100C_1v60 against 0.5 (18 of 403, earliest the pixel port
+  register u_pwr_ctrl/in_data1[0] at 2.699 ns, mean 3.377 ns);
+* sdc: the three rows of run 21 (the limits give no port budget for
+  scan_in in func mode or for the functional ports in shift mode).
+
+Run 21's ECO had buffered this leaf's far sinks below the leaf (one of
+its five clock buffers), which made them the latest sinks at 4.245 ns;
+commit 3e52572 stopped that, and the slew of the long leaf is what is
+left. A tree whose leaves span less (the tree builder's sink clustering
+diameter) is the next change to try.
