@@ -212,7 +212,8 @@ had at the commit that adds this section:
 
 * pass: lock, design, size, structure, bench, equivalence, coverage,
   mutants, gate simulation, placement, grid, antenna, power, macros,
-  parasitics, corners, IR drop, RTL match, exceptions, constraints;
+  parasitics, corners, IR drop, RTL match, exceptions, constraints,
+  routing and LVS;
 * crossings and electrical: every item passes, and the check fails only
   because signoff/pending still held a row for each (run 21's three spare
   flops on the raw reset, and its 605 slew and 68 capacitance misses);

@@ -61,8 +61,8 @@ parasitics, corners, electrical (no slew, capacitance or fanout miss),
 constraints and exceptions, and read setup -0.225 ns at 3 of 19,465
 endpoints (hold met), clock pin slew at the typical corner up to 487 ps
 at 115 pins (the slice 1 rate-buffer capture registers on one long
-leaf, among others) and port register skew 0.678 ns; routing, LVS and
-the DRC deck had not ended. Run 21 (runs/21_calibrated_repair.rst) ended
+leaf, among others) and port register skew 0.678 ns; routing and LVS
+passed, and the DRC deck had not ended. Run 21 (runs/21_calibrated_repair.rst) ended
 with SIGNOFF FAIL: lock, design, size, structure, bench, coverage,
 mutants, equivalence, RTL match, gate simulation, placement, macros,
 grid, antenna, power, IR drop, parasitics, corners, constraints,
