@@ -207,27 +207,32 @@ branches, against 2.850 in run 21), while the balance target fell from
 ==========
 
 `make signoff NUM_CORES=14` ran the `signoff` command with --record on
-the final database. Its checks in the order they ended, as far as they
-had at the commit that adds this section:
+the final database (about 90 minutes, 75 of them in the DRC deck), then
+the project's own checks. The command ended with::
+
+    SIGNOFF FAIL vce_top (not signed off): 24 passed; failed: crossings, electrical, record; open: slack, clocks, sdc; not applicable: frozen, rebuilt, levels, faults
 
 * pass: lock, design, size, structure, bench, equivalence, coverage,
   mutants, gate simulation, placement, grid, antenna, power, macros,
-  parasitics, corners, IR drop, RTL match, exceptions, constraints,
-  routing and LVS;
-* crossings and electrical: every item passes, and the check fails only
-  because signoff/pending still held a row for each (run 21's three spare
-  flops on the raw reset, and its 605 slew and 68 capacitance misses);
-  the rows are removed;
+  parasitics, corners, IR drop (0.075% on VDD, 0.086% on VSS), RTL
+  match, exceptions, constraints, routing, LVS and the DRC deck (236
+  rules, 4,481 s);
+* crossings, electrical and record: every item passes, and each fails
+  only because signoff/pending still held a row for it (run 21's three
+  spare flops on the raw reset, its 605 slew and 68 capacitance misses,
+  and the missing record); the rows are removed, and runs/signoff.csv is
+  the file that --record wrote;
 * slack: setup -0.225 ns at ss_100C_1v60 in func mode, 3 of 19,465
   endpoints, -0.439 ns in all, worst u_slice0's line buffer 1 dout0[20]
-  to u_pred/above_right_s4[20]; hold met at every corner in both modes;
+  to u_pred/above_right_s4[20]; hold met at every corner in both modes
+  (+0.085 ns);
 * clocks: clock pin slew at tt_025C_1v80 up to 486.67 ps at 115 of 9,641
   pins in both modes, worst u_slice1/u_ratebuf.capture_word[19], whose
   leaf buffer clkbuf_2_0__f_clk_slice1_region27229 drives 0.347 pF to
   nine sinks (slew 0.234 ns at the buffer, 0.440 ns at the far pin with
-  the flow's extraction at the slow corner); port register skew 0.678 ns
-  at ss_100C_1v60 against 0.5 (18 of 403, earliest the pixel port
-  register u_pwr_ctrl/in_data1[0] at 2.699 ns, mean 3.377 ns);
+  the flow's extraction); port register skew 0.678 ns at ss_100C_1v60
+  against 0.5 (18 of 403, earliest the pixel port register
+  u_pwr_ctrl/in_data1[0] at 2.699 ns, mean 3.377 ns);
 * sdc: the three rows of run 21 (the limits give no port budget for
   scan_in in func mode or for the functional ports in shift mode).
 
@@ -236,3 +241,24 @@ its five clock buffers), which made them the latest sinks at 4.245 ns;
 commit 3e52572 stopped that, and the slew of the long leaf is what is
 left. A tree whose leaves span less (the tree builder's sink clustering
 diameter) is the next change to try.
+
+7 Own checks
+============
+
+On run 22's final database, from the same `make signoff`:
+
+* placement check, both modes: pass (46.1% at 1.593:1, 927,734 um2 of
+  cells, eight chains of 1,205 flops, port registers within 149 um);
+* four-state reset simulation: pass;
+* clock report, extracted: clk_core 2.722 to 3.922 ns (skew 1.199 ns),
+  clk_axi 3.512 to 3.556 ns at ss_100C_1v60: fail (section 5);
+* scan shift: pass, 8 chains, 1,270 shift cycles;
+* spares: share 2.14% pass; spread fail (313 um for a pitch of 111 um);
+  flop clocks fail, 5 spare flops on leaves without functional flops;
+  every other rule passes;
+* idle power: pass, 6.248 of 88.784 mW (7.0%) at ss_100C_1v60 and 7.181
+  of 111.648 mW (6.4%) at tt_025C_1v80, scaled to 248.8 Mpixel/s,
+  extracted parasitics, SRAM power excluded.
+
+`make signoff` therefore ended with an error, as it must while any
+check misses.

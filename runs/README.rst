@@ -16,8 +16,8 @@ the routed database with extracted parasitics, run 20 the ECO's
 slack on extracted parasitics before its own changes were routed, and
 run 21 the sign-off command's worst slack on its final database, with
 the TNS that OpenSTA read on the same parasitics in the ECO session, and
-run 22 OpenSTA's slack on its final database with the flow's extracted
-parasitics (6_final.spef). Hold is at the fast corner. Overflow is the count of
+run 22 the sign-off command's slack, TNS and hold on its final database.
+Hold is at the fast corner. Overflow is the count of
 gcells over capacity at global routing. DRC is the detailed router's
 violation count. Runs 1
 to 6 were made on an uncommitted tree over commit 7f9a877, with the RTL
@@ -69,8 +69,8 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                   (not signed off)                      (shift)                    5,622 + 567 diodes; ECO 420      2eb9056
                                                                                                    cells; extracted: insertion
                                                                                                    4.245 ns, skew 1.438
-22   22_reroute_eco               GDS, sign-off     -0.156   -0.20      +0.063  0        0         5,550 + 1,310 diodes; ECO        b27b893,
-                                  (see record)                                                     repaired on a new global route   7f5e22e,
+22   22_reroute_eco               GDS, sign-off     -0.225   -0.44      +0.085  0        0         5,550 + 1,310 diodes; ECO        b27b893,
+                                  (not signed off)                                                 repaired on a new global route   7f5e22e,
                                                                                                    and rerouted the block;          11f1a35,
                                                                                                    extracted: insertion 3.922 ns,   2e0b566
                                                                                                    skew 1.199
