@@ -18,7 +18,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
 	NUM_CORES=$(NUM_CORES) MATCH_CELL_FOOTPRINT=0
 
-.PHONY: all synth floorplan place cts route eco finish handoff signoff flow-ci check-floorplan check-early clock-report clean-flow layout-image FORCE
+.PHONY: all synth floorplan place cts route eco fix finish handoff signoff flow-ci check-floorplan check-early clock-report clean-flow layout-image FORCE
 
 all: place
 
@@ -58,6 +58,7 @@ PLACE_INPUTS     := $(addprefix flow/scripts/,pre_global_place.tcl post_global_p
 CTS_INPUTS       := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl placement_padding.tcl) flow/vce_top.func.sdc
 ROUTE_INPUTS     := $(addprefix flow/scripts/,fastroute.tcl placement_padding.tcl pre_global_route.tcl post_global_route.tcl)
 ECO_INPUTS       := $(addprefix flow/scripts/,eco_extract.tcl eco_route.tcl eco_detail.tcl eco_wires.tcl spare_clocks.tcl fastroute.tcl pre_global_route.tcl placement_padding.tcl port_min_area.tcl scan_out_gate.tcl supply_connect.tcl)
+FIX_INPUTS       := $(addprefix flow/scripts/,eco_extract.tcl eco_fix.tcl eco_detail.tcl eco_wires.tcl port_registers.tcl spare_clocks.tcl placement_padding.tcl port_min_area.tcl supply_connect.tcl)
 
 define stage_hash
 $(STAMPS)/$(1).sha: FORCE $(2)
@@ -72,6 +73,7 @@ $(eval $(call stage_hash,place,$(PLACE_INPUTS)))
 $(eval $(call stage_hash,cts,$(CTS_INPUTS)))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS)))
 $(eval $(call stage_hash,eco,$(ECO_INPUTS)))
+$(eval $(call stage_hash,fix,$(FIX_INPUTS)))
 
 # ----------------------------------------------------------------------
 # Flow stages
@@ -113,9 +115,22 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=5_5_eco_detail
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_5_eco.odb
 	touch $@
 
-$(STAMPS)/finish.done: $(STAMPS)/eco.done
+# The last fixes on the ECO's routed database (eco_fix.tcl): its
+# extraction, then local clock and sizing fixes that keep every other
+# wire, and detailed routing of the nets that they touch. It reads
+# 5_5_eco.odb, the ECO's own result, so it can run again on its own.
+$(STAMPS)/fix.done: $(STAMPS)/eco.done $(STAMPS)/fix.sha
+	ECO_EXTRACT_IN=5_5_eco.odb ECO_EXTRACT_STEM=5_6_fix \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix
+	ECO_DETAIL_IN=5_6_fix_grt.odb ECO_DETAIL_STEM=5_6_fix \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=5_7_fix_detail
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/fix.done
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -127,6 +142,7 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
+fix:       $(STAMPS)/fix.done
 finish:    $(STAMPS)/finish.done
 
 # ----------------------------------------------------------------------

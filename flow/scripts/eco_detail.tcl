@@ -3,15 +3,19 @@
 # Detailed routing, antennas, port shapes and fill of the ECO round
 # ----------------------------------------------------------------------
 #
-# Run by the Makefile's route target after eco_route.tcl, in the flow's
+# Run by the Makefile's eco target after eco_route.tcl, in the flow's
 # environment (its 'run' target). Reads 5_4_eco_grt.odb, in which every
 # signal net has guides and no wires, and writes
 # 5_route.odb, which the flow's finishing steps read. It can be run again
-# from the same database.
+# from the same database. The fix target runs it after eco_fix.tcl:
+# ECO_DETAIL_IN then names the database to route and ECO_DETAIL_STEM the
+# stem of its reports (5_4_eco_grt.odb and 5_4_eco by default).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set detail_in [expr {[info exists ::env(ECO_DETAIL_IN)] ? $::env(ECO_DETAIL_IN) : "5_4_eco_grt.odb"}]
+set ::detail_stem [expr {[info exists ::env(ECO_DETAIL_STEM)] ? $::env(ECO_DETAIL_STEM) : "5_4_eco"}]
 erase_non_stage_variables route
-load_design 5_4_eco_grt.odb 5_1_grt.sdc
+load_design $detail_in 5_1_grt.sdc
 
 set script_dir [file dirname [info script]]
 source $script_dir/eco_wires.tcl
@@ -28,7 +32,7 @@ set block [ord::get_db_block]
 # cell lose their wires, and the router runs again. The pins that
 # stopped any attempt in this build are kept in a file, so a new session
 # frees them before it starts.
-set ::eco_pin_file $::env(REPORTS_DIR)/5_4_eco_drt_pins.txt
+set ::eco_pin_file $::env(REPORTS_DIR)/${::detail_stem}_drt_pins.txt
 
 proc eco_find_pin {block pin} {
     foreach name [list $pin [string map {\\ ""} $pin]] {
@@ -68,10 +72,10 @@ proc eco_free_pin {block pin} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 proc eco_detailed_route {block} {
-    set log $::env(REPORTS_DIR)/5_4_eco_drt.log
+    set log $::env(REPORTS_DIR)/${::detail_stem}_drt.log
     # A violation report every five passes shows where a slow route is
     # stuck while it runs.
-    set args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+    set args [list -output_drc $::env(REPORTS_DIR)/${::detail_stem}_drc.rpt -drc_report_iter_step 5 -verbose 1]
     if {[info exists ::env(OR_SEED)]} { lappend args -or_seed $::env(OR_SEED) }
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
         if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
@@ -112,7 +116,7 @@ while {[check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     eco_detailed_route $block
     incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${::detail_stem}_antennas.log
 
 # ----------------------------------------------------------------------
 # Port shapes, fill and supplies

@@ -3,12 +3,14 @@
 # Parasitics of the routed database for the ECO's repair round
 # ----------------------------------------------------------------------
 #
-# Run by the Makefile's route target after the flow's detailed routing and
+# Run by the Makefile's eco target after the flow's detailed routing and
 # fill, in a session of its own so that the extracted RC network is not
 # written into any database. Reads 5_3_fillcell.odb and writes one SPEF
 # for each corner of the flow: the slow corner with the kit's maximum
 # OpenRCX rules, the fast one with its minimum rules (the *.calibre sets
-# of the kit's OpenLane folder).
+# of the kit's OpenLane folder). The fix target runs it on the ECO's
+# routed database: ECO_EXTRACT_IN names the database and ECO_EXTRACT_STEM
+# the files' stem (5_3_fillcell.odb and 5_4_eco by default).
 #
 # Why: global routing's estimates had left +0.001 ns of setup slack on
 # flow run 17, and the routed database with extracted parasitics missed
@@ -16,8 +18,10 @@
 # wires. The ECO stage (eco_route.tcl) repairs on these parasitics.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set extract_in [expr {[info exists ::env(ECO_EXTRACT_IN)] ? $::env(ECO_EXTRACT_IN) : "5_3_fillcell.odb"}]
+set extract_stem [expr {[info exists ::env(ECO_EXTRACT_STEM)] ? $::env(ECO_EXTRACT_STEM) : "5_4_eco"}]
 erase_non_stage_variables route
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $extract_in 5_1_grt.sdc
 
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
@@ -35,6 +39,6 @@ foreach {corner rules} {slow max fast min} {
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $file
-    write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
-    utl::report "ECO: $corner corner extracted with $rules rules into 5_4_eco_$corner.spef"
+    write_spef $::env(RESULTS_DIR)/${extract_stem}_$corner.spef
+    utl::report "ECO: $corner corner of $extract_in extracted with $rules rules into ${extract_stem}_$corner.spef"
 }

@@ -1,0 +1,636 @@
+# ----------------------------------------------------------------------
+# eco_fix.tcl
+# Last fixes on the ECO's routed database, timed with its extraction
+# ----------------------------------------------------------------------
+#
+# Run by the Makefile's fix target, in the flow's environment (its 'run'
+# target), after eco_extract.tcl has extracted the ECO's routed database
+# 5_5_eco.odb into 5_6_fix_slow.spef and 5_6_fix_fast.spef. Writes
+# 5_6_fix_grt.odb, in which the nets that the fixes touch have new
+# global routes and no wires; eco_detail.tcl then routes them in detail
+# and writes 5_route.odb.
+#
+# Why a stage of its own: the ECO stage routes the whole block again
+# and then leaves misses that only its extraction shows. On flow run 22
+# (the sign-off report of its final database):
+#   - clock pin slew at tt_025C_1v80 over the 150 ps of the sign-off
+#     rules at 115 clock pins, on 25 leaf nets whose sinks spread over
+#     300 to 920 um (ss_100C_1v60 slew up to 0.64 ns; at tt the slew
+#     was the ss slew divided by 1.47 to 1.64);
+#   - port registers of the pixel inputs up to 0.68 ns earlier than the
+#     mean clock arrival of the clock's registers, against 0.5 ns;
+#   - setup -0.225 ns at 3 endpoints, one of them a line buffer read
+#     through eleven clkbuf_2 repeaters.
+# Each fix below is local and keeps every other wire, so that the
+# extraction that chose it still holds for the rest of the block.
+#
+# The fixes, in order:
+#   1. port registers that the clock reaches early: a chain of clock
+#      buffers in front of their leaf driver (fix_port_skew);
+#   1b. SRAMs whose read paths fail: a balance stage off their own clock
+#      branch, so they are clocked earlier (fix_sram_skew);
+#   2. clock leaves whose sinks see too much slew: sinks far from the
+#      leaf buffer move to a nearer leaf behind the same clock gate, and
+#      small leaf buffers become clkbuf_16 (fix_clock_leaves);
+#   3. setup: cells on failing paths sized up, with no buffer added or
+#      removed, so that every net keeps its extracted wire;
+#   4. hold repair on the result;
+#   5. legalization, and new global routes for the nets of every new,
+#      changed or moved cell, whose wires are taken off.
+# The thresholds can be set from the environment (FIX_CLOCK_SLEW,
+# FIX_PORT_SKEW, FIX_SETUP_MARGIN, FIX_HOLD_MARGIN).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+proc fix_env {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+# Slew at ss_100C_1v60 above which a leaf is split: the sign-off limit
+# of 150 ps at tt_025C_1v80 times the smallest ss/tt ratio of run 22's
+# clock pins (1.47), less 0.03 ns.
+set ::fix_clock_slew [fix_env FIX_CLOCK_SLEW 0.19]
+# Port registers are moved to within this much of the mean arrival
+# (sign-off allows 0.5 ns with macros on the die).
+set ::fix_port_skew [fix_env FIX_PORT_SKEW 0.3]
+set fix_setup_margin [fix_env FIX_SETUP_MARGIN 0.3]
+set fix_hold_margin [fix_env FIX_HOLD_MARGIN 0.05]
+set fix_padding [fix_env CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0]
+erase_non_stage_variables route
+load_design 5_5_eco.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set script_dir [file dirname [info script]]
+source $script_dir/eco_wires.tcl
+source $script_dir/port_registers.tcl
+source $script_dir/spare_clocks.tcl
+set block [ord::get_db_block]
+
+foreach corner {slow fast} {
+    set spef $::env(RESULTS_DIR)/5_6_fix_$corner.spef
+    if {![file exists $spef]} {
+        utl::error FLW 990 "No extracted parasitics $spef (eco_extract.tcl runs first)"
+    }
+    read_spef -corner $corner $spef
+}
+
+# ----------------------------------------------------------------------
+# Clock figures
+# ----------------------------------------------------------------------
+
+# The clock pins of flops and SRAMs, each with its net.
+proc fix_clock_pins {block} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc fix_pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Rising arrival of each clocked register clock pin, by clock:
+# clock -> list of {arrival pin}.
+proc fix_arrivals {pins} {
+    set by [dict create]
+    foreach pin $pins {
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} continue
+        dict lappend by [get_full_name [lindex $clocks 0]] [list [get_property $pin arrival_max_rise] $pin]
+    }
+    return $by
+}
+
+proc fix_mean {entries} {
+    set sum 0.0
+    foreach entry $entries { set sum [expr {$sum + [lindex $entry 0]}] }
+    return [expr {$sum / max(1, [llength $entries])}]
+}
+
+# The registers that a pixel, packet or AXI pin reaches through logic
+# (port_registers.tcl), by name.
+proc fix_port_registers {block} {
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(pix|pkt_|axi_)} [$bterm getName]]} continue
+        foreach inst [port_registers $bterm] { dict set found [$inst getName] 1 }
+    }
+    return $found
+}
+
+proc fix_report {label} {
+    set pins [fix_clock_pins [ord::get_db_block]]
+    set slow 0
+    set worst 0.0
+    foreach pin $pins {
+        set slew [fix_pin_slew $pin]
+        if {$slew > $::fix_clock_slew} { incr slow }
+        set worst [expr {max($worst, $slew)}]
+    }
+    set ports [fix_port_registers [ord::get_db_block]]
+    set skew_text {}
+    dict for {clock entries} [fix_arrivals $pins] {
+        set mean [fix_mean $entries]
+        set low inf
+        set high -inf
+        foreach entry $entries {
+            set inst [[sta::sta_to_db_pin [lindex $entry 1]] getInst]
+            if {![dict exists $ports [$inst getName]]} continue
+            set low [expr {min($low, [lindex $entry 0])}]
+            set high [expr {max($high, [lindex $entry 0])}]
+        }
+        lappend skew_text [format "%s mean %.3f, port registers %.3f to %.3f" $clock $mean $low $high]
+    }
+    utl::report [format "FIX %s: setup %.3f ns (TNS %.2f), hold %.3f ns, %d slew and %d capacitance violations" \
+        $label [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    utl::report [format "FIX %s: clock pin slew up to %.3f ns, %d pins over %.2f ns; %s" \
+        $label $worst $slow $::fix_clock_slew [join $skew_text "; "]]
+}
+
+fix_report "extracted"
+
+# ----------------------------------------------------------------------
+# Change tracking
+# ----------------------------------------------------------------------
+
+# Each cell's master and place, and each net's pins.
+proc fix_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    return [list $cells $nets]
+}
+
+# The nets of every cell that is new, or whose master or place changed,
+# and every net that is new or whose pins changed.
+proc fix_touched_nets {block before} {
+    lassign $before cells_before nets_before
+    lassign [fix_snapshot $block] cells_after nets_after
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+        }
+    }
+    dict for {name pins} $nets_after {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set touched $name 1 }
+    }
+    set nets {}
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc fix_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc fix_is_clock_buffer {inst} {
+    return [regexp {__(clkbuf|buf)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc fix_pin_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+remove_fillers
+set before [fix_snapshot $block]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# 1. Port register skew
+# ----------------------------------------------------------------------
+
+# Run 22's direct regions (the pixel port registers beside the input
+# pins, on their own spine) came out up to 0.68 ns before the mean once
+# routed. A leaf whose port registers arrive more than fix_port_skew
+# before the mean gets clock buffers (the balance stages' cell) between
+# its driver and the driver's net, enough to bring its earliest port
+# register to within half that of the mean, but never its latest sink
+# past fix_port_skew after it.
+set ::fix_delay_cell sky130_fd_sc_hd__clkbuf_8
+# The delay of one such stage at ss_100C_1v60, driving one clock buffer
+# nearby: 0.21 to 0.29 ns for run 22's balance stages.
+set ::fix_delay_stage 0.23
+
+proc fix_port_skew {block} {
+    set pins [fix_clock_pins $block]
+    set ports [fix_port_registers $block]
+    set leaves [dict create]
+    set arrival [dict create]
+    set means [dict create]
+    dict for {clock entries} [fix_arrivals $pins] {
+        set mean [fix_mean $entries]
+        dict set means $clock $mean
+        foreach entry $entries {
+            lassign $entry time pin
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            dict set arrival [$net getName] [list $clock $mean]
+            dict lappend leaves [$net getName] [list $time [dict exists $ports [[$iterm getInst] getName]]]
+        }
+    }
+    set stages 0
+    dict for {net_name entries} $leaves {
+        lassign [dict get $arrival $net_name] clock mean
+        set first inf
+        set last -inf
+        foreach entry $entries {
+            lassign $entry time is_port
+            set last [expr {max($last, $time)}]
+            if {$is_port} { set first [expr {min($first, $time)}] }
+        }
+        if {$first == inf || $first >= $mean - $::fix_port_skew} continue
+        set net [$block findNet $net_name]
+        set driver [fix_driver $net]
+        if {$driver eq "" || ![fix_is_clock_buffer [$driver getInst]]} {
+            utl::warn FLW 991 "Port registers on $net_name arrive [format %.3f $first] ns, but its driver is no clock buffer"
+            continue
+        }
+        set count [expr {min(3, max(1, round(($mean - $::fix_port_skew / 2 - $first) / $::fix_delay_stage)))}]
+        while {$count > 1 && $last + $count * $::fix_delay_stage > $mean + $::fix_port_skew} { incr count -1 }
+        set leaf [$driver getInst]
+        set input [$leaf findITerm A]
+        lassign [$leaf getLocation] x y
+        for {set k 0} {$k < $count} {incr k} {
+            set name "fix_delay_[incr ::fix_delay_count]"
+            insert_buffer -buffer_cell $::fix_delay_cell -net [get_nets [[$input getNet] getName]] \
+                -load_pins [get_pins [$leaf getName]/A] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $name -net_name ${name}_net
+            incr stages
+        }
+        utl::report [format "FIX: %d delay stages ahead of %s (%s): port registers from %.3f ns, latest sink %.3f, mean %.3f" \
+            $count [$leaf getName] $net_name $first $last $mean]
+    }
+    return $stages
+}
+set ::fix_delay_count 0
+utl::report "FIX: [fix_port_skew $block] clock delay stages for port register skew"
+
+# ----------------------------------------------------------------------
+# 1b. SRAM read paths
+# ----------------------------------------------------------------------
+
+# Run 22's worst path was a line buffer read: the SRAM launches its read
+# word on the falling edge, and the word crossed the die through eleven
+# repeaters to u_pred; the same path was the worst after a trial of
+# this stage's sizing once routed (-0.129 ns, bit 29). The SRAM's inputs
+# had over 2.3 ns to spare. Where an SRAM's read data has less than
+# fix_sram_slack of setup slack and its inputs at least fix_sram_inputs,
+# one of the balance stages that the tree step put on the SRAM's own
+# clock branch (clk_balance cells that drive one load) comes out, which
+# clocks the SRAM about 0.22 to 0.29 ns earlier (useful skew).
+set ::fix_sram_slack 0.2
+set ::fix_sram_inputs 1.0
+
+proc fix_pin_slack {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slack [get_property $pin slack_max]
+    return [expr {$slack eq "" || $slack eq "INF" ? 1e30 : $slack}]
+}
+
+proc fix_sram_skew {block} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set read inf
+        set inputs inf
+        set clock ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+            set mterm [[$iterm getMTerm] getName]
+            if {$mterm eq "clk0"} { set clock $iterm }
+            if {[regexp {^clk} $mterm]} continue
+            if {[$iterm isOutputSignal]} {
+                set read [expr {min($read, [fix_pin_slack $iterm])}]
+            } elseif {[$iterm isInputSignal]} {
+                set inputs [expr {min($inputs, [fix_pin_slack $iterm])}]
+            }
+        }
+        if {$clock eq "" || $read >= $::fix_sram_slack || $inputs < $::fix_sram_inputs} continue
+        # Up the SRAM's clock branch to the first balance stage with one load.
+        set net [$clock getNet]
+        set stage ""
+        for {set depth 0} {$depth < 8 && $stage eq ""} {incr depth} {
+            set driver [fix_driver $net]
+            if {$driver eq "" || ![fix_is_clock_buffer [$driver getInst]]} break
+            set loads [lsearch -all -inline -not -regexp [lmap iterm [$net getITerms] {
+                expr {[$iterm isInputSignal] ? [[[$iterm getInst] getMaster] getName] : "driver"}
+            }] {__diode_|driver}]
+            if {[regexp {clk_balance} [[$driver getInst] getName]] && [llength $loads] == 1} {
+                set stage [$driver getInst]
+            } else {
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        if {$stage eq ""} {
+            utl::report "FIX: [$inst getName] read slack [format %.3f $read] ns, but its clock branch has no balance stage with one load"
+            continue
+        }
+        set input_net [[$stage findITerm A] getNet]
+        set output_net [[$stage findITerm X] getNet]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $input_net }
+        }
+        utl::report [format "FIX: %s out of the clock branch of %s (read slack %.3f ns, inputs %.3f ns)" \
+            [$stage getName] [$inst getName] $read $inputs]
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $output_net
+        incr removed
+    }
+    return $removed
+}
+utl::report "FIX: [fix_sram_skew $block] balance stages taken off SRAM clock branches"
+
+# ----------------------------------------------------------------------
+# 2. Clock leaves with too much slew
+# ----------------------------------------------------------------------
+
+# On run 22 the slow leaves were leaves whose sinks lie far from the
+# leaf buffer (up to 920 um of spread), with the wire to them and the
+# antenna diodes beside them on the leaf. A trial that split such leaves
+# into clusters, each further cluster on a copy of the leaf buffer fed
+# from the leaf's own input net, brought 115 pins over the limit at
+# tt_025C_1v80 down to 29 but made the input nets of the copies slow
+# (1.36 ns of slew at ss_100C_1v60 where four copies hung 450 um from
+# their feed) and slice 1's capture registers 0.9 ns later; the diodes
+# left on the leaf kept its wire (0.369 pF for three sinks within
+# 108 um).
+#
+# So each sink of a slow leaf that lies more than fix_leaf_reach from
+# the leaf buffer moves to the nearest other leaf behind the same clock
+# gate whose buffer lies within fix_move_reach of it and whose load
+# stays under fix_leaf_load, and the antenna diodes of the leaf follow
+# the sink that they lie nearest to. Far sinks with no such leaf go to a
+# copy of the nearest leaf's buffer within fix_copy_reach, fed from that
+# leaf's input net. A slow leaf on a buffer smaller than clkbuf_16 gets
+# clkbuf_16. Sinks with no leaf near at all get a clkbuf_16 beside their
+# own leaf buffer, on the leaf, and so one stage more. SRAM leaves take
+# no flop.
+set ::fix_leaf_reach 120
+set ::fix_move_reach 150
+set ::fix_leaf_load 0.10
+set ::fix_copy_reach 250
+set ::fix_sram_reach 450
+set ::fix_leaf_cell sky130_fd_sc_hd__clkbuf_16
+
+proc fix_distance {a b} {
+    return [ord::dbu_to_microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+
+proc fix_net_load {net_name} {
+    set net [sta::find_net $net_name]
+    if {$net eq "NULL" || $net eq ""} { return 0.0 }
+    return [sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] max]]
+}
+
+proc fix_clock_leaves {block} {
+    # Every leaf: a net that drives register clock pins from a clock
+    # buffer, with the buffer's place, its clock gate or port (the top
+    # of its chain of buffers) and its load.
+    set worst [dict create]
+    set sinks [dict create]
+    foreach pin [fix_clock_pins $block] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set name [[$iterm getNet] getName]
+        set slew [fix_pin_slew $pin]
+        dict lappend sinks $name $iterm
+        if {![dict exists $worst $name] || [dict get $worst $name] < $slew} { dict set worst $name $slew }
+    }
+    set leaves [dict create]
+    set macro_leaves [dict create]
+    dict for {name members} $sinks {
+        set net [$block findNet $name]
+        set driver [fix_driver $net]
+        if {$driver eq "" || ![fix_is_clock_buffer [$driver getInst]]} continue
+        # An SRAM's leaf is balanced for the SRAM alone, so no flop joins it.
+        set macro 0
+        foreach iterm $members {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+        }
+        if {$macro} {
+            dict set macro_leaves $name [list [$driver getInst] [fix_pin_xy $driver] \
+                [[lindex [spare_clocks_ancestors $net] end] getName]]
+            continue
+        }
+        set inst [$driver getInst]
+        dict set leaves $name [list $inst [fix_pin_xy $driver] \
+            [[lindex [spare_clocks_ancestors $net] end] getName] [fix_net_load $name]]
+    }
+
+    set moved 0
+    set kept 0
+    set resized 0
+    set groups [dict create]
+    set branches [dict create]
+    set slow_leaves {}
+    dict for {net_name slew} $worst {
+        if {$slew <= $::fix_clock_slew} continue
+        if {[dict exists $macro_leaves $net_name]} continue
+        if {![dict exists $leaves $net_name]} {
+            utl::warn FLW 992 "Clock net $net_name has [format %.3f $slew] ns of slew, but its driver is no clock buffer"
+            continue
+        }
+        lappend slow_leaves $net_name
+        lassign [dict get $leaves $net_name] leaf leaf_xy domain
+        foreach iterm [dict get $sinks $net_name] {
+            set xy [fix_pin_xy $iterm]
+            if {[fix_distance $xy $leaf_xy] <= $::fix_leaf_reach} continue
+            # The nearest other leaf behind the same gate with room, and
+            # the nearest one at all.
+            set best ""
+            set best_gap inf
+            set near ""
+            set near_gap inf
+            dict for {other state} $leaves {
+                if {$other eq $net_name} continue
+                lassign $state other_inst other_xy other_domain other_load
+                if {$other_domain ne $domain} continue
+                set gap [fix_distance $xy $other_xy]
+                if {$gap < $near_gap} {
+                    set near $other
+                    set near_gap $gap
+                }
+                if {$gap > $::fix_move_reach || $gap >= $best_gap} continue
+                if {$other_load + 0.002 + 0.0002 * $gap > $::fix_leaf_load} continue
+                set best $other
+                set best_gap $gap
+            }
+            set name [[$iterm getInst] getName]
+            set far [fix_distance $xy $leaf_xy]
+            if {$best ne ""} {
+                set state [dict get $leaves $best]
+                lset state 3 [expr {[lindex $state 3] + 0.002 + 0.0002 * $best_gap}]
+                dict set leaves $best $state
+                $iterm connect [$block findNet $best]
+                incr moved
+                utl::report [format "FIX: %s from %s (%.0f um from its buffer) to %s (%.0f um)" \
+                    $name $net_name $far $best $best_gap]
+                continue
+            }
+            # An SRAM leaf near, behind the same gate: the sink joins a
+            # copy of its buffer, and so the SRAM's clock, which the
+            # balance sets earlier than the flops' (run 22: the slice 1
+            # rate-buffer capture registers, which take the SRAM's read
+            # word, lay 450 to 550 um from their leaf and 190 to 240 um
+            # from the SRAM's leaf, with no flop leaf within 250 um), within
+            # fix_sram_reach.
+            set sram ""
+            set sram_gap inf
+            dict for {other state} $macro_leaves {
+                lassign $state other_inst other_xy other_domain
+                if {$other_domain ne $domain} continue
+                set gap [fix_distance $xy $other_xy]
+                if {$gap < $sram_gap} {
+                    set sram $other
+                    set sram_gap $gap
+                }
+            }
+            if {$near_gap <= $::fix_copy_reach} {
+                dict lappend groups $near $iterm
+                utl::report [format "FIX: %s on %s (%.0f um from its buffer) goes to a copy of the leaf buffer of %s (%.0f um)" \
+                    $name $net_name $far $near $near_gap]
+            } elseif {$sram_gap <= $::fix_sram_reach} {
+                dict lappend groups $sram $iterm
+                utl::report [format "FIX: %s on %s (%.0f um from its buffer) goes to a copy of the SRAM leaf buffer of %s (%.0f um)" \
+                    $name $net_name $far $sram $sram_gap]
+            } else {
+                dict lappend branches $net_name $iterm
+                utl::report [format "FIX: %s on %s (%.0f um from its buffer) goes to a branch buffer beside it: no flop leaf within %d um, no SRAM leaf within %d um" \
+                    $name $net_name $far $::fix_copy_reach $::fix_sram_reach]
+            }
+        }
+    }
+
+    # Sinks with no leaf with room near: a copy of the nearest leaf's
+    # buffer, fed from that leaf's input net, at their centre. Their
+    # number of stages stays, and the copy's input wire is short since
+    # the leaf that it copies lies near them.
+    set copies 0
+    dict for {near members} $groups {
+        set leaf [lindex [expr {[dict exists $leaves $near] ? [dict get $leaves $near] : [dict get $macro_leaves $near]}] 0]
+        set sx 0
+        set sy 0
+        foreach iterm $members {
+            lassign [fix_pin_xy $iterm] x y
+            incr sx $x
+            incr sy $y
+        }
+        set master [[ord::get_db] findMaster $::fix_leaf_cell]
+        set name "fix_clkbuf_[incr copies]"
+        set copy [odb::dbInst_create $block $master $name]
+        $copy setLocation [expr {$sx / [llength $members] - [$master getWidth] / 2}] \
+            [expr {$sy / [llength $members] - [$master getHeight] / 2}]
+        $copy setPlacementStatus PLACED
+        set out [odb::dbNet_create $block "${name}_net"]
+        $out setSigType CLOCK
+        [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+        [$copy findITerm X] connect $out
+        foreach iterm $members { $iterm connect $out }
+        incr moved [llength $members]
+        utl::report "FIX: $name ([$master getName]) beside [$leaf getName], fed from its input net, drives [llength $members] sinks"
+    }
+
+    # Far sinks with no flop leaf near at all: a clkbuf_16 beside their
+    # leaf buffer, on the leaf, drives them, so that the long wire to
+    # them leaves the leaf. They get one stage more.
+    dict for {net_name members} $branches {
+        set leaf [lindex [dict get $leaves $net_name] 0]
+        set master [[ord::get_db] findMaster $::fix_leaf_cell]
+        set name "fix_clkbuf_[incr copies]"
+        set branch [odb::dbInst_create $block $master $name]
+        lassign [$leaf getLocation] x y
+        $branch setLocation $x $y
+        $branch setPlacementStatus PLACED
+        set out [odb::dbNet_create $block "${name}_net"]
+        $out setSigType CLOCK
+        [$branch findITerm A] connect [$block findNet $net_name]
+        [$branch findITerm X] connect $out
+        foreach iterm $members { $iterm connect $out }
+        incr kept [llength $members]
+        utl::report "FIX: $name ([$master getName]) beside [$leaf getName], on its leaf, drives [llength $members] far sinks"
+    }
+
+    # Each slow leaf's antenna diodes follow the nearest of its former
+    # sinks to that sink's leaf now, so that no wire runs out to a
+    # diode that guards nothing; slow leaf buffers become clkbuf_16.
+    foreach net_name $slow_leaves {
+        lassign [dict get $leaves $net_name] leaf leaf_xy
+        set net [$block findNet $net_name]
+        set former [dict get $sinks $net_name]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {__diode_} [[[$iterm getInst] getMaster] getName]]} continue
+            set xy [fix_pin_xy $iterm]
+            set target $net
+            set gap [fix_distance $xy $leaf_xy]
+            foreach sink $former {
+                set sink_gap [fix_distance $xy [fix_pin_xy $sink]]
+                if {$sink_gap < $gap} {
+                    set gap $sink_gap
+                    set target [$sink getNet]
+                }
+            }
+            if {$target ne $net} { $iterm connect $target }
+        }
+        if {[[$leaf getMaster] getName] ne $::fix_leaf_cell && [regexp {__clkbuf_} [[$leaf getMaster] getName]]} {
+            utl::report "FIX: [$leaf getName] from [[$leaf getMaster] getName] to $::fix_leaf_cell ([format %.3f [dict get $worst $net_name]] ns on $net_name)"
+            $leaf swapMaster [[ord::get_db] findMaster $::fix_leaf_cell]
+            incr resized
+        }
+    }
+    return [list $moved $copies $kept $resized]
+}
+lassign [fix_clock_leaves $block] sinks_moved leaf_copies sinks_kept leaves_resized
+utl::report "FIX: $sinks_moved sinks moved to nearer leaves or copies of their buffers, $sinks_kept far sinks onto branch buffers ($leaf_copies buffers in all), $leaves_resized leaf buffers resized"
+source $script_dir/supply_connect.tcl
+
+# ----------------------------------------------------------------------
+# 3. and 4. Setup by sizing, then hold
+# ----------------------------------------------------------------------
+
+# Only sizing up: a buffer added or removed would make nets that the
+# extraction does not know, which the timer then reads without wire.
+set ::env(MATCH_CELL_FOOTPRINT) 0
+repair_timing -setup -setup_margin $fix_setup_margin -sequence sizeup -verbose
+fix_report "after setup sizing"
+repair_timing -hold -hold_margin $fix_hold_margin -verbose
+fix_report "after hold repair"
+
+# ----------------------------------------------------------------------
+# 5. Legalization and global routes for the touched nets
+# ----------------------------------------------------------------------
+
+set_placement_padding -global -left $fix_padding -right $fix_padding
+source $script_dir/placement_padding.tcl
+detailed_placement
+set touched [fix_touched_nets $block $before]
+set taken [eco_take_wires $touched]
+utl::report "FIX: [llength $touched] nets of new, changed or moved cells; wires taken off $taken"
+global_route -end_incremental
+source $script_dir/supply_connect.tcl
+fix_report "after legalization (touched nets without parasitics)"
+orfs_write_db $::env(RESULTS_DIR)/5_6_fix_grt.odb
