@@ -20,13 +20,16 @@ commit 4ca4842 (.ci/run). Of the flow items, DR-8 (placed timing) is met
 at placement in run 16 (no miss with ideal clocks, worst +0.02 ns) and
 after the tree and its repair in run 17 (+0.03 ns setup, +0.15 ns hold,
 placement parasitics), but the sign-off command read -1.991 ns of setup
-slack at 588 endpoints on run 17's routed database and -0.225 ns at 3
-of 19,465 endpoints on run 22's (hold met), so it is not met at
-sign-off; run 22's ECO stage repairs on a new global route of the whole
-block and routes it again. DR-9 is missed: with extracted parasitics
-clk_core reaches 3.922 ns with 1.199 ns of skew on run 22 (the direct
-regions' port registers early, one slice 1 leaf late), and three trials
-of the tree missed 3.5 ns (run 19); both stand in signoff/pending. DR-12 is
+slack at 588 endpoints on run 17's routed database, -0.225 ns at 3
+of 19,465 endpoints on run 22's and -0.060 ns at one endpoint on run
+23's (hold met), so it is not met at sign-off; run 22's ECO stage
+repairs on a new global route of the whole block and routes it again,
+and run 23's fix stage sizes and adjusts clocks on the routed database's
+own extraction. DR-9 is missed: with extracted parasitics clk_core
+reaches 3.922 ns with 1.092 ns of skew on run 23 (1.199 ns on run 22;
+the earliest sink a spare flop, the latest a packetizer register), and
+three trials of the tree missed 3.5 ns (run 19); both stand in
+signoff/pending. DR-12 is
 met at placement in runs 16 and 17 (45.9%). DR-13 is met, since the
 trees of runs 15 and 17 were built with every spare flop free. The port registers of DR-11 lie
 within 149 um of their pins, and the pixel ready paths, which missed by

@@ -287,7 +287,20 @@ A region of 16 sinks or fewer, such as a few port registers at the die
 edge, has no tree below its spine, only a clkbuf_8 at the mean place of
 its sinks. Driven over the spine directly, such registers and the SRAM
 clock pins saw up to 797 ps of clock slew at the typical corner on run
-17's routed database, against the 150 ps that sign-off allows. The number of regions
+17's routed database, against the 150 ps that sign-off allows.
+
+Once the block is routed, the fix stage (flow/scripts/eco_fix.tcl, flow
+run 23) changes the tree locally, timed on the extraction of the routed
+database: clkbuf_8 stages go ahead of the leaves whose port registers
+arrive more than 0.3 ns before the mean clock arrival (21 stages on 13
+leaves in run 23); sinks more than 120 um from their leaf buffer on a
+leaf whose slew exceeds 0.19 ns at ss_100C_1v60 move to a nearer leaf
+behind the same gate, or to a copy of a near leaf's buffer fed from
+that leaf's input net (a near SRAM leaf for the slice 1 rate-buffer
+capture registers, which take the SRAM's read word), with the antenna
+diodes that guarded them; and a line buffer whose read paths fail loses
+one balance stage on its own branch (useful skew; its inputs had 2.8 ns
+of setup slack in run 23). The number of regions
 follows the placement. In run 13 the block had 132 spines, and the trees
 built on it are given in table 7.
 
