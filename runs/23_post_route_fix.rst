@@ -146,19 +146,23 @@ at 0.52 ns.
 ==========
 
 `make signoff NUM_CORES=14` ran finishing, then the `signoff` command
-with --record on the final database, then the project's own checks. The
-DRC deck had not finished when this section was written; the items
-below are the command's results so far.
+with --record on the final database (about 95 minutes, the DRC deck
+94 of them, beside the other checks), then the project's own checks.
+The command ended with::
+
+    SIGNOFF FAIL vce_top (not signed off): 25 passed; failed: electrical; open: slack, clocks, sdc; not applicable: frozen, rebuilt, levels, faults, record
 
 * pass: lock, design, size, structure, bench, equivalence, coverage,
   mutants, crossings, gate simulation, antenna, placement, power, grid,
   macros, parasitics, corners, IR drop, RTL match, exceptions,
-  constraints, routing (2,506 s), LVS (3,082 s);
+  constraints, routing (2,506 s), LVS (3,082 s) and the DRC deck (236
+  rules, 5,614 s); IR drop 0.075% on VDD and 0.086% on VSS;
 * slack: setup -0.060 ns at ss_100C_1v60 in func mode, 1 of 19,465
   endpoints, u_slice0's line buffer 1 dout0[29] to
   u_pred/above_right_s4[29] (run 22: -0.225 ns at 3); hold met at every
-  corner in both modes;
-* clocks: port register skew passes (run 22: 0.678 ns against 0.5);
+  corner in both modes (+0.044 ns at ff_n40C_1v95);
+* clocks: port register skew passes, 0.460 ns against 0.5 (run 22:
+  0.678 ns);
   clock pin slew at tt_025C_1v80 171.61 ps at 1 of 9,641 pins in both
   modes, spare_006_flop on a clock buffer beside its leaf buffer, 664 um
   from it (run 22: up to 486.67 ps at 115 pins);
@@ -171,6 +175,9 @@ below are the command's results so far.
   again around the kept wires;
 * sdc: the three rows of runs 21 and 22 (the limits give no port budget
   for scan_in in func mode or for the functional ports in shift mode).
+
+runs/signoff.csv is the file that --record wrote. The command's own
+clock figures: skew 1.056 ns, latency 3.409 ns, clock slew 171.61 ps.
 
 5 Own checks
 ============
@@ -191,6 +198,7 @@ them; run beside the sign-off command while it ran the DRC deck):
   of 111.802 mW (6.5%) at tt_025C_1v80, scaled to 248.8 Mpixel/s,
   extracted parasitics, SRAM power excluded (run 22: 7.0% and 6.4%; the
   fix stage added 37 clock buffers);
-* placement check and four-state reset simulation: run again by
-  `make signoff` after the command; their inputs (the placed database,
-  the RTL) are run 22's, where both passed.
+* placement check, both modes (from `make signoff`, after the
+  command): pass (46.1% at placement, 927,734 um2 of cells, eight chains
+  of 1,205 flops, port registers within 149 um);
+* four-state reset simulation (from `make signoff`): pass, 44 samples.

@@ -74,7 +74,7 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    and rerouted the block;          11f1a35,
                                                                                                    extracted: insertion 3.922 ns,   2e0b566
                                                                                                    skew 1.199
-23   23_post_route_fix            GDS, sign-off     -0.060   -0.06      +0.027  0        0         run 22 to its ECO, then the fix  acef97a
+23   23_post_route_fix            GDS, sign-off     -0.060   -0.06      +0.044  0        0         run 22 to its ECO, then the fix  acef97a
                                   (not signed off)                                                 stage: 21 port skew stages, 115
                                                                                                    sinks to nearer leaves, 58 cells
                                                                                                    sized; extracted: insertion

@@ -34,8 +34,8 @@ the typical-only SRAM models are estimates.
 | Clock skew | within 0.6 ns | 1.092 ns (clk_core, extracted parasitics: a spare flop at 2.830 ns, a packetizer register at 3.922 ns); run 22: 1.199 ns, run 21: 1.438 ns | flow run 23 |
 | Global routing | no overflow | none after 24 extra iterations; setup repaired to -0.197 ns on fitted wire capacitance, -1.31 ns after antenna repair (5,550 diodes; extracted after detailed routing: -0.439 ns); the ECO stage's new global route of the whole block read -0.819 ns and its repair rounds ended at -0.412 ns on two endpoints (global-route parasitics) | flow run 22 |
 | Detailed routing | no violation | run 22: none after 14 passes (71,139 after the first), then three antenna rounds; the ECO stage's route of the whole block none after 11 passes, then two antenna rounds (567 and 25 nets). Run 23's fix stage routed 1,183 nets again: none after 10 passes (19,092 after the first), then three antenna rounds (33, 3 and 1 nets); no antenna violation | flow runs 22 and 23 |
-| Design rules | the kit's DRC deck clean | clean: every rule of the deck (236 KLayout rules) passes on run 22's GDS (4,481 s); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 22 |
-| Static IR drop | 3% per rail | 0.075% on VDD, 0.086% on VSS, with 6 mW for each SRAM (estimate) | `signoff run`, flow run 22 |
+| Design rules | the kit's DRC deck clean | clean: every rule of the deck (236 KLayout rules) passes on run 23's GDS (5,614 s; run 22's also passed); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 23 |
+| Static IR drop | 3% per rail | 0.075% on VDD, 0.086% on VSS, with 6 mW for each SRAM (estimate) | `signoff run`, flow run 23 |
 | Idle power | at most 15% of full load | 7.2% at ss_100C_1v60 (6.37 of 88.9 mW scaled to 248.8 Mpixel/s), 6.5% at tt, extracted parasitics, SRAM power excluded | `make check-idle-power` on the final database of run 23 |
 | Spare cells | about 2% of cell area, spread evenly | 2.13% in 198 clusters; spread fails (largest gap 313 um for one pitch of 111 um); 20 spare flops sit on clock nets without functional flops (run 22: 5), since the fix stage put far spares on clock buffers of their own for the clock pin slew limit | `make check-spares`, final database of run 23 |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 4ca4842 |
@@ -59,8 +59,9 @@ fail, sizes cells for setup, repairs hold, and routes only the touched
 nets again. On run 23 the `signoff` command passed lock, design, size,
 structure, bench, coverage, mutants, equivalence, RTL match, gate
 simulation, crossings, placement, macros, grid, antenna, power, IR
-drop, parasitics, corners, constraints, exceptions, routing and LVS; the DRC deck on run 23's GDS
-had not finished when this was written (run 22's passed). Open: setup -0.060 ns at 1 of 19,465 endpoints
+drop, parasitics, corners, constraints, exceptions, routing, LVS and
+the DRC deck, and ended with SIGNOFF FAIL (electrical failed; slack,
+clocks and sdc open). Open: setup -0.060 ns at 1 of 19,465 endpoints
 (hold met; run 22: -0.225 ns at 3); clock pin slew at the typical
 corner, 171.61 ps at one spare flop (run 22: up to 487 ps at 115 pins),
 while port register skew now passes (run 22: 0.678 ns against 0.5);
@@ -68,7 +69,8 @@ electrical, which passed on run 22: five signal nets that the fix stage
 routed again around the kept wires are over the capacitance limit (up
 to 229.5 fF against 198.7) and their 40 loads over the slew limit (up
 to 1.759 ns against 1.5); and the three sdc items where the limits give
-no port budget. Of the project's own checks on run 23, scan shift and
+no port budget. runs/signoff.csv (written by `signoff run --record`)
+holds the run's figures. Of the project's own checks on run 23, scan shift and
 idle power pass; clock insertion (3.922 ns) and skew (1.092 ns) miss,
 as do the spare spread and the spare clock rule, now with 20 spare flops
 on clock nets without functional flops (run 22: 5), since the fix stage
