@@ -19,8 +19,9 @@ How it was run, plainly:
 * The fix stage's scripts were tried on a copy of run 22's ECO
   database in a scratch build (section 1). The last trial ran exactly
   the files of commit acef97a (compared byte for byte), with 8 threads
-  for the fix script and 14 for detailed routing, as `make fix
-  NUM_CORES=14` runs them.
+  for the fix script (`make fix NUM_CORES=14` would give it 14; whether
+  its sizing repeats exactly at another count was not tried) and 14 for
+  detailed routing.
 * Its outputs (the two SPEF files, 5_6_fix_grt.odb, 5_route.odb, logs
   and reports) were copied into run 22's build, the eco and fix stamps
   were renewed by hand (eco_extract.tcl and eco_detail.tcl changed in
@@ -57,9 +58,12 @@ a     each slow leaf's sinks split in clusters     tt: 29 pins over 150 ps (wors
       of the leaf buffer at its centre, fed from   ff: hold -0.04 ns; latest sink 4.810 ns. The
       the leaf's input net                         copies hung 450 to 2,400 um from their feed
                                                    (1.36 ns of input slew on region 27229, whose
-                                                   capture registers came 0.9 ns later), and the
-                                                   diodes left on the leaf kept its wire
-                                                   (0.369 pF for three sinks within 108 um)
+                                                   capture registers came 0.9 ns later); the leaf
+                                                   kept its old wire out to where its sinks had
+                                                   been, with the diodes there (0.369 pF for three
+                                                   sinks within 108 um), since the change list
+                                                   missed nets whose pins changed on cells that
+                                                   did not move
 b     sinks over 120 um from their leaf buffer to  tt: 11 pins over (worst 0.424 ns, slice 1
       the nearest leaf behind the same gate within capture registers on a branch buffer 450 um
       150 um with load under 0.10 pF; else to a    from them); ss: setup -0.129 ns at one
@@ -202,3 +206,26 @@ them; run beside the sign-off command while it ran the DRC deck):
   command): pass (46.1% at placement, 927,734 um2 of cells, eight chains
   of 1,205 flops, port registers within 149 um);
 * four-state reset simulation (from `make signoff`): pass, 44 samples.
+
+6 Left open
+===========
+
+* The fix stage's legalization moved neighbours of its new clock
+  buffers and sized cells, so 1,183 nets were routed again around the
+  kept wires, and five of them came out over the capacitance limit
+  (section 4). Placing the new cells in free sites with every other cell
+  locked would leave only their own nets to route again; not tried.
+* A second round of the fix stage on run 23's routed result was started
+  in the scratch build, with a step that sized up the buffer and
+  inverter drivers of nets over 0.19 pF or 1.4 ns on its extraction. It
+  read the same five nets, but sizing by odb swapMaster did not lower
+  the slew that the timer read (inverters went up to inv_16 and stayed
+  over), and the round was stopped before routing; it is not in the
+  flow. Why the timer did not follow the sizing was not found.
+* spare_006_flop is the one clock pin over the slew limit: no leaf of its
+  gate lies within 250 um of it, nor an SRAM leaf within 450 um, and the
+  clock buffer beside its leaf buffer drives 664 um of wire to it.
+* The spare clock rule now fails for 20 spare flops (run 22: 5): the
+  spares that lay far from any leaf got clock buffers of their own.
+* Line buffer 1 of slice 0 is now clocked one balance stage earlier than
+  the tree step set it; its read of bit 29 still misses by 0.060 ns.
