@@ -217,11 +217,16 @@ them; run beside the sign-off command while it ran the DRC deck):
   locked would leave only their own nets to route again; not tried.
 * A second round of the fix stage on run 23's routed result was started
   in the scratch build, with a step that sized up the buffer and
-  inverter drivers of nets over 0.19 pF or 1.4 ns on its extraction. It
-  read the same five nets, but sizing by odb swapMaster did not lower
-  the slew that the timer read (inverters went up to inv_16 and stayed
-  over), and the round was stopped before routing; it is not in the
-  flow. Why the timer did not follow the sizing was not found.
+  inverter drivers of nets over 0.19 pF or with a load over 1.4 ns on its
+  extraction. It read the same five nets, but the step counted
+  capacitance over 0.19 pF as a miss, which no size of the driver mends
+  (the SDC's 0.2 pF holds for every driver), so it sized inverters up to
+  inv_16 without end, and the round was stopped before routing; it is
+  not in the flow. A check afterwards on the same extraction: odb
+  swapMaster of u_slice1/u_front.u_pred/place22493 from buf_2 to buf_16
+  took the worst slew on its net from 1.745 to 0.418 ns in the timer, so
+  sizing serves the slew misses, and the capacitance misses need a
+  shorter route or a split net.
 * spare_006_flop is the one clock pin over the slew limit: no leaf of its
   gate lies within 250 um of it, nor an SRAM leaf within 450 um, and the
   clock buffer beside its leaf buffer drives 664 um of wire to it.
