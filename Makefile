@@ -122,12 +122,26 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
 # extraction, then local clock and sizing fixes that keep every other
 # wire, and detailed routing of the nets that they touch. It reads
 # 5_5_eco.odb, the ECO's own result, so it can run again on its own.
+# A second round extracts the first round's routed database (its rerouted
+# nets are known only then) and sizes for slew, capacitance, setup and
+# hold; where it changes nothing it writes no database, and the first
+# round's 5_route.odb stands.
 $(STAMPS)/fix.done: $(STAMPS)/eco.done $(STAMPS)/fix.sha
+	rm -f $(RESULTS)/5_6_fix_grt.odb $(RESULTS)/5_7_fix2_grt.odb
 	ECO_EXTRACT_IN=5_5_eco.odb ECO_EXTRACT_STEM=5_6_fix \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix
 	ECO_DETAIL_IN=5_6_fix_grt.odb ECO_DETAIL_STEM=5_6_fix \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=5_7_fix_detail
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_7_fix1.odb
+	ECO_EXTRACT_IN=5_7_fix1.odb ECO_EXTRACT_STEM=5_7_fix2 \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract
+	FIX_ROUND=2 FIX_IN=5_7_fix1.odb FIX_STEM=5_7_fix2 FIX_OUT=5_7_fix2_grt.odb \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_8_fix2
+	if [ -f $(RESULTS)/5_7_fix2_grt.odb ]; then \
+		ECO_DETAIL_IN=5_7_fix2_grt.odb ECO_DETAIL_STEM=5_7_fix2 \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=5_9_fix2_detail; \
+	fi
 	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/fix.done

@@ -4,11 +4,16 @@
 # ----------------------------------------------------------------------
 #
 # Run by the Makefile's fix target, in the flow's environment (its 'run'
-# target), after eco_extract.tcl has extracted the ECO's routed database
-# 5_5_eco.odb into 5_6_fix_slow.spef and 5_6_fix_fast.spef. Writes
-# 5_6_fix_grt.odb, in which the nets that the fixes touch have new
-# global routes and no wires; eco_detail.tcl then routes them in detail
-# and writes 5_route.odb.
+# target), in two rounds. Round 1 reads the ECO's routed database
+# 5_5_eco.odb with its extraction (eco_extract.tcl: 5_6_fix_slow.spef and
+# 5_6_fix_fast.spef) and writes 5_6_fix_grt.odb, in which the nets that
+# the fixes touch have new global routes and no wires; eco_detail.tcl
+# then routes them in detail. Round 2 (FIX_ROUND=2, with FIX_IN,
+# FIX_STEM and FIX_OUT naming its database, extraction stem and output)
+# reads round 1's routed database with its own extraction, since the
+# nets routed again in round 1 are only known once extracted, and makes
+# only the electrical, setup and hold fixes; where it changes nothing it
+# writes no database, and round 1's routed database stands.
 #
 # Why a stage of its own: the ECO stage routes the whole block again
 # and then leaves misses that only its extraction shows. On flow run 22
@@ -24,7 +29,7 @@
 # Each fix below is local and keeps every other wire, so that the
 # extraction that chose it still holds for the rest of the block.
 #
-# The fixes, in order:
+# The fixes, in order (1 to 2 in round 1 only):
 #   1. port registers that the clock reaches early: a chain of clock
 #      buffers in front of their leaf driver (fix_port_skew);
 #   1b. SRAMs whose read paths fail: a balance stage off their own clock
@@ -32,11 +37,14 @@
 #   2. clock leaves whose sinks see too much slew: sinks far from the
 #      leaf buffer move to a nearer leaf behind the same clock gate, and
 #      small leaf buffers become clkbuf_16 (fix_clock_leaves);
-#   3. setup: cells on failing paths sized up, with no buffer added or
+#   3. drivers of nets over a slew or capacitance limit sized up
+#      (fix_electrical);
+#   4. setup: cells on failing paths sized up, with no buffer added or
 #      removed, so that every net keeps its extracted wire;
-#   4. hold repair on the result;
-#   5. legalization, and new global routes for the nets of every new,
-#      changed or moved cell, whose wires are taken off.
+#   5. hold repair on the result;
+#   6. legalization with every unchanged cell held in place, and new
+#      global routes for the nets of every new, changed or moved cell,
+#      whose wires are taken off.
 # The thresholds can be set from the environment (FIX_CLOCK_SLEW,
 # FIX_PORT_SKEW, FIX_SETUP_MARGIN, FIX_HOLD_MARGIN).
 
@@ -54,8 +62,16 @@ set ::fix_port_skew [fix_env FIX_PORT_SKEW 0.3]
 set fix_setup_margin [fix_env FIX_SETUP_MARGIN 0.3]
 set fix_hold_margin [fix_env FIX_HOLD_MARGIN 0.05]
 set fix_padding [fix_env CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0]
+# The round (1: every fix; 2: electrical, setup and hold only, on the
+# first round's routed database), its database, the stem of its
+# extraction and the database that it writes.
+set fix_round [fix_env FIX_ROUND 1]
+set fix_in [fix_env FIX_IN 5_5_eco.odb]
+set fix_stem [fix_env FIX_STEM 5_6_fix]
+set fix_out [fix_env FIX_OUT 5_6_fix_grt.odb]
+set fix_dont_use [fix_env DONT_USE_CELLS ""]
 erase_non_stage_variables route
-load_design 5_5_eco.odb 5_1_grt.sdc
+load_design $fix_in 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -68,7 +84,7 @@ source $script_dir/spare_clocks.tcl
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
-    set spef $::env(RESULTS_DIR)/5_6_fix_$corner.spef
+    set spef $::env(RESULTS_DIR)/${fix_stem}_$corner.spef
     if {![file exists $spef]} {
         utl::error FLW 990 "No extracted parasitics $spef (eco_extract.tcl runs first)"
     }
@@ -153,7 +169,7 @@ proc fix_report {label} {
         $label $worst $slow $::fix_clock_slew [join $skew_text "; "]]
 }
 
-fix_report "extracted"
+fix_report "round $fix_round, extracted"
 
 # ----------------------------------------------------------------------
 # Change tracking
@@ -214,6 +230,19 @@ proc fix_is_clock_buffer {inst} {
 proc fix_pin_xy {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The centre of a list of pins, in database units.
+proc fix_centre {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [fix_pin_xy $iterm] x y
+        incr sx $x
+        incr sy $y
+    }
+    set count [expr {max(1, [llength $iterms])}]
+    return [list [expr {$sx / $count}] [expr {$sy / $count}]]
 }
 
 remove_fillers
@@ -289,7 +318,9 @@ proc fix_port_skew {block} {
     return $stages
 }
 set ::fix_delay_count 0
-utl::report "FIX: [fix_port_skew $block] clock delay stages for port register skew"
+if {$fix_round == 1} {
+    utl::report "FIX: [fix_port_skew $block] clock delay stages for port register skew"
+}
 
 # ----------------------------------------------------------------------
 # 1b. SRAM read paths
@@ -364,7 +395,9 @@ proc fix_sram_skew {block} {
     }
     return $removed
 }
-utl::report "FIX: [fix_sram_skew $block] balance stages taken off SRAM clock branches"
+if {$fix_round == 1} {
+    utl::report "FIX: [fix_sram_skew $block] balance stages taken off SRAM clock branches"
+}
 
 # ----------------------------------------------------------------------
 # 2. Clock leaves with too much slew
@@ -406,6 +439,20 @@ proc fix_net_load {net_name} {
     set net [sta::find_net $net_name]
     if {$net eq "NULL" || $net eq ""} { return 0.0 }
     return [sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] max]]
+}
+
+# A clock buffer of a master at a place (database units), fed from a
+# net, driving a new clock net with the given sinks; returns the net.
+proc fix_clock_buffer {block master name x y input sinks} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $out
+    foreach iterm $sinks { $iterm connect $out }
+    return $out
 }
 
 proc fix_clock_leaves {block} {
@@ -533,46 +580,56 @@ proc fix_clock_leaves {block} {
     set copies 0
     dict for {near members} $groups {
         set leaf [lindex [expr {[dict exists $leaves $near] ? [dict get $leaves $near] : [dict get $macro_leaves $near]}] 0]
-        set sx 0
-        set sy 0
-        foreach iterm $members {
-            lassign [fix_pin_xy $iterm] x y
-            incr sx $x
-            incr sy $y
-        }
+        lassign [fix_centre $members] cx cy
         set master [[ord::get_db] findMaster $::fix_leaf_cell]
         set name "fix_clkbuf_[incr copies]"
-        set copy [odb::dbInst_create $block $master $name]
-        $copy setLocation [expr {$sx / [llength $members] - [$master getWidth] / 2}] \
-            [expr {$sy / [llength $members] - [$master getHeight] / 2}]
-        $copy setPlacementStatus PLACED
-        set out [odb::dbNet_create $block "${name}_net"]
-        $out setSigType CLOCK
-        [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-        [$copy findITerm X] connect $out
-        foreach iterm $members { $iterm connect $out }
+        fix_clock_buffer $block $master $name [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}] \
+            [[$leaf findITerm A] getNet] $members
         incr moved [llength $members]
         utl::report "FIX: $name ([$master getName]) beside [$leaf getName], fed from its input net, drives [llength $members] sinks"
     }
 
     # Far sinks with no flop leaf near at all: a clkbuf_16 beside their
-    # leaf buffer, on the leaf, drives them, so that the long wire to
-    # them leaves the leaf. They get one stage more.
+    # leaf buffer, on the leaf, takes the long wire to them off the leaf,
+    # and drives a clkbuf_8 beside each group of them (sinks within
+    # fix_leaf_reach of a group's first sink), which drives the group.
+    # On run 23, where the clkbuf_16 beside the leaf buffer drove the far
+    # sinks itself, the wire of 664 um to spare_006_flop gave its clock
+    # pin 171.61 ps of slew at tt_025C_1v80, against 150 ps; the clkbuf_8
+    # takes that wire's slew on its own input, which is no register's
+    # clock pin, and the far sinks get two stages more.
     dict for {net_name members} $branches {
         set leaf [lindex [dict get $leaves $net_name] 0]
         set master [[ord::get_db] findMaster $::fix_leaf_cell]
         set name "fix_clkbuf_[incr copies]"
-        set branch [odb::dbInst_create $block $master $name]
         lassign [$leaf getLocation] x y
-        $branch setLocation $x $y
-        $branch setPlacementStatus PLACED
-        set out [odb::dbNet_create $block "${name}_net"]
-        $out setSigType CLOCK
-        [$branch findITerm A] connect [$block findNet $net_name]
-        [$branch findITerm X] connect $out
-        foreach iterm $members { $iterm connect $out }
+        set out [fix_clock_buffer $block $master $name $x $y [$block findNet $net_name] {}]
+        set far_groups {}
+        foreach iterm $members {
+            set xy [fix_pin_xy $iterm]
+            set placed 0
+            for {set k 0} {$k < [llength $far_groups]} {incr k} {
+                set first [lindex $far_groups $k 0]
+                if {[fix_distance $xy [fix_pin_xy $first]] <= $::fix_leaf_reach} {
+                    lset far_groups $k [concat [lindex $far_groups $k] [list $iterm]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} { lappend far_groups [list $iterm] }
+        }
+        set far_master [[ord::get_db] findMaster $::fix_delay_cell]
+        foreach group $far_groups {
+            lassign [fix_centre $group] cx cy
+            set far_name "fix_clkbuf_[incr copies]"
+            fix_clock_buffer $block $far_master $far_name [expr {$cx - [$far_master getWidth] / 2}] \
+                [expr {$cy - [$far_master getHeight] / 2}] $out $group
+            utl::report [format "FIX: %s (%s) beside %d far sinks of %s, first %s, %.0f um from the leaf buffer" \
+                $far_name [$far_master getName] [llength $group] $net_name [[[lindex $group 0] getInst] getName] \
+                [fix_distance [fix_pin_xy [lindex $group 0]] [fix_pin_xy [$leaf findITerm X]]]]
+        }
         incr kept [llength $members]
-        utl::report "FIX: $name ([$master getName]) beside [$leaf getName], on its leaf, drives [llength $members] far sinks"
+        utl::report "FIX: $name ([$master getName]) beside [$leaf getName], on its leaf, drives [llength $far_groups] buffers beside [llength $members] far sinks"
     }
 
     # Each slow leaf's antenna diodes follow the nearest of its former
@@ -604,12 +661,153 @@ proc fix_clock_leaves {block} {
     }
     return [list $moved $copies $kept $resized]
 }
-lassign [fix_clock_leaves $block] sinks_moved leaf_copies sinks_kept leaves_resized
-utl::report "FIX: $sinks_moved sinks moved to nearer leaves or copies of their buffers, $sinks_kept far sinks onto branch buffers ($leaf_copies buffers in all), $leaves_resized leaf buffers resized"
-source $script_dir/supply_connect.tcl
+if {$fix_round == 1} {
+    lassign [fix_clock_leaves $block] sinks_moved leaf_copies sinks_kept leaves_resized
+    utl::report "FIX: $sinks_moved sinks moved to nearer leaves or copies of their buffers, $sinks_kept far sinks onto branch buffers ($leaf_copies buffers in all), $leaves_resized leaf buffers resized"
+    source $script_dir/supply_connect.tcl
+}
 
 # ----------------------------------------------------------------------
-# 3. and 4. Setup by sizing, then hold
+# 3. Electrical: drivers sized up for slew and capacitance
+# ----------------------------------------------------------------------
+
+# Run 23's fix stage routed 1,183 nets again around the kept wires, and
+# some took detours: the net of u_slice1/u_front.u_pred/place22493, a
+# buf_2, went from 0.117 pF extracted before the stage to 0.202 pF after
+# it, over the 198.7 fF that Liberty allows a buf_2 at ss_100C_1v60, and
+# 40 loads of five such nets saw up to 1.759 ns of slew against 1.5. Both
+# limits are the driver's, so a larger cell of the same function mends
+# them without a new net (a buf_16 on that net took its slew from 1.745
+# to 0.418 ns). Each pass sizes the driver of every net that the timer
+# finds over a slew or capacitance limit one step up, up to four passes.
+
+# Masters of the standard-cell library by function: base name -> sorted
+# list of {drive master}, without the cells that the flow does not use.
+proc fix_size_table {dont_use} {
+    set table [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $name -> base drive]} continue
+            set barred 0
+            foreach pattern $dont_use {
+                if {[string match $pattern $name]} { set barred 1 }
+            }
+            if {!$barred} { dict lappend table $base [list $drive $master] }
+        }
+    }
+    dict for {base entries} $table {
+        dict set table $base [lsort -integer -index 0 $entries]
+    }
+    return $table
+}
+
+# The next larger master of the same function, or "".
+proc fix_next_size {table master} {
+    if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} [$master getName] -> base drive]} { return "" }
+    if {![dict exists $table $base]} { return "" }
+    foreach entry [dict get $table $base] {
+        if {[lindex $entry 0] > $drive} { return [lindex $entry 1] }
+    }
+    return ""
+}
+
+# The pins over a slew or capacitance limit, from the timer's report.
+proc fix_electrical_violators {} {
+    sta::redirect_string_begin
+    set failed [catch {report_check_types -max_slew -max_capacitance -violators} message]
+    set text [sta::redirect_string_end]
+    if {$failed} { utl::error FLW 993 "report_check_types failed: $message" }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# A driver that has no larger size keeps its nearer half of the loads,
+# and a buf_4 at the centre of the further half drives those (run 23:
+# u_slice1/u_front.u_pred/_3675_, an o21ai_4, drove 138.8 fF against
+# 137.3). The new net has no wire until it is routed, so its figures
+# are known only at the next extraction.
+set ::fix_split_cell sky130_fd_sc_hd__buf_4
+set ::fix_split_count 0
+proc fix_split_net {block inst pin_name} {
+    set driver ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set driver $iterm }
+    }
+    set net [$driver getNet]
+    set origin [fix_pin_xy $driver]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads [list [fix_distance [fix_pin_xy $iterm] $origin] $iterm]
+    }
+    set loads [lsort -real -decreasing -index 0 $loads]
+    set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
+    set far_iterms [lmap entry $far { lindex $entry 1 }]
+    set pins [lmap iterm $far_iterms { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    lassign [fix_centre $far_iterms] cx cy
+    set name "fix_split_[incr ::fix_split_count]"
+    insert_buffer -buffer_cell $::fix_split_cell -net [sta::find_net [$net getName]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+        -buffer_name $name -net_name ${name}_net
+    utl::report [format "FIX: %s (%s) drives %d of the %d loads of %s, whose driver %s (%s) has no larger size, for %s" \
+        $name $::fix_split_cell [llength $far] [llength $loads] [$net getName] [$inst getName] [[$inst getMaster] getName] $pin_name]
+}
+
+proc fix_electrical {block table} {
+    set sized 0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set violators [fix_electrical_violators]
+        if {![llength $violators]} break
+        set drivers [dict create]
+        foreach name $violators {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                utl::warn FLW 994 "Electrical violation at $name, which is no cell pin"
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set driver [fix_driver [$iterm getNet]]
+            if {$driver eq ""} {
+                utl::warn FLW 995 "Electrical violation at $name on a net without a cell driver"
+                continue
+            }
+            dict set drivers [[$driver getInst] getName] $name
+        }
+        set step 0
+        dict for {inst_name pin_name} $drivers {
+            set inst [$block findInst $inst_name]
+            if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+                utl::warn FLW 996 "Electrical violation at $pin_name, driven by $inst_name, which is not sized"
+                continue
+            }
+            set next [fix_next_size $table [$inst getMaster]]
+            if {$next eq ""} {
+                fix_split_net $block $inst $pin_name
+                incr step
+                continue
+            }
+            utl::report "FIX: pass $pass, $inst_name from [[$inst getMaster] getName] to [$next getName] for $pin_name"
+            $inst swapMaster $next
+            incr step
+        }
+        incr sized $step
+        if {!$step} break
+    }
+    return $sized
+}
+set fix_table [fix_size_table $fix_dont_use]
+utl::report "FIX: [fix_electrical $block $fix_table] drivers sized up for slew and capacitance"
+fix_report "after electrical sizing"
+
+# ----------------------------------------------------------------------
+# 4. and 5. Setup by sizing, then hold
 # ----------------------------------------------------------------------
 
 # Only sizing up: a buffer added or removed would make nets that the
@@ -621,16 +819,41 @@ repair_timing -hold -hold_margin $fix_hold_margin -verbose
 fix_report "after hold repair"
 
 # ----------------------------------------------------------------------
-# 5. Legalization and global routes for the touched nets
+# 6. Legalization and global routes for the touched nets
 # ----------------------------------------------------------------------
+
+# Run 23's legalization moved the neighbours of the new clock buffers
+# and of sized cells, and so 1,183 nets lost their wires, five of which
+# came back over their capacitance limit. Every cell that is neither new
+# nor changed is now LOCKED while the placer legalizes, so that only the
+# new and resized cells move, and PLACED again after it.
+proc fix_legalize {block before} {
+    set cells_before [lindex $before 0]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    return [llength $locked]
+}
 
 set_placement_padding -global -left $fix_padding -right $fix_padding
 source $script_dir/placement_padding.tcl
-detailed_placement
+utl::report "FIX: [fix_legalize $block $before] unchanged cells held in place while legalizing"
 set touched [fix_touched_nets $block $before]
+if {$fix_round > 1 && ![llength $touched]} {
+    utl::report "FIX: round $fix_round changed nothing; $fix_out is not written"
+    return
+}
 set taken [eco_take_wires $touched]
 utl::report "FIX: [llength $touched] nets of new, changed or moved cells; wires taken off $taken"
 global_route -end_incremental
 source $script_dir/supply_connect.tcl
 fix_report "after legalization (touched nets without parasitics)"
-orfs_write_db $::env(RESULTS_DIR)/5_6_fix_grt.odb
+orfs_write_db $::env(RESULTS_DIR)/$fix_out
