@@ -19,15 +19,17 @@ flow runs as in runs/README.rst. Every bench run named below passes on
 commit 4ca4842 (.ci/run). Of the flow items, DR-8 (placed timing) is met
 at placement in run 16 (no miss with ideal clocks, worst +0.02 ns) and
 after the tree and its repair in run 17 (+0.03 ns setup, +0.15 ns hold,
-placement parasitics), but the sign-off command read -1.991 ns of setup
+placement parasitics); the sign-off command read -1.991 ns of setup
 slack at 588 endpoints on run 17's routed database, -0.225 ns at 3
 of 19,465 endpoints on run 22's and -0.060 ns at one endpoint on run
-23's (hold met), so it is not met at sign-off; run 22's ECO stage
-repairs on a new global route of the whole block and routes it again,
-and run 23's fix stage sizes and adjusts clocks on the routed database's
-own extraction. DR-9 is missed: with extracted parasitics clk_core
-reaches 3.922 ns with 1.092 ns of skew on run 23 (1.199 ns on run 22;
-the earliest sink a spare flop, the latest a packetizer register), and
+23's, and +0.227 ns on run 24's final database, with hold met (+0.104
+ns), so it is met at sign-off on run 24: run 22's ECO stage repairs on
+a new global route of the whole block and routes it again, and the fix
+stage (runs 23 and 24) sizes and adjusts clocks on the routed
+database's own extraction, in run 24 in two rounds. DR-9 is missed: with
+extracted parasitics clk_core reaches 3.918 ns with 1.091 ns of skew on
+run 24 (1.092 ns on run 23, 1.199 ns on run 22; the earliest sink a
+spare flop, the latest a packetizer register), and
 three trials of the tree missed 3.5 ns (run 19); both stand in
 signoff/pending. DR-12 is
 met at placement in runs 16 and 17 (45.9%). DR-13 is met, since the

@@ -300,7 +300,13 @@ that leaf's input net (a near SRAM leaf for the slice 1 rate-buffer
 capture registers, which take the SRAM's read word), with the antenna
 diodes that guarded them; and a line buffer whose read paths fail loses
 one balance stage on its own branch (useful skew; its inputs had 2.8 ns
-of setup slack in run 23). The number of regions
+of setup slack in run 23). Sinks with no leaf near at all (spare
+flip-flops at the die edges, 294 to 871 um from the nearest leaf of
+their gate in run 23) hang on a clkbuf_16 beside their own leaf buffer,
+which drives a clkbuf_8 beside each group of them, so that the long
+wire's slew falls on a buffer input and not on a register's clock pin
+(flow run 24; in run 23 the clkbuf_16 drove spare_006_flop over 664 um
+itself, 171.61 ps at tt_025C_1v80). The number of regions
 follows the placement. In run 13 the block had 132 spines, and the trees
 built on it are given in table 7.
 

@@ -128,7 +128,8 @@ The one setup miss is line buffer 1's read of bit 29 into
 u_pred/above_right_s4[29]. The slew and capacitance misses are new:
 three nets driven by placement repair buffers (place22493, place22514,
 place24532), which the fix stage routed again around the kept wires,
-now carry 0.21 to 0.23 pF against the 0.2 pF of the SDC, and their
+now carry 0.21 to 0.23 pF against the 0.1987 pF that Liberty allows a
+buf_2 at ss_100C_1v60 (the SDC sets no capacitance limit), and their
 loads up to 1.66 ns of slew. The fix stage sizes only for setup and
 has no slew or capacitance repair; its extraction before the changes
 read no such miss.
@@ -171,7 +172,7 @@ The command ended with::
   modes, spare_006_flop on a clock buffer beside its leaf buffer, 664 um
   from it (run 22: up to 486.67 ps at 115 pins);
 * electrical, which passed on run 22: capacitance at ss_100C_1v60 over
-  the SDC's 198.7 fF at 5 driver pins (u_slice1/u_front.u_pred/place22493
+  Liberty's 198.7 fF for a buf_2 at 5 driver pins (u_slice1/u_front.u_pred/place22493
   229.5 fF, u_slice1/place22514 229.3, u_slice0/u_front.u_ich/place24532
   213.1, u_slice1/place22506 208.4, and u_slice1/u_front.u_pred/_3675_
   138.8 against its own 137.3), and slew over 1.5 ns at 40 of their
@@ -219,14 +220,16 @@ them; run beside the sign-off command while it ran the DRC deck):
   in the scratch build, with a step that sized up the buffer and
   inverter drivers of nets over 0.19 pF or with a load over 1.4 ns on its
   extraction. It read the same five nets, but the step counted
-  capacitance over 0.19 pF as a miss, which no size of the driver mends
-  (the SDC's 0.2 pF holds for every driver), so it sized inverters up to
-  inv_16 without end, and the round was stopped before routing; it is
-  not in the flow. A check afterwards on the same extraction: odb
-  swapMaster of u_slice1/u_front.u_pred/place22493 from buf_2 to buf_16
-  took the worst slew on its net from 1.745 to 0.418 ns in the timer, so
-  sizing serves the slew misses, and the capacitance misses need a
-  shorter route or a split net.
+  capacitance over a fixed 0.19 pF as a miss, whatever the driver's own
+  limit, so it sized inverters up to inv_16 without end, and the round
+  was stopped before routing; it is not in the flow. A check afterwards
+  on the same extraction: odb swapMaster of
+  u_slice1/u_front.u_pred/place22493 from buf_2 to buf_16 took the worst
+  slew on its net from 1.745 to 0.418 ns in the timer, so sizing serves
+  the slew misses. (This record first said that the capacitance misses
+  need a shorter route or a split net, reading the 198.7 fF as the SDC's;
+  it is the buf_2's Liberty limit, and the SDC sets none, so a larger
+  driver mends them too: run 24's second fix round did so.)
 * spare_006_flop is the one clock pin over the slew limit: no leaf of its
   gate lies within 250 um of it, nor an SRAM leaf within 450 um, and the
   clock buffer beside its leaf buffer drives 664 um of wire to it.

@@ -16,7 +16,8 @@ the routed database with extracted parasitics, run 20 the ECO's
 slack on extracted parasitics before its own changes were routed, and
 run 21 the sign-off command's worst slack on its final database, with
 the TNS that OpenSTA read on the same parasitics in the ECO session, and
-run 22 the sign-off command's slack, TNS and hold on its final database.
+runs 22 to 24 the sign-off command's slack, TNS and hold on their final
+databases.
 Hold is at the fast corner. Overflow is the count of
 gcells over capacity at global routing. DRC is the detailed router's
 violation count. Runs 1
@@ -79,5 +80,11 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    sinks to nearer leaves, 58 cells
                                                                                                    sized; extracted: insertion
                                                                                                    3.922 ns, skew 1.092
+24   24_two_round_fix             GDS, sign-off     +0.227   0.00       +0.104  0        0         run 22 to its ECO, then the fix  1b46673,
+                                  (not signed off)                                                 stage in two rounds with every   f9f7d93
+                                                                                                   unchanged cell held in place:
+                                                                                                   354 and 64 nets routed again;
+                                                                                                   extracted: insertion 3.918 ns,
+                                                                                                   skew 1.091
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 
