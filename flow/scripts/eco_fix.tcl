@@ -29,7 +29,10 @@
 # Each fix below is local and keeps every other wire, so that the
 # extraction that chose it still holds for the rest of the block.
 #
-# The fixes, in order (1 to 2 in round 1 only):
+# The fixes, in order (0 to 2 in round 1 only):
+#   0. clock branches balanced again on the extraction: balance stages
+#      out of late branches and in ahead of early ones, as far as setup
+#      allows (branch_balance.tcl);
 #   1. port registers that the clock reaches early: a chain of clock
 #      buffers in front of their leaf driver (fix_port_skew);
 #   1b. SRAMs whose read paths fail: a balance stage off their own clock
@@ -56,6 +59,9 @@ proc fix_env {name default} {
 # of 150 ps at tt_025C_1v80 times the smallest ss/tt ratio of run 22's
 # clock pins (1.47), less 0.03 ns.
 set ::fix_clock_slew [fix_env FIX_CLOCK_SLEW 0.19]
+# Sinks of such a leaf farther than this from its buffer move to other
+# leaves (section 2).
+set ::fix_leaf_reach 120
 # Port registers are moved to within this much of the mean arrival
 # (sign-off allows 0.5 ns with macros on the die).
 set ::fix_port_skew [fix_env FIX_PORT_SKEW 0.3]
@@ -232,6 +238,10 @@ proc fix_pin_xy {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc fix_distance {a b} {
+    return [ord::dbu_to_microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+
 # The centre of a list of pins, in database units.
 proc fix_centre {iterms} {
     set sx 0
@@ -248,6 +258,47 @@ proc fix_centre {iterms} {
 remove_fillers
 set before [fix_snapshot $block]
 global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# 0. Clock branches balanced on the extraction
+# ----------------------------------------------------------------------
+
+# flow/scripts/branch_balance.tcl: balance stages out of the branches
+# whose latest sinks come late, and in ahead of those that come early,
+# as far as setup allows. The far sinks of slow leaves, which section 2
+# moves to other leaves, are left out of the branch figures.
+proc fix_balance_sinks {block} {
+    set pins [fix_clock_pins $block]
+    set worst [dict create]
+    foreach pin $pins {
+        set name [[[sta::sta_to_db_pin $pin] getNet] getName]
+        set slew [fix_pin_slew $pin]
+        if {![dict exists $worst $name] || [dict get $worst $name] < $slew} { dict set worst $name $slew }
+    }
+    set sinks {}
+    set left 0
+    foreach pin $pins {
+        if {![llength [get_property $pin clocks]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {[dict get $worst [$net getName]] > $::fix_clock_slew} {
+            set driver [fix_driver $net]
+            if {$driver ne "" && [fix_distance [fix_pin_xy $iterm] [fix_pin_xy $driver]] > $::fix_leaf_reach} {
+                incr left
+                continue
+            }
+        }
+        lappend sinks [list [get_property $pin arrival_max_rise] $iterm $pin]
+    }
+    utl::report "FIX: branch balance on [llength $sinks] sinks, $left far sinks of slow leaves left out"
+    return $sinks
+}
+if {$fix_round == 1} {
+    source $script_dir/branch_balance.tcl
+    lassign [branch_balance $block [fix_balance_sinks $block]] stages_out stages_in
+    utl::report "FIX: $stages_out balance stages out and $stages_in in for branch balance"
+    fix_report "after branch balance (extracted wires, new nets without)"
+}
 
 # ----------------------------------------------------------------------
 # 1. Port register skew
@@ -424,16 +475,11 @@ if {$fix_round == 1} {
 # clkbuf_16. Sinks with no leaf near at all get a clkbuf_16 beside their
 # own leaf buffer, on the leaf, and so one stage more. SRAM leaves take
 # no flop.
-set ::fix_leaf_reach 120
 set ::fix_move_reach 150
 set ::fix_leaf_load 0.10
 set ::fix_copy_reach 250
 set ::fix_sram_reach 450
 set ::fix_leaf_cell sky130_fd_sc_hd__clkbuf_16
-
-proc fix_distance {a b} {
-    return [ord::dbu_to_microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
-}
 
 proc fix_net_load {net_name} {
     set net [sta::find_net $net_name]
