@@ -501,6 +501,68 @@ proc fix_clock_buffer {block master name x y input sinks} {
     return $out
 }
 
+# The far sinks' feed: {net buffer level expected target}. Level 0 is
+# the leaf net, tapped beside the leaf buffer; level 1 the leaf buffer's
+# input net, also beside it; level 2 the input net of the buffer that
+# drives that, beside that buffer. The estimates are for ss_100C_1v60:
+# a clkbuf_16 driving a long wire and a clkbuf_8 with the wire's slew on
+# its input, about 0.35 and 0.30 ns on run 24's extraction, and about
+# 0.3 ps per um of wire.
+set ::fix_far_stages 0.65
+set ::fix_far_wire 0.0003
+proc fix_pin_arrival {inst pin} {
+    if {[catch {get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise} value]} { return "" }
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} { return "" }
+    return $value
+}
+proc fix_far_feed {block leaf net_name members far_groups} {
+    # Mean arrival of the leaf's sinks that stay on it.
+    set sum 0.0
+    set count 0
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        if {![$iterm isInputSignal] || [lsearch -exact $members $iterm] >= 0} continue
+        set inst [$iterm getInst]
+        if {[regexp {__diode_} [[$inst getMaster] getName]]} continue
+        set time [fix_pin_arrival $inst [[$iterm getMTerm] getName]]
+        if {$time eq ""} continue
+        set sum [expr {$sum + $time}]
+        incr count
+    }
+    set leaf_out [fix_pin_arrival $leaf X]
+    set target [expr {$count ? $sum / $count : ($leaf_out eq "" ? 0.0 : $leaf_out)}]
+    set best [list [$block findNet $net_name] $leaf 0 inf $target]
+    set best_gap inf
+    set candidates [list [list [$block findNet $net_name] $leaf $leaf_out 0]]
+    set input [$leaf findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend candidates [list [$input getNet] $leaf [fix_pin_arrival $leaf A] 1]
+        set driver [fix_driver [$input getNet]]
+        if {$driver ne "" && [fix_is_clock_buffer [$driver getInst]]} {
+            set upper [$driver getInst]
+            set upper_input [$upper findITerm A]
+            if {$upper_input ne "NULL" && [$upper_input getNet] ne "NULL"} {
+                lappend candidates [list [$upper_input getNet] $upper [fix_pin_arrival $upper A] 2]
+            }
+        }
+    }
+    foreach candidate $candidates {
+        lassign $candidate net inst time level
+        if {$time eq ""} continue
+        set reach 0.0
+        set xy [fix_pin_xy [$inst findITerm A]]
+        foreach group $far_groups {
+            set reach [expr {max($reach, [fix_distance $xy [fix_centre $group]])}]
+        }
+        set expected [expr {$time + $::fix_far_stages + $::fix_far_wire * $reach}]
+        set gap [expr {abs($expected - $target)}]
+        if {$gap < $best_gap} {
+            set best_gap $gap
+            set best [list $net $inst $level $expected $target]
+        }
+    }
+    return $best
+}
+
 proc fix_clock_leaves {block} {
     # Every leaf: a net that drives register clock pins from a clock
     # buffer, with the buffer's place, its clock gate or port (the top
@@ -635,21 +697,29 @@ proc fix_clock_leaves {block} {
         utl::report "FIX: $name ([$master getName]) beside [$leaf getName], fed from its input net, drives [llength $members] sinks"
     }
 
-    # Far sinks with no flop leaf near at all: a clkbuf_16 beside their
-    # leaf buffer, on the leaf, takes the long wire to them off the leaf,
-    # and drives a clkbuf_8 beside each group of them (sinks within
-    # fix_leaf_reach of a group's first sink), which drives the group.
-    # On run 23, where the clkbuf_16 beside the leaf buffer drove the far
-    # sinks itself, the wire of 664 um to spare_006_flop gave its clock
-    # pin 171.61 ps of slew at tt_025C_1v80, against 150 ps; the clkbuf_8
-    # takes that wire's slew on its own input, which is no register's
-    # clock pin, and the far sinks get two stages more.
+    # Far sinks with no flop leaf near at all: a clkbuf_16 takes the long
+    # wire to them off the leaf and drives a clkbuf_8 beside each group
+    # of them (sinks within fix_leaf_reach of a group's first sink), which
+    # drives the group. On run 23, where a clkbuf_16 beside the leaf
+    # buffer drove the far sinks itself, the wire of 664 um to
+    # spare_006_flop gave its clock pin 171.61 ps of slew at
+    # tt_025C_1v80, against 150 ps; the clkbuf_8 takes that wire's slew
+    # on its own input, which is no register's clock pin.
+    # In run 24 the clkbuf_16 hung on the leaf net itself, two stages
+    # below the leaf's own sinks, and the far sinks came latest of all
+    # (spare_023_flop 3.918 ns at ss_100C_1v60 against 3.86 ns for the
+    # latest functional sink; after the branch balance of trial t25a,
+    # 4.257 against 3.755 ns). So the clkbuf_16 now taps the tree at the
+    # level (the leaf net, the leaf buffer's input net, or the input net
+    # of the buffer above it, beside the buffer that it taps) at which
+    # the expected arrival of the far sinks (the arrival there, plus
+    # fix_far_stages for the two buffers and fix_far_wire per um to the
+    # farthest group) comes nearest the mean arrival of the leaf's other
+    # sinks.
     dict for {net_name members} $branches {
         set leaf [lindex [dict get $leaves $net_name] 0]
         set master [[ord::get_db] findMaster $::fix_leaf_cell]
         set name "fix_clkbuf_[incr copies]"
-        lassign [$leaf getLocation] x y
-        set out [fix_clock_buffer $block $master $name $x $y [$block findNet $net_name] {}]
         set far_groups {}
         foreach iterm $members {
             set xy [fix_pin_xy $iterm]
@@ -664,6 +734,10 @@ proc fix_clock_leaves {block} {
             }
             if {!$placed} { lappend far_groups [list $iterm] }
         }
+        set feed [fix_far_feed $block $leaf $net_name $members $far_groups]
+        lassign $feed feed_net feed_inst feed_level expected target
+        lassign [$feed_inst getLocation] x y
+        set out [fix_clock_buffer $block $master $name $x $y $feed_net {}]
         set far_master [[ord::get_db] findMaster $::fix_delay_cell]
         foreach group $far_groups {
             lassign [fix_centre $group] cx cy
@@ -675,7 +749,9 @@ proc fix_clock_leaves {block} {
                 [fix_distance [fix_pin_xy [lindex $group 0]] [fix_pin_xy [$leaf findITerm X]]]]
         }
         incr kept [llength $members]
-        utl::report "FIX: $name ([$master getName]) beside [$leaf getName], on its leaf, drives [llength $far_groups] buffers beside [llength $members] far sinks"
+        utl::report [format "FIX: %s (%s) beside %s, on %s (level %d above the leaf net), drives %d buffers beside %d far sinks; expected %.3f ns against %.3f for the leaf's other sinks" \
+            $name [$master getName] [$feed_inst getName] [$feed_net getName] $feed_level [llength $far_groups] \
+            [llength $members] $expected $target]
     }
 
     # Each slow leaf's antenna diodes follow the nearest of its former
