@@ -40,8 +40,8 @@
 #   2. clock leaves whose sinks see too much slew: sinks far from the
 #      leaf buffer move to a nearer leaf behind the same clock gate, and
 #      small leaf buffers become clkbuf_16 (fix_clock_leaves);
-#   3. drivers of nets over a slew or capacitance limit sized up
-#      (fix_electrical);
+#   3. drivers of nets over a slew or capacitance limit sized up, and
+#      an SRAM output over its limit buffered at its pin (fix_electrical);
 #   4. setup: cells on failing paths sized up, with no buffer added or
 #      removed, so that every net keeps its extracted wire;
 #   5. hold repair on the result;
@@ -881,6 +881,30 @@ proc fix_split_net {block inst pin_name} {
         $name $::fix_split_cell [llength $far] [llength $loads] [$net getName] [$inst getName] [[$inst getMaster] getName] $pin_name]
 }
 
+# An SRAM output over its Liberty capacitance limit (0.03 pF at the
+# typical corner; u_slice0/u_front.u_pred/u_linebuf_2/u_macro/dout0[7]
+# drove 0.10 pF on the extraction of run 25's ECO database) cannot be
+# sized: a buf_4 at the pin takes all its loads, so that the SRAM drives
+# only the buffer's input.
+set ::fix_macro_cell sky130_fd_sc_hd__buf_4
+set ::fix_macro_count 0
+proc fix_macro_buffer {driver pin_name} {
+    set net [$driver getNet]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set name "fix_macro_buf_[incr ::fix_macro_count]"
+    insert_buffer -buffer_cell $::fix_macro_cell -net [sta::find_net [$net getName]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net
+    utl::report "FIX: $name ($::fix_macro_cell) at $pin_name drives its [llength $pins] loads"
+}
+
 proc fix_electrical {block table} {
     set sized 0
     for {set pass 1} {$pass <= 4} {incr pass} {
@@ -900,12 +924,22 @@ proc fix_electrical {block table} {
                 utl::warn FLW 995 "Electrical violation at $name on a net without a cell driver"
                 continue
             }
-            dict set drivers [[$driver getInst] getName] $name
+            # A cell is sized once per pass; each output of a macro is
+            # buffered on its own.
+            set key [[$driver getInst] getName]
+            if {[[[$driver getInst] getMaster] isBlock]} { append key /[[$driver getMTerm] getName] }
+            dict set drivers $key [list [[$driver getInst] getName] $name $driver]
         }
         set step 0
-        dict for {inst_name pin_name} $drivers {
+        dict for {key entry} $drivers {
+            lassign $entry inst_name pin_name driver
             set inst [$block findInst $inst_name]
-            if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+            if {[[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+                fix_macro_buffer $driver $pin_name
+                incr step
+                continue
+            }
+            if {[$inst isDoNotTouch]} {
                 utl::warn FLW 996 "Electrical violation at $pin_name, driven by $inst_name, which is not sized"
                 continue
             }
