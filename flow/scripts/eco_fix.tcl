@@ -888,6 +888,7 @@ proc fix_split_net {block inst pin_name} {
 # only the buffer's input.
 set ::fix_macro_cell sky130_fd_sc_hd__buf_4
 set ::fix_macro_count 0
+set ::fix_macro_done [dict create]
 proc fix_macro_buffer {driver pin_name} {
     set net [$driver getNet]
     set pins {}
@@ -935,6 +936,12 @@ proc fix_electrical {block table} {
             lassign $entry inst_name pin_name driver
             set inst [$block findInst $inst_name]
             if {[[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+                # The pin's net keeps its extracted wire in the timer until
+                # it is routed and extracted again, so the pin is buffered
+                # once (run 25 put four buf_4 in a row on one pin, one a
+                # pass, before this).
+                if {[dict exists $::fix_macro_done $key]} continue
+                dict set ::fix_macro_done $key 1
                 fix_macro_buffer $driver $pin_name
                 incr step
                 continue
@@ -945,6 +952,9 @@ proc fix_electrical {block table} {
             }
             set next [fix_next_size $table [$inst getMaster]]
             if {$next eq ""} {
+                # Split once, for the same reason as the SRAM buffer.
+                if {[dict exists $::fix_macro_done $key]} continue
+                dict set ::fix_macro_done $key 1
                 fix_split_net $block $inst $pin_name
                 incr step
                 continue
