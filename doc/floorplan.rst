@@ -306,8 +306,40 @@ their gate in run 23) hang on a clkbuf_16 beside their own leaf buffer,
 which drives a clkbuf_8 beside each group of them, so that the long
 wire's slew falls on a buffer input and not on a register's clock pin
 (flow run 24; in run 23 the clkbuf_16 drove spare_006_flop over 664 um
-itself, 171.61 ps at tt_025C_1v80). The number of regions
-follows the placement. In run 13 the block had 132 spines, and the trees
+itself, 171.61 ps at tt_025C_1v80).
+
+Before those changes, the fix stage balances the branches again on the
+routed database's extraction (flow/scripts/branch_balance.tcl, commit
+9e0d8b9). A branch is the spine driver or SRAM clock driver (for
+clk_axi, the root buffer of its tree) below a chain of balance stages;
+it comes earlier by taking out stages of its chain and later by a
+clkbuf_8 put ahead of it. The top is the lowest time that every
+branch's latest sink can reach, and each branch then moves as late as
+it can with its latest sink at or before the top, with at most three
+stages added, as far as no path between the branch and the rest of the
+design loses setup slack below 0.1 ns (paths inside a branch do not
+change). The far sinks of slow leaves, which the leaf fix then moves,
+are left out of the figures. The far sinks' own clkbuf_16 taps the tree
+at the level (leaf net, leaf input, or the input of the buffer above)
+whose expected arrival comes nearest the leaf's other sinks (commit
+f07f5d2), since on the leaf net they came latest of all once routed
+(trial t25a: spare_023_flop at 4.257 ns against 3.755 ns for the latest
+functional sink).
+
+On flow run 25 (runs/25_branch_balance.rst) the branches' latest sinks
+the port registers lay from 2.911 to 3.905 ns at ss_100C_1v60 around a
+mean of 3.504 ns on the ECO's extraction; the top came to 3.737 ns, set
+by clk_slice0_spine27329, whose one removable stage was not enough, and
+75 branches moved (6 stages out, 91 in). On
+the final database, clk_core's sinks lie from 2.825 to 3.687 ns (run 24:
+2.827 to 3.918 ns): the earliest is slice 1 line buffer 0's SRAM, whose
+balance stage the fix stage then takes off for its read paths, and the
+latest a spare flop on a copy of an SRAM leaf. So the balance does
+not bring the insertion delay under 3.5 ns on this tree: the branch
+that sets the top has no stage left to take out, and the slowest
+regions lie 1.2 to 1.4 mm from the root at the die ends (run 17).
+
+The number of regions follows the placement. In run 13 the block had 132 spines, and the trees
 built on it are given in table 7.
 
 Table 7. Clock trees of the flow runs, slow corner

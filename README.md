@@ -10,9 +10,9 @@ compressed to a target of 8 to 12 bits per pixel or passed through. The
 block is implemented flat as `vce_top` in sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, for 82.5 MHz at ss_100C_1v60.
 
-![Routed layout of vce_top, flow run 24](doc/layout.png)
+![Routed layout of vce_top, flow run 25](doc/layout.png)
 
-The picture shows the routed and filled layout of flow run 24 (cell
+The picture shows the routed and filled layout of flow run 25 (cell
 outlines in blue, met4 in green, met5 straps in yellow): the line
 buffers of the two slices along the north and south edges, the two rate
 buffers in one row on the centre line east of the clock root, and the
@@ -27,59 +27,72 @@ the typical-only SRAM models are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | met at sign-off on the final database of run 24: setup +0.227 ns at ss_100C_1v60 (u_slice1 u_ich, take_recent to level), hold +0.104 ns at ff_n40C_1v95, in both modes. OpenSTA on the flow's own extraction read +0.280 ns (runs/24_two_round_fix.rst, section 3). Run 23: -0.060 ns at 1 endpoint; run 22: -0.225 ns at 3 | `signoff run`, flow run 24 (run 22 with the two-round fix stage of commit 1b46673) |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | run 25 (clean build): setup +0.258 ns at ss_100C_1v60 (slice 1 line buffer 3's SRAM to u_pred), hold +0.060 ns at ff_n40C_1v95, in both modes, from the sign-off command's timing checks (its layout checks were still running when recorded). Run 24 met at sign-off: setup +0.227 ns, hold +0.104 ns; run 23: -0.060 ns at 1 endpoint; run 22: -0.225 ns at 3 | `signoff run`, flow runs 25 and 24 |
 | Size | about 37,000 cells | 85,416 cells synthesized (sign-off figure), 8 history entries; 85,426 in runs 14 to 17 | `signoff run`, flow runs 22 to 24 (RTL unchanged since run 14) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 46.1% at 1.593:1 (927,734 um2 of cells) | flow run 22, `make check-floorplan` |
-| Clock insertion delay | at most 3.5 ns | 3.918 ns (clk_core: a packetizer register in func mode, a spare flop behind its far buffer in shift mode), 3.556 ns (clk_axi) with extracted parasitics; runs 22 and 23: 3.922 and 3.556 ns; run 21: 4.245 and 3.587 ns | flow run 24, `scripts/clock_report.tcl`; trials in run 19 |
-| Clock skew | within 0.6 ns | 1.091 ns (clk_core, extracted parasitics: a spare flop at 2.827 ns, a packetizer register at 3.918 ns); run 23: 1.092 ns, run 22: 1.199 ns, run 21: 1.438 ns | flow run 24 |
+| Clock insertion delay | at most 3.5 ns | 3.687 ns (clk_core: spare_071_flop, on a copy of an SRAM leaf buffer, in func and shift mode), 3.556 ns (clk_axi) with extracted parasitics, after the fix stage balanced the clock branches again; run 24: 3.918 and 3.556 ns; run 21: 4.245 and 3.587 ns | flow run 25 (commit 03db99e), `scripts/clock_report.tcl`; trials in run 19 |
+| Clock skew | within 0.6 ns | 0.862 ns (clk_core, extracted parasitics: slice 1 line buffer 0's SRAM, clocked early for its read paths, at 2.825 ns, spare_071_flop at 3.687 ns); run 24: 1.091 ns, run 22: 1.199 ns, run 21: 1.438 ns | flow run 25 |
 | Global routing | no overflow | none after 24 extra iterations; setup repaired to -0.197 ns on fitted wire capacitance, -1.31 ns after antenna repair (5,550 diodes; extracted after detailed routing: -0.439 ns); the ECO stage's new global route of the whole block read -0.819 ns and its repair rounds ended at -0.412 ns on two endpoints (global-route parasitics) | flow run 22 |
-| Detailed routing | no violation | run 22: none after 14 passes (71,139 after the first), then three antenna rounds; the ECO stage's route of the whole block none after 11 passes, then two antenna rounds (567 and 25 nets). Run 24's fix stage routed 354 nets again in its first round (none after 8 passes, 6,424 after the first, then one antenna round of 13 nets) and 64 in its second (none after 7 passes, then one antenna round of one net); no antenna violation | flow runs 22 and 24 |
+| Detailed routing | no violation | run 25 (clean build): none after 10 passes (69,278 after the first), then two antenna rounds (119 and 4 nets); the ECO stage's route of the whole block none after 10 passes, then two antenna rounds (578 and 31 nets); the fix stage's first round routed 461 nets again (none after 9 passes, then one antenna round of 6 nets), its second 48; no antenna violation | flow run 25 |
 | Design rules | the kit's DRC deck clean | clean: every rule of the deck (236 KLayout rules) passes on run 24's GDS (6,555 s; runs 22 and 23 also passed); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 24 |
 | Static IR drop | 3% per rail | 0.075% on VDD, 0.086% on VSS, with 6 mW for each SRAM (estimate) | `signoff run`, flow run 24 |
-| Idle power | at most 15% of full load | 7.2% at ss_100C_1v60 (6.42 of 88.9 mW scaled to 248.8 Mpixel/s), 6.6% at tt, extracted parasitics, SRAM power excluded | `make check-idle-power` on the final database of run 24 |
-| Spare cells | about 2% of cell area, spread evenly | 2.13% in 198 clusters; spread fails (largest gap 313 um for one pitch of 111 um, at a tile on the north edge that holds one repair buffer); 20 spare flops sit on clock nets without functional flops (run 22: 5), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, final database of run 24 |
+| Idle power | at most 15% of full load | 7.6% at ss_100C_1v60 (6.780 of 89.444 mW scaled to 248.8 Mpixel/s), 7.0% at tt, extracted parasitics, SRAM power excluded; run 24: 7.2% and 6.6% | `make check-idle-power` on the final database of run 25 |
+| Spare cells | about 2% of cell area, spread evenly | 2.13% in 198 clusters; spread fails (largest gap 313 um for one pitch of 111 um, at a tile on the north edge that holds one repair buffer); 19 spare flops sit on clock nets without functional flops (run 24: 20, run 22: 5), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, final database of run 25 |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 4ca4842 |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 29; a proof settled 29 in the CI run of 7ededd6) | `.ci/run`, commit 4ca4842 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
-| Scan shift | every chain flushed | pass: 8 chains, 1,270 shift cycles, on the routed database | `make check-scan-shift`, final database of run 24 |
+| Scan shift | every chain flushed | pass: 8 chains, 1,270 shift cycles, on the routed database | `make check-scan-shift`, final database of run 25 |
 
-The block is not signed off. Flow run 22 is the whole flow from
-synthesis to GDS on a clean clone (runs/22_reroute_eco.rst). Its ECO
-stage takes the wires off every signal net of the routed database,
-routes the block again globally with the flow's antenna diodes in
-place, repairs on those estimates in up to three rounds of repair and
-legalization, moves spare flops off clock leaves of their own, and
-routes the whole block again in detail. Flow run 24
-(runs/24_two_round_fix.rst) is run 22 followed by the fix stage of
-commit 1b46673 on the ECO's routed database, then the sign-off command
-and the project's own checks. On the database's own extraction, the fix
-stage puts clock stages ahead of the leaves whose port registers come
-early, moves the far sinks of slow clock leaves to nearer leaves or
-onto buffers beside them, takes a balance stage off the clock of the
-SRAM whose read paths fail, sizes drivers for slew, capacitance and
-setup, and repairs hold; it legalizes with every unchanged cell held in
-place and routes only the touched nets again, and then makes a second
-round of sizing and hold repair on the extraction of the first round's
-routed result. On run 24 the `signoff` command ended with SIGNOFF OPEN:
-28 checks passed, among them slack (setup +0.227 ns at ss_100C_1v60,
-hold +0.104 ns at ff_n40C_1v95), clocks (no clock pin over 150 ps at
-the typical corner, port register skew 0.453 ns against 0.5),
-electrical, routing, LVS and the DRC deck, and the one open check is
-sdc, whose three items the limits give no port budget for (scan_in in
-func mode, the functional ports in shift mode); they stand in
-signoff/pending. SIGNOFF OPEN is not signed off.
-runs/signoff.csv (written by `signoff run --record`) holds the run's
-figures. Of the project's own checks on run 24, scan shift, idle power,
-the placement check and the four-state reset simulation pass; clock
-insertion (3.918 ns) and skew (1.091 ns) miss, as do the spare spread
-(313 um for a pitch of 111 um) and the spare clock rule (20 spare flops
-on clock nets without functional flops, since spares far from every
-leaf of their gate are clocked through buffers of their own for the
-clock pin slew limit). Every miss is listed in signoff/pending with its
-figure, as is the size, which is more than twice the planned 37,000
-cells even with the smallest history (specification section 7). The SDC
-limits slew on the whole design and not on clock paths, so the design's
-own check of clock-path slew is not needed.
+The block is not signed off. Flow run 25 (runs/25_branch_balance.rst)
+is the whole flow from synthesis to GDS on a clean clone, with the tree
+step as committed. Its ECO stage takes the wires off every signal net
+of the routed database, routes the block again globally with the
+flow's antenna diodes in place, repairs on those estimates in up to
+three rounds of repair and legalization, moves spare flops off clock
+leaves of their own, and routes the whole block again in detail. The
+fix stage then works on the database's own extraction: it balances the
+clock branches again (balance stages out of late branches and in ahead
+of early ones, as far as setup allows), puts clock stages ahead of
+leaves whose port registers still come early, moves the far sinks of
+slow clock leaves to nearer leaves or onto buffers that tap the tree
+where their arrival comes nearest the leaf's, takes a balance stage off
+the clock of an SRAM whose read paths fail, sizes drivers for slew,
+capacitance and setup, buffers an SRAM output over its limit, and
+repairs hold; it legalizes with every unchanged cell held in place and
+routes only the touched nets again, and then makes a second round of
+sizing and hold repair on the extraction of the first round's routed
+result. On run 25 the `signoff` command's timing and electrical checks
+passed (setup +0.258 ns at ss_100C_1v60, hold +0.060 ns at
+ff_n40C_1v95, no slew, capacitance or fanout miss), as did clocks (no
+clock pin over 150 ps at the typical corner, port register skew met)
+and every function, equivalence, coverage, mutant and gate-level check;
+sdc was open on the three rows of signoff/pending, as on run 24; its
+routing, LVS and DRC checks were still running when the run was
+recorded, so run 25 has no verdict here yet.
+
+The latest complete sign-off is run 24's (runs/24_two_round_fix.rst;
+run 22's ECO database with the fix stage of commit 1b46673): SIGNOFF
+OPEN, 28 checks passed, among them slack (setup +0.227 ns at
+ss_100C_1v60, hold +0.104 ns at ff_n40C_1v95), clocks (no clock pin
+over 150 ps at the typical corner, port register skew 0.453 ns against
+0.5), electrical, routing, LVS and the DRC deck, and the one open check
+is sdc, whose three items the limits give no port budget for (scan_in
+in func mode, the functional ports in shift mode); they stand in
+signoff/pending. SIGNOFF OPEN is not signed off. runs/signoff.csv
+(written by `signoff run --record`) holds that run's figures.
+
+Of the project's own checks on run 25, scan shift, idle power (7.6% at
+ss_100C_1v60, 7.0% at tt_025C_1v80), the placement check and the
+four-state reset simulation pass; clock insertion
+(3.687 ns) and skew (0.862 ns) miss, as do the spare spread (313 um for
+a pitch of 111 um) and the spare clock rule (19 spare flops on clock
+nets without functional flops, since spares far from every leaf of
+their gate are clocked through buffers of their own for the clock pin
+slew limit). Every miss is listed in signoff/pending with its figure,
+as is the size, which is more than twice the planned 37,000 cells even
+with the smallest history (specification section 7). The SDC limits
+slew on the whole design and not on clock paths, so the design's own
+check of clock-path slew is not needed.
 
 ## RTL freeze
 
@@ -104,7 +117,7 @@ through `$PDK_ROOT`.
 | `signoff run signoff/vce_top.toml --only lock,design,bench,coverage,mutants` | RTL testbench, coverage and mutants under the sign-off command |
 | `make flow-ci` | Synthesis through placement, the placement check in both modes, early sign-off and the four-state reset simulation |
 | `make cts clock-report` | Clock tree with repair, and its insertion delay and skew over every sink in both modes |
-| `make route eco fix finish handoff` | Global and detailed routing; the scripted ECO stage on the routed database (flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl: the extracted slack for the record, repair on global routing's estimates, scan port edits, spare flops onto functional clock leaves, and the whole block routed again); the fix stage on its result in two rounds (flow/scripts/eco_fix.tcl: on the extraction of the ECO's result, clock stages for early port registers, far sinks of slow clock leaves onto nearer leaves or onto buffers beside them, a balance stage off an SRAM whose read paths fail; in both rounds sizing for slew, capacitance and setup, and hold repair, with every unchanged cell held in place and only the touched nets routed again; the second round on the extraction of the first round's routed result); fill and GDS; the hand-off views under build/handoff |
+| `make route eco fix finish handoff` | Global and detailed routing; the scripted ECO stage on the routed database (flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl: the extracted slack for the record, repair on global routing's estimates, scan port edits, spare flops onto functional clock leaves, and the whole block routed again); the fix stage on its result in two rounds (flow/scripts/eco_fix.tcl: on the extraction of the ECO's result, the clock branches balanced again by balance stages out of late branches and in ahead of early ones as far as setup allows (flow/scripts/branch_balance.tcl), clock stages for early port registers, far sinks of slow clock leaves onto nearer leaves or onto buffers beside them that tap the tree where their arrival comes nearest the leaf's, a balance stage off an SRAM whose read paths fail; in both rounds sizing for slew, capacitance and setup and a buffer at an SRAM output over its limit, and hold repair, with every unchanged cell held in place and only the touched nets routed again; the second round on the extraction of the first round's routed result); fill and GDS; the hand-off views under build/handoff |
 | `make signoff` | The whole build to GDS, the `signoff` command and the project's own checks on the final database |
 | `make check-scan-shift check-spares check-idle-power` | Scan flush through every chain, spare share and spread, idle against full-load power |
 | `make layout-image` | doc/layout.png from the final database (or `LAYOUT_ODB=...`) |
