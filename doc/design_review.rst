@@ -22,8 +22,9 @@ after the tree and its repair in run 17 (+0.03 ns setup, +0.15 ns hold,
 placement parasitics); the sign-off command read -1.991 ns of setup
 slack at 588 endpoints on run 17's routed database, -0.225 ns at 3
 of 19,465 endpoints on run 22's and -0.060 ns at one endpoint on run
-23's, and +0.227 ns on run 24's final database, with hold met (+0.104
-ns), so it is met at sign-off on run 24: run 22's ECO stage repairs on
+23's, +0.227 ns on run 24's final database and +0.258 ns on run 25's
+(a clean build), with hold met (+0.104 and +0.060 ns), so it is met at
+sign-off on runs 24 and 25: run 22's ECO stage repairs on
 a new global route of the whole block and routes it again, and the fix
 stage (runs 23 and 24) sizes and adjusts clocks on the routed
 database's own extraction, in run 24 in two rounds. DR-9 is missed: with

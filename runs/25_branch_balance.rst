@@ -218,12 +218,13 @@ skew (section 3).
 ==========
 
 `make signoff` ran `signoff run signoff/vce_top.toml -j 14 --record`
-(signoff 1.6d) after finishing. When this record was written, the
-command was still running its layout checks (routing, LVS and the DRC
-deck take about two hours together, as in run 24), and these groups had
-passed:
+(signoff 1.6d) after finishing. It ended SIGNOFF OPEN (not signed off):
+28 groups passed, sdc open, and frozen, rebuilt, levels, faults and
+record not applicable. The layout checks ended after this record was
+first written; the figures below are from the command's output of the
+same make call.
 
-Table 3. Sign-off groups passed when recorded
+Table 3. Sign-off groups
 
 =========== ======= ===========================================================
 Group       Items   Figures
@@ -249,20 +250,26 @@ slack       45      setup +0.258 ns at ss_100C_1v60 (func: slice 1 line buffer
                     to word[2][27]), TNS 0
 macros      7
 corners     12
-power       4
+power       4       229.6 mW (SRAM power as the limits state it: estimate)
 constrained 19
 clocks      13      no clock pin over 150 ps at the typical corner, port
                     register skew met
 rtl         6
+ir          2       worst static drop 1.21 mV (0.07%) on VDD, 1.54 mV
+                    (0.09%) on VSS (SRAM currents: estimate)
+routing     6       3,101 s into the command
+lvs         10      3,424 s; the SRAMs are black boxes
+drc         3       the kit's deck clean in 5,416 s; density not checked,
+                    the SRAMs are black boxes
+goals       1
+sdc         18/21   OPEN: the three rows of signoff/pending
 =========== ======= ===========================================================
 
-The sdc group was OPEN (18 of 21 items passed): its three open items are
-the three rows of signoff/pending that the limits give no port budget
-for, as in run 24.
-
-The verdict, the routing, LVS and DRC groups and the rest, and
-runs/signoff.csv from --record, are not in this record; runs/signoff.csv
-still holds run 24's figures.
+The sdc group's three open items are the three rows of signoff/pending
+that the limits give no port budget for (scan_in in func mode, the
+functional ports in shift mode), as in run 24. runs/signoff.csv holds
+the figures that --record wrote for run 25 (cell area 962,802 um2, wire
+length 6.39 m, 42,204 timed endpoints, 3,038 excepted).
 
 7 Left open
 ===========

@@ -17,8 +17,7 @@ slack on extracted parasitics before its own changes were routed, and
 run 21 the sign-off command's worst slack on its final database, with
 the TNS that OpenSTA read on the same parasitics in the ECO session, and
 runs 22 to 25 the sign-off command's slack, TNS and hold on their final
-databases (run 25: its timing checks, which had passed when the run was
-recorded, with the rest of the command still running).
+databases.
 Hold is at the fast corner. Overflow is the count of
 gcells over capacity at global routing. DRC is the detailed router's
 violation count. Runs 1
@@ -88,8 +87,8 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    extracted: insertion 3.918 ns,
                                                                                                    skew 1.091
 25   25_branch_balance            GDS, sign-off     +0.258   0.00       +0.060  0        0         clean build from synthesis; fix  03db99e
-                                  (running when                                                    stage balances 75 clock branches
-                                  recorded)                                                        (6 stages out, 91 in); 461 and
+                                  (not signed off)                                                 stage balances 75 clock branches
+                                                                                                   (6 stages out, 91 in); 461 and
                                                                                                    48 nets routed again; extracted:
                                                                                                    insertion 3.687 ns, skew 0.862
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========

@@ -27,15 +27,15 @@ the typical-only SRAM models are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | run 25 (clean build): setup +0.258 ns at ss_100C_1v60 (slice 1 line buffer 3's SRAM to u_pred), hold +0.060 ns at ff_n40C_1v95, in both modes, from the sign-off command's timing checks (its layout checks were still running when recorded). Run 24 met at sign-off: setup +0.227 ns, hold +0.104 ns; run 23: -0.060 ns at 1 endpoint; run 22: -0.225 ns at 3 | `signoff run`, flow runs 25 and 24 |
-| Size | about 37,000 cells | 85,416 cells synthesized (sign-off figure), 8 history entries; 85,426 in runs 14 to 17 | `signoff run`, flow runs 22 to 24 (RTL unchanged since run 14) |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | run 25 (clean build): setup +0.258 ns at ss_100C_1v60 (slice 1 line buffer 3's SRAM to u_pred), hold +0.060 ns at ff_n40C_1v95, in both modes, at sign-off (SIGNOFF OPEN on sdc alone). Run 24 met at sign-off: setup +0.227 ns, hold +0.104 ns; run 23: -0.060 ns at 1 endpoint; run 22: -0.225 ns at 3 | `signoff run`, flow runs 25 and 24 |
+| Size | about 37,000 cells | 85,416 cells synthesized (sign-off figure), 8 history entries; 85,426 in runs 14 to 17 | `signoff run`, flow runs 22 to 25 (RTL unchanged since run 14) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 46.1% at 1.593:1 (927,734 um2 of cells) | flow run 22, `make check-floorplan` |
 | Clock insertion delay | at most 3.5 ns | 3.687 ns (clk_core: spare_071_flop, on a copy of an SRAM leaf buffer, in func and shift mode), 3.556 ns (clk_axi) with extracted parasitics, after the fix stage balanced the clock branches again; run 24: 3.918 and 3.556 ns; run 21: 4.245 and 3.587 ns | flow run 25 (commit 03db99e), `scripts/clock_report.tcl`; trials in run 19 |
 | Clock skew | within 0.6 ns | 0.862 ns (clk_core, extracted parasitics: slice 1 line buffer 0's SRAM, clocked early for its read paths, at 2.825 ns, spare_071_flop at 3.687 ns); run 24: 1.091 ns, run 22: 1.199 ns, run 21: 1.438 ns | flow run 25 |
 | Global routing | no overflow | none after 24 extra iterations; setup repaired to -0.197 ns on fitted wire capacitance, -1.31 ns after antenna repair (5,550 diodes; extracted after detailed routing: -0.439 ns); the ECO stage's new global route of the whole block read -0.819 ns and its repair rounds ended at -0.412 ns on two endpoints (global-route parasitics) | flow run 22 |
 | Detailed routing | no violation | run 25 (clean build): none after 10 passes (69,278 after the first), then two antenna rounds (119 and 4 nets); the ECO stage's route of the whole block none after 10 passes, then two antenna rounds (578 and 31 nets); the fix stage's first round routed 461 nets again (none after 9 passes, then one antenna round of 6 nets), its second 48; no antenna violation | flow run 25 |
-| Design rules | the kit's DRC deck clean | clean: every rule of the deck (236 KLayout rules) passes on run 24's GDS (6,555 s; runs 22 and 23 also passed); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 24 |
-| Static IR drop | 3% per rail | 0.075% on VDD, 0.086% on VSS, with 6 mW for each SRAM (estimate) | `signoff run`, flow run 24 |
+| Design rules | the kit's DRC deck clean | clean: every rule of the deck passes on run 25's GDS (5,416 s; runs 22 to 24 also passed); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 25 |
+| Static IR drop | 3% per rail | 0.07% on VDD (1.21 mV), 0.09% on VSS (1.54 mV), with 6 mW for each SRAM (estimate) | `signoff run`, flow run 25 |
 | Idle power | at most 15% of full load | 7.6% at ss_100C_1v60 (6.780 of 89.444 mW scaled to 248.8 Mpixel/s), 7.0% at tt, extracted parasitics, SRAM power excluded; run 24: 7.2% and 6.6% | `make check-idle-power` on the final database of run 25 |
 | Spare cells | about 2% of cell area, spread evenly | 2.13% in 198 clusters; spread fails (largest gap 313 um for one pitch of 111 um, at a tile on the north edge that holds one repair buffer); 19 spare flops sit on clock nets without functional flops (run 24: 20, run 22: 5), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, final database of run 25 |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 4ca4842 |
@@ -61,25 +61,18 @@ capacitance and setup, buffers an SRAM output over its limit, and
 repairs hold; it legalizes with every unchanged cell held in place and
 routes only the touched nets again, and then makes a second round of
 sizing and hold repair on the extraction of the first round's routed
-result. On run 25 the `signoff` command's timing and electrical checks
-passed (setup +0.258 ns at ss_100C_1v60, hold +0.060 ns at
-ff_n40C_1v95, no slew, capacitance or fanout miss), as did clocks (no
-clock pin over 150 ps at the typical corner, port register skew met)
-and every function, equivalence, coverage, mutant and gate-level check;
-sdc was open on the three rows of signoff/pending, as on run 24; its
-routing, LVS and DRC checks were still running when the run was
-recorded, so run 25 has no verdict here yet.
-
-The latest complete sign-off is run 24's (runs/24_two_round_fix.rst;
-run 22's ECO database with the fix stage of commit 1b46673): SIGNOFF
-OPEN, 28 checks passed, among them slack (setup +0.227 ns at
-ss_100C_1v60, hold +0.104 ns at ff_n40C_1v95), clocks (no clock pin
-over 150 ps at the typical corner, port register skew 0.453 ns against
-0.5), electrical, routing, LVS and the DRC deck, and the one open check
-is sdc, whose three items the limits give no port budget for (scan_in
-in func mode, the functional ports in shift mode); they stand in
-signoff/pending. SIGNOFF OPEN is not signed off. runs/signoff.csv
-(written by `signoff run --record`) holds that run's figures.
+result. On run 25 the `signoff` command ended SIGNOFF OPEN with 28
+checks passed, among them slack (setup +0.258 ns at ss_100C_1v60, hold
++0.060 ns at ff_n40C_1v95), electrical (no slew, capacitance or fanout
+miss), clocks (no clock pin over 150 ps at the typical corner, port
+register skew met), routing, LVS, the DRC deck and IR drop, and every
+function, equivalence, coverage, mutant and gate-level check. The one
+open check is sdc, whose three items the limits give no port budget for
+(scan_in in func mode, the functional ports in shift mode); they stand
+in signoff/pending. SIGNOFF OPEN is not signed off. runs/signoff.csv
+(written by `signoff run --record`) holds run 25's figures. Run 24
+(runs/24_two_round_fix.rst, run 22's ECO database with an earlier fix
+stage) had the same verdict.
 
 Of the project's own checks on run 25, scan shift, idle power (7.6% at
 ss_100C_1v60, 7.0% at tt_025C_1v80), the placement check and the
