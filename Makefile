@@ -150,6 +150,13 @@ $(STAMPS)/finish.done: $(STAMPS)/fix.done
 	$(ORFS) do-gds
 	touch $@
 
+# The final database extracted at each corner with the kit's maximum and
+# minimum rules (eco_extract.tcl), for the clock report: the flow's own
+# 6_final.spef uses one set of rules for both corners.
+$(RESULTS)/6_final_rc_slow.spef: $(STAMPS)/finish.done
+	ECO_EXTRACT_IN=6_final.odb ECO_EXTRACT_STEM=6_final_rc \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_extract
+
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
@@ -195,11 +202,14 @@ check-early: $(STAMPS)/place.done
 
 CLOCK_ODB  ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
 
 clock-report: $(STAMPS)/cts.done
 	status=0; \
 	for mode in func shift; do \
-		CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_MODE=$$mode \
+		CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) \
+		CHECK_SPEF_FAST=$(CLOCK_SPEF_FAST) CHECK_MODE=$$mode \
 			openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
@@ -243,7 +253,9 @@ signoff: $(STAMPS)/finish.done
 	status=0; \
 	signoff run signoff/vce_top.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan check-reset-x || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory $(RESULTS)/6_final_rc_slow.spef || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
+		CLOCK_SPEF_SLOW=$(RESULTS)/6_final_rc_slow.spef CLOCK_SPEF_FAST=$(RESULTS)/6_final_rc_fast.spef || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_DESIGN=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-spares SPARE_CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-idle-power IDLE_POWER_ODB=$(RESULTS)/6_final.odb IDLE_POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \

@@ -22,17 +22,35 @@ set ::clock_tree_built 1
 read_sdc flow/vce_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# A routed database is read with its extracted parasitics (CHECK_SPEF,
-# one file for both corners, as the flow writes it); a placed one with
-# placement estimates.
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    if {![file readable $::env(CHECK_SPEF)]} {
-        utl::error FLW 970 "Parasitics $::env(CHECK_SPEF) not found"
+# A routed database is read with its extracted parasitics: CHECK_SPEF_SLOW
+# and CHECK_SPEF_FAST, one file for each corner (the kit's maximum and
+# minimum extraction rules, as the fix stage reads them), or CHECK_SPEF,
+# one file for both corners. A placed one is read with placement
+# estimates. Run 25's final database read 2.825 to 3.687 ns at
+# ss_100C_1v60 with the flow's one extraction (6_final.spef) and 2.975 to
+# 3.812 ns with the maximum rules, so the figures name the files read.
+proc env_file {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { return "" }
+    if {![file readable $::env($name)]} {
+        utl::error FLW 970 "Parasitics $::env($name) ($name) not found"
     }
+    return $::env($name)
+}
+set spef_slow [env_file CHECK_SPEF_SLOW]
+set spef_fast [env_file CHECK_SPEF_FAST]
+set spef_both [env_file CHECK_SPEF]
+if {($spef_slow eq "") != ($spef_fast eq "")} {
+    utl::error FLW 971 "CHECK_SPEF_SLOW and CHECK_SPEF_FAST go together"
+}
+if {$spef_slow ne ""} {
+    read_spef -corner slow $spef_slow
+    read_spef -corner fast $spef_fast
+    puts "Parasitics: extracted, slow $spef_slow, fast $spef_fast"
+} elseif {$spef_both ne ""} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $::env(CHECK_SPEF)
+        read_spef -corner $corner $spef_both
     }
-    puts "Parasitics: extracted, $::env(CHECK_SPEF)"
+    puts "Parasitics: extracted, $spef_both at both corners"
 } else {
     estimate_parasitics -placement
     puts "Parasitics: placement estimates"

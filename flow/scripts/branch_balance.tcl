@@ -3,8 +3,8 @@
 # Clock branches balanced again on the routed database's extraction
 # ----------------------------------------------------------------------
 #
-# Sourced by eco_fix.tcl (round 1), with the extraction of the routed
-# database read and the clocks propagated.
+# Sourced by eco_fix.tcl (both rounds), with the extraction of the
+# routed database read and the clocks propagated.
 #
 # The tree stage (post_cts.tcl) balances its regions on estimated wire
 # parasitics: chains of balance stages (clk_balance*, clk_axi_balance*,
@@ -44,7 +44,11 @@
 # the predictor, whose SRAMs it clocked later). The nets that change are
 # routed again by the fix stage and extracted in its second round.
 
-set ::branch_balance_pattern {^clk(_axi)?_balance\d+$}
+# The tree step's stages and those that the fix stage's rounds add
+# (fix_balance_*, fix_balance2_*), so that the second round can take out
+# what the first one put in.
+set ::branch_balance_pattern {^(clk(_axi)?_balance|fix_balance\d*_)\d+$}
+set ::branch_balance_prefix fix_balance_
 set ::branch_balance_tolerance 0.03
 set ::branch_balance_add 3
 set ::branch_balance_stage 0.22
@@ -275,7 +279,7 @@ proc branch_balance {block sinks} {
         set input [branch_balance_input $head]
         lassign [$head getLocation] x y
         for {set k 0} {$k < $add} {incr k} {
-            set name "fix_balance_[incr ::branch_balance_count]"
+            set name "$::branch_balance_prefix[incr ::branch_balance_count]"
             insert_buffer -buffer_cell $::branch_balance_cell -net [get_nets [[$input getNet] getName]] \
                 -load_pins [get_pins "[$head getName]/[[$input getMTerm] getName]"] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \

@@ -12,8 +12,9 @@
 # FIX_STEM and FIX_OUT naming its database, extraction stem and output)
 # reads round 1's routed database with its own extraction, since the
 # nets routed again in round 1 are only known once extracted, and makes
-# only the electrical, setup and hold fixes; where it changes nothing it
-# writes no database, and round 1's routed database stands.
+# only the branch balance and the electrical, setup and hold fixes;
+# where it changes nothing it writes no database, and round 1's routed
+# database stands.
 #
 # Why a stage of its own: the ECO stage routes the whole block again
 # and then leaves misses that only its extraction shows. On flow run 22
@@ -29,10 +30,12 @@
 # Each fix below is local and keeps every other wire, so that the
 # extraction that chose it still holds for the rest of the block.
 #
-# The fixes, in order (0 to 2 in round 1 only):
+# The fixes, in order (0a to 2 in round 1 only, except 0):
+#   0a. regional tree roots out of the slowest branches, whose spine
+#      drivers then drive the leaves (fix_root_bypass, round 1);
 #   0. clock branches balanced again on the extraction: balance stages
 #      out of late branches and in ahead of early ones, as far as setup
-#      allows (branch_balance.tcl);
+#      allows (branch_balance.tcl, both rounds);
 #   1. port registers that the clock reaches early: a chain of clock
 #      buffers in front of their leaf driver (fix_port_skew);
 #   1b. SRAMs whose read paths fail: a balance stage off their own clock
@@ -293,12 +296,171 @@ proc fix_balance_sinks {block} {
     utl::report "FIX: branch balance on [llength $sinks] sinks, $left far sinks of slow leaves left out"
     return $sinks
 }
-if {$fix_round == 1} {
-    source $script_dir/branch_balance.tcl
-    lassign [branch_balance $block [fix_balance_sinks $block]] stages_out stages_in
-    utl::report "FIX: $stages_out balance stages out and $stages_in in for branch balance"
-    fix_report "after branch balance (extracted wires, new nets without)"
+
+# ----------------------------------------------------------------------
+# 0a. Regional tree roots taken out of the slowest branches
+# ----------------------------------------------------------------------
+
+# The tree builder gives each region a root buffer (clkbuf_0_*) that
+# drives its leaf buffers, and on run 25 those leaves lay within about
+# 150 um of the root, while the spine that feeds the root runs up to
+# 2.3 mm from its driver beside the clock gate. The root was the slowest
+# stage of the branches that set the balance's top: on run 25's final
+# database, extracted with the maximum rules as this stage reads it,
+# clk_slice0_spine27329's root took 0.70 ns with 0.65 ns of slew at its
+# input, and its branch's latest sink came at 3.688 ns with no balance
+# stage to take out. Without the root the spine driver (a buf_16, which
+# Liberty allows 5 pF) drives the leaves itself: the leaves then see
+# the spine's slew, and fix_root_penalty (about 0.1 ns of slower leaf
+# for 0.3 ns more input slew at ss_100C_1v60, and the short wire from
+# the root's place to the leaves) is what the branch is expected to
+# give back.
+#
+# The timer has no wire for the pins that join the spine net until it
+# is routed again, so the balance below is given each bypassed branch's
+# sinks at their extracted arrival less the expected gain (the root's
+# delay to its nearest load, less the penalty), and the second round
+# balances again on the extraction of the routed result.
+#
+# Roots come out of the branches in order of their floor (latest sink
+# less the delay of the balance stages that can come out), as long as
+# the lowest reachable top still falls: the top is the greatest of the
+# floors of the branches kept, the expected floors of those bypassed and
+# the latest sink on no movable branch.
+set ::fix_root_penalty [fix_env FIX_ROOT_PENALTY 0.15]
+
+proc fix_region_root {head} {
+    set output [$head findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { return "" }
+    set loads [branch_balance_loads [$output getNet]]
+    if {[llength $loads] != 1} { return "" }
+    set root [[lindex $loads 0] getInst]
+    if {![regexp {^clkbuf_0_} [$root getName]] || ![fix_is_clock_buffer $root]} { return "" }
+    set root_output [$root findITerm X]
+    if {$root_output eq "NULL" || [$root_output getNet] eq "NULL"} { return "" }
+    set below [branch_balance_loads [$root_output getNet]]
+    if {![llength $below]} { return "" }
+    foreach iterm $below {
+        if {![fix_is_clock_buffer [$iterm getInst]]} { return "" }
+    }
+    return $root
 }
+
+# sinks: as for branch_balance. Returns the sinks with the expected
+# arrival of those on bypassed branches.
+proc fix_root_bypass {block sinks} {
+    set memo [dict create]
+    set entries [dict create]
+    set heads [dict create]
+    set fixed -inf
+    foreach entry $sinks {
+        lassign $entry time iterm pin
+        set net_name [[$iterm getNet] getName]
+        if {![dict exists $memo $net_name]} {
+            dict set memo $net_name [branch_balance_branch [$iterm getNet]]
+        }
+        set branch [dict get $memo $net_name]
+        if {![llength $branch]} {
+            set fixed [expr {max($fixed, $time)}]
+            continue
+        }
+        set key [[lindex $branch 0] getName]
+        dict set heads $key $branch
+        dict lappend entries $key $entry
+    }
+    set candidates {}
+    dict for {key list} $entries {
+        lassign [dict get $heads $key] head stages
+        set removable 0.0
+        foreach stage $stages {
+            set in [branch_balance_arrival $stage A]
+            set out [branch_balance_arrival $stage X]
+            if {$in eq "" || $out eq ""} break
+            set removable [expr {$removable + $out - $in}]
+        }
+        set high [tcl::mathfunc::max {*}[lmap entry $list {lindex $entry 0}]]
+        set floor [expr {$high - $removable}]
+        set root [fix_region_root $head]
+        set gain -inf
+        if {$root ne ""} {
+            set root_in [branch_balance_arrival $root A]
+            set nearest inf
+            foreach iterm [branch_balance_loads [[$root findITerm X] getNet]] {
+                set at [branch_balance_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+                if {$at ne "" && $root_in ne ""} { set nearest [expr {min($nearest, $at - $root_in)}] }
+            }
+            if {$nearest < inf} { set gain [expr {$nearest - $::fix_root_penalty}] }
+        }
+        if {$gain <= 0.0} {
+            set fixed [expr {max($fixed, $floor)}]
+            continue
+        }
+        lappend candidates [list $floor $gain $key $root]
+    }
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    set floors [lmap candidate $candidates {lindex $candidate 0}]
+    set best 0
+    set best_top [tcl::mathfunc::max $fixed {*}[lrange $floors 0 0]]
+    set bypassed -inf
+    for {set k 1} {$k <= [llength $candidates]} {incr k} {
+        lassign [lindex $candidates [expr {$k - 1}]] floor gain
+        set bypassed [expr {max($bypassed, $floor - $gain)}]
+        set top [tcl::mathfunc::max $fixed $bypassed {*}[lrange $floors $k $k]]
+        if {$top < $best_top - 0.005} {
+            set best $k
+            set best_top $top
+        }
+    }
+    utl::report [format "FIX: region roots: %d branches can lose theirs; %d taken out, top expected %.3f ns (latest sink on a branch kept or unmovable: %.3f ns)" \
+        [llength $candidates] $best $best_top $fixed]
+    set shift [dict create]
+    foreach candidate [lrange $candidates 0 [expr {$best - 1}]] {
+        lassign $candidate floor gain key root
+        set input_net [[$root findITerm A] getNet]
+        set output_net [[$root findITerm X] getNet]
+        set count 0
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $input_net
+                incr count
+            }
+        }
+        utl::report [format "FIX: %s out of branch %s (floor %.3f ns, expected gain %.3f ns): %d loads onto %s" \
+            [$root getName] $key $floor $gain $count [$input_net getName]]
+        odb::dbInst_destroy $root
+        odb::dbNet_destroy $output_net
+        dict set shift $key $gain
+    }
+    set result {}
+    dict for {key list} $entries {
+        set gain [expr {[dict exists $shift $key] ? [dict get $shift $key] : 0.0}]
+        foreach entry $list {
+            lassign $entry time iterm pin
+            lappend result [list [expr {$time - $gain}] $iterm $pin]
+        }
+    }
+    # Sinks on no movable branch keep their arrival.
+    foreach entry $sinks {
+        lassign $entry time iterm pin
+        if {![llength [dict get $memo [[$iterm getNet] getName]]]} { lappend result $entry }
+    }
+    return $result
+}
+
+# Both rounds balance: the first on the extraction with the bypassed
+# branches' expected arrivals, the second on the extraction of the
+# first round's routed result, where its stages (fix_balance2_*) correct
+# what the first round's estimates missed.
+source $script_dir/branch_balance.tcl
+set balance_sinks [fix_balance_sinks $block]
+if {$fix_round == 1} {
+    set balance_sinks [fix_root_bypass $block $balance_sinks]
+    fix_report "after region roots out (the spine nets' new pins without wire)"
+}
+set ::branch_balance_prefix [expr {$fix_round == 1 ? "fix_balance_" : "fix_balance${fix_round}_"}]
+lassign [branch_balance $block $balance_sinks] stages_out stages_in
+utl::report "FIX: $stages_out balance stages out and $stages_in in for branch balance"
+fix_report "after branch balance (extracted wires, new nets without)"
 
 # ----------------------------------------------------------------------
 # 1. Port register skew
@@ -593,8 +755,11 @@ proc fix_clock_leaves {block} {
             continue
         }
         set inst [$driver getInst]
+        set first [lindex $members 0]
+        set clocks [get_property [get_pins "[[$first getInst] getName]/[[$first getMTerm] getName]"] clocks]
         dict set leaves $name [list $inst [fix_pin_xy $driver] \
-            [[lindex [spare_clocks_ancestors $net] end] getName] [fix_net_load $name]]
+            [[lindex [spare_clocks_ancestors $net] end] getName] [fix_net_load $name] \
+            [get_full_name [lindex $clocks 0]]]
     }
 
     set moved 0
@@ -611,21 +776,33 @@ proc fix_clock_leaves {block} {
             continue
         }
         lappend slow_leaves $net_name
-        lassign [dict get $leaves $net_name] leaf leaf_xy domain
+        lassign [dict get $leaves $net_name] leaf leaf_xy domain load clock
         foreach iterm [dict get $sinks $net_name] {
             set xy [fix_pin_xy $iterm]
             if {[fix_distance $xy $leaf_xy] <= $::fix_leaf_reach} continue
             # The nearest other leaf behind the same gate with room, and
-            # the nearest one at all.
+            # the nearest one at all. A spare flop may also join a leaf
+            # of the same clock behind another gate (or none), since it
+            # drives nothing and shifts in every mode; on run 25, 19
+            # spare flops far from every leaf of their own gate ended on
+            # clock buffers that drive no functional flop.
+            set spare [regexp {^spare_} [[$iterm getInst] getName]]
             set best ""
             set best_gap inf
             set near ""
             set near_gap inf
             dict for {other state} $leaves {
                 if {$other eq $net_name} continue
-                lassign $state other_inst other_xy other_domain other_load
-                if {$other_domain ne $domain} continue
+                lassign $state other_inst other_xy other_domain other_load other_clock
                 set gap [fix_distance $xy $other_xy]
+                if {$other_domain ne $domain} {
+                    if {!$spare || $other_clock ne $clock} continue
+                    if {$gap > $::fix_move_reach || $gap >= $best_gap} continue
+                    if {$other_load + 0.002 + 0.0002 * $gap > $::fix_leaf_load} continue
+                    set best $other
+                    set best_gap $gap
+                    continue
+                }
                 if {$gap < $near_gap} {
                     set near $other
                     set near_gap $gap
