@@ -166,32 +166,60 @@ proc branch_balance_room {clock_pins member side limit} {
     return $room
 }
 
-# sinks: list of {arrival iterm pin}, pin the clock pin in the timer. Returns the number of stages removed
-# and added.
-proc branch_balance {block sinks} {
-    set branches [dict create]
-    set cells [dict create]
-    set heads [dict create]
-    set unmovable_top -inf
-    set unmovable 0
+# The sinks by branch: a list of three, the entries of each branch
+# (head name -> list of {arrival iterm pin}), each branch's head and
+# stages (head name -> {head stages}) and the entries on no branch.
+proc branch_balance_group {sinks} {
     set memo [dict create]
+    set entries [dict create]
+    set heads [dict create]
+    set unmovable {}
     foreach entry $sinks {
-        lassign $entry time iterm pin
-        set net_name [[$iterm getNet] getName]
+        set net [[lindex $entry 1] getNet]
+        set net_name [$net getName]
         if {![dict exists $memo $net_name]} {
-            dict set memo $net_name [branch_balance_branch [$iterm getNet]]
+            dict set memo $net_name [branch_balance_branch $net]
         }
         set branch [dict get $memo $net_name]
         if {![llength $branch]} {
-            set unmovable_top [expr {max($unmovable_top, $time)}]
-            incr unmovable
+            lappend unmovable $entry
             continue
         }
-        lassign $branch head stages
-        set key [$head getName]
+        set key [[lindex $branch 0] getName]
         dict set heads $key $branch
-        dict lappend branches $key $time
-        dict lappend cells $key $pin
+        dict lappend entries $key $entry
+    }
+    return [list $entries $heads $unmovable]
+}
+
+# The cumulative delay of a branch's removable stages, nearest first,
+# read off the timing graph: {0 d1 d1+d2 ...}, up to the first stage
+# without a timed arrival.
+proc branch_balance_cuts {stages} {
+    set cuts {0.0}
+    set sum 0.0
+    foreach stage $stages {
+        set in [branch_balance_arrival $stage A]
+        set out [branch_balance_arrival $stage X]
+        if {$in eq "" || $out eq ""} break
+        set sum [expr {$sum + $out - $in}]
+        lappend cuts $sum
+    }
+    return $cuts
+}
+
+# sinks: list of {arrival iterm pin}, pin the clock pin in the timer. Returns the number of stages removed
+# and added.
+proc branch_balance {block sinks} {
+    lassign [branch_balance_group $sinks] entries heads unmovable_entries
+    set unmovable [llength $unmovable_entries]
+    set unmovable_top -inf
+    foreach entry $unmovable_entries { set unmovable_top [expr {max($unmovable_top, [lindex $entry 0])}] }
+    set branches [dict create]
+    set cells [dict create]
+    dict for {key list} $entries {
+        dict set branches $key [lmap entry $list {lindex $entry 0}]
+        dict set cells $key [lmap entry $list {lindex $entry 2}]
     }
     # Each branch: earliest and latest sink, and the cumulative delay of
     # its removable stages.
@@ -200,15 +228,7 @@ proc branch_balance {block sinks} {
     set floor_key "sinks on no balance stage"
     dict for {key times} $branches {
         lassign [dict get $heads $key] head stages
-        set cuts {0.0}
-        set sum 0.0
-        foreach stage $stages {
-            set in [branch_balance_arrival $stage A]
-            set out [branch_balance_arrival $stage X]
-            if {$in eq "" || $out eq ""} break
-            set sum [expr {$sum + $out - $in}]
-            lappend cuts $sum
-        }
+        set cuts [branch_balance_cuts $stages]
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         dict set table $key [list $low $high $cuts [llength $times]]

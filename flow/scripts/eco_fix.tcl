@@ -349,35 +349,13 @@ proc fix_region_root {head} {
 # sinks: as for branch_balance. Returns the sinks with the expected
 # arrival of those on bypassed branches.
 proc fix_root_bypass {block sinks} {
-    set memo [dict create]
-    set entries [dict create]
-    set heads [dict create]
+    lassign [branch_balance_group $sinks] entries heads unmovable
     set fixed -inf
-    foreach entry $sinks {
-        lassign $entry time iterm pin
-        set net_name [[$iterm getNet] getName]
-        if {![dict exists $memo $net_name]} {
-            dict set memo $net_name [branch_balance_branch [$iterm getNet]]
-        }
-        set branch [dict get $memo $net_name]
-        if {![llength $branch]} {
-            set fixed [expr {max($fixed, $time)}]
-            continue
-        }
-        set key [[lindex $branch 0] getName]
-        dict set heads $key $branch
-        dict lappend entries $key $entry
-    }
+    foreach entry $unmovable { set fixed [expr {max($fixed, [lindex $entry 0])}] }
     set candidates {}
     dict for {key list} $entries {
         lassign [dict get $heads $key] head stages
-        set removable 0.0
-        foreach stage $stages {
-            set in [branch_balance_arrival $stage A]
-            set out [branch_balance_arrival $stage X]
-            if {$in eq "" || $out eq ""} break
-            set removable [expr {$removable + $out - $in}]
-        }
+        set removable [lindex [branch_balance_cuts $stages] end]
         set high [tcl::mathfunc::max {*}[lmap entry $list {lindex $entry 0}]]
         set floor [expr {$high - $removable}]
         set root [fix_region_root $head]
@@ -431,18 +409,14 @@ proc fix_root_bypass {block sinks} {
         odb::dbNet_destroy $output_net
         dict set shift $key $gain
     }
-    set result {}
+    # Sinks on no movable branch keep their arrival.
+    set result $unmovable
     dict for {key list} $entries {
         set gain [expr {[dict exists $shift $key] ? [dict get $shift $key] : 0.0}]
         foreach entry $list {
             lassign $entry time iterm pin
             lappend result [list [expr {$time - $gain}] $iterm $pin]
         }
-    }
-    # Sinks on no movable branch keep their arrival.
-    foreach entry $sinks {
-        lassign $entry time iterm pin
-        if {![llength [dict get $memo [[$iterm getNet] getName]]]} { lappend result $entry }
     }
     return $result
 }
