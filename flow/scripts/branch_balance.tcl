@@ -292,8 +292,9 @@ proc branch_balance {block sinks} {
             foreach iterm [$output_net getITerms] {
                 if {[$iterm isInputSignal]} { $iterm connect $input_net }
             }
-            odb::dbInst_destroy $stage
-            odb::dbNet_destroy $output_net
+            # eco_fix.tcl destroys the stage and its net after global
+            # routing.
+            fix_drop_cell $stage $output_net
             incr removed
         }
         set input [branch_balance_input $head]

@@ -219,10 +219,28 @@ proc fix_touched_nets {block before} {
     }
     set nets {}
     foreach name [dict keys $touched] {
+        if {[dict exists $::fix_dead_nets $name]} continue
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
     }
     return $nets
+}
+
+# A cell that a fix removes (a clock stage or region root) is only cut
+# off from its nets during the incremental global route, and it and the
+# net that it drove, now empty, are destroyed once the route has ended:
+# destroyed during it, with 29 roots and 155 stages out, the router's
+# update of its changed routes crashed (signal 11 in
+# GlobalRouter::updateDirtyRoutes, first run of commit c068ae3).
+set ::fix_dead_nets [dict create]
+set ::fix_dead_cells {}
+proc fix_drop_cell {inst output_net} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    lappend ::fix_dead_cells $inst
+    dict set ::fix_dead_nets [$output_net getName] $output_net
 }
 
 proc fix_driver {net} {
@@ -405,8 +423,7 @@ proc fix_root_bypass {block sinks} {
         }
         utl::report [format "FIX: %s out of branch %s (floor %.3f ns, expected gain %.3f ns): %d loads onto %s" \
             [$root getName] $key $floor $gain $count [$input_net getName]]
-        odb::dbInst_destroy $root
-        odb::dbNet_destroy $output_net
+        fix_drop_cell $root $output_net
         dict set shift $key $gain
     }
     # Sinks on no movable branch keep their arrival.
@@ -576,8 +593,7 @@ proc fix_sram_skew {block} {
         }
         utl::report [format "FIX: %s out of the clock branch of %s (read slack %.3f ns, inputs %.3f ns)" \
             [$stage getName] [$inst getName] $read $inputs]
-        odb::dbInst_destroy $stage
-        odb::dbNet_destroy $output_net
+        fix_drop_cell $stage $output_net
         incr removed
     }
     return $removed
@@ -1171,6 +1187,16 @@ if {$fix_round > 1 && ![llength $touched]} {
 set taken [eco_take_wires $touched]
 utl::report "FIX: [llength $touched] nets of new, changed or moved cells; wires taken off $taken"
 global_route -end_incremental
+foreach inst $::fix_dead_cells { odb::dbInst_destroy $inst }
+set dropped 0
+dict for {name net} $::fix_dead_nets {
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+        utl::error FLW 993 "Net $name was emptied by a fix but has pins again"
+    }
+    odb::dbNet_destroy $net
+    incr dropped
+}
+utl::report "FIX: [llength $::fix_dead_cells] removed cells and $dropped emptied nets destroyed after global routing"
 source $script_dir/supply_connect.tcl
 fix_report "after legalization (touched nets without parasitics)"
 orfs_write_db $::env(RESULTS_DIR)/$fix_out
