@@ -12,9 +12,9 @@
 # FIX_STEM and FIX_OUT naming its database, extraction stem and output)
 # reads round 1's routed database with its own extraction, since the
 # nets routed again in round 1 are only known once extracted, and makes
-# only the branch balance and the electrical, setup and hold fixes;
-# where it changes nothing it writes no database, and round 1's routed
-# database stands.
+# only the electrical, setup and hold fixes (and the branch balance with
+# FIX_BALANCE_ROUND2=1); where it changes nothing it writes no database,
+# and round 1's routed database stands.
 #
 # Why a stage of its own: the ECO stage routes the whole block again
 # and then leaves misses that only its extraction shows. On flow run 22
@@ -30,12 +30,14 @@
 # Each fix below is local and keeps every other wire, so that the
 # extraction that chose it still holds for the rest of the block.
 #
-# The fixes, in order (0a to 2 in round 1 only, except 0):
-#   0a. regional tree roots out of the slowest branches, whose spine
-#      drivers then drive the leaves (fix_root_bypass, round 1);
+# The fixes, in order (0a to 2 in round 1 only):
+#   0a. with FIX_ROOT_BYPASS=1 only: regional tree roots out of the
+#      slowest branches, whose spine drivers then drive the leaves
+#      (fix_root_bypass, round 1);
 #   0. clock branches balanced again on the extraction: balance stages
 #      out of late branches and in ahead of early ones, as far as setup
-#      allows (branch_balance.tcl, both rounds);
+#      allows (branch_balance.tcl; in round 2 too with
+#      FIX_BALANCE_ROUND2=1);
 #   1. port registers that the clock reaches early: a chain of clock
 #      buffers in front of their leaf driver (fix_port_skew);
 #   1b. SRAMs whose read paths fail: a balance stage off their own clock
@@ -52,7 +54,8 @@
 #      global routes for the nets of every new, changed or moved cell,
 #      whose wires are taken off.
 # The thresholds can be set from the environment (FIX_CLOCK_SLEW,
-# FIX_PORT_SKEW, FIX_SETUP_MARGIN, FIX_HOLD_MARGIN).
+# FIX_PORT_SKEW, FIX_SETUP_MARGIN, FIX_HOLD_MARGIN, FIX_ROOT_PENALTY), as
+# can the steps of flow run 26 (FIX_ROOT_BYPASS, FIX_BALANCE_ROUND2).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 proc fix_env {name default} {
@@ -438,20 +441,35 @@ proc fix_root_bypass {block sinks} {
     return $result
 }
 
-# Both rounds balance: the first on the extraction with the bypassed
-# branches' expected arrivals, the second on the extraction of the
-# first round's routed result, where its stages (fix_balance2_*) correct
-# what the first round's estimates missed.
+# Both steps are off unless FIX_ROOT_BYPASS and FIX_BALANCE_ROUND2 are 1.
+# On flow run 26 (runs/26_region_roots.rst) the incremental global route
+# put the spine nets that took over the leaves of removed roots on met1
+# and met2 (clk_slice1_region27202: 944 um of met1 and 488 of met2
+# against 874 um of met3 and 293 of met4 on run 25), at 2,884 ohms
+# against 387, and with 1.48 ns of slew at its leaves that branch's
+# latest sink came at 3.915 ns at ss_100C_1v60 instead of the 2.94 ns
+# expected; the first round's routed result read 2.778 to 3.915 ns
+# (run 25's final database: 2.975 to 3.812 ns, on the same extraction
+# rules). Sourcing the flow's routing layers (fastroute.tcl) before the
+# incremental route left those guides on met1 and met2 (trial t26b), so
+# the step waits for a route that keeps the spines on met3 and met4.
+# With FIX_BALANCE_ROUND2 the second round balances again on the
+# extraction of the first round's routed result, adding its own stages
+# (fix_balance2_*).
+set fix_root_bypass [fix_env FIX_ROOT_BYPASS 0]
+set fix_balance_round2 [fix_env FIX_BALANCE_ROUND2 0]
 source $script_dir/branch_balance.tcl
-set balance_sinks [fix_balance_sinks $block]
-if {$fix_round == 1} {
-    set balance_sinks [fix_root_bypass $block $balance_sinks]
-    fix_report "after region roots out (the spine nets' new pins without wire)"
+if {$fix_round == 1 || $fix_balance_round2} {
+    set balance_sinks [fix_balance_sinks $block]
+    if {$fix_round == 1 && $fix_root_bypass} {
+        set balance_sinks [fix_root_bypass $block $balance_sinks]
+        fix_report "after region roots out (the spine nets' new pins without wire)"
+    }
+    set ::branch_balance_prefix [expr {$fix_round == 1 ? "fix_balance_" : "fix_balance${fix_round}_"}]
+    lassign [branch_balance $block $balance_sinks] stages_out stages_in
+    utl::report "FIX: $stages_out balance stages out and $stages_in in for branch balance"
+    fix_report "after branch balance (extracted wires, new nets without)"
 }
-set ::branch_balance_prefix [expr {$fix_round == 1 ? "fix_balance_" : "fix_balance${fix_round}_"}]
-lassign [branch_balance $block $balance_sinks] stages_out stages_in
-utl::report "FIX: $stages_out balance stages out and $stages_in in for branch balance"
-fix_report "after branch balance (extracted wires, new nets without)"
 
 # ----------------------------------------------------------------------
 # 1. Port register skew
