@@ -339,6 +339,25 @@ not bring the insertion delay under 3.5 ns on this tree: the branch
 that sets the top has no stage left to take out, and the slowest
 regions lie 1.2 to 1.4 mm from the root at the die ends (run 17).
 
+With the kit's maximum extraction rules at ss_100C_1v60, as the fix
+stage reads the routed database, run 25's final database reads 2.975
+to 3.812 ns (clk_axi up to 3.598 ns), and the clock report reads the
+final database that way since commit 6ac1e70. On the branch that sets
+the top (clk_slice0_spine27329) the trunk buffer takes 0.43 ns, the
+clock gate 0.75 ns, the feed buffer 0.56 ns, the spine driver with its
+1.6 mm spine 0.74 ns and the tree builder's region root 0.70 ns (with
+0.65 ns of slew at its input) before leaves that all lie within about
+150 um of that root. Flow run 26 took the roots out of the 29 slowest
+branches in the fix stage, so that the spine drivers drive the leaves,
+expecting 0.4 to 0.58 ns earlier branches and a top of 3.18 ns; the
+fix stage's incremental global route put the merged spine nets on met1
+and met2 (clk_slice1_region27202: 944 um of met1 and 488 um of met2,
+2,884 ohms, against 874 um of met3 and 293 um of met4, 387 ohms, on run
+25), with up to 1.48 ns of slew at their leaves, and the first round's
+routed result read 2.778 to 3.915 ns. The step is off
+(FIX_ROOT_BYPASS) until the merged spines can be routed on met3 and
+met4.
+
 The number of regions follows the placement. In run 13 the block had 132 spines, and the trees
 built on it are given in table 7.
 

@@ -17,7 +17,8 @@ slack on extracted parasitics before its own changes were routed, and
 run 21 the sign-off command's worst slack on its final database, with
 the TNS that OpenSTA read on the same parasitics in the ECO session, and
 runs 22 to 25 the sign-off command's slack, TNS and hold on their final
-databases.
+databases, and run 26 the fix stage's own extraction of its first
+round's routed result (it was stopped in its second round).
 Hold is at the fast corner. Overflow is the count of
 gcells over capacity at global routing. DRC is the detailed router's
 violation count. Runs 1
@@ -91,5 +92,11 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    (6 stages out, 91 in); 461 and
                                                                                                    48 nets routed again; extracted:
                                                                                                    insertion 3.687 ns, skew 0.862
+26   26_region_roots              fix stage round 1 -0.223   -0.65      +0.024  n/a      0         run 25's ECO database; 29        c32541d
+                                  routed (stopped)  (round 1 (round 1   (round                     region roots out, 155 balance
+                                                    routed)  routed)    1)                         stages out; 1,253 nets routed
+                                                                                                   again (23 passes); extracted:
+                                                                                                   sinks 2.778 to 3.915 ns; step
+                                                                                                   turned off (da1c39e)
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 

@@ -30,8 +30,8 @@ the typical-only SRAM models are estimates.
 | Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | run 25 (clean build): setup +0.258 ns at ss_100C_1v60 (slice 1 line buffer 3's SRAM to u_pred), hold +0.060 ns at ff_n40C_1v95, in both modes, at sign-off (SIGNOFF OPEN on sdc alone). Run 24 met at sign-off: setup +0.227 ns, hold +0.104 ns; run 23: -0.060 ns at 1 endpoint; run 22: -0.225 ns at 3 | `signoff run`, flow runs 25 and 24 |
 | Size | about 37,000 cells | 85,416 cells synthesized (sign-off figure), 8 history entries; 85,426 in runs 14 to 17 | `signoff run`, flow runs 22 to 25 (RTL unchanged since run 14) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 46.1% at 1.593:1 (927,734 um2 of cells) | flow run 22, `make check-floorplan` |
-| Clock insertion delay | at most 3.5 ns | 3.687 ns (clk_core: spare_071_flop, on a copy of an SRAM leaf buffer, in func and shift mode), 3.556 ns (clk_axi) with extracted parasitics, after the fix stage balanced the clock branches again; run 24: 3.918 and 3.556 ns; run 21: 4.245 and 3.587 ns | flow run 25 (commit 03db99e), `scripts/clock_report.tcl`; trials in run 19 |
-| Clock skew | within 0.6 ns | 0.862 ns (clk_core, extracted parasitics: slice 1 line buffer 0's SRAM, clocked early for its read paths, at 2.825 ns, spare_071_flop at 3.687 ns); run 24: 1.091 ns, run 22: 1.199 ns, run 21: 1.438 ns | flow run 25 |
+| Clock insertion delay | at most 3.5 ns | 3.812 ns (clk_core: spare_071_flop, on a copy of an SRAM leaf buffer, in func and shift mode) and 3.598 ns (clk_axi) at ss_100C_1v60 with the kit's maximum extraction rules (`make signoff` extracts the final database at each corner for the clock report since commit 6ac1e70); 3.687 and 3.556 ns with the flow's single extraction; run 24: 3.918 and 3.556 ns (single extraction); a trial that took the region roots out of the slowest branches came out later (run 26) | flow run 25 (commit 03db99e), `scripts/clock_report.tcl` of commit da1c39e; trials in runs 19 and 26 |
+| Clock skew | within 0.6 ns | 0.837 ns (clk_core, maximum extraction rules: slice 1 line buffer 0's SRAM, clocked early for its read paths, at 2.975 ns, spare_071_flop at 3.812 ns); 0.862 ns with the flow's single extraction; run 24: 1.091 ns, run 22: 1.199 ns, run 21: 1.438 ns | flow run 25 |
 | Global routing | no overflow | none after 24 extra iterations; setup repaired to -0.197 ns on fitted wire capacitance, -1.31 ns after antenna repair (5,550 diodes; extracted after detailed routing: -0.439 ns); the ECO stage's new global route of the whole block read -0.819 ns and its repair rounds ended at -0.412 ns on two endpoints (global-route parasitics) | flow run 22 |
 | Detailed routing | no violation | run 25 (clean build): none after 10 passes (69,278 after the first), then two antenna rounds (119 and 4 nets); the ECO stage's route of the whole block none after 10 passes, then two antenna rounds (578 and 31 nets); the fix stage's first round routed 461 nets again (none after 9 passes, then one antenna round of 6 nets), its second 48; no antenna violation | flow run 25 |
 | Design rules | the kit's DRC deck clean | clean: every rule of the deck passes on run 25's GDS (5,416 s; runs 22 to 24 also passed); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 25 |
@@ -74,10 +74,20 @@ in signoff/pending. SIGNOFF OPEN is not signed off. runs/signoff.csv
 (runs/24_two_round_fix.rst, run 22's ECO database with an earlier fix
 stage) had the same verdict.
 
+Flow run 26 (runs/26_region_roots.rst) tried to lower the insertion
+delay in the fix stage by taking the tree builder's region roots out of
+the 29 slowest branches, so that their spine drivers drive the leaves:
+the fix stage's incremental global route put those long spine nets on
+met1 and met2, and the first round's routed result read 2.778 to
+3.915 ns against run 25's 2.975 to 3.812 ns on the same extraction
+rules. The run was stopped, and the step is off in the committed flow
+(FIX_ROOT_BYPASS).
+
 Of the project's own checks on run 25, scan shift, idle power (7.6% at
 ss_100C_1v60, 7.0% at tt_025C_1v80), the placement check and the
 four-state reset simulation pass; clock insertion
-(3.687 ns) and skew (0.862 ns) miss, as do the spare spread (313 um for
+(3.812 ns with the kit's maximum extraction rules, 3.687 ns with the
+flow's single extraction) and skew (0.837 and 0.862 ns) miss, as do the spare spread (313 um for
 a pitch of 111 um) and the spare clock rule (19 spare flops on clock
 nets without functional flops, since spares far from every leaf of
 their gate are clocked through buffers of their own for the clock pin
