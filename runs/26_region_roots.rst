@@ -136,12 +136,21 @@ Both guide sets read with global-route parasitics gave the bypassed
 branches within 0.07 ns of each other (clk_slice0_spine27329 3.451 and
 3.480 ns).
 
+A third trial (t26c, round 1 again with 2 threads) added a second
+incremental global route after the first, with the signal layers set
+to met3 and met4 and the 135 touched clock nets that drive clock
+buffers marked for routing by taking their driver pin off and on again;
+the guides of clk_slice1_region27202 came out exactly as without it
+(1,422, 863, 458 and 267 um on met1 to met4), so that route changed
+nothing either, and it was not kept.
+
 5 Left open
 ===========
 
 * The region-root step needs a route that keeps the merged spines on
-  met3 and met4 (a separate route of the clock nets on those layers, or
-  the spine's own wire kept); it is off in the committed flow.
+  met3 and met4 (for example the spine's own wire kept and only the
+  short connections to the leaves routed, or a full global route of the
+  block as in the ECO stage); it is off in the committed flow.
 * Round 1's sizing and hold repair worked on a timer that read the
   merged spines without wire; a step that changes long clock nets needs
   an estimate of their wire before the repairs.
