@@ -23,14 +23,16 @@ placement parasitics); the sign-off command read -1.991 ns of setup
 slack at 588 endpoints on run 17's routed database, -0.225 ns at 3
 of 19,465 endpoints on run 22's and -0.060 ns at one endpoint on run
 23's, +0.227 ns on run 24's final database and +0.258 ns on run 25's
-(a clean build), with hold met (+0.104 and +0.060 ns), so it is met at
-sign-off on runs 24 and 25: run 22's ECO stage repairs on
+(a clean build), with hold met (+0.104 and +0.060 ns), and the sign-off
+command's timing checks read +0.306 ns on run 27's (the committed fix
+stage on run 25's ECO database), so it is met at sign-off on runs 24
+and 25: run 22's ECO stage repairs on
 a new global route of the whole block and routes it again, and the fix
 stage (runs 23 and 24) sizes and adjusts clocks on the routed
 database's own extraction, in run 24 in two rounds. DR-9 is missed: with
 the kit's maximum extraction rules clk_core reaches 3.812 ns with
 0.837 ns of skew on run 25 (3.687 and 0.862 ns with the flow's single
-extraction), whose fix stage balances the clock branches again on the routed
+extraction) and 3.858 ns with 0.883 ns on run 27, whose fix stage balances the clock branches again on the routed
 extraction (the earliest sink a line buffer SRAM clocked early for its
 read paths, the latest a spare flop on a copy of an SRAM leaf; run
 24: 3.918 ns and 1.091 ns), and three trials of the tree missed
@@ -102,7 +104,7 @@ Table 1. First review
      - Serious
      - Farthest registers 2.5 mm from a centre root gave more than 3.5 ns of insertion
      - met4 trunk and spines, registers out of the corners, regions split by size, small regions hung on their spines
-     - clock report script, flow runs 8, 10, 11, 13, 25 and 26
+     - clock report script, flow runs 8, 10, 11, 13, 25, 26 and 27
    * - DR-10
      - Serious
      - A colour edge at the finest step needs more than the planned 72 bits

@@ -357,6 +357,8 @@ and met2 (clk_slice1_region27202: 944 um of met1 and 488 um of met2,
 routed result read 2.778 to 3.915 ns. The step is off
 (FIX_ROOT_BYPASS) until the merged spines can be routed on met3 and
 met4.
+Run 27, the committed fix stage on run 25's ECO database with the step
+off, reads 2.975 to 3.858 ns with those rules.
 
 The number of regions follows the placement. In run 13 the block had 132 spines, and the trees
 built on it are given in table 7.

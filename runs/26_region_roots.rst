@@ -74,7 +74,9 @@ setup sizing and hold repair of round 1 worked on that view. The SRAM
 skew step took four balance stages off line buffer branches, the leaf
 step moved 115 sinks and put 9 on branch buffers, as in run 25; the
 spare flop change of c068ae3 (a far spare may join a leaf of the same
-clock behind another gate) found no such leaf within 150 um.
+clock behind another gate) moved spare_030_flop and spare_114_flop onto
+functional leaves behind another gate, 150 and 101 um away, where run
+25 had put them on copies of an SRAM leaf buffer and of a leaf buffer.
 
 Detailed routing of the 1,253 nets: 30,966 violations after the first
 pass, none after the 23rd (1 h 31 min), then antenna rounds of 48 and

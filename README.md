@@ -27,21 +27,21 @@ the typical-only SRAM models are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | run 25 (clean build): setup +0.258 ns at ss_100C_1v60 (slice 1 line buffer 3's SRAM to u_pred), hold +0.060 ns at ff_n40C_1v95, in both modes, at sign-off (SIGNOFF OPEN on sdc alone). Run 24 met at sign-off: setup +0.227 ns, hold +0.104 ns; run 23: -0.060 ns at 1 endpoint; run 22: -0.225 ns at 3 | `signoff run`, flow runs 25 and 24 |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | run 27 (the committed fix stage on run 25's ECO database): setup +0.306 ns at ss_100C_1v60 (u_pwr_ctrl to slice 0's coder), hold +0.060 ns at ff_n40C_1v95, in both modes, from the sign-off command's timing checks. Run 25 (clean build) met at sign-off: setup +0.258 ns, hold +0.060 ns (SIGNOFF OPEN on sdc alone); run 24: +0.227 and +0.104 ns; run 22: -0.225 ns at 3 endpoints | `signoff run`, flow runs 27 and 25 |
 | Size | about 37,000 cells | 85,416 cells synthesized (sign-off figure), 8 history entries; 85,426 in runs 14 to 17 | `signoff run`, flow runs 22 to 25 (RTL unchanged since run 14) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 46.1% at 1.593:1 (927,734 um2 of cells) | flow run 22, `make check-floorplan` |
-| Clock insertion delay | at most 3.5 ns | 3.812 ns (clk_core: spare_071_flop, on a copy of an SRAM leaf buffer, in func and shift mode) and 3.598 ns (clk_axi) at ss_100C_1v60 with the kit's maximum extraction rules (`make signoff` extracts the final database at each corner for the clock report since commit 6ac1e70); 3.687 and 3.556 ns with the flow's single extraction; run 24: 3.918 and 3.556 ns (single extraction); a trial that took the region roots out of the slowest branches came out later (run 26) | flow run 25 (commit 03db99e), `scripts/clock_report.tcl` of commit da1c39e; trials in runs 19 and 26 |
-| Clock skew | within 0.6 ns | 0.837 ns (clk_core, maximum extraction rules: slice 1 line buffer 0's SRAM, clocked early for its read paths, at 2.975 ns, spare_071_flop at 3.812 ns); 0.862 ns with the flow's single extraction; run 24: 1.091 ns, run 22: 1.199 ns, run 21: 1.438 ns | flow run 25 |
+| Clock insertion delay | at most 3.5 ns | 3.858 ns (clk_core: spare_116_flop, a far spare on a branch buffer) and 3.598 ns (clk_axi) at ss_100C_1v60 with the kit's maximum extraction rules, which `make signoff` uses for the clock report since commit 6ac1e70; run 25: 3.812 and 3.598 ns with those rules (3.687 and 3.556 ns with the flow's single extraction); run 24: 3.918 and 3.556 ns (single extraction); taking region roots out of the slowest branches came out later (run 26) | flow run 27 (commit da1c39e), `scripts/clock_report.tcl`; trials in runs 19 and 26 |
+| Clock skew | within 0.6 ns | 0.883 ns (clk_core, maximum extraction rules: slice 1 line buffer 0's SRAM, clocked early for its read paths, at 2.975 ns, spare_116_flop at 3.858 ns); run 25: 0.837 ns (0.862 ns with the flow's single extraction); run 24: 1.091 ns, run 22: 1.199 ns | flow runs 27 and 25 |
 | Global routing | no overflow | none after 24 extra iterations; setup repaired to -0.197 ns on fitted wire capacitance, -1.31 ns after antenna repair (5,550 diodes; extracted after detailed routing: -0.439 ns); the ECO stage's new global route of the whole block read -0.819 ns and its repair rounds ended at -0.412 ns on two endpoints (global-route parasitics) | flow run 22 |
 | Detailed routing | no violation | run 25 (clean build): none after 10 passes (69,278 after the first), then two antenna rounds (119 and 4 nets); the ECO stage's route of the whole block none after 10 passes, then two antenna rounds (578 and 31 nets); the fix stage's first round routed 461 nets again (none after 9 passes, then one antenna round of 6 nets), its second 48; no antenna violation | flow run 25 |
 | Design rules | the kit's DRC deck clean | clean: every rule of the deck passes on run 25's GDS (5,416 s; runs 22 to 24 also passed); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 25 |
 | Static IR drop | 3% per rail | 0.07% on VDD (1.21 mV), 0.09% on VSS (1.54 mV), with 6 mW for each SRAM (estimate) | `signoff run`, flow run 25 |
-| Idle power | at most 15% of full load | 7.6% at ss_100C_1v60 (6.780 of 89.444 mW scaled to 248.8 Mpixel/s), 7.0% at tt, extracted parasitics, SRAM power excluded; run 24: 7.2% and 6.6% | `make check-idle-power` on the final database of run 25 |
-| Spare cells | about 2% of cell area, spread evenly | 2.13% in 198 clusters; spread fails (largest gap 313 um for one pitch of 111 um, at a tile on the north edge that holds one repair buffer); 19 spare flops sit on clock nets without functional flops (run 24: 20, run 22: 5), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, final database of run 25 |
+| Idle power | at most 15% of full load | 7.6% at ss_100C_1v60 (6.789 of 89.450 mW scaled to 248.8 Mpixel/s), 7.0% at tt, extracted parasitics, SRAM power excluded; run 25: 7.6% and 7.0% | `make check-idle-power` on the final database of run 27 |
+| Spare cells | about 2% of cell area, spread evenly | 2.13% in 198 clusters; spread fails (largest gap 313 um for one pitch of 111 um, at a tile on the north edge that holds one repair buffer); 19 spare flops sit on clock nets without functional flops (run 24: 20, run 22: 5), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, final databases of runs 27 and 25 (the same figures) |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 4ca4842 |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 29; a proof settled 29 in the CI run of 7ededd6) | `.ci/run`, commit 4ca4842 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
-| Scan shift | every chain flushed | pass: 8 chains, 1,270 shift cycles, on the routed database | `make check-scan-shift`, final database of run 25 |
+| Scan shift | every chain flushed | pass: 8 chains, 1,270 shift cycles, on the routed database | `make check-scan-shift`, final databases of runs 27 and 25 |
 
 The block is not signed off. Flow run 25 (runs/25_branch_balance.rst)
 is the whole flow from synthesis to GDS on a clean clone, with the tree
@@ -82,6 +82,18 @@ met1 and met2, and the first round's routed result read 2.778 to
 3.915 ns against run 25's 2.975 to 3.812 ns on the same extraction
 rules. The run was stopped, and the step is off in the committed flow
 (FIX_ROOT_BYPASS).
+
+Flow run 27 (runs/27_fix_as_committed.rst) is the committed fix stage
+(commit da1c39e, region-root step off) on run 25's ECO database, which
+buffers the over-loaded SRAM output once: the `signoff` command's
+timing checks passed with setup +0.306 ns at ss_100C_1v60 and hold
++0.060 ns at ff_n40C_1v95, as did electrical, clocks, IR drop and every
+function check, with sdc open on the three pending rows; routing and
+LVS passed too, and the DRC deck was still running when the run was
+recorded, so run 27 has no verdict here yet.
+Its own checks read as run 25's: clock insertion 3.858 ns and skew
+0.883 ns (maximum extraction rules), spare spread and spare flop clocks
+miss, idle power (7.6%), scan shift and the placement check pass.
 
 Of the project's own checks on run 25, scan shift, idle power (7.6% at
 ss_100C_1v60, 7.0% at tt_025C_1v80), the placement check and the
