@@ -95,10 +95,11 @@ as in run 25.
 ==========
 
 `signoff run signoff/vce_top.toml -j 12 --record` (signoff 1.6d) on the
-final database. When this record was committed, these groups had
-finished:
+final database ended SIGNOFF OPEN (not signed off): 28 groups passed,
+sdc open, and frozen, rebuilt, levels, faults and record not
+applicable, the same verdict as run 25.
 
-Table 2. Sign-off groups finished when recorded
+Table 2. Sign-off groups
 
 =========== ======= ===========================================================
 Group       Items   Figures
@@ -135,11 +136,14 @@ ir          2       worst static drop 1.21 mV (0.07%) on VDD, 1.54 mV (0.09%)
                     on VSS (SRAM currents: estimate)
 routing     6       1,840 s into the command
 lvs         10      1,920 s; the SRAMs are black boxes
+drc         3       the kit's deck clean in 3,410 s; density not checked, the
+                    SRAMs are black boxes
+goals       1
 =========== ======= ===========================================================
 
-The DRC deck (about 1.5 hours in run 25) was still running when this
-record was committed, so run 27 has no verdict here, and runs/signoff.csv
-still holds run 25's figures.
+runs/signoff.csv holds the figures that --record wrote for run 27
+(cell area 962,807 um2, wire length 6.39 m, 42,204 timed endpoints,
+3,038 excepted).
 
 4 Left open
 ===========

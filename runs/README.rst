@@ -17,7 +17,7 @@ slack on extracted parasitics before its own changes were routed, and
 run 21 the sign-off command's worst slack on its final database, with
 the TNS that OpenSTA read on the same parasitics in the ECO session, and
 runs 22 to 25 the sign-off command's slack, TNS and hold on their final
-databases (run 27: its timing checks), and run 26 the fix stage's own
+databases, and run 26 the fix stage's own
 extraction of its first round's routed result (it was stopped in its
 second round).
 Hold is at the fast corner. Overflow is the count of
@@ -100,8 +100,8 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    sinks 2.778 to 3.915 ns; step
                                                                                                    turned off (da1c39e)
 27   27_fix_as_committed          GDS, sign-off     +0.306   0.00       +0.060  0        0         run 25's ECO database, the       da1c39e
-                                  (DRC running                                                     committed fix stage: 460 and 60
-                                  when recorded)                                                   nets routed again; extracted
+                                  (not signed off)                                                 committed fix stage: 460 and 60
+                                                                                                   nets routed again; extracted
                                                                                                    (maximum rules): insertion
                                                                                                    3.858 ns, skew 0.883
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========

@@ -27,15 +27,15 @@ the typical-only SRAM models are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | run 27 (the committed fix stage on run 25's ECO database): setup +0.306 ns at ss_100C_1v60 (u_pwr_ctrl to slice 0's coder), hold +0.060 ns at ff_n40C_1v95, in both modes, from the sign-off command's timing checks. Run 25 (clean build) met at sign-off: setup +0.258 ns, hold +0.060 ns (SIGNOFF OPEN on sdc alone); run 24: +0.227 and +0.104 ns; run 22: -0.225 ns at 3 endpoints | `signoff run`, flow runs 27 and 25 |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | run 27 (the committed fix stage on run 25's ECO database): setup +0.306 ns at ss_100C_1v60 (u_pwr_ctrl to slice 0's coder), hold +0.060 ns at ff_n40C_1v95, in both modes, at sign-off (SIGNOFF OPEN on sdc alone). Run 25 (clean build) met at sign-off: setup +0.258 ns, hold +0.060 ns (SIGNOFF OPEN on sdc alone); run 24: +0.227 and +0.104 ns; run 22: -0.225 ns at 3 endpoints | `signoff run`, flow runs 27 and 25 |
 | Size | about 37,000 cells | 85,416 cells synthesized (sign-off figure), 8 history entries; 85,426 in runs 14 to 17 | `signoff run`, flow runs 22 to 25 (RTL unchanged since run 14) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 46.1% at 1.593:1 (927,734 um2 of cells) | flow run 22, `make check-floorplan` |
 | Clock insertion delay | at most 3.5 ns | 3.858 ns (clk_core: spare_116_flop, a far spare on a branch buffer) and 3.598 ns (clk_axi) at ss_100C_1v60 with the kit's maximum extraction rules, which `make signoff` uses for the clock report since commit 6ac1e70; run 25: 3.812 and 3.598 ns with those rules (3.687 and 3.556 ns with the flow's single extraction); run 24: 3.918 and 3.556 ns (single extraction); taking region roots out of the slowest branches came out later (run 26) | flow run 27 (commit da1c39e), `scripts/clock_report.tcl`; trials in runs 19 and 26 |
 | Clock skew | within 0.6 ns | 0.883 ns (clk_core, maximum extraction rules: slice 1 line buffer 0's SRAM, clocked early for its read paths, at 2.975 ns, spare_116_flop at 3.858 ns); run 25: 0.837 ns (0.862 ns with the flow's single extraction); run 24: 1.091 ns, run 22: 1.199 ns | flow runs 27 and 25 |
 | Global routing | no overflow | none after 24 extra iterations; setup repaired to -0.197 ns on fitted wire capacitance, -1.31 ns after antenna repair (5,550 diodes; extracted after detailed routing: -0.439 ns); the ECO stage's new global route of the whole block read -0.819 ns and its repair rounds ended at -0.412 ns on two endpoints (global-route parasitics) | flow run 22 |
 | Detailed routing | no violation | run 25 (clean build): none after 10 passes (69,278 after the first), then two antenna rounds (119 and 4 nets); the ECO stage's route of the whole block none after 10 passes, then two antenna rounds (578 and 31 nets); the fix stage's first round routed 461 nets again (none after 9 passes, then one antenna round of 6 nets), its second 48; no antenna violation | flow run 25 |
-| Design rules | the kit's DRC deck clean | clean: every rule of the deck passes on run 25's GDS (5,416 s; runs 22 to 24 also passed); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 25 |
-| Static IR drop | 3% per rail | 0.07% on VDD (1.21 mV), 0.09% on VSS (1.54 mV), with 6 mW for each SRAM (estimate) | `signoff run`, flow run 25 |
+| Design rules | the kit's DRC deck clean | clean: every rule of the deck passes on run 27's GDS (3,410 s; runs 22 to 25 also passed); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 27 |
+| Static IR drop | 3% per rail | 0.07% on VDD (1.21 mV), 0.09% on VSS (1.54 mV), with 6 mW for each SRAM (estimate) | `signoff run`, flow runs 25 and 27 |
 | Idle power | at most 15% of full load | 7.6% at ss_100C_1v60 (6.789 of 89.450 mW scaled to 248.8 Mpixel/s), 7.0% at tt, extracted parasitics, SRAM power excluded; run 25: 7.6% and 7.0% | `make check-idle-power` on the final database of run 27 |
 | Spare cells | about 2% of cell area, spread evenly | 2.13% in 198 clusters; spread fails (largest gap 313 um for one pitch of 111 um, at a tile on the north edge that holds one repair buffer); 19 spare flops sit on clock nets without functional flops (run 24: 20, run 22: 5), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, final databases of runs 27 and 25 (the same figures) |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 4ca4842 |
@@ -69,8 +69,7 @@ register skew met), routing, LVS, the DRC deck and IR drop, and every
 function, equivalence, coverage, mutant and gate-level check. The one
 open check is sdc, whose three items the limits give no port budget for
 (scan_in in func mode, the functional ports in shift mode); they stand
-in signoff/pending. SIGNOFF OPEN is not signed off. runs/signoff.csv
-(written by `signoff run --record`) holds run 25's figures. Run 24
+in signoff/pending. SIGNOFF OPEN is not signed off. Run 24
 (runs/24_two_round_fix.rst, run 22's ECO database with an earlier fix
 stage) had the same verdict.
 
@@ -88,9 +87,9 @@ Flow run 27 (runs/27_fix_as_committed.rst) is the committed fix stage
 buffers the over-loaded SRAM output once: the `signoff` command's
 timing checks passed with setup +0.306 ns at ss_100C_1v60 and hold
 +0.060 ns at ff_n40C_1v95, as did electrical, clocks, IR drop and every
-function check, with sdc open on the three pending rows; routing and
-LVS passed too, and the DRC deck was still running when the run was
-recorded, so run 27 has no verdict here yet.
+function check, with sdc open on the three pending rows; routing, LVS
+and the DRC deck passed too, so its verdict is SIGNOFF OPEN, as run
+25's, and runs/signoff.csv holds its figures.
 Its own checks read as run 25's: clock insertion 3.858 ns and skew
 0.883 ns (maximum extraction rules), spare spread and spare flop clocks
 miss, idle power (7.6%), scan shift and the placement check pass.
