@@ -52,7 +52,10 @@
 #   5. hold repair on the result;
 #   6. legalization with every unchanged cell held in place, and new
 #      global routes for the nets of every new, changed or moved cell,
-#      whose wires are taken off.
+#      whose wires are taken off;
+#   7. clock tree nets whose global routes run on met1 or met2 lose
+#      their wires, and every tree net to be routed again has its
+#      global route moved up to met3 and met4 (clock_guides.tcl).
 # The thresholds can be set from the environment (FIX_CLOCK_SLEW,
 # FIX_PORT_SKEW, FIX_SETUP_MARGIN, FIX_HOLD_MARGIN, FIX_ROOT_PENALTY), as
 # can the steps of flow run 26 (FIX_ROOT_BYPASS, FIX_BALANCE_ROUND2).
@@ -93,6 +96,7 @@ set script_dir [file dirname [info script]]
 source $script_dir/eco_wires.tcl
 source $script_dir/port_registers.tcl
 source $script_dir/spare_clocks.tcl
+source $script_dir/clock_guides.tcl
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
@@ -282,6 +286,15 @@ proc fix_centre {iterms} {
 remove_fillers
 set before [fix_snapshot $block]
 global_route -start_incremental
+
+# Tree nets for step 7, chosen before any fix changes the tree: those
+# whose global routes run more than fix_lift_length on met1 and met2.
+set ::fix_lift_length 20
+set fix_lift_names {}
+foreach net [$block getNets] {
+    if {![clock_guides_is_tree_net $net]} continue
+    if {[clock_guides_low_guides $net] > $::fix_lift_length} { lappend fix_lift_names [$net getName] }
+}
 
 # ----------------------------------------------------------------------
 # 0. Clock branches balanced on the extraction
@@ -1198,12 +1211,18 @@ set_placement_padding -global -left $fix_padding -right $fix_padding
 source $script_dir/placement_padding.tcl
 utl::report "FIX: [fix_legalize $block $before] unchanged cells held in place while legalizing"
 set touched [fix_touched_nets $block $before]
-if {$fix_round > 1 && ![llength $touched]} {
+set lift_nets {}
+foreach name $fix_lift_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $::fix_dead_nets $name]} { lappend lift_nets $net }
+}
+if {$fix_round > 1 && ![llength $touched] && ![llength $lift_nets]} {
     utl::report "FIX: round $fix_round changed nothing; $fix_out is not written"
     return
 }
 set taken [eco_take_wires $touched]
 utl::report "FIX: [llength $touched] nets of new, changed or moved cells; wires taken off $taken"
+utl::report "FIX: wires taken off [eco_take_wires $lift_nets] of [llength $lift_nets] clock tree nets routed on met1 and met2"
 global_route -end_incremental
 foreach inst $::fix_dead_cells { odb::dbInst_destroy $inst }
 set dropped 0
@@ -1215,6 +1234,22 @@ dict for {name net} $::fix_dead_nets {
     incr dropped
 }
 utl::report "FIX: [llength $::fix_dead_cells] removed cells and $dropped emptied nets destroyed after global routing"
+
+# ----------------------------------------------------------------------
+# 7. Clock tree nets on met3 and met4
+# ----------------------------------------------------------------------
+
+set lifted 0
+set lifted_length 0.0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" || ![clock_guides_is_tree_net $net]} continue
+    set length [clock_guides_low_guides $net]
+    if {$length <= 0.0} continue
+    clock_guides_lift $net
+    incr lifted
+    set lifted_length [expr {$lifted_length + $length}]
+}
+utl::report [format "FIX: global routes of %d clock tree nets moved up from met1 and met2 (%.0f um) to met3 and met4" $lifted $lifted_length]
 source $script_dir/supply_connect.tcl
 fix_report "after legalization (touched nets without parasitics)"
 orfs_write_db $::env(RESULTS_DIR)/$fix_out
