@@ -57,7 +57,7 @@ FLOORPLAN_INPUTS := $(addprefix flow/scripts/,pins.tcl macros.tcl scan_replace.t
 PLACE_INPUTS     := $(addprefix flow/scripts/,pre_global_place.tcl post_global_place.tcl port_moves.tcl port_registers.tcl spares.tcl scan_stitch.tcl scan_out_gate.tcl placement_padding.tcl supply_connect.tcl)
 CTS_INPUTS       := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl placement_padding.tcl) flow/vce_top.func.sdc
 ROUTE_INPUTS     := $(addprefix flow/scripts/,fastroute.tcl placement_padding.tcl pre_global_route.tcl post_global_route.tcl)
-ECO_INPUTS       := $(addprefix flow/scripts/,eco_extract.tcl eco_route.tcl eco_detail.tcl eco_wires.tcl spare_clocks.tcl fastroute.tcl pre_global_route.tcl placement_padding.tcl port_min_area.tcl scan_out_gate.tcl supply_connect.tcl)
+ECO_INPUTS       := $(addprefix flow/scripts/,eco_extract.tcl eco_route.tcl eco_detail.tcl clock_guides.tcl eco_wires.tcl spare_clocks.tcl fastroute.tcl pre_global_route.tcl placement_padding.tcl port_min_area.tcl scan_out_gate.tcl supply_connect.tcl)
 FIX_INPUTS       := $(addprefix flow/scripts/,eco_extract.tcl eco_fix.tcl branch_balance.tcl clock_guides.tcl eco_detail.tcl eco_wires.tcl port_registers.tcl spare_clocks.tcl placement_padding.tcl port_min_area.tcl supply_connect.tcl)
 
 define stage_hash

@@ -26,7 +26,8 @@
 # lowest time that every branch can reach with its latest sink, plus
 # branch_balance_tolerance; every branch is then moved as late as it can
 # go with its latest sink at or before the top, with at most
-# branch_balance_add stages added. Sinks that the leaf fixes after this
+# branch_balance_add stages added (or, with branch_balance_window, only
+# as late as its earliest sink needs). Sinks that the leaf fixes after this
 # step move to other leaves (far sinks of slow leaves) are left out of
 # the figures.
 #
@@ -54,6 +55,10 @@ set ::branch_balance_add 3
 set ::branch_balance_stage 0.22
 set ::branch_balance_cell sky130_fd_sc_hd__clkbuf_8
 set ::branch_balance_margin 0.1
+# With a window, a branch below the top takes only the stages that bring
+# its earliest sink within the window of the top, so that branches are
+# not made later than the skew needs.
+set ::branch_balance_window ""
 
 proc branch_balance_driver {net} {
     foreach iterm [$net getITerms] {
@@ -270,6 +275,10 @@ proc branch_balance {block sinks} {
             set shift [expr {-[lindex $cuts $remove]}]
         } else {
             set add [expr {min($::branch_balance_add, int(floor(($top - $high) / $::branch_balance_stage)))}]
+            if {$::branch_balance_window ne ""} {
+                set short [expr {$top - $::branch_balance_window - $low}]
+                set add [expr {$short > 0.0 ? min($add, int(ceil($short / $::branch_balance_stage))) : 0}]
+            }
             if {$add} {
                 set room [branch_balance_room [dict get $cells $key] $member launch [expr {$add * $::branch_balance_stage}]]
                 while {$add > 0 && $add * $::branch_balance_stage > $room} {

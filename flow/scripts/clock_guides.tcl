@@ -10,9 +10,11 @@
 # to a regional root 1.6 mm east, had 725 um of met1 among its 1,633 um
 # and 0.65 ns of slew at the root at ss_100C_1v60, and that root's
 # branch set the tree's latest sinks. The router's incremental mode does
-# the same to the nets that the fix stage routes again (run 26). So the
-# fix stage takes the wires off the tree nets that run on met1 and met2
-# and moves their global routes up: each run on met1 (horizontal)
+# the same to the nets that the fix stage routes again (run 26), and so
+# does antenna repair after detailed routing, which routes the nets that
+# get diodes again globally. So the fix stage takes the wires off the
+# tree nets that run on met1 and met2, and both it and the antenna
+# rounds (eco_detail.tcl) move the global routes of tree nets up: each run on met1 (horizontal)
 # moves to met3, each run on met2 (vertical) to met4, and every via box
 # between runs becomes a met3 to met4 via. The pin cells keep their
 # boxes and get the stack up to met4.
@@ -114,4 +116,20 @@ proc clock_guides_lift {net} {
         if {$term} { $guide setIsConnectedToTerm 1 }
     }
     return $low
+}
+
+# Every tree net of the block that is to be routed (no wire) and whose
+# global route runs on met1 or met2; returns the count and that length.
+proc clock_guides_lift_unrouted {block} {
+    set count 0
+    set length 0.0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" || ![clock_guides_is_tree_net $net]} continue
+        set low [clock_guides_low_guides $net]
+        if {$low <= 0.0} continue
+        clock_guides_lift $net
+        incr count
+        set length [expr {$length + $low}]
+    }
+    return [list $count $length]
 }

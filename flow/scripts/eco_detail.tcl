@@ -19,6 +19,7 @@ load_design $detail_in 5_1_grt.sdc
 
 set script_dir [file dirname [info script]]
 source $script_dir/eco_wires.tcl
+source $script_dir/clock_guides.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
@@ -108,11 +109,16 @@ if {[file exists $::eco_pin_file]} {
 # ----------------------------------------------------------------------
 
 # The whole block is routed again, so antenna repair runs as in the
-# flow's own step, up to its number of rounds.
+# flow's own step, up to its number of rounds. The repair routes the nets
+# that get diodes again globally, and clock tree nets among them can go
+# back to met1 and met2 (clk_slice0_region27321 with 390 um of met1 after
+# the fix stage of trial 28a), so their global routes are moved up again.
 eco_detailed_route $block
 set rounds 0
 while {[check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
+    lassign [clock_guides_lift_unrouted $block] lifted lifted_length
+    utl::report [format "ECO: antenna round %d, global routes of %d clock tree nets moved up from met1 and met2 (%.0f um)" [expr {$rounds + 1}] $lifted $lifted_length]
     eco_detailed_route $block
     incr rounds
 }

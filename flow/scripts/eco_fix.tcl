@@ -479,6 +479,7 @@ if {$fix_round == 1 || $fix_balance_round2} {
         fix_report "after region roots out (the spine nets' new pins without wire)"
     }
     set ::branch_balance_prefix [expr {$fix_round == 1 ? "fix_balance_" : "fix_balance${fix_round}_"}]
+    set ::branch_balance_window [fix_env FIX_BALANCE_WINDOW ""]
     lassign [branch_balance $block $balance_sinks] stages_out stages_in
     utl::report "FIX: $stages_out balance stages out and $stages_in in for branch balance"
     fix_report "after branch balance (extracted wires, new nets without)"
@@ -1239,16 +1240,7 @@ utl::report "FIX: [llength $::fix_dead_cells] removed cells and $dropped emptied
 # 7. Clock tree nets on met3 and met4
 # ----------------------------------------------------------------------
 
-set lifted 0
-set lifted_length 0.0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" || ![clock_guides_is_tree_net $net]} continue
-    set length [clock_guides_low_guides $net]
-    if {$length <= 0.0} continue
-    clock_guides_lift $net
-    incr lifted
-    set lifted_length [expr {$lifted_length + $length}]
-}
+lassign [clock_guides_lift_unrouted $block] lifted lifted_length
 utl::report [format "FIX: global routes of %d clock tree nets moved up from met1 and met2 (%.0f um) to met3 and met4" $lifted $lifted_length]
 source $script_dir/supply_connect.tcl
 fix_report "after legalization (touched nets without parasitics)"
