@@ -12,9 +12,9 @@
 # FIX_STEM and FIX_OUT naming its database, extraction stem and output)
 # reads round 1's routed database with its own extraction, since the
 # nets routed again in round 1 are only known once extracted, and makes
-# only the electrical, setup and hold fixes (and the branch balance with
-# FIX_BALANCE_ROUND2=1); where it changes nothing it writes no database,
-# and round 1's routed database stands.
+# the branch balance again and the electrical, setup and hold fixes;
+# where it changes nothing it writes no database, and round 1's routed
+# database stands.
 #
 # Why a stage of its own: the ECO stage routes the whole block again
 # and then leaves misses that only its extraction shows. On flow run 22
@@ -30,14 +30,13 @@
 # Each fix below is local and keeps every other wire, so that the
 # extraction that chose it still holds for the rest of the block.
 #
-# The fixes, in order (0a to 2 in round 1 only):
-#   0a. with FIX_ROOT_BYPASS=1 only: regional tree roots out of the
-#      slowest branches, whose spine drivers then drive the leaves
-#      (fix_root_bypass, round 1);
+# The fixes, in order (0a and 1 to 2 in round 1 only):
+#   0a. regional tree roots out of the slowest branches, whose spine
+#      drivers then drive the leaves (fix_root_bypass);
 #   0. clock branches balanced again on the extraction: balance stages
 #      out of late branches and in ahead of early ones, as far as setup
-#      allows (branch_balance.tcl; in round 2 too with
-#      FIX_BALANCE_ROUND2=1);
+#      allows and the skew window needs (branch_balance.tcl, both
+#      rounds);
 #   1. port registers that the clock reaches early: a chain of clock
 #      buffers in front of their leaf driver (fix_port_skew);
 #   1b. SRAMs whose read paths fail: a balance stage off their own clock
@@ -57,8 +56,9 @@
 #      their wires, and every tree net to be routed again has its
 #      global route moved up to met3 and met4 (clock_guides.tcl).
 # The thresholds can be set from the environment (FIX_CLOCK_SLEW,
-# FIX_PORT_SKEW, FIX_SETUP_MARGIN, FIX_HOLD_MARGIN, FIX_ROOT_PENALTY), as
-# can the steps of flow run 26 (FIX_ROOT_BYPASS, FIX_BALANCE_ROUND2).
+# FIX_PORT_SKEW, FIX_SETUP_MARGIN, FIX_HOLD_MARGIN, FIX_ROOT_PENALTY,
+# FIX_BALANCE_WINDOW), and steps 0a and the second round's balance can
+# be turned off (FIX_ROOT_BYPASS=0, FIX_BALANCE_ROUND2=0).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 proc fix_env {name default} {
@@ -454,23 +454,26 @@ proc fix_root_bypass {block sinks} {
     return $result
 }
 
-# Both steps are off unless FIX_ROOT_BYPASS and FIX_BALANCE_ROUND2 are 1.
 # On flow run 26 (runs/26_region_roots.rst) the incremental global route
 # put the spine nets that took over the leaves of removed roots on met1
-# and met2 (clk_slice1_region27202: 944 um of met1 and 488 of met2
-# against 874 um of met3 and 293 of met4 on run 25), at 2,884 ohms
-# against 387, and with 1.48 ns of slew at its leaves that branch's
-# latest sink came at 3.915 ns at ss_100C_1v60 instead of the 2.94 ns
-# expected; the first round's routed result read 2.778 to 3.915 ns
-# (run 25's final database: 2.975 to 3.812 ns, on the same extraction
-# rules). Sourcing the flow's routing layers (fastroute.tcl) before the
-# incremental route left those guides on met1 and met2 (trial t26b), so
-# the step waits for a route that keeps the spines on met3 and met4.
-# With FIX_BALANCE_ROUND2 the second round balances again on the
-# extraction of the first round's routed result, adding its own stages
-# (fix_balance2_*).
-set fix_root_bypass [fix_env FIX_ROOT_BYPASS 0]
-set fix_balance_round2 [fix_env FIX_BALANCE_ROUND2 0]
+# and met2 (clk_slice1_region27202: 944 um of met1 and 488 of met2, at
+# 2,884 ohms against 387 on run 25), and that branch's latest sink came
+# at 3.915 ns at ss_100C_1v60 instead of the 2.94 ns expected. Step 7
+# now moves those routes up to met3 and met4. The expected gains are
+# rough (on trial 28b, clk_slice0_spine27329's branch was expected at
+# 3.144 ns and came out at 3.444 ns once routed, and the first round's
+# routed sinks spread from 2.77 to 3.71 ns), so the second round
+# balances again on the extraction of the first round's routed result,
+# adding its own stages (fix_balance2_*).
+#
+# A branch below the top takes only the stages that bring its earliest
+# sink within the window (FIX_BALANCE_WINDOW) of the top: balanced as
+# late as it could go, trial 28a's second round set its top at a far
+# spare's 3.832 ns and added 61 stages to 59 branches. The window leaves
+# 0.2 ns of the 0.6 ns skew limit for the SRAMs that step 1b clocks
+# early and for the routes that follow.
+set fix_root_bypass [fix_env FIX_ROOT_BYPASS 1]
+set fix_balance_round2 [fix_env FIX_BALANCE_ROUND2 1]
 source $script_dir/branch_balance.tcl
 if {$fix_round == 1 || $fix_balance_round2} {
     set balance_sinks [fix_balance_sinks $block]
@@ -479,7 +482,7 @@ if {$fix_round == 1 || $fix_balance_round2} {
         fix_report "after region roots out (the spine nets' new pins without wire)"
     }
     set ::branch_balance_prefix [expr {$fix_round == 1 ? "fix_balance_" : "fix_balance${fix_round}_"}]
-    set ::branch_balance_window [fix_env FIX_BALANCE_WINDOW ""]
+    set ::branch_balance_window [fix_env FIX_BALANCE_WINDOW 0.4]
     lassign [branch_balance $block $balance_sinks] stages_out stages_in
     utl::report "FIX: $stages_out balance stages out and $stages_in in for branch balance"
     fix_report "after branch balance (extracted wires, new nets without)"
