@@ -29,15 +29,14 @@ stage on run 25's ECO database), so it is met at sign-off on runs 24
 and 25: run 22's ECO stage repairs on
 a new global route of the whole block and routes it again, and the fix
 stage (runs 23 and 24) sizes and adjusts clocks on the routed
-database's own extraction, in run 24 in two rounds. DR-9 is missed: with
-the kit's maximum extraction rules clk_core reaches 3.812 ns with
-0.837 ns of skew on run 25 (3.687 and 0.862 ns with the flow's single
-extraction) and 3.858 ns with 0.883 ns on run 27, whose fix stage balances the clock branches again on the routed
-extraction (the earliest sink a line buffer SRAM clocked early for its
-read paths, the latest a spare flop on a copy of an SRAM leaf; run
-24: 3.918 ns and 1.091 ns), and three trials of the tree missed
-3.5 ns (run 19); taking region roots out in the fix stage came out
-later once routed (run 26); both stand in
+database's own extraction, in run 24 in two rounds. DR-9 is met on
+trial 28b and missed on the last whole flow run: with the kit's maximum
+extraction rules clk_core reaches 3.858 ns with 0.883 ns of skew on run
+27 (3.812 and 0.837 ns on run 25), and 3.466 ns with 0.516 ns on trial
+28b, whose fix stage holds the clock routes to met3 and met4, takes the
+region roots out of the slowest branches and balances again on the
+extraction of its first round's routed result; three trials of the tree
+missed 3.5 ns (run 19); the rows stay in
 signoff/pending. DR-12 is
 met at placement in runs 16 and 17 (45.9%). DR-13 is met, since the
 trees of runs 15 and 17 were built with every spare flop free. The port registers of DR-11 lie
@@ -103,8 +102,8 @@ Table 1. First review
    * - DR-9
      - Serious
      - Farthest registers 2.5 mm from a centre root gave more than 3.5 ns of insertion
-     - met4 trunk and spines, registers out of the corners, regions split by size, small regions hung on their spines
-     - clock report script, flow runs 8, 10, 11, 13, 25, 26 and 27
+     - met4 trunk and spines, registers out of the corners, regions split by size, small regions hung on their spines; on the routed database, clock routes held to met3 and met4, region roots out of the slowest branches, branches balanced again
+     - clock report script, flow runs 8, 10, 11, 13, 25, 26 and 27, trial 28b
    * - DR-10
      - Serious
      - A colour edge at the finest step needs more than the planned 72 bits

@@ -353,12 +353,28 @@ expecting 0.4 to 0.58 ns earlier branches and a top of 3.18 ns; the
 fix stage's incremental global route put the merged spine nets on met1
 and met2 (clk_slice1_region27202: 944 um of met1 and 488 um of met2,
 2,884 ohms, against 874 um of met3 and 293 um of met4, 387 ohms, on run
-25), with up to 1.48 ns of slew at their leaves, and the first round's
-routed result read 2.778 to 3.915 ns. The step is off
-(FIX_ROOT_BYPASS) until the merged spines can be routed on met3 and
-met4.
-Run 27, the committed fix stage on run 25's ECO database with the step
-off, reads 2.975 to 3.858 ns with those rules.
+25), and the first round's routed result read 2.778 to 3.915 ns. Run
+27, the fix stage without that step on run 25's ECO database, reads
+2.975 to 3.858 ns with those rules.
+
+The router does not keep every clock net on met3 and met4, although
+they are the clock layers of its settings: on run 27's final database
+the tree's nets above the leaves carried 13.9 mm of met1 and 12.7 mm of
+met2, up to 850 um of met1 on one spine, from the ECO stage's global
+route and from antenna repair, which routes the nets that get diodes
+again globally. The fix stage therefore takes the wires off tree nets
+whose global routes run on met1 or met2 and moves those routes up
+(runs on met1 to met3, runs on met2 to met4), and so do the antenna
+rounds after detailed routing, before the nets are routed in detail
+again. With that, the region roots out of the slowest branches and a
+second balance on the extraction of the first round's routed result,
+trial 28b (runs/28_clock_routes.rst) reads 2.950 to 3.466 ns (skew
+0.516 ns, clk_axi up to 3.204 ns), with 4.0 mm of met1 left on the
+tree's nets above the leaves. Moving the spine of run 27's latest
+branch alone from met1 to met3 (trial 28a) brought that branch only
+0.034 ns earlier, since its delay is mostly the spine driver's with
+0.34 pF at the slow corner; the gain of trial 28b comes from the roots
+taken out and the second balance.
 
 The number of regions follows the placement. In run 13 the block had 132 spines, and the trees
 built on it are given in table 7.
@@ -391,7 +407,7 @@ branch is delayed to them. The block still misses the 3.5 ns limit.
 The tree builder gives the root nets of each regional tree a non-default
 rule. The router's antenna repair stopped on one of them (run 17), so
 the rules are taken off before global routing, and clock nets are routed
-on the default rule on met3 and met4.
+on the default rule, with met3 and met4 as their layers.
 
 The earlier trial trees are given in table 8. Figures are the rising clock
 arrival at every flip-flop and SRAM clock pin, at ss_100C_1v60 and

@@ -16,8 +16,8 @@ the routed database with extracted parasitics, run 20 the ECO's
 slack on extracted parasitics before its own changes were routed, and
 run 21 the sign-off command's worst slack on its final database, with
 the TNS that OpenSTA read on the same parasitics in the ECO session, and
-runs 22 to 25 the sign-off command's slack, TNS and hold on their final
-databases, and run 26 the fix stage's own
+runs 22 to 25, 27 and 28 the sign-off command's slack, TNS and hold on
+their final databases, and run 26 the fix stage's own
 extraction of its first round's routed result (it was stopped in its
 second round).
 Hold is at the fast corner. Overflow is the count of
@@ -104,5 +104,14 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    nets routed again; extracted
                                                                                                    (maximum rules): insertion
                                                                                                    3.858 ns, skew 0.883
+28   28_clock_routes              GDS, sign-off     +0.121   0.00       +0.074  0        0         trial 28b on run 25's ECO        6b0b019,
+     (trial 28b)                  (not signed off)                                                 database: clock routes held to   af4a03c
+                                                                                                   met3 and met4, 29 region roots
+                                                                                                   out, second-round balance with
+                                                                                                   a 0.4 ns window; 1,253 and 169
+                                                                                                   nets routed again; extracted
+                                                                                                   (maximum rules): insertion
+                                                                                                   3.466 ns, skew 0.516; trials
+                                                                                                   28a and 28c without figures
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 

@@ -10,9 +10,9 @@ compressed to a target of 8 to 12 bits per pixel or passed through. The
 block is implemented flat as `vce_top` in sky130hd with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, for 82.5 MHz at ss_100C_1v60.
 
-![Routed layout of vce_top, flow run 25](doc/layout.png)
+![Routed layout of vce_top, trial 28b](doc/layout.png)
 
-The picture shows the routed and filled layout of flow run 25 (cell
+The picture shows the routed and filled layout of trial 28b (cell
 outlines in blue, met4 in green, met5 straps in yellow): the line
 buffers of the two slices along the north and south edges, the two rate
 buffers in one row on the centre line east of the clock root, and the
@@ -27,21 +27,21 @@ the typical-only SRAM models are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | run 27 (the committed fix stage on run 25's ECO database): setup +0.306 ns at ss_100C_1v60 (u_pwr_ctrl to slice 0's coder), hold +0.060 ns at ff_n40C_1v95, in both modes, at sign-off (SIGNOFF OPEN on sdc alone). Run 25 (clean build) met at sign-off: setup +0.258 ns, hold +0.060 ns (SIGNOFF OPEN on sdc alone); run 24: +0.227 and +0.104 ns; run 22: -0.225 ns at 3 endpoints | `signoff run`, flow runs 27 and 25 |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | trial 28b: setup +0.121 ns at ss_100C_1v60 (slice 0's quantizer loop), hold +0.074 ns at ff_n40C_1v95, in both modes, at sign-off. Run 27 (the fix stage of da1c39e on run 25's ECO database): setup +0.306 ns at ss_100C_1v60 (u_pwr_ctrl to slice 0's coder), hold +0.060 ns at ff_n40C_1v95, in both modes, at sign-off (SIGNOFF OPEN on sdc alone). Run 25 (clean build) met at sign-off: setup +0.258 ns, hold +0.060 ns (SIGNOFF OPEN on sdc alone); run 24: +0.227 and +0.104 ns; run 22: -0.225 ns at 3 endpoints | `signoff run`, trial 28b, flow runs 27 and 25 |
 | Size | about 37,000 cells | 85,416 cells synthesized (sign-off figure), 8 history entries; 85,426 in runs 14 to 17 | `signoff run`, flow runs 22 to 25 (RTL unchanged since run 14) |
 | Utilization and aspect ratio | 46% at 1.6:1 | 46.1% at 1.593:1 (927,734 um2 of cells) | flow run 22, `make check-floorplan` |
-| Clock insertion delay | at most 3.5 ns | 3.858 ns (clk_core: spare_116_flop, a far spare on a branch buffer) and 3.598 ns (clk_axi) at ss_100C_1v60 with the kit's maximum extraction rules, which `make signoff` uses for the clock report since commit 6ac1e70; run 25: 3.812 and 3.598 ns with those rules (3.687 and 3.556 ns with the flow's single extraction); run 24: 3.918 and 3.556 ns (single extraction); taking region roots out of the slowest branches came out later (run 26) | flow run 27 (commit da1c39e), `scripts/clock_report.tcl`; trials in runs 19 and 26 |
-| Clock skew | within 0.6 ns | 0.883 ns (clk_core, maximum extraction rules: slice 1 line buffer 0's SRAM, clocked early for its read paths, at 2.975 ns, spare_116_flop at 3.858 ns); run 25: 0.837 ns (0.862 ns with the flow's single extraction); run 24: 1.091 ns, run 22: 1.199 ns | flow runs 27 and 25 |
+| Clock insertion delay | at most 3.5 ns | trial 28b: 3.466 ns (clk_core) and 3.204 ns (clk_axi) at ss_100C_1v60 with the kit's maximum extraction rules, in both modes; run 27, the last whole flow run: 3.858 and 3.598 ns; run 25: 3.812 and 3.598 ns | trial 28b (fix stage of 6b0b019 and af4a03c on run 25's ECO database), `scripts/clock_report.tcl`; flow runs 27 and 25 |
+| Clock skew | within 0.6 ns | trial 28b: 0.516 ns (clk_core, 2.950 ns at slice 0 line buffer 1's SRAM, clocked early for its read paths, to 3.466 ns); run 27: 0.883 ns; run 25: 0.837 ns | trial 28b; flow runs 27 and 25 |
 | Global routing | no overflow | none after 24 extra iterations; setup repaired to -0.197 ns on fitted wire capacitance, -1.31 ns after antenna repair (5,550 diodes; extracted after detailed routing: -0.439 ns); the ECO stage's new global route of the whole block read -0.819 ns and its repair rounds ended at -0.412 ns on two endpoints (global-route parasitics) | flow run 22 |
 | Detailed routing | no violation | run 25 (clean build): none after 10 passes (69,278 after the first), then two antenna rounds (119 and 4 nets); the ECO stage's route of the whole block none after 10 passes, then two antenna rounds (578 and 31 nets); the fix stage's first round routed 461 nets again (none after 9 passes, then one antenna round of 6 nets), its second 48; no antenna violation | flow run 25 |
-| Design rules | the kit's DRC deck clean | clean: every rule of the deck passes on run 27's GDS (3,410 s; runs 22 to 25 also passed); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 27 |
-| Static IR drop | 3% per rail | 0.07% on VDD (1.21 mV), 0.09% on VSS (1.54 mV), with 6 mW for each SRAM (estimate) | `signoff run`, flow runs 25 and 27 |
-| Idle power | at most 15% of full load | 7.6% at ss_100C_1v60 (6.789 of 89.450 mW scaled to 248.8 Mpixel/s), 7.0% at tt, extracted parasitics, SRAM power excluded; run 25: 7.6% and 7.0% | `make check-idle-power` on the final database of run 27 |
-| Spare cells | about 2% of cell area, spread evenly | 2.13% in 198 clusters; spread fails (largest gap 313 um for one pitch of 111 um, at a tile on the north edge that holds one repair buffer); 19 spare flops sit on clock nets without functional flops (run 24: 20, run 22: 5), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, final databases of runs 27 and 25 (the same figures) |
+| Design rules | the kit's DRC deck clean | clean: every rule of the deck passes on trial 28b's GDS (3,984 s; runs 22 to 25 and 27 also passed); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, trial 28b |
+| Static IR drop | 3% per rail | 0.08% on VDD (1.49 mV), 0.09% on VSS (1.54 mV) on trial 28b, with 6 mW for each SRAM (estimate); run 27: 0.07% and 0.09% | `signoff run`, trial 28b, flow runs 25 and 27 |
+| Idle power | at most 15% of full load | 7.2% at ss_100C_1v60 (6.380 of 88.056 mW scaled to 248.8 Mpixel/s), 6.6% at tt, extracted parasitics, SRAM power excluded (trial 28b); run 27: 7.6% and 7.0% | `make check-idle-power` on the final databases of trial 28b and run 27 |
+| Spare cells | about 2% of cell area, spread evenly | 2.13% in 198 clusters (trial 28b: 2.14%); spread fails (largest gap 313 um for one pitch of 111 um, at a tile on the north edge that holds one repair buffer); 19 spare flops sit on clock nets without functional flops (run 24: 20, run 22: 5), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, final databases of runs 27 and 25 and trial 28b (the same figures) |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 4ca4842 |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 29; a proof settled 29 in the CI run of 7ededd6) | `.ci/run`, commit 4ca4842 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
-| Scan shift | every chain flushed | pass: 8 chains, 1,270 shift cycles, on the routed database | `make check-scan-shift`, final databases of runs 27 and 25 |
+| Scan shift | every chain flushed | pass: 8 chains, 1,270 shift cycles, on the routed database | `make check-scan-shift`, final databases of trial 28b and runs 27 and 25 |
 
 The block is not signed off. Flow run 25 (runs/25_branch_balance.rst)
 is the whole flow from synthesis to GDS on a clean clone, with the tree
@@ -73,40 +73,46 @@ in signoff/pending. SIGNOFF OPEN is not signed off. Run 24
 (runs/24_two_round_fix.rst, run 22's ECO database with an earlier fix
 stage) had the same verdict.
 
-Flow run 26 (runs/26_region_roots.rst) tried to lower the insertion
-delay in the fix stage by taking the tree builder's region roots out of
-the 29 slowest branches, so that their spine drivers drive the leaves:
-the fix stage's incremental global route put those long spine nets on
-met1 and met2, and the first round's routed result read 2.778 to
-3.915 ns against run 25's 2.975 to 3.812 ns on the same extraction
-rules. The run was stopped, and the step is off in the committed flow
-(FIX_ROOT_BYPASS).
+Flow run 26 (runs/26_region_roots.rst) took the tree builder's region
+roots out of the 29 slowest clock branches in the fix stage, so that
+their spine drivers drive the leaves, but the fix stage's incremental
+global route put the merged spine nets on met1 and met2 and the
+branches came out later. Flow run 27 (runs/27_fix_as_committed.rst), the
+fix stage of da1c39e without that step on run 25's ECO database, ended
+SIGNOFF OPEN as run 25 did (setup +0.306 ns, hold +0.060 ns, the DRC
+deck clean in 3,410 s), with clock insertion at 3.858 ns and skew at
+0.883 ns.
 
-Flow run 27 (runs/27_fix_as_committed.rst) is the committed fix stage
-(commit da1c39e, region-root step off) on run 25's ECO database, which
-buffers the over-loaded SRAM output once: the `signoff` command's
-timing checks passed with setup +0.306 ns at ss_100C_1v60 and hold
-+0.060 ns at ff_n40C_1v95, as did electrical, clocks, IR drop and every
-function check, with sdc open on the three pending rows; routing, LVS
-and the DRC deck passed too, so its verdict is SIGNOFF OPEN, as run
-25's, and runs/signoff.csv holds its figures.
-Its own checks read as run 25's: clock insertion 3.858 ns and skew
-0.883 ns (maximum extraction rules), spare spread and spare flop clocks
-miss, idle power (7.6%), scan shift and the placement check pass.
+Run 28 (runs/28_clock_routes.rst) found that the router leaves part of
+the clock tree on met1 and met2, although the flow sets met3 and met4
+for clock nets: on run 27's final database the tree's nets above the
+leaves carried 13.9 mm of met1, up to 850 um on one spine. The fix stage
+now takes the wires off such nets and moves their global routes up to
+met3 and met4, as do the antenna rounds of eco_detail.tcl, takes the
+region roots out again, and balances the branches once more in its
+second round, adding only the stages that the skew needs
+(flow/scripts/eco_fix.tcl, defaults of b2d2e98). Trial 28b, that fix
+stage on run 25's ECO database (its first round without the window and
+without the antenna rounds' step), reads clk_core from 2.950 to 3.466 ns
+(skew 0.516 ns) and clk_axi up to 3.204 ns on its final database, so
+the clock limits are met there. Its sign-off ended SIGNOFF OPEN with
+28 checks passed (setup +0.121 ns, hold +0.074 ns, the DRC deck clean
+in 3,984 s) and sdc open on the same three rows, and runs/signoff.csv
+holds its figures. The committed scripts have
+not been run as a whole flow since: under them the ECO stage runs
+again, since eco_detail.tcl changed.
 
-Of the project's own checks on run 25, scan shift, idle power (7.6% at
-ss_100C_1v60, 7.0% at tt_025C_1v80), the placement check and the
-four-state reset simulation pass; clock insertion
-(3.812 ns with the kit's maximum extraction rules, 3.687 ns with the
-flow's single extraction) and skew (0.837 and 0.862 ns) miss, as do the spare spread (313 um for
-a pitch of 111 um) and the spare clock rule (19 spare flops on clock
-nets without functional flops, since spares far from every leaf of
-their gate are clocked through buffers of their own for the clock pin
-slew limit). Every miss is listed in signoff/pending with its figure,
-as is the size, which is more than twice the planned 37,000 cells even
-with the smallest history (specification section 7). The SDC limits
-slew on the whole design and not on clock paths, so the design's own
-check of clock-path slew is not needed.
+Of the project's own checks on trial 28b, clock insertion and skew, scan
+shift, idle power (7.2% at ss_100C_1v60), the placement check and the four-state
+reset simulation pass. The spare spread (313 um for a pitch of 111 um)
+and the spare clock rule (19 spare flops on clock nets without
+functional flops, since spares far from every leaf of their gate are
+clocked through buffers of their own for the clock pin slew limit) miss,
+as on runs 25 and 27. Every miss is listed in signoff/pending with its
+figure, as is the size, which is more than twice the planned 37,000
+cells even with the smallest history (specification section 7). The
+SDC limits slew on the whole design and not on clock paths, so the
+design's own check of clock-path slew is not needed.
 
 ## RTL freeze
 
@@ -131,7 +137,7 @@ through `$PDK_ROOT`.
 | `signoff run signoff/vce_top.toml --only lock,design,bench,coverage,mutants` | RTL testbench, coverage and mutants under the sign-off command |
 | `make flow-ci` | Synthesis through placement, the placement check in both modes, early sign-off and the four-state reset simulation |
 | `make cts clock-report` | Clock tree with repair, and its insertion delay and skew over every sink in both modes |
-| `make route eco fix finish handoff` | Global and detailed routing; the scripted ECO stage on the routed database (flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl: the extracted slack for the record, repair on global routing's estimates, scan port edits, spare flops onto functional clock leaves, and the whole block routed again); the fix stage on its result in two rounds (flow/scripts/eco_fix.tcl: on the extraction of the ECO's result, the clock branches balanced again by balance stages out of late branches and in ahead of early ones as far as setup allows (flow/scripts/branch_balance.tcl), clock stages for early port registers, far sinks of slow clock leaves onto nearer leaves or onto buffers beside them that tap the tree where their arrival comes nearest the leaf's, a balance stage off an SRAM whose read paths fail; in both rounds sizing for slew, capacitance and setup and a buffer at an SRAM output over its limit, and hold repair, with every unchanged cell held in place and only the touched nets routed again; the second round on the extraction of the first round's routed result); fill and GDS; the hand-off views under build/handoff |
+| `make route eco fix finish handoff` | Global and detailed routing; the scripted ECO stage on the routed database (flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl: the extracted slack for the record, repair on global routing's estimates, scan port edits, spare flops onto functional clock leaves, and the whole block routed again); the fix stage on its result in two rounds (flow/scripts/eco_fix.tcl: on the extraction of the ECO's result, the region roots out of the slowest clock branches, the clock branches balanced again by balance stages out of late branches and in ahead of early ones as far as setup allows and the skew needs (flow/scripts/branch_balance.tcl), clock stages for early port registers, far sinks of slow clock leaves onto nearer leaves or onto buffers beside them that tap the tree where their arrival comes nearest the leaf's, a balance stage off an SRAM whose read paths fail; in both rounds sizing for slew, capacitance and setup and a buffer at an SRAM output over its limit, and hold repair, with every unchanged cell held in place and only the touched nets routed again, the global routes of clock tree nets held to met3 and met4 (flow/scripts/clock_guides.tcl); the second round, with the branch balance again, on the extraction of the first round's routed result); fill and GDS; the hand-off views under build/handoff |
 | `make signoff` | The whole build to GDS, the `signoff` command and the project's own checks on the final database |
 | `make check-scan-shift check-spares check-idle-power` | Scan flush through every chain, spare share and spread, idle against full-load power |
 | `make layout-image` | doc/layout.png from the final database (or `LAYOUT_ODB=...`) |
