@@ -21,10 +21,9 @@ done.
 
 On run 27's final database, extracted with the kit's maximum rules at
 ss_100C_1v60, 8,493 of the 9,660 flop and SRAM clock pins were clocked
-after 3.5 ns. The
-branch balance had set its top at the branch with no balance stage to
-take out, clk_slice0_spine27329 (latest sink 3.688 ns), and every other
-branch was brought up to it. Reading the routed clock nets (a scratch
+after 3.5 ns. The branch balance had set its top at the branch with no
+balance stage to take out, clk_slice0_spine27329 (latest sink
+3.688 ns), and every other branch was brought up to it. Reading the routed clock nets (a scratch
 script that is not in the repository) showed that the router had not
 kept the tree on met3 and met4, which fastroute.tcl sets for clock
 nets: 11 spine nets carried 360 to 850 um of met1. The spine of that

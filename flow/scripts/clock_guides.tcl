@@ -4,17 +4,17 @@
 # ----------------------------------------------------------------------
 
 # The global router does not keep every clock net within the clock
-# layers that fastroute.tcl sets (met3 and met4). On run 25's ECO stage,
-# a full global route, 11 spine nets of the clk_core tree came out with
-# 360 to 850 um of met1: clk_slice0_region27322, from its spine driver
-# to a regional root 1.6 mm east, had 725 um of met1 among its 1,633 um
-# and 0.65 ns of slew at the root at ss_100C_1v60, and that root's
-# branch set the tree's latest sinks. The router's incremental mode does
-# the same to the nets that the fix stage routes again (run 26), and so
-# does antenna repair after detailed routing, which routes the nets that
-# get diodes again globally. So the fix stage takes the wires off the
-# tree nets that run on met1 and met2, and both it and the antenna
-# rounds (eco_detail.tcl) move the global routes of tree nets up: each run on met1 (horizontal)
+# layers that fastroute.tcl sets (met3 and met4). After run 25's ECO
+# stage, 11 spine nets of the clk_core tree carried 360 to 850 um of
+# met1: clk_slice0_region27322, from its spine driver to a regional root
+# 1.6 mm east, had 725 um of met1 among its 1,633 um (780 um of met1 in
+# the ECO's own global route), and its branch set the tree's latest
+# sinks. The router's incremental mode does the same to the nets that
+# the fix stage routes again (run 26), and so does antenna repair after
+# detailed routing, which routes the nets that get diodes again
+# globally. So the fix stage takes the wires off the tree nets that run
+# on met1 and met2, and both it and the antenna rounds (eco_detail.tcl)
+# move the global routes of tree nets up: each run on met1 (horizontal)
 # moves to met3, each run on met2 (vertical) to met4, and every via box
 # between runs becomes a met3 to met4 via. The pin cells keep their
 # boxes and get the stack up to met4.
