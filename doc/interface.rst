@@ -76,18 +76,19 @@ write and one read at a time.
   STATUS in such lanes are not cleared.
 * An address that holds no register reads as 0 and ignores writes, with
   OKAY.
-* An access to STATUS or FRAMES while the core reset is asserted, or
-  within two clk_core cycles after its release, ends with SLVERR and has
-  no effect. Its read data is 0.
-* While rst_axi_n is asserted, and for two clk_axi cycles after its
-  release, axi_awready, axi_wready and axi_arready are low and no response
-  is pending.
+* An access to STATUS or FRAMES accepted while the core reset is
+  asserted, or at the first or second rising edge of clk_core after its
+  release, ends with SLVERR and read data 0 and has no effect. One
+  accepted later ends normally.
+* The AXI ready and valid outputs are low at every rising edge of clk_axi
+  from the assertion of rst_axi_n to the third rising edge after its
+  release.
 
 3 Registers
 ===========
 
 The registers are listed in table 2. Reset values apply at rst_axi_n for
-the shadow settings and at rst_core_n for STATUS and FRAMES.
+the shadow settings and IDLE, and at rst_core_n for STATUS and FRAMES.
 
 Table 2. Registers
 
@@ -100,13 +101,21 @@ Address Name     Bits  Access Reset      Function
 0x008   RATE     3:0   RW     12         BPP, target bits per pixel, shadow. Used as 8
                                          below 8 and as 12 above 12
 0x00C   LINE     9:0   RW     960        W, pairs in a slice's line, shadow. 0 and values
-                                         above 960 are used as 960
+                                         above 960 are used as 960. In compress mode a
+                                         line costs the link 2 + W * BPP / 32 beats, its
+                                         coded payload and one header and one trailer
+                                         beat. Lines must not be presented faster than
+                                         one per that many clk_core cycles on average,
+                                         because such input overflows the rate buffer. At
+                                         one pair per cycle this excludes W of 1 and 2,
+                                         and W of 3 above 10 bits per pixel
 0x010   FRAME    11:0  RW     2160       H, lines in a frame, shadow. 0 is used as 1
 0x014   IDLE     15:0  RW     256        clk_core cycles without a frame before the slice
                                          and packetizer clocks stop. Not shadowed
 0x018   STATUS   0     RW1C   0          OVF0, a word of slice 0 was discarded
                  1     RW1C   0          OVF1, a word of slice 1 was discarded
-                 8     RO     0          RUN, a frame is in progress
+                 8     RO     0          RUN, set from a frame's start until its last
+                                         trailer has been accepted
                  9     RO     0          CLKON, the slice clocks run
 0x01C   FRAMES   15:0  RO     0          Frames started since the core reset
 ======= ======== ===== ====== ========== ===================================================
@@ -117,11 +126,15 @@ Where requests meet on one register, the outcome is as follows.
 
 * A write and a read accepted in the same cycle: the read returns the
   value before the write.
+* A read accepted at a later clk_axi edge than a write to the same
+  register: the read returns the value after the write, including bits of
+  STATUS that the write cleared.
 * A status event in the clk_core cycle in which a write of 1 clears that
   bit: the bit stays set.
-* A frame start in the cycle in which a shadow setting is written: the
-  frame takes the value before the write, and the new value applies from
-  the next frame.
+* A shadow write accepted at the edge at which a frame takes its
+  settings (E + 1 in the Banian-VCE specification, section 4.2): the frame
+  takes the value before the write, and the new value applies from the
+  next frame.
 * IDLE written while the idle count runs: the count restarts from zero,
   and the clocks stop when it reaches the new value.
 
@@ -144,7 +157,7 @@ Bits    Field
 32      1 in compress mode, 0 in bypass
 33      First line of the frame
 34      Last line of the frame
-39:36   BPP as used
+39:36   BPP as used, the RATE value mapped to 8 to 12, in bypass too
 49:40   W as used
 63:52   H as used
 ======= ============================================================

@@ -322,12 +322,14 @@ their credit falls due.
 3.3 Rate buffer overflow
 ------------------------
 
-A word that finds the rate buffer full is discarded. The lane's damaged
-flag is set in the trailer of the packet in progress, and the lane's
-sticky overflow bit is set in STATUS. A lane that is empty when its
-credit falls due sends a zero word, counted in its trailer. This is
-revision A's behaviour, and the decoder cannot recover the rest of such a
-frame.
+A 32-bit word that finds the 512 words of the rate buffer's macro full is
+discarded. Up to 12 further words of a lane wait between the macro and
+the packet port, in the read-ahead, the lane register, the packet output
+register and the skid buffer. On a discard the lane's damaged flag is
+set in the trailer of the packet in progress, and the lane's sticky
+overflow bit is set in STATUS. A lane that is empty when its credit
+falls due sends a zero word, counted in its trailer. This is revision A's
+behaviour, and the decoder cannot recover the rest of such a frame.
 
 3.4 Decoding
 ------------
@@ -353,20 +355,22 @@ used as given in the interface specification, section 3.
 4.2 Frame start and end
 -----------------------
 
-Between frames, and while disabled, each stream accepts and discards
-every pair, except that a start-of-frame pair is held (ready low) while
-the shadow enable is set. When both streams hold a start-of-frame pair and
-the previous frame's last trailer has been accepted by the link, the
-block takes the settings, starts the slice clocks and, two cycles later,
-accepts the two held pairs as pair 0 of the new frame. The start is
-judged from registers, one cycle after the held pairs, the enable and the
-idle packetizer are seen at the ports, so a shadow write or a clear of
-the enable in that cycle still applies to this start. A frame ends for a
+Between frames each stream accepts and discards every pair, except that
+a start-of-frame pair is held (ready low) while the shadow enable is set.
+A frame starts from the first rising edge E of clk_core at which both
+streams present a held start-of-frame pair, pkt_valid is low after the
+previous frame's last trailer, and the shadow enable has been set by a
+write accepted before E. At E + 1 the block takes the settings and starts
+the slice clocks, and at E + 2 it accepts the two held pairs as pair 0 of
+the frame. Shadow writes accepted at E are among the settings taken, and
+a clear of the enable accepted at E stops the start. A frame ends for a
 stream when it has accepted W * H pairs, after which the stream returns to
-discarding. If the shadow enable is cleared while a start-of-frame pair is
-held, the pair is accepted and discarded. Because pixN_ready comes from a
-flip-flop, pairs are discarded at one every other cycle while the shadow
-enable is set, and at one per cycle while it is clear.
+discarding. Clearing the enable ends no frame in progress. The frame runs
+to its end, and the next start waits for the enable. If the shadow enable
+is cleared while a start-of-frame pair is held, the pair is accepted and
+discarded. Because pixN_ready comes from a flip-flop, pairs are discarded
+at one every other cycle while the shadow enable is set, and at one per
+cycle while it is clear.
 
 Inside a frame ``pixN_sof`` and ``pixN_sol`` are not used, because the
 line and frame structure comes from W and H. A skew between the two
@@ -387,12 +391,16 @@ per frame or 0.05% of throughput at 3840x2160.
 The slice and packetizer clocks are gated at the root. They are turned on
 when a frame starts and turned off when no frame is running, both slices
 and both lanes are empty, and IDLE cycles have passed since the last of
-these conditions or the last write of IDLE. The gated clocks run while
-the core reset is asserted and for one clk_core cycle after its release,
-so that the registers behind the gates see the reset in every
-simulation. The ungated
-clk_core domain holds only the frame sequencing, the input handshake, the
-status capture and the reset synchronizer.
+these conditions or the last write of IDLE. rst_axi_n sets IDLE to 256
+but is not a write of IDLE, so the count of idle cycles goes on. The
+clocks then stop as soon as the count reaches 256, or at once where it has
+already passed 256.
+
+The gated clocks run while the core reset is asserted and for one
+clk_core cycle after its release, so that the registers behind the gates
+see the reset in every simulation. The ungated clk_core domain holds only
+the frame sequencing, the input handshake, the status capture and the
+reset synchronizer.
 
 5 Pipeline
 ==========
@@ -477,7 +485,9 @@ clk_scan  ports clk_core and clk_axi        40.0 ns   shift
 
 Each reset port is asserted asynchronously and released through a
 two-stage synchronizer of its own clock. In scan mode the port drives the
-registers directly. The effect of each reset alone is given in table 7.
+registers directly. The effect of each reset alone is given in table 7,
+in which the rising edges of a clock after the reset's release are
+numbered from 1.
 
 Table 7. Resets
 
@@ -486,17 +496,25 @@ Reset        Minimum assertion       Effect
 ============ ======================= ===================================================
 rst_core_n   4 clk_core cycles       Clears both slices, the packetizer, frame
                                      sequencing, clock enables and the status bits.
-                                     pixN_ready and pkt_valid are low from assertion
-                                     until two clk_core cycles after release. Shadow
-                                     settings are kept, so the block discards pairs
-                                     until the next start-of-frame pair. AXI accesses
-                                     to the clk_core registers end with SLVERR while
-                                     the core is held in reset.
-rst_axi_n    2 clk_axi cycles        Sets the shadow settings to their reset values and
-                                     ends every AXI transfer. The AXI ready and valid
-                                     outputs are low from assertion until two clk_axi
-                                     cycles after release. A frame in progress
-                                     continues with its active settings.
+                                     pixN_ready and pkt_valid are low at every rising
+                                     edge of clk_core from the assertion to edge 3
+                                     after the release, and a pair can first be
+                                     accepted at edge 4. Shadow settings are kept, so
+                                     the block discards pairs until the next
+                                     start-of-frame pair. An access to STATUS or
+                                     FRAMES accepted while the reset is asserted or at
+                                     clk_core edge 1 or 2 after the release ends with
+                                     SLVERR and read data 0. One accepted later ends
+                                     normally.
+rst_axi_n    2 clk_axi cycles        Sets the shadow settings and IDLE to their reset
+                                     values and ends every AXI transfer. The AXI ready
+                                     and valid outputs are low at every rising edge of
+                                     clk_axi from the assertion to edge 3 after the
+                                     release. A frame in progress continues with its
+                                     active settings. An assertion in the clk_core
+                                     cycle from E to E + 1 of a frame start (section
+                                     4.2) either lets the start go ahead with the
+                                     settings from before the reset or stops it.
 ============ ======================= ===================================================
 
 The minimum lengths let each reset be seen at a rising edge of both
