@@ -5,7 +5,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 74000
+cells = 37000
 
 # Static IR drop per rail
 [limits]
@@ -66,6 +66,30 @@ input_ns = [0.0, 16.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+# Ports that carry no data in a mode, timed so that none is left out
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "pix*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "pkt_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
 [[timing.port]]
