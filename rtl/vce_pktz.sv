@@ -25,12 +25,14 @@ module vce_pktz (
     input  logic [5:0]   lane0_pad,
     output logic         lane0_pop,
     input  logic         lane0_discard,
+    input  logic         lane0_queued,
     input  logic         lane1_valid,
     input  logic [63:0]  lane1_data,
     input  logic         lane1_last,
     input  logic [5:0]   lane1_pad,
     output logic         lane1_pop,
     input  logic         lane1_discard,
+    input  logic         lane1_queued,
 
     output logic         pkt_valid,
     input  logic         pkt_ready,
@@ -59,6 +61,7 @@ module vce_pktz (
     logic        emit_header;
     logic        emit_beat;
     logic        emit_trailer;
+    logic        trailer_shown;
     logic [11:0] line;
     logic        first_line;
     logic        last_line;
@@ -213,11 +216,12 @@ module vce_pktz (
     // Lanes
     // ------------------------------------------------------------------
 
-    // A lane that has passed its last word, or stays empty while a
+    // A lane that has passed its last word, or holds no word while a
     // compressed beat is due, is filled with a zero word.
     logic [1:0]  lane_valid;
     logic [1:0]  lane_last;
     logic [1:0]  lane_discard;
+    logic [1:0]  lane_queued;
     logic [63:0] lane_data [2];
     logic [5:0]  lane_pad [2];
     logic [1:0]  finished;
@@ -229,6 +233,7 @@ module vce_pktz (
     assign lane_valid   = {lane1_valid, lane0_valid};
     assign lane_last    = {lane1_last, lane0_last};
     assign lane_discard = {lane1_discard, lane0_discard};
+    assign lane_queued  = {lane1_queued, lane0_queued};
     assign lane_data[0] = lane0_data;
     assign lane_data[1] = lane1_data;
     assign lane_pad[0]  = lane0_pad;
@@ -271,16 +276,15 @@ module vce_pktz (
     logic       beat_due;
     logic       beat_credit;
     logic       trailer_due;
+    logic [1:0] lane_ready;
     logic       lanes_ready;
-    logic [3:0] starve_count;
-    logic       starved;
 
-    // A lane that drops valid is only taken as empty after 15 cycles with
-    // a beat due. The rate buffer refills its lane word at half a word per
-    // cycle, so a burst of credit after a link stall finds lane_valid low
-    // for a few cycles while the buffer still holds data.
-    assign lanes_ready = ((lane_valid | finished) == 2'b11);
-    assign starved     = (starve_count == 4'd15);
+    // While lane_valid is low the slice's lane register is empty, so a
+    // compressed lane holds a word only where its rate buffer has one
+    // queued. The beat waits the few cycles that word needs to arrive, and
+    // a lane with nothing queued is ready and takes a zero word.
+    assign lane_ready  = lane_valid | finished | ({2{cfg_compress}} & ~lane_queued);
+    assign lanes_ready = (lane_ready == 2'b11);
 
     always_comb begin
         if (!cfg_compress) begin
@@ -293,19 +297,7 @@ module vce_pktz (
             beat_credit = credit_ok & (finished != 2'b11);
             trailer_due = flushing & (finished == 2'b11);
         end
-        beat_due = beat_credit & (lanes_ready | (cfg_compress & starved));
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            starve_count <= 4'd0;
-        end else if (state == PAYLOAD && cfg_compress && space && !trailer_due && beat_credit && !lanes_ready) begin
-            if (!starved) begin
-                starve_count <= starve_count + 4'd1;
-            end
-        end else begin
-            starve_count <= 4'd0;
-        end
+        beat_due = beat_credit & lanes_ready;
     end
 
     assign emit_header  = (state == HEADER) & space;
@@ -388,7 +380,7 @@ module vce_pktz (
             end else if (emit_beat) begin
                 packet_beats <= packet_beats + 16'd1;
             end
-            damaged <= emit_trailer ? 2'b00 : damaged_now;
+            damaged <= trailer_shown ? 2'b00 : damaged_now;
         end
     end
 
@@ -456,10 +448,17 @@ module vce_pktz (
     logic [127:0] skid_data;
     logic         skid_sop;
     logic         skid_eop;
+    logic [127:0] skid_beat;
     logic         out_free;
 
     assign space    = !skid_valid;
     assign out_free = !pkt_valid | pkt_ready;
+
+    // A trailer that waits in the skid takes its damaged bits as it moves
+    // to pkt_data, so that they cover every discard up to that edge. The
+    // damaged register restarts at the same edge.
+    assign skid_beat     = skid_eop ? {skid_data[127:66], damaged_now, skid_data[63:0]} : skid_data;
+    assign trailer_shown = out_free & (skid_valid ? skid_eop : emit_trailer);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -490,7 +489,7 @@ module vce_pktz (
     // The value under a low valid bit is never used.
     always_ff @(posedge clk) begin
         if (out_free) begin
-            pkt_data <= skid_valid ? skid_data : push_data;
+            pkt_data <= skid_valid ? skid_beat : push_data;
         end
         if (!out_free && !skid_valid) begin
             skid_data <= push_data;
@@ -519,5 +518,9 @@ module vce_pktz (
     assert property (@(posedge clk) disable iff (!rst_n) !(pair_both && state == IDLE));
     assert property (@(posedge clk) disable iff (!rst_n) !(cfg_compress && !last_line && state == PAYLOAD && {1'b0, beats_sent} > line_quota));
     assert property (@(posedge clk) disable iff (!rst_n) !(!cfg_compress && pop == 2'b11 && lane0_last != lane1_last));
+
+    // Zero words only into finished or empty lanes, damaged bits kept until presented
+    assert property (@(posedge clk) disable iff (!rst_n) !(emit_beat && (~take & ~finished & (lane_valid | lane_queued)) != 2'b00));
+    assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && skid_eop && (skid_data[65:64] & ~damaged) != 2'b00));
 
 endmodule

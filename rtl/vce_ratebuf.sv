@@ -21,6 +21,7 @@ module vce_ratebuf (
   output logic [5:0]  lane_pad,
   input  logic        lane_pop,
   output logic        lane_discard,
+  output logic        lane_queued,
 
   output logic        idle
 );
@@ -177,6 +178,31 @@ module vce_ratebuf (
   assign idle = (ram_count == 10'd0) & ~read_sent & ~capture_valid & (ahead_count == 3'd0);
 
   // ====================================================================
+  // Queued lane word
+  // ====================================================================
+
+  // A lane word is queued while the macro, the reads in flight and the
+  // read-ahead hold two words, or any word once the frame's last word has
+  // arrived. The flag is registered from the next count, so that it
+  // reaches the packetizer's beat decision straight from a flip-flop.
+  logic [9:0] held_words;
+  logic [9:0] held_next;
+  logic       end_next;
+
+  assign held_next = held_words + 10'(ram_write) - 10'(ahead_take);
+  assign end_next  = ~frame_start & (end_valid | (word_valid & word_last));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_words  <= 10'd0;
+      lane_queued <= 1'b0;
+    end else begin
+      held_words  <= held_next;
+      lane_queued <= (held_next >= 10'd2) | ((held_next != 10'd0) & end_next);
+    end
+  end
+
+  // ====================================================================
   // Assertions
   // ====================================================================
 
@@ -187,6 +213,10 @@ module vce_ratebuf (
           else $error("lane popped while empty");
       assert (32'(ahead_count) + 32'(capture_valid) - 32'(ahead_take) <= AHEAD_WORDS)
         else $error("read-ahead overflow");
+      assert (32'(held_words) == 32'(ram_count) + 32'(read_sent) + 32'(capture_valid) + 32'(ahead_count))
+        else $error("held word count differs from the buffer");
+      assert (lane_queued == ((held_words >= 10'd2) | ((held_words != 10'd0) & end_valid)))
+        else $error("queued flag differs from the held words");
     end
   end
 

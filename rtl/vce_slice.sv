@@ -29,7 +29,8 @@ module vce_slice #(
   output logic        lane_last,
   output logic [5:0]  lane_pad,
   input  logic        lane_pop,
-  output logic        lane_discard
+  output logic        lane_discard,
+  output logic        lane_queued
 );
 
   localparam int IW            = $clog2(ICH_ENTRIES);
@@ -230,6 +231,7 @@ module vce_slice #(
     .lane_pad     (rb_lane_pad),
     .lane_pop     (source_take & cfg_compress),
     .lane_discard (lane_discard),
+    .lane_queued  (lane_queued),
     .idle         (rb_idle)
   );
 

@@ -223,11 +223,13 @@ module vce_top (
     logic        lane0_last;
     logic [5:0]  lane0_pad;
     logic        lane0_pop;
+    logic        lane0_queued;
     logic        lane1_valid;
     logic [63:0] lane1_data;
     logic        lane1_last;
     logic [5:0]  lane1_pad;
     logic        lane1_pop;
+    logic        lane1_queued;
 
     vce_slice u_slice0 (
         .clk          (clk_slice0),
@@ -247,7 +249,8 @@ module vce_top (
         .lane_last    (lane0_last),
         .lane_pad     (lane0_pad),
         .lane_pop     (lane0_pop),
-        .lane_discard (lane_discard0)
+        .lane_discard (lane_discard0),
+        .lane_queued  (lane0_queued)
     );
 
     vce_slice u_slice1 (
@@ -268,7 +271,8 @@ module vce_top (
         .lane_last    (lane1_last),
         .lane_pad     (lane1_pad),
         .lane_pop     (lane1_pop),
-        .lane_discard (lane_discard1)
+        .lane_discard (lane_discard1),
+        .lane_queued  (lane1_queued)
     );
 
     // ------------------------------------------------------------------
@@ -294,12 +298,14 @@ module vce_top (
         .lane0_pad      (lane0_pad),
         .lane0_pop      (lane0_pop),
         .lane0_discard  (lane_discard0),
+        .lane0_queued   (lane0_queued),
         .lane1_valid    (lane1_valid),
         .lane1_data     (lane1_data),
         .lane1_last     (lane1_last),
         .lane1_pad      (lane1_pad),
         .lane1_pop      (lane1_pop),
         .lane1_discard  (lane_discard1),
+        .lane1_queued   (lane1_queued),
         .pkt_valid      (pkt_valid),
         .pkt_ready      (pkt_ready),
         .pkt_data       (pkt_data),
