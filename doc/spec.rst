@@ -521,6 +521,40 @@ The minimum lengths let each reset be seen at a rising edge of both
 clocks. Memory contents are not reset, because no coded bit depends on
 them before they are written in the same frame.
 
+Each reset port also drives a second synchronizer that samples the port as
+data, so that its output is asserted and released at a clock edge. The
+registers that the other clock domain samples are cleared by this output,
+so they change only at a rising edge of their own clock, and the other
+domain samples the change one clk_core period later at the earliest.
+STA checks recovery and removal at their clear pins but does not time the
+arc from the clear pin through the register. In scan mode both outputs
+follow the port. The crossings are given in
+table 8.
+
+Table 8. Reset crossings
+
+============================== ============ ===================================================
+Registers                      Cleared by   Handling
+============================== ============ ===================================================
+Shadow settings and IDLE       rst_axi_n    Cleared at the second clk_axi edge after
+                                            assertion. A frame that starts before then takes
+                                            the settings before the reset.
+IDLE write toggle              rst_core_n   Cleared with the idle count, so rst_axi_n is no
+                                            write of IDLE.
+STATUS clear toggle and mask   rst_core_n   Cleared at the second clk_core edge after
+                                            assertion, with OVF0 and OVF1, so STATUS is kept
+                                            through rst_axi_n.
+STATUS and FRAMES              rst_core_n   Cleared at the second clk_core edge after
+                                            assertion.
+============================== ============ ===================================================
+
+The core reset is sampled in clk_axi only by the AXI response registers,
+and the read data is zeroed behind its register by the same flip-flop that
+gives SLVERR. A read of STATUS or FRAMES accepted at the clk_axi edge at
+which rst_core_n is asserted therefore ends either with SLVERR and data 0,
+or with OKAY and the whole value before the reset. A STATUS write accepted
+between the assertion and the clear leaves no effect after the reset.
+
 7 Sizing
 ========
 

@@ -6,6 +6,7 @@
 module vce_pwr_ctrl (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        rst_edge_n,
 
     input  logic        pix0_valid,
     output logic        pix0_ready,
@@ -148,17 +149,24 @@ module vce_pwr_ctrl (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_start    <= 1'b0;
-            frame_number   <= 16'd0;
-            frames_started <= 16'd0;
-            frames_next    <= 16'd1;
+            frame_start  <= 1'b0;
+            frame_number <= 16'd0;
         end else begin
             frame_start <= start_now;
             if (start_now) begin
-                frame_number   <= frames_started;
-                frames_started <= frames_next;
-                frames_next    <= frames_next + 16'd1;
+                frame_number <= frames_started;
             end
+        end
+    end
+
+    // clk_axi reads the count, so it is cleared at a clk_core edge
+    always_ff @(posedge clk or negedge rst_edge_n) begin
+        if (!rst_edge_n) begin
+            frames_started <= 16'd0;
+            frames_next    <= 16'd1;
+        end else if (start_now) begin
+            frames_started <= frames_next;
+            frames_next    <= frames_next + 16'd1;
         end
     end
 
@@ -351,49 +359,47 @@ module vce_pwr_ctrl (
     logic        idle_seen;
     logic        idle_written;
     logic        idle_restart;
-    logic        idle_hit;
-    logic        idle_reached;
+    logic        idle_stop;
     logic        clock_enable_next;
 
     assign quiet        = (in_frame == 2'b00) & pktz_idle & slice_idle0 & slice_idle1;
     assign idle_written = idle_toggle ^ idle_seen;
     assign idle_restart = !quiet | start_now | idle_written;
 
-    // The count moves up by one from zero, so an equal compare with a
-    // sticky flag stands in for count >= IDLE and keeps the magnitude
-    // compare off the clock enable. A write of IDLE restarts the count,
-    // because the sticky flag cannot follow a new value below the count.
-    assign idle_hit = (idle_count == idle_cycles);
+    // A write of IDLE restarts the count. rst_axi_n moves IDLE to 256
+    // without a restart, which can leave the count above it, so the stop
+    // takes a magnitude compare. The start wins, so it is left out here.
+    assign idle_stop = quiet & !idle_written & (idle_count >= idle_cycles);
 
     always_comb begin
         clock_enable_next = clock_enable;
         if (start_now) begin
             clock_enable_next = 1'b1;
-        end else if (!idle_restart && (idle_reached || idle_hit)) begin
+        end else if (idle_stop) begin
             clock_enable_next = 1'b0;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            idle_count    <= 16'd0;
-            idle_seen     <= 1'b0;
-            idle_reached  <= 1'b0;
+            idle_count <= 16'd0;
+            idle_seen  <= 1'b0;
+        end else begin
+            idle_seen <= idle_toggle;
+            if (idle_restart) begin
+                idle_count <= 16'd0;
+            end else if (idle_count != 16'hffff) begin
+                idle_count <= idle_count + 16'd1;
+            end
+        end
+    end
+
+    // clk_axi reads both as STATUS, so they are cleared at a clk_core edge
+    always_ff @(posedge clk or negedge rst_edge_n) begin
+        if (!rst_edge_n) begin
             clock_enable  <= 1'b0;
             frame_running <= 1'b0;
         end else begin
-            idle_seen <= idle_toggle;
-
-            if (idle_restart) begin
-                idle_count   <= 16'd0;
-                idle_reached <= 1'b0;
-            end else begin
-                if (idle_count != 16'hffff) begin
-                    idle_count <= idle_count + 16'd1;
-                end
-                idle_reached <= idle_reached | idle_hit;
-            end
-
             clock_enable  <= clock_enable_next;
             frame_running <= start_now | (in_frame != 2'b00) | !pktz_idle;
         end
@@ -424,6 +430,5 @@ module vce_pwr_ctrl (
     assert property (@(posedge clk) disable iff (!rst_n) !(frame_start && !pktz_idle));
     assert property (@(posedge clk) disable iff (!rst_n) !(clock_enable && !gate_enable));
     assert property (@(posedge clk) disable iff (!rst_n) frames_next == frames_started + 16'd1);
-    assert property (@(posedge clk) disable iff (!rst_n) !(!idle_restart && idle_count != 16'hffff && idle_reached != (idle_count > idle_cycles)));
 
 endmodule

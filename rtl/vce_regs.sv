@@ -6,8 +6,10 @@
 module vce_regs (
     input  logic        clk_axi,
     input  logic        rst_axi_n,
+    input  logic        rst_axi_edge_n,
     input  logic        clk_core,
     input  logic        rst_core_n,
+    input  logic        rst_core_edge_n,
 
     input  logic        axi_awvalid,
     output logic        axi_awready,
@@ -93,7 +95,8 @@ module vce_regs (
     assign write_core_reg = (write_word == ADDR_STATUS) | (write_word == ADDR_FRAMES);
 
     // The synchronized core reset doubles as the core-alive flag: it is
-    // low from assertion until two clk_core cycles after release.
+    // low from assertion until two clk_core cycles after release. Only the
+    // response registers sample it.
     assign write_error    = write_core_reg & !rst_core_n;
 
     assign address_held_next = (address_held | address_take) & !write_accept;
@@ -139,8 +142,9 @@ module vce_regs (
 
     assign write_byte = {2{write_accept}} & write_strobe;
 
-    always_ff @(posedge clk_axi or negedge rst_axi_n) begin
-        if (!rst_axi_n) begin
+    // clk_core samples these, so they are cleared at a clk_axi edge
+    always_ff @(posedge clk_axi or negedge rst_axi_edge_n) begin
+        if (!rst_axi_edge_n) begin
             shadow_enable   <= 1'b0;
             shadow_compress <= 1'b1;
             shadow_bpp      <= 4'd12;
@@ -181,9 +185,10 @@ module vce_regs (
     end
 
     // An IDLE write is passed to clk_core as a toggle, for the same reason
-    // as the status clear below
-    always_ff @(posedge clk_axi or negedge rst_axi_n) begin
-        if (!rst_axi_n) begin
+    // as the status clear below. The toggle takes the core reset of its
+    // clk_core partner, so that rst_axi_n is no write of IDLE.
+    always_ff @(posedge clk_axi or negedge rst_core_n) begin
+        if (!rst_core_n) begin
             idle_toggle <= 1'b0;
         end else if (write_word == ADDR_IDLE && write_byte != 2'b00) begin
             idle_toggle <= !idle_toggle;
@@ -196,14 +201,18 @@ module vce_regs (
 
     // A clear is passed to clk_core as a toggle and a held mask, because a
     // clk_axi pulse would be seen on two clk_core edges and clear twice.
+    // Toggle and mask take the reset of the status capture, so that STATUS
+    // is kept through rst_axi_n. That reset also blocks a clear in the
+    // SLVERR window, and a clear accepted in the first cycles of a core
+    // reset is overwritten by it.
     logic       clear_toggle;
     logic [1:0] clear_mask;
 
-    always_ff @(posedge clk_axi or negedge rst_axi_n) begin
-        if (!rst_axi_n) begin
+    always_ff @(posedge clk_axi or negedge rst_core_edge_n) begin
+        if (!rst_core_edge_n) begin
             clear_toggle <= 1'b0;
             clear_mask   <= 2'b00;
-        end else if (write_accept && write_word == ADDR_STATUS && !write_error) begin
+        end else if (write_accept && write_word == ADDR_STATUS) begin
             clear_toggle <= !clear_toggle;
             clear_mask   <= write_data[1:0] & {2{write_strobe[0]}};
         end
@@ -221,9 +230,10 @@ module vce_regs (
     assign clear_now      = clear_toggle ^ clear_seen;
     assign overflow_event = {lane_discard1, lane_discard0};
 
-    // Set wins over a clear in the same cycle
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
+    // clk_axi samples the status, so it is cleared at a clk_core edge. Set
+    // wins over a clear in the same cycle.
+    always_ff @(posedge clk_core or negedge rst_core_edge_n) begin
+        if (!rst_core_edge_n) begin
             clear_seen <= 1'b0;
             overflow   <= 2'b00;
         end else begin
@@ -240,6 +250,7 @@ module vce_regs (
     logic [9:0]  read_word;
     logic        read_error;
     logic [31:0] read_value;
+    logic [31:0] read_data;
 
     assign read_accept = axi_arready & axi_arvalid;
     assign read_word   = axi_araddr[11:2];
@@ -254,22 +265,29 @@ module vce_regs (
         read_value = read_value | ({32{read_word == ADDR_LINE}}   & {22'd0, shadow_pairs});
         read_value = read_value | ({32{read_word == ADDR_FRAME}}  & {20'd0, shadow_lines});
         read_value = read_value | ({32{read_word == ADDR_IDLE}}   & {16'd0, idle_cycles});
-        read_value = read_value | ({32{read_word == ADDR_STATUS && !read_error}} & {22'd0, clocks_on, frame_running, 6'd0, overflow});
-        read_value = read_value | ({32{read_word == ADDR_FRAMES && !read_error}} & {16'd0, frames_started});
+        read_value = read_value | ({32{read_word == ADDR_STATUS}} & {22'd0, clocks_on, frame_running, 6'd0, overflow});
+        read_value = read_value | ({32{read_word == ADDR_FRAMES}} & {16'd0, frames_started});
     end
+
+    // The data of a refused read is zeroed behind the register, by the
+    // same flip-flop that gives SLVERR. A core reset asserted at the
+    // accepting edge then ends the read either with SLVERR and 0 or with
+    // OKAY and the status before the reset, which is cleared one or two
+    // clk_core edges later.
+    assign axi_rdata = axi_rresp[1] ? 32'd0 : read_data;
 
     always_ff @(posedge clk_axi or negedge rst_axi_n) begin
         if (!rst_axi_n) begin
             axi_arready <= 1'b0;
             axi_rvalid  <= 1'b0;
-            axi_rdata   <= 32'd0;
+            read_data   <= 32'd0;
             axi_rresp   <= RESP_OKAY;
         end else begin
             axi_arready <= !read_accept & !(axi_rvalid & !axi_rready);
 
             if (read_accept) begin
                 axi_rvalid <= 1'b1;
-                axi_rdata  <= read_value;
+                read_data  <= read_value;
                 axi_rresp  <= read_error ? RESP_SLVERR : RESP_OKAY;
             end else if (axi_rready) begin
                 axi_rvalid <= 1'b0;

@@ -56,7 +56,9 @@ module vce_top (
     // ------------------------------------------------------------------
 
     logic rst_core_sync_n;
+    logic rst_core_edge_n;
     logic rst_axi_sync_n;
+    logic rst_axi_edge_n;
     logic clock_enable;
     logic gate_enable;
     logic clk_slice0;
@@ -64,17 +66,19 @@ module vce_top (
     logic clk_pktz;
 
     vce_rst_sync u_rst_core (
-        .clk       (clk_core),
-        .rst_in_n  (rst_core_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (rst_core_sync_n)
+        .clk        (clk_core),
+        .rst_in_n   (rst_core_n),
+        .scan_mode  (scan_mode),
+        .rst_out_n  (rst_core_sync_n),
+        .rst_edge_n (rst_core_edge_n)
     );
 
     vce_rst_sync u_rst_axi (
-        .clk       (clk_axi),
-        .rst_in_n  (rst_axi_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (rst_axi_sync_n)
+        .clk        (clk_axi),
+        .rst_in_n   (rst_axi_n),
+        .scan_mode  (scan_mode),
+        .rst_out_n  (rst_axi_sync_n),
+        .rst_edge_n (rst_axi_edge_n)
     );
 
     vce_clk_ctrl u_clk_ctrl (
@@ -110,8 +114,10 @@ module vce_top (
     vce_regs u_regs (
         .clk_axi         (clk_axi),
         .rst_axi_n       (rst_axi_sync_n),
+        .rst_axi_edge_n  (rst_axi_edge_n),
         .clk_core        (clk_core),
         .rst_core_n      (rst_core_sync_n),
+        .rst_core_edge_n (rst_core_edge_n),
         .axi_awvalid     (axi_awvalid),
         .axi_awready     (axi_awready),
         .axi_awaddr      (axi_awaddr),
@@ -172,6 +178,7 @@ module vce_top (
     vce_pwr_ctrl u_pwr_ctrl (
         .clk             (clk_core),
         .rst_n           (rst_core_sync_n),
+        .rst_edge_n      (rst_core_edge_n),
         .pix0_valid      (pix0_valid),
         .pix0_ready      (pix0_ready),
         .pix0_data       (pix0_data),
