@@ -30,8 +30,13 @@ module vce_tb;
   localparam int EXACT = 0;
   localparam int SHAPE = 1;
 
+  localparam int STALL_HEADER       = 0;
+  localparam int STALL_LAST_PAYLOAD = 1;
+  localparam int STALL_TRAILER      = 2;
+
   localparam int PAUSE_CYCLES = 100;
   localparam int LEAD_CYCLES  = 200;
+  localparam int STOP_CYCLES  = 16;
 
   localparam int OVF0  = 0;
   localparam int OVF1  = 1;
@@ -208,6 +213,12 @@ module vce_tb;
   int          pace_target;
   int          pace_pairs;
   int          pace_beats;
+  int          pace_frame;
+  int          pace_history [PAUSE_CYCLES];
+  int          pace_history_frame [PAUSE_CYCLES];
+  int          pace_slot;
+  int          lag_both;
+  bit          lag_judged;
 
   // case files
   logic [31:0] frame_settings [4 * MAX_FRAMES];
@@ -339,6 +350,7 @@ module vce_tb;
       pace_taken = '{0, 0};
       pace_known = 1'b0;
       pace_beats = 0;
+      pace_frame++;
     end
     else begin
       if (pix0_valid && pix0_ready)
@@ -348,6 +360,7 @@ module vce_tb;
       if ((pix0_valid && pix0_ready && pix0_sof) || (pix1_valid && pix1_ready && pix1_sof)) begin
         pace_known = 1'b0;
         pace_beats = 0;
+        pace_frame++;
       end
 
       if (pkt_valid && pkt_ready) begin
@@ -367,6 +380,17 @@ module vce_tb;
           pace_beats > credit_beats(pace_target, pace_both))
         fail($sformatf("%0d payload beats sent with credit for %0d after %0d pairs",
                        pace_beats, credit_beats(pace_target, pace_both), pace_both));
+
+      // Where judged, every beat that the credit allowed PAUSE_CYCLES edges
+      // ago must have been sent
+      lag_both = pace_history_frame[pace_slot] == pace_frame ? pace_history[pace_slot] : 0;
+      pace_history[pace_slot]       = pace_both;
+      pace_history_frame[pace_slot] = pace_frame;
+      pace_slot = (pace_slot + 1) % PAUSE_CYCLES;
+      if (judge_core && lag_judged && pace_known && pace_compress && lag_both < pace_pairs &&
+          pace_beats < credit_beats(pace_target, lag_both))
+        fail($sformatf("%0d payload beats sent, credit for %0d after %0d pairs %0d cycles before",
+                       pace_beats, credit_beats(pace_target, lag_both), lag_both, PAUSE_CYCLES));
     end
 
   // Frames started since the core reset
@@ -828,6 +852,7 @@ module vce_tb;
     u_pkt.ready_percent = 60;
     run_case("mixed");
     run_case_after_reset("bypass");
+    run_trailer_stall();
   endtask
 
   // Random gaps on each stream and random skew at every frame start
@@ -1165,6 +1190,9 @@ module vce_tb;
     renumber();
     play(0, 1);
     settle();
+
+    run_lane_fill("starved", 1, 0, 0);
+    run_lane_fill("skewed", 0, 300, 100);
   endtask
 
   // Core reset in the middle of a frame, then a STATUS read in the first
@@ -1264,6 +1292,8 @@ module vce_tb;
     renumber();
     play(0, 1);
     settle();
+
+    run_idle_reset();
   endtask
 
   // In scan mode the reset ports act on the registers with no
@@ -1597,6 +1627,219 @@ module vce_tb;
       end
   endtask
 
+  // One lane overflows and then runs dry while the other codes a stream
+  // that fits. Only the dry lane may take zero words, the beats must keep
+  // the credit's pace, and the other lane must carry its stream whole.
+  task automatic run_lane_fill(input string name, input int fitting, input int gap_period,
+                               input int gap_length);
+    logic [31:0] status;
+    int          flagged [2];
+
+    core_step();
+    core_reset_pulse(6 * period);
+    core_edges(4);
+    u_pkt.expect_range(0, 0);
+    u_pkt.mode          = SHAPE;
+    u_pkt.ready_percent = 100;
+    u_pix0.gap_percent  = 0;
+    u_pix1.gap_percent  = 0;
+    u_pix0.gap_period   = gap_period;
+    u_pix0.gap_length   = gap_length;
+    u_pix1.gap_period   = 0;
+    load_case(name);
+    renumber();
+    flagged      = '{u_pkt.damaged_lane0, u_pkt.damaged_lane1};
+    largest_lead = '{0, 0};
+    u_pkt.check_lane(fitting, frame_beat[0], frame_beat[1]);
+    lag_judged = 1'b1;
+    play(0, 1);
+    lag_judged = 1'b0;
+    u_pkt.lane_verdict();
+    u_pix0.gap_period = 0;
+    u_pix1.gap_period = 0;
+
+    core_edges(20);
+    reg_read(STATUS, status);
+    flagged[0] = u_pkt.damaged_lane0 - flagged[0];
+    flagged[1] = u_pkt.damaged_lane1 - flagged[1];
+    $display("%s: damaged trailers lane 0 %0d, lane 1 %0d, STATUS 0x%08h, largest lead of pix1 %0d pairs",
+             name, flagged[0], flagged[1], status, largest_lead[1]);
+    if (flagged[1 - fitting] == 0)
+      fail($sformatf("%s: no damaged flag on lane %0d", name, 1 - fitting));
+    if (status[fitting] || !status[1 - fitting])
+      fail($sformatf("%s: STATUS 0x%08h, OVF%0d expected alone", name, status, 1 - fitting));
+    settle();
+  endtask
+
+  // Link stalls long enough for both rate buffers to overflow: on the last
+  // payload beat of packet 2, on the trailer of packet 8, and on the header
+  // of a packet with no payload beat. The words lost in each stall belong
+  // to the first trailer presented after it began. Each frame runs on long
+  // enough for the link to catch up before its last packet, which must hold
+  // the last coded word. Lines of one pair come at one every four cycles,
+  // within the link's rate.
+  task automatic run_trailer_stall();
+    logic [31:0] status;
+
+    core_step();
+    core_reset_pulse(6 * period);
+    core_edges(4);
+    u_pkt.expect_range(0, 0);
+    u_pkt.mode          = SHAPE;
+    u_pkt.ready_percent = 100;
+    frame_pair[0] = 0;
+    frame_beat[0] = 0;
+    build_frame(0, 1, 12, 960, 16);
+    build_frame(1, 1, 8, 1, 4000);
+    frame_count = 2;
+    renumber();
+
+    u_pkt.add_stall(STALL_LAST_PAYLOAD, 2, 2500);
+    u_pkt.add_stall(STALL_TRAILER, 8, 2500);
+    play(0, 1);
+    if (u_pkt.stall_next != 2)
+      fail("frame 0 ended before both link stalls");
+    $display("trailer damaged flags after the stalls: packet 2 %b, packet 9 %b",
+             u_pkt.line_damage[2], u_pkt.line_damage[9]);
+    if (u_pkt.line_damage[2] != 2'b11)
+      fail($sformatf("trailer of packet 2 flags %b, words of both lanes were lost while its last payload beat waited",
+                     u_pkt.line_damage[2]));
+    if (u_pkt.line_damage[9] != 2'b11)
+      fail($sformatf("trailer of packet 9 flags %b, words of both lanes were lost while the trailer of packet 8 waited",
+                     u_pkt.line_damage[9]));
+
+    u_pkt.add_stall(STALL_HEADER, 40, 6000);
+    u_pix0.gap_period = 4;
+    u_pix0.gap_length = 3;
+    u_pix1.gap_period = 4;
+    u_pix1.gap_length = 3;
+    play(1, 2);
+    u_pix0.gap_period = 0;
+    u_pix1.gap_period = 0;
+    if (u_pkt.stall_next != 3)
+      fail("frame 1 ended before its link stall");
+    $display("trailer damaged flags after the stall on a header: packet 40 %b", u_pkt.line_damage[40]);
+    if (u_pkt.line_damage[40] != 2'b11)
+      fail($sformatf("trailer of packet 40 flags %b, words of both lanes were lost while its header waited",
+                     u_pkt.line_damage[40]));
+    u_pkt.stalls     = 0;
+    u_pkt.stall_next = 0;
+
+    core_edges(20);
+    reg_read(STATUS, status);
+    if (status[OVF1:OVF0] != 2'b11)
+      fail($sformatf("STATUS 0x%08h after the stalls, OVF0 and OVF1 expected", status));
+    reg_write(STATUS, 32'h3);
+    settle();
+  endtask
+
+  // A bypass frame with IDLE written once or twice, and an AXI reset of two
+  // clk_axi cycles a given number of cycles after the last trailer, or the
+  // same wait without it. CLKON is read shortly before, and then polled
+  // from the end of the reset. Cycles are counted from the last trailer.
+  task automatic idle_trial(input int idle, input int writes, input int reset_at, input bit pulse,
+                            output bit on_before, output longint stopped, output longint released);
+    logic [31:0] status;
+    longint      trailer;
+
+    core_step();
+    fork
+      core_reset_pulse(6 * period);
+      axi_reset_pulse(6 * period);
+    join
+    core_edges(4);
+    u_pkt.expect_range(0, 0);
+    u_pkt.mode = EXACT;
+    renumber();
+    repeat (writes)
+      reg_write(IDLE, 32'(idle));
+    play(0, 1);
+    trailer = u_pkt.last_beat_cycle;
+
+    while (core_cycle < trailer + reset_at - 16)
+      core_step();
+    reg_read(STATUS, status);
+    on_before = status[CLKON];
+    while (core_cycle < trailer + reset_at)
+      core_step();
+    if (pulse)
+      axi_reset_pulse(4 * period);
+    else begin
+      #(4 * period);
+
+      // same first read as after the reset window
+      repeat (3)
+        @(posedge clk_axi);
+      #(skew);
+    end
+    released = core_cycle - trailer;
+
+    kick(20000);
+    stopped = -1;
+    while (stopped < 0) begin
+      reg_read(STATUS, status);
+      if (!status[CLKON])
+        stopped = cycle_at(u_axi.read_accept_time) - trailer;
+      else if (core_cycle > trailer + 4000)
+        fail($sformatf("CLKON never fell, IDLE %0d written %0d times", idle, writes));
+    end
+    if (status[RUN])
+      fail("RUN set with the clocks stopped");
+    settle();
+  endtask
+
+  // An AXI reset sets IDLE to 256 and is no write of IDLE, so the idle
+  // count runs on through it. The clocks must stop when the count reaches
+  // 256, at once where it has passed 256, and stay stopped where they are.
+  task automatic run_idle_reset();
+    bit     on_before;
+    longint stopped;
+    longint released;
+    longint reference;
+    longint watch_end;
+    logic [31:0] status;
+
+    frame_pair[0] = 0;
+    frame_beat[0] = 0;
+    build_frame(0, 0, 12, 25, 4);
+    frame_count = 1;
+
+    idle_trial(256, 1, 40, 1'b0, on_before, reference, released);
+    $display("IDLE 256 and no AXI reset: clocks stopped %0d cycles after the last trailer", reference);
+
+    for (int writes = 1; writes <= 2; writes++) begin
+      idle_trial(100, writes, 40, 1'b1, on_before, stopped, released);
+      $display("IDLE 100 written %0d times, AXI reset 40 cycles after the last trailer: clocks stopped after %0d cycles",
+               writes, stopped);
+      if (stopped < reference - 8 || stopped > reference + 8)
+        fail($sformatf("clocks stopped %0d cycles after the last trailer with an AXI reset at 40 and IDLE 100 written %0d times, %0d with IDLE 256 and no reset",
+                       stopped, writes, reference));
+
+      idle_trial(300, writes, 280, 1'b1, on_before, stopped, released);
+      $display("IDLE 300 written %0d times, AXI reset 280 cycles after the last trailer: clocks stopped after %0d cycles",
+               writes, stopped);
+      if (!on_before)
+        fail("clocks stopped before the AXI reset with IDLE 300");
+      if (stopped > released + STOP_CYCLES)
+        fail($sformatf("clocks stopped %0d cycles after the AXI reset ended, the idle count had passed 256 (IDLE 300 written %0d times)",
+                       stopped - released, writes));
+
+      idle_trial(20, writes, 60, 1'b1, on_before, stopped, released);
+      if (on_before)
+        fail("clocks still running 44 cycles after the last trailer with IDLE 20");
+      if (stopped > released + STOP_CYCLES)
+        fail($sformatf("clocks running %0d cycles after an AXI reset that came with the clocks stopped (IDLE 20 written %0d times)",
+                       stopped - released, writes));
+      kick(5000);
+      watch_end = core_cycle + 300;
+      while (core_cycle < watch_end) begin
+        reg_read(STATUS, status);
+        if (status[CLKON])
+          fail($sformatf("clocks restarted after an AXI reset with the clocks stopped (IDLE 20 written %0d times)", writes));
+      end
+    end
+  endtask
+
   // ----------------------------------------------------------------------
   // Main sequence
   // ----------------------------------------------------------------------
@@ -1629,6 +1872,12 @@ module vce_tb;
     pace_target        = 0;
     pace_pairs         = 0;
     pace_beats         = 0;
+    pace_frame         = 0;
+    pace_history       = '{default: 0};
+    pace_history_frame = '{default: -1};
+    pace_slot          = 0;
+    lag_both           = 0;
+    lag_judged         = 1'b0;
     boundary_frames    = '0;
     held_frame         = -1;
 
@@ -1681,6 +1930,10 @@ module vce_tb;
       "reset_axi":              run_reset_axi();
       "reset_min":              run_reset_min();
       "registers":              run_registers();
+      "starved":                run_lane_fill("starved", 1, 0, 0);
+      "skewed":                 run_lane_fill("skewed", 0, 300, 100);
+      "trailer_stall":          run_trailer_stall();
+      "idle_reset":             run_idle_reset();
       default:                  fail({"unknown test ", test});
     endcase
 

@@ -27,12 +27,15 @@ module vce_tb_pix #(
   int      frames_started;
   int      accepted;
   int      gap_percent;
+  int      gap_period;
+  int      gap_length;
   int      sof_delay_max;
   int      sof_delay;
   int      hold_pair;
   bit      active;
   bit      taken;
   longint  cycle;
+  longint  frame_origin;
   longint  first_accept;
   longint  last_accept;
   longint  first_of_frame [64];
@@ -51,12 +54,15 @@ module vce_tb_pix #(
     frames_started = 0;
     accepted       = 0;
     gap_percent    = 0;
+    gap_period     = 0;
+    gap_length     = 0;
     sof_delay_max  = 0;
     sof_delay      = -1;
     hold_pair      = -1;
     active         = 1'b0;
     taken          = 1'b0;
     cycle          = 0;
+    frame_origin   = 0;
     first_accept   = -1;
     last_accept    = -1;
 
@@ -67,6 +73,7 @@ module vce_tb_pix #(
       if (taken) begin
         if (sof) begin
           frames_started++;
+          frame_origin = cycle;
           if (frames_started <= 64)
             first_of_frame[frames_started - 1] = cycle;
         end
@@ -111,6 +118,8 @@ module vce_tb_pix #(
       frames_begun++;
     end
     else if (gap_percent > 0 && $urandom_range(99) < gap_percent)
+      return;
+    else if (gap_period > 0 && (cycle - frame_origin) % gap_period < gap_length)
       return;
     valid = 1'b1;
     sof   = pair[61];

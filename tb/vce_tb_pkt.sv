@@ -19,6 +19,10 @@ module vce_tb_pkt #(
   localparam int EXACT = 0;
   localparam int SHAPE = 1;
 
+  localparam int STALL_HEADER       = 0;
+  localparam int STALL_LAST_PAYLOAD = 1;
+  localparam int STALL_TRAILER      = 2;
+
   // Beats as {sop, eop, data}
   logic [129:0] expect_beats [DEPTH];
 
@@ -48,6 +52,24 @@ module vce_tb_pkt #(
   logic [129:0] wanted;
   longint       cycle;
   longint       last_beat_cycle;
+  int           packet_line;
+  logic [1:0]   line_damage [4096];
+
+  // one lane compared word by word with its slice's stream
+  logic [63:0]  lane_words [DEPTH];
+  int           lane_checked;
+  int           lane_count;
+  int           lane_sent;
+  int           lane_fill_model;
+  int           lane_fill_seen;
+
+  // link stalls at chosen beats
+  int           stall_kind [4];
+  int           stall_line [4];
+  int           stall_length [4];
+  int           stalls;
+  int           stall_next;
+  int           stall_left;
 
   initial begin
     ready             = 1'b0;
@@ -74,6 +96,15 @@ module vce_tb_pkt #(
     held_beat         = '0;
     cycle             = 0;
     last_beat_cycle   = 0;
+    packet_line       = 0;
+    lane_checked      = -1;
+    lane_count        = 0;
+    lane_sent         = 0;
+    lane_fill_model   = 0;
+    lane_fill_seen    = 0;
+    stalls            = 0;
+    stall_next        = 0;
+    stall_left        = 0;
 
     forever begin
       @(posedge clk);
@@ -93,9 +124,38 @@ module vce_tb_pkt #(
       end
 
       #(skew);
-      ready = enabled && (ready_percent >= 100 || $urandom_range(99) < ready_percent);
+      if (stall_left == 0 && stall_next < stalls && stall_point()) begin
+        stall_left = stall_length[stall_next];
+        stall_next++;
+      end
+      if (stall_left > 0) begin
+        stall_left--;
+        ready = 1'b0;
+      end
+      else
+        ready = enabled && (ready_percent >= 100 || $urandom_range(99) < ready_percent);
     end
   end
+
+  // The beat now presented is the next stall point
+  function automatic bit stall_point();
+    if (!valid)
+      return 1'b0;
+    case (stall_kind[stall_next])
+      STALL_HEADER:       return sop && data[15:0] == 16'(stall_line[stall_next]);
+      STALL_TRAILER:      return eop && data[15:0] == 16'(stall_line[stall_next]);
+      STALL_LAST_PAYLOAD: return !sop && !eop && in_packet && packet_line == stall_line[stall_next] &&
+                                 payload_count == expected_payload - 1;
+      default:            return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void add_stall(input int kind, input int line, input int length);
+    stall_kind[stalls]   = kind;
+    stall_line[stalls]   = line;
+    stall_length[stalls] = length;
+    stalls++;
+  endfunction
 
   always @(negedge rst_n)
     holding = 1'b0;
@@ -166,6 +226,7 @@ module vce_tb_pkt #(
         fail(received, "header inside a packet");
       in_packet     = 1'b1;
       payload_count = 0;
+      packet_line   = int'(got[15:0]);
     end
     else if (!in_packet)
       fail(received, "beat outside a packet");
@@ -180,8 +241,12 @@ module vce_tb_pkt #(
     else
       take_shape(got);
 
+    if (lane_checked >= 0 && !got[129])
+      take_lane(got);
+
     // a damaged flag covers the words discarded since the previous trailer
     if (got[128]) begin
+      line_damage[got[11:0]] = got[65:64];
       if (got[64]) begin
         damaged_lane0++;
         damage_since[0] = trailer_cycle;
@@ -236,6 +301,52 @@ module vce_tb_pkt #(
           filled_packets[lane]++;
       end
     next_beat++;
+  endtask
+
+  // Payload words of the checked lane in order, then zero words once its
+  // stream has ended
+  task automatic take_lane(input logic [129:0] got);
+    logic [63:0] word;
+    logic [63:0] want;
+
+    if (got[128]) begin
+      lane_fill_seen += int'(got[32 + 16 * lane_checked +: 16]);
+      if (got[64 + lane_checked])
+        fail(received, $sformatf("lane %0d damaged, although its stream fits the rate buffer", lane_checked));
+      return;
+    end
+    word = got[64 * lane_checked +: 64];
+    want = lane_sent < lane_count ? lane_words[lane_sent] : 64'h0;
+    if (word != want)
+      fail(received, $sformatf("lane %0d word %0d is %016h, its stream has %016h", lane_checked, lane_sent, word, want));
+    lane_sent++;
+  endtask
+
+  // Lane words of the expected payload beats first .. last - 1
+  function automatic void check_lane(input int lane, input int first, input int last);
+    lane_checked    = lane;
+    lane_count      = 0;
+    lane_sent       = 0;
+    lane_fill_model = 0;
+    lane_fill_seen  = 0;
+    for (int i = first; i < last; i++)
+      if (expect_beats[i][128])
+        lane_fill_model += int'(expect_beats[i][32 + 16 * lane +: 16]);
+      else if (!expect_beats[i][129])
+        lane_words[lane_count++] = expect_beats[i][64 * lane +: 64];
+  endfunction
+
+  // Every coded word sent, and every other bit counted as fill
+  task automatic lane_verdict();
+    int coded;
+
+    coded = lane_count - lane_fill_model / 64;
+    if (lane_sent < coded)
+      fail(received, $sformatf("lane %0d sent %0d payload words, its stream has %0d", lane_checked, lane_sent, coded));
+    if (lane_fill_seen != lane_fill_model + 64 * (lane_sent - lane_count))
+      fail(received, $sformatf("lane %0d counts %0d fill bits in %0d words, its stream leaves %0d",
+                               lane_checked, lane_fill_seen, lane_sent, lane_fill_model + 64 * (lane_sent - lane_count)));
+    lane_checked = -1;
   endtask
 
   // Beats first .. last - 1 expected next

@@ -315,6 +315,40 @@ def case_drain(rng):
     return [make_frame(1, 8, width, height, flooded), make_frame(1, 8, width, height, starved)]
 
 
+# A random walk of small steps along each line, whose fullness stays far
+# below the rate buffer
+def smooth(rng, width, height, step=2):
+    image = []
+    for _ in range(height):
+        value = [rng.randrange(300, 700) for _ in range(3)]
+        row = []
+        for _ in range(width):
+            value = [clamp(part + rng.randint(-step, step)) for part in value]
+            row.append(tuple(value))
+        image.append(row)
+    return image
+
+
+# One slice overflows in its first four lines of noise and then runs dry
+# on a flat colour, while the other slice codes a smooth picture.
+FLOOD_LINES = 4
+
+
+def flood_then_smooth(rng, width, height, flooded):
+    halves = [None, None]
+    halves[flooded] = noise(rng, 2 * width, FLOOD_LINES) + blank(2 * width, height - FLOOD_LINES, (400, 512, 600))
+    halves[1 - flooded] = smooth(rng, 2 * width, height)
+    return [halves[0][y] + halves[1][y] for y in range(height)]
+
+
+def case_starved(rng):
+    return [make_frame(1, 8, 960, 12, flood_then_smooth(rng, 960, 12, 0))]
+
+
+def case_skewed(rng):
+    return [make_frame(1, 8, 786, 10, flood_then_smooth(rng, 786, 10, 1))]
+
+
 # Remaining budgets R, by remaining pairs n, at which bit 4 of rv(n) in
 # the line-term row of pair-size bit 6 decides the side of a limit
 def close_budgets(target):
@@ -416,6 +450,7 @@ class Case:
     purpose: str
     overflow: bool = False
     note: str = ""
+    fitting_lane: int | None = None
 
 
 CASES = [
@@ -435,6 +470,12 @@ CASES = [
          "Its second frame must also carry filled words in a packet before the last one, because "
          "its lanes run dry once the flat lines pay for the words that were lost."),
     Case("margin", case_margin, "A noise pair of 64 bits or more on a close line-term margin"),
+    Case("starved", case_starved, "Lane 0 overflows and runs dry, lane 1 smooth", True,
+         "Lane 1 stays within the rate buffer, so the lane 1 words of its expected payload beats "
+         "are compared all the same.", 1),
+    Case("skewed", case_skewed, "Lane 1 overflows and runs dry, lane 0 smooth", True,
+         "Lane 0 stays within the rate buffer, so the lane 0 words of its expected payload beats "
+         "are compared all the same.", 0),
 ]
 
 
@@ -485,6 +526,11 @@ def build(case, entries=model.ICH_ENTRIES):
     }
     if not case.overflow:
         assert model.fits_rate_buffer(results), f"{case.name} would overflow the rate buffer"
+    if case.fitting_lane is not None:
+        for result in results:
+            peaks = [max(lane.fullness) + 63 for lane in result.slices]
+            assert peaks[case.fitting_lane] < model.RATE_BUFFER_BITS, f"{case.name} lane would overflow"
+            assert peaks[1 - case.fitting_lane] >= model.RATE_BUFFER_BITS, f"{case.name} would not overflow"
 
     frame_values = []
     for frame in frames:
