@@ -1294,6 +1294,7 @@ module vce_tb;
     settle();
 
     run_idle_reset();
+    run_start_reset();
   endtask
 
   // In scan mode the reset ports act on the registers with no
@@ -1840,6 +1841,117 @@ module vce_tb;
     end
   endtask
 
+  // Both resets, then frame 0 enabled with its start-of-frame pairs held
+  // back until frames_allowed
+  task automatic arm_frame();
+    core_step();
+    fork
+      core_reset_pulse(6 * period);
+      axi_reset_pulse(6 * period);
+    join
+    core_edges(4);
+    u_pkt.expect_range(0, 0);
+    u_pkt.mode = EXACT;
+    renumber();
+    u_pix0.start(frame_pair[0], frame_pair[1]);
+    u_pix1.start(frame_pair[0], frame_pair[1]);
+    u_pkt.expect_range(frame_beat[0], frame_beat[1]);
+    skew_judged = 1'b1;
+    kick(20000);
+    configure(0);
+  endtask
+
+  // AXI reset asserted a quarter period after clk_core edge C, which is
+  // phase edges after a clk_axi edge. Both start-of-frame pairs are
+  // presented offset edges after C, so E = C + offset + 1. With
+  // phase + offset below 2, E + 1 comes before the second clk_axi edge
+  // after the assertion, and the frame must start with the settings from
+  // before the reset.
+  task automatic axi_reset_start_trial(input int phase, input int offset);
+    logic [31:0] frames;
+    longint      presented;
+
+    arm_frame();
+    @(posedge clk_axi);
+    repeat (phase)
+      @(posedge clk_core);
+    fork
+      begin
+        repeat (offset)
+          @(posedge clk_core);
+        u_pix0.frames_allowed = 1;
+        u_pix1.frames_allowed = 1;
+        #(skew / 2);
+        presented = u_pix0.cycle;
+      end
+      begin
+        #(skew);
+        axi_reset_pulse(4 * period);
+      end
+    join
+
+    reg_read(FRAMES, frames);
+    if (frames != 1)
+      fail($sformatf("FRAMES reads %0d after start-of-frame pairs presented %0d cycles after an AXI reset asserted %0d cycles after a clk_axi edge, 1 expected",
+                     frames, offset, phase));
+    shadow_check_reset();
+    reg_check(IDLE, 32'd256);
+    if (u_pix0.first_of_frame[0] != presented + 3 || u_pix1.first_of_frame[0] != presented + 3)
+      fail($sformatf("pair 0 taken at E + %0d and E + %0d across an AXI reset, E + 2 expected",
+                     u_pix0.first_of_frame[0] - presented - 1, u_pix1.first_of_frame[0] - presented - 1));
+    finish_play();
+    $display("AXI reset %0d cycles after a clk_axi edge, start-of-frame pairs %0d cycles after it: frame taken with the settings before the reset",
+             phase, offset);
+    settle();
+  endtask
+
+  // In scan mode every register leaves reset at the release, so a frame
+  // whose start-of-frame pairs are held through a core reset starts at
+  // the first edge after it and must run to its end.
+  task automatic scan_start_trial();
+    logic [31:0] frames;
+
+    arm_frame();
+    judge_axi  = 1'b0;
+    judge_core = 1'b0;
+    axi_step();
+    scan_mode = 1'b1;
+    axi_step();
+    core_reset_assert();
+    u_pix0.frames_allowed = 1;
+    u_pix1.frames_allowed = 1;
+    #(4 * period);
+    core_reset_release();
+    skew_judged = 1'b1;
+    while (u_pix0.frames_started == 0 || u_pix1.frames_started == 0)
+      core_step();
+
+    reg_read(FRAMES, frames);
+    if (frames != 1)
+      fail($sformatf("FRAMES reads %0d after a frame started at a core reset release in scan mode, 1 expected", frames));
+    finish_play();
+    axi_step();
+    scan_mode = 1'b0;
+    core_edges(4);
+    judge_axi  = 1'b1;
+    judge_core = 1'b1;
+    settle();
+  endtask
+
+  // Frame starts against resets, each a bypass frame of two 25-pair lines
+  // at BPP 9
+  task automatic run_start_reset();
+    frame_pair[0] = 0;
+    frame_beat[0] = 0;
+    build_frame(0, 0, 9, 25, 2);
+    frame_count = 1;
+
+    axi_reset_start_trial(0, 0);
+    axi_reset_start_trial(0, 1);
+    axi_reset_start_trial(1, 0);
+    scan_start_trial();
+  endtask
+
   // ----------------------------------------------------------------------
   // Main sequence
   // ----------------------------------------------------------------------
@@ -1934,6 +2046,7 @@ module vce_tb;
       "skewed":                 run_lane_fill("skewed", 0, 300, 100);
       "trailer_stall":          run_trailer_stall();
       "idle_reset":             run_idle_reset();
+      "start_reset":            run_start_reset();
       default:                  fail({"unknown test ", test});
     endcase
 
