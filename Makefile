@@ -222,6 +222,9 @@ check-reset-x: $(STAMPS)/synth.done
 # Reset-domain crossings of the RTL
 include scripts/reset_crossings/reset_crossings.mk
 
+# Bench runs with the RTL assertions enabled
+include scripts/assertions/assertions.mk
+
 # Scan shift simulation through every chain of the placed database
 include scripts/scan_shift/scan_shift.mk
 
@@ -255,7 +258,7 @@ clean-flow:
 signoff: $(STAMPS)/finish.done
 	status=0; \
 	signoff run signoff/vce_top.toml -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan check-reset-x check-reset-crossings || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan check-reset-x check-reset-crossings check-assertions || status=1; \
 	$(MAKE) --no-print-directory $(RESULTS)/6_final_rc_slow.spef || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
 		CLOCK_SPEF_SLOW=$(RESULTS)/6_final_rc_slow.spef CLOCK_SPEF_FAST=$(RESULTS)/6_final_rc_fast.spef || status=1; \
