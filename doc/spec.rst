@@ -571,8 +571,11 @@ module, the block has 86,321 cells (flow run 13).
 8 RTL freeze
 ============
 
-The RTL is frozen as it stands at commit 4066a7d; rtl/ has not changed
-since. The layout of that RTL placed 915,497 um2 of standard cells (taps,
+The RTL was frozen at commit 4066a7d. It has changed since only at
+commits e80ade8 (the zero words of an empty lane and the damaged flag of
+a trailer that waits on the link) and 0fcd766 (the idle count through
+rst_axi_n and the reset crossings of section 6.2), each for a failing
+test. The layout of the frozen RTL placed 915,497 um2 of standard cells (taps,
 spares and placement buffers included) beside the ten SRAMs' 2,845,385
 um2, which at 46% utilization and an aspect ratio of 1.6:1 gives a core
 of 3,620.16 x 2,263.04 um and a die of 3,640.40 x 2,284.80 um (flow run
