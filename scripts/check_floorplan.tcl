@@ -106,13 +106,32 @@ proc tied_macro_clock {name} {
     }
     return 0
 }
+# check_setup also lists an endpoint whose only path starts at a port
+# without input delay, although set_max_delay bounds it (the reset ports
+# sampled as data by the edge synchronizers). Such an endpoint is dropped
+# only where the timer reports its path in the path delay group.
+proc bounded_endpoint {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { return 0 }
+    utl::teeStringBegin
+    report_checks -to $pin -format full
+    set report [utl::teeStringEnd]
+    return [expr {[regexp {Path Group: path delay} $report] && [regexp {slack \(MET\)} $report]}]
+}
+
 set kept {}
 set header ""
+set section ""
 set dropped 0
+set bounded {}
 foreach line [split $findings "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> name]} {
         if {[tied_macro_clock $name]} {
             incr dropped
+            continue
+        }
+        if {[regexp {unconstrained endpoints} $section] && [bounded_endpoint $name]} {
+            lappend bounded $name
             continue
         }
         if {$header ne ""} { lappend kept $header }
@@ -120,7 +139,8 @@ foreach line [split $findings "\n"] {
         lappend kept $line
     } else {
         set header $line
-        if {![regexp {unclocked register} $line]} {
+        set section $line
+        if {![regexp {unclocked register|unconstrained endpoints} $line]} {
             lappend kept $line
             set header ""
         }
@@ -128,6 +148,7 @@ foreach line [split $findings "\n"] {
 }
 set findings [string trim [join $kept "\n"]]
 if {$dropped} { puts "note: $dropped tied-off SRAM clock pins left out of check_setup" }
+if {[llength $bounded]} { puts "note: [llength $bounded] endpoints bounded by set_max_delay alone: [join $bounded {, }]" }
 result "$mode check_setup" [expr {$findings eq ""}] \
     [expr {$findings eq "" ? "no unconstrained endpoint, unclocked register or loop" : [lindex [split $findings "\n"] 0]}]
 
