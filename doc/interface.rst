@@ -111,7 +111,9 @@ Address Name     Bits  Access Reset      Function
                                          and W of 3 above 10 bits per pixel
 0x010   FRAME    11:0  RW     2160       H, lines in a frame, shadow. 0 is used as 1
 0x014   IDLE     15:0  RW     256        clk_core cycles without a frame before the slice
-                                         and packetizer clocks stop. Not shadowed
+                                         and packetizer clocks stop. Not shadowed. Its
+                                         reset at rst_axi_n is no write, so the idle
+                                         count goes on (specification section 4.3)
 0x018   STATUS   0     RW1C   0          OVF0, a word of slice 0 was discarded
                  1     RW1C   0          OVF1, a word of slice 1 was discarded
                  8     RO     0          RUN, set from a frame's start until its last
