@@ -12,7 +12,8 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros, for 82.5 MHz at ss_100C_1v60.
 
 ![Routed layout of vce_top, trial 28b](doc/layout.png)
 
-The picture shows the routed and filled layout of trial 28b (cell
+The picture shows the routed and filled layout of trial 28b, made from
+the RTL as it stood before commits e80ade8 and 0fcd766 (cell
 outlines in blue, met4 in green, met5 straps in yellow): the line
 buffers of the two slices along the north and south edges, the two rate
 buffers in one row on the centre line east of the clock root, and the
@@ -22,13 +23,18 @@ logic in the middle band, where most met4 wiring runs.
 
 The table gives each target with the latest measured figure and the run
 that produced it. Flow runs are recorded in runs/. Figures that rest on
-the typical-only SRAM models are estimates.
+the typical-only SRAM models are estimates. The layout figures, from
+the core clock row to the scan shift row, are of runs 25 and 27 and
+trial 28b, whose RTL is that of commit 4066a7d, before the repairs of
+commits e80ade8 and 0fcd766 (section RTL freeze). The repaired RTL has
+been taken through the ECO stage by flow run 29 (runs/29_rtl_repairs.rst),
+and no layout of it has reached GDS or sign-off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4ca4842 |
+| Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4b8f4c1 |
 | Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | trial 28b: setup +0.121 ns at ss_100C_1v60 (slice 0's quantizer loop), hold +0.074 ns at ff_n40C_1v95, in both modes, at sign-off. Run 27 (the fix stage of da1c39e on run 25's ECO database): setup +0.306 ns at ss_100C_1v60 (u_pwr_ctrl to slice 0's coder), hold +0.060 ns at ff_n40C_1v95, in both modes, at sign-off (SIGNOFF OPEN on sdc alone). Run 25 (clean build) met at sign-off: setup +0.258 ns, hold +0.060 ns (SIGNOFF OPEN on sdc alone); run 24: +0.227 and +0.104 ns; run 22: -0.225 ns at 3 endpoints | `signoff run`, trial 28b, flow runs 27 and 25 |
-| Size | about 37,000 cells | 85,416 cells synthesized (sign-off figure), 8 history entries; 85,426 in runs 14 to 17 | `signoff run`, flow runs 22 to 25 (RTL unchanged since run 14) |
+| Size | about 37,000 cells | missed: 84,908 cells synthesized, 78,126 of them counted by the size check (buffers and ties aside) against its bar of 55,500 (1.5 times the 37,000 planned), 8 history entries; 85,416 in runs 22 to 25 | `signoff run --only size`, flow run 29 |
 | Utilization and aspect ratio | 46% at 1.6:1 | 46.1% at 1.593:1 (927,734 um2 of cells) | flow run 22, `make check-floorplan` |
 | Clock insertion delay | at most 3.5 ns | trial 28b: 3.466 ns (clk_core) and 3.204 ns (clk_axi) at ss_100C_1v60 with the kit's maximum extraction rules, in both modes; run 27, the last whole flow run: 3.858 and 3.598 ns; run 25: 3.812 and 3.598 ns | trial 28b (fix stage of 6b0b019 and af4a03c on run 25's ECO database), `scripts/clock_report.tcl`; flow runs 27 and 25 |
 | Clock skew | within 0.6 ns | trial 28b: 0.516 ns (clk_core, 2.950 ns at slice 0 line buffer 1's SRAM, clocked early for its read paths, to 3.466 ns); run 27: 0.883 ns; run 25: 0.837 ns | trial 28b; flow runs 27 and 25 |
@@ -38,9 +44,11 @@ the typical-only SRAM models are estimates.
 | Static IR drop | 3% per rail | 0.08% on VDD (1.49 mV), 0.09% on VSS (1.54 mV) on trial 28b, with 6 mW for each SRAM (estimate); run 27: 0.07% and 0.09% | `signoff run`, trial 28b, flow runs 25 and 27 |
 | Idle power | at most 15% of full load | 7.2% at ss_100C_1v60 (6.380 of 88.056 mW scaled to 248.8 Mpixel/s), 6.6% at tt, extracted parasitics, SRAM power excluded (trial 28b); run 27: 7.6% and 7.0% | `make check-idle-power` on the final databases of trial 28b and run 27 |
 | Spare cells | about 2% of cell area, spread evenly | 2.13% in 198 clusters (trial 28b: 2.14%); spread fails (largest gap 313 um for one pitch of 111 um, at a tile on the north edge that holds one repair buffer); 19 spare flops sit on clock nets without functional flops (run 24: 20, run 22: 5), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, final databases of runs 27 and 25 and trial 28b (the same figures) |
-| Coverage | 90% of lines and branches | 99.93% of lines, 99.57% of branches, two exclusions | `.ci/run`, commit 4ca4842 |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 29; a proof settled 29 in the CI run of 7ededd6) | `.ci/run`, commit 4ca4842 |
+| Coverage | 90% of lines and branches | 99.93% of lines, 99.58% of branches, two exclusions | `signoff run --only coverage`, commit 4b8f4c1 |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 29, whose arguments tb/README.rst gives) | `signoff run --only mutants`, commit 4b8f4c1 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
+| Reset crossings | each register that one clock samples changes only at that clock's edge or through a synchronizer, with either reset alone | pass (two AXI response registers noted) | `make check-reset-crossings`, `.ci/run` |
+| RTL assertions | none fires in any bench run | pass: 12 runs | `make check-assertions`, `.ci/run` |
 | Scan shift | every chain flushed | pass: 8 chains, 1,270 shift cycles, on the routed database | `make check-scan-shift`, final databases of trial 28b and runs 27 and 25 |
 
 The block is not signed off. Flow run 25 (runs/25_branch_balance.rst)
@@ -66,10 +74,8 @@ checks passed, among them slack (setup +0.258 ns at ss_100C_1v60, hold
 +0.060 ns at ff_n40C_1v95), electrical (no slew, capacitance or fanout
 miss), clocks (no clock pin over 150 ps at the typical corner, port
 register skew met), routing, LVS, the DRC deck and IR drop, and every
-function, equivalence, coverage, mutant and gate-level check. The one
-open check is sdc, whose three items the limits give no port budget for
-(scan_in in func mode, the functional ports in shift mode); they stand
-in signoff/pending. SIGNOFF OPEN is not signed off. Run 24
+function, equivalence, coverage, mutant and gate-level check, with sdc
+open on three port budgets. SIGNOFF OPEN is not signed off. Run 24
 (runs/24_two_round_fix.rst, run 22's ECO database with an earlier fix
 stage) had the same verdict.
 
@@ -97,10 +103,19 @@ without the antenna rounds' step), reads clk_core from 2.950 to 3.466 ns
 (skew 0.516 ns) and clk_axi up to 3.204 ns on its final database, so
 the clock limits are met there. Its sign-off ended SIGNOFF OPEN with
 28 checks passed (setup +0.121 ns, hold +0.074 ns, the DRC deck clean
-in 3,984 s) and sdc open on the same three rows, and runs/signoff.csv
-holds its figures. The committed scripts have
-not been run as a whole flow since: under them the ECO stage runs
-again, since eco_detail.tcl changed.
+in 3,984 s) and sdc open as on run 25, and runs/signoff.csv holds its
+figures. The only whole flow run of the committed scripts since is run
+29, on the repaired RTL.
+
+Flow run 29 (runs/29_rtl_repairs.rst) takes the repaired RTL of
+commits e80ade8 and 0fcd766 through the committed flow from synthesis.
+Its synthesis gives 84,908 cells, its placement passes the placement
+check and the early sign-off, global routing ends with no overflow, and
+detailed routing with no violation. The ECO stage read setup -0.611 ns
+(TNS -8.34 ns) on the extraction of the routed block, against -0.235 ns
+on run 25, and after its repair and whole-block route left one antenna
+net to the fix stage. Its fix stage, finishing and sign-off have not
+run, so none of the layout figures above is of the repaired RTL.
 
 Of the project's own checks on trial 28b, clock insertion and skew, scan
 shift, idle power (7.2% at ss_100C_1v60), the placement check and the four-state
@@ -116,8 +131,9 @@ design's own check of clock-path slew is not needed.
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit 4066a7d (rtl/ has not changed
-since). It placed 915,497 um2 of standard cells beside 2,845,385 um2 of
+The RTL was frozen at commit 4066a7d and has changed since only at
+commits e80ade8 and 0fcd766, each for a failing test (specification
+section 8). The frozen RTL placed 915,497 um2 of standard cells beside 2,845,385 um2 of
 SRAMs, and 46% utilization at 1.6:1 gives the die of 3,640.40 x 2,284.80
 um (specification section 8, flow run 17). A later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -133,12 +149,13 @@ through `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The checks of every landing, about 40 minutes on 15 cores |
+| `.ci/run` | The checks of every landing, about 20 minutes on 15 cores |
 | `signoff run signoff/vce_top.toml --only lock,design,bench,coverage,mutants` | RTL testbench, coverage and mutants under the sign-off command |
 | `make flow-ci` | Synthesis through placement, the placement check in both modes, early sign-off and the four-state reset simulation |
 | `make cts clock-report` | Clock tree with repair, and its insertion delay and skew over every sink in both modes |
 | `make route eco fix finish handoff` | Global and detailed routing; the scripted ECO stage on the routed database (flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl: the extracted slack for the record, repair on global routing's estimates, scan port edits, spare flops onto functional clock leaves, and the whole block routed again); the fix stage on its result in two rounds (flow/scripts/eco_fix.tcl: on the extraction of the ECO's result, the region roots out of the slowest clock branches, the clock branches balanced again by balance stages out of late branches and in ahead of early ones as far as setup allows and the skew needs (flow/scripts/branch_balance.tcl), clock stages for early port registers, far sinks of slow clock leaves onto nearer leaves or onto buffers beside them that tap the tree where their arrival comes nearest the leaf's, a balance stage off an SRAM whose read paths fail; in both rounds sizing for slew, capacitance and setup and a buffer at an SRAM output over its limit, and hold repair, with every unchanged cell held in place and only the touched nets routed again, the global routes of clock tree nets held to met3 and met4 (flow/scripts/clock_guides.tcl); the second round, with the branch balance again, on the extraction of the first round's routed result); fill and GDS; the hand-off views under build/handoff |
 | `make signoff` | The whole build to GDS, the `signoff` command and the project's own checks on the final database |
+| `make check-reset-crossings check-assertions` | Reset-domain crossings of the RTL, and the bench runs with the RTL assertions enabled |
 | `make check-scan-shift check-spares check-idle-power` | Scan flush through every chain, spare share and spread, idle against full-load power |
 | `make layout-image` | doc/layout.png from the final database (or `LAYOUT_ODB=...`) |
 | `python3 tests/cases/gen_cases.py --check` | Bench cases equal their generator's output |
