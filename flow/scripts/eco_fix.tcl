@@ -234,11 +234,12 @@ proc fix_touched_nets {block before} {
 }
 
 # A cell that a fix removes (a clock stage or region root) is only cut
-# off from its nets during the incremental global route, and it and the
-# net that it drove, now empty, are destroyed once the route has ended:
-# destroyed during it, with 29 roots and 155 stages out, the router's
-# update of its changed routes crashed (signal 11 in
-# GlobalRouter::updateDirtyRoutes, first run of commit c068ae3).
+# off from its nets while the fixes run, and it and the net that it
+# drove, now empty, are destroyed after legalization, before the global
+# router starts (section 6): destroyed while the router followed the
+# changes, with 29 roots and 155 stages out, the router's update of its
+# changed routes crashed (signal 11 in GlobalRouter::updateDirtyRoutes,
+# first run of commit c068ae3).
 set ::fix_dead_nets [dict create]
 set ::fix_dead_cells {}
 proc fix_drop_cell {inst output_net} {
@@ -285,7 +286,6 @@ proc fix_centre {iterms} {
 
 remove_fillers
 set before [fix_snapshot $block]
-global_route -start_incremental
 
 # Tree nets for step 7, chosen before any fix changes the tree: those
 # whose global routes run more than fix_lift_length on met1 and met2.
@@ -1227,7 +1227,6 @@ if {$fix_round > 1 && ![llength $touched] && ![llength $lift_nets]} {
 set taken [eco_take_wires $touched]
 utl::report "FIX: [llength $touched] nets of new, changed or moved cells; wires taken off $taken"
 utl::report "FIX: wires taken off [eco_take_wires $lift_nets] of [llength $lift_nets] clock tree nets routed on met1 and met2"
-global_route -end_incremental
 foreach inst $::fix_dead_cells { odb::dbInst_destroy $inst }
 set dropped 0
 dict for {name net} $::fix_dead_nets {
@@ -1237,7 +1236,24 @@ dict for {name net} $::fix_dead_nets {
     odb::dbNet_destroy $net
     incr dropped
 }
-utl::report "FIX: [llength $::fix_dead_cells] removed cells and $dropped emptied nets destroyed after global routing"
+utl::report "FIX: [llength $::fix_dead_cells] removed cells and $dropped emptied nets destroyed"
+
+# The router starts only now, on the fixed block, and routes again the
+# touched nets, each made known to it by taking one pin off its net and
+# putting it back. Run 29's fix stage had it started before the fixes,
+# following every change: its incremental route then stopped with
+# GRT-0228 (usage 65535 on a horizontal met1 edge among cells in
+# u_slice0/u_front.u_ich that the setup sizing had tried), while the
+# same nets marked this way on the unfixed database routed without
+# error.
+global_route -start_incremental
+foreach net $touched {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+}
+global_route -end_incremental
 
 # ----------------------------------------------------------------------
 # 7. Clock tree nets on met3 and met4
