@@ -1242,19 +1242,46 @@ utl::report "FIX: [llength $::fix_dead_cells] removed cells and $dropped emptied
 # it started before the fixes, following every change: its incremental
 # route then stopped with GRT-0228 (usage 65535 on a horizontal met1
 # edge among cells in u_slice0/u_front.u_ich that the setup sizing had
-# tried). Started after the fixes, it routes a net again only where its
-# pins have moved since it started, so the touched nets lose their old
-# global routes and each is routed in two incremental passes: one with
-# its first pin taken off, one with that pin back. On run 29's
-# 5_5_eco.odb this routed all 541 touched nets that it holds in 25 s
-# and left none without a global route; started after the fixes with a
-# single pass, the router had left 578 touched nets on their old routes
-# and 54 new nets with none, and detailed routing stopped on a moved
-# clock buffer pin outside its net's old route (DRT-0222).
-foreach net $touched { $net clearGuides }
+# tried). As before, a touched net keeps its global route where that
+# still reaches every pin of the net, and only the others (new nets, and
+# nets with a pin moved out of their route) are routed again. Started
+# after the fixes, the router routes a net again only where its pins
+# have moved since it started, so each such net loses its old route
+# and is routed in two incremental passes, one with its first pin taken
+# off and one with that pin back. With every touched net routed again
+# this way (2e45b32), run 29's first round left 2,377 violations that
+# 54 further passes of detailed routing did not reduce.
+# A pin counts as reached where its box lies within 2 um of a guide box:
+# on run 29's 5_5_eco.odb the centres of 105 pins of the 541 touched
+# nets lay up to 1.54 um outside their nets' guides, with every pin's
+# box within 2 um of one.
+proc fix_guides_reach_pins {net} {
+    set boxes [lmap guide [$net getGuides] { $guide getBox }]
+    if {![llength $boxes]} { return 0 }
+    set margin [ord::microns_to_dbu 2.0]
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        set reached 0
+        foreach box $boxes {
+            if {[$pin xMax] >= [$box xMin] - $margin && [$pin xMin] <= [$box xMax] + $margin
+                && [$pin yMax] >= [$box yMin] - $margin && [$pin yMin] <= [$box yMax] + $margin} {
+                set reached 1
+                break
+            }
+        }
+        if {!$reached} { return 0 }
+    }
+    return 1
+}
+set reroute {}
+foreach net $touched {
+    if {![fix_guides_reach_pins $net]} { lappend reroute $net }
+}
+utl::report "FIX: [llength $reroute] of [llength $touched] touched nets routed again globally, the others keep their global routes"
+foreach net $reroute { $net clearGuides }
 global_route -start_incremental
 set held {}
-foreach net $touched {
+foreach net $reroute {
     set iterm [lindex [$net getITerms] 0]
     if {$iterm eq ""} continue
     $iterm disconnect
