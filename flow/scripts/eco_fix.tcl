@@ -1273,9 +1273,38 @@ proc fix_guides_reach_pins {net} {
     }
     return 1
 }
+# A pin of a new, resized or moved cell that no single guide box of its
+# net holds whole also has its net routed again: with such nets kept,
+# and guides added over the gcells under their pins (commit a5333ff),
+# detailed routing still stopped with DRT-0222 on clk_slice0_leaf27271/X
+# and clkbuf_1_1__f_clk_slice1_region27197/X, leaf buffers made
+# clkbuf_16 whose output pins reach past their gcell.
+proc fix_pin_outside_guides {net} {
+    foreach iterm [$net getITerms] {
+        if {![dict exists $::fix_changed_cells [[$iterm getInst] getName]]} continue
+        set pin [$iterm getBBox]
+        set inside 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$pin xMin] >= [$box xMin] && [$pin xMax] <= [$box xMax] && [$pin yMin] >= [$box yMin] && [$pin yMax] <= [$box yMax]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} { return 1 }
+    }
+    return 0
+}
+set ::fix_changed_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists [lindex $before 0] $name] || [dict get [lindex $before 0] $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        dict set ::fix_changed_cells $name 1
+    }
+}
 set reroute {}
 foreach net $touched {
-    if {![fix_guides_reach_pins $net]} { lappend reroute $net }
+    if {![fix_guides_reach_pins $net] || [fix_pin_outside_guides $net]} { lappend reroute $net }
 }
 utl::report "FIX: [llength $reroute] of [llength $touched] touched nets routed again globally, the others keep their global routes"
 foreach net $reroute { $net clearGuides }
@@ -1299,70 +1328,6 @@ if {$unrouted} {
     utl::error FLW 994 "$unrouted touched nets have no global route after the incremental passes"
 }
 
-# A kept route can miss part of a pin of a new, resized or moved cell:
-# on run 29 the router stopped with DRT-0222 on clk_slice0_leaf27271/X, a
-# leaf buffer made clkbuf_16 whose output pin reached 0.29 um into the
-# next gcell, beyond its net's kept route. Each such pin gets the gcells
-# under its box added to every guide of its net that meets the pin, on
-# that guide's layers, so the route reaches the whole pin.
-proc fix_gcell_span {grid lo hi} {
-    set first [lindex $grid 0]
-    set last [lindex $grid end]
-    foreach edge $grid {
-        if {$edge <= $lo} { set first $edge }
-    }
-    foreach edge [lreverse $grid] {
-        if {$edge >= $hi} { set last $edge }
-    }
-    return [list $first $last]
-}
-proc fix_patch_pin_guides {block net gx gy} {
-    set added 0
-    foreach iterm [$net getITerms] {
-        if {![dict exists $::fix_changed_cells [[$iterm getInst] getName]]} continue
-        set pin [$iterm getBBox]
-        set inside 0
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            if {[$pin xMin] >= [$box xMin] && [$pin xMax] <= [$box xMax] && [$pin yMin] >= [$box yMin] && [$pin yMax] <= [$box yMax]} {
-                set inside 1
-                break
-            }
-        }
-        if {$inside} continue
-        lassign [fix_gcell_span $gx [$pin xMin] [$pin xMax]] x0 x1
-        lassign [fix_gcell_span $gy [$pin yMin] [$pin yMax]] y0 y1
-        set stack [dict create]
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            if {[$box xMax] < [$pin xMin] || [$box xMin] > [$pin xMax] || [$box yMax] < [$pin yMin] || [$box yMin] > [$pin yMax]} continue
-            dict set stack [list [$guide getLayer] [$guide getViaLayer]] [$guide isConnectedToTerm]
-        }
-        dict for {layers term} $stack {
-            lassign $layers layer via
-            set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-            if {$term} { $guide setIsConnectedToTerm 1 }
-            incr added
-        }
-    }
-    return $added
-}
-set ::fix_changed_cells [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists [lindex $before 0] $name] || [dict get [lindex $before 0] $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        dict set ::fix_changed_cells $name 1
-    }
-}
-set grid [$block getGCellGrid]
-set gx [concat [$grid getGridX] [[$block getDieArea] xMax]]
-set gy [concat [$grid getGridY] [[$block getDieArea] yMax]]
-set patched 0
-foreach net $touched {
-    if {$net in $reroute} continue
-    incr patched [fix_patch_pin_guides $block $net $gx $gy]
-}
-utl::report "FIX: $patched guides added under pins of new, resized or moved cells that their nets' kept routes did not cover"
 
 # ----------------------------------------------------------------------
 # 7. Clock tree nets on met3 and met4
