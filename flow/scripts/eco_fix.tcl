@@ -258,6 +258,14 @@ proc fix_driver {net} {
     return ""
 }
 
+# The net that a cell drives, or "" where its output is unconnected.
+proc fix_driver_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
 proc fix_is_clock_buffer {inst} {
     return [regexp {__(clkbuf|buf)_\d+$} [[$inst getMaster] getName]]
 }
@@ -1210,6 +1218,30 @@ proc fix_legalize {block before} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     return [llength $locked]
 }
+
+# A clock buffer whose every sink the leaf fixes moved elsewhere drives
+# nothing and goes, and so in turn does a buffer left driving only it:
+# on run 29, clk_slice0_leaf27271 and clkbuf_1_1__f_clk_slice1_region27197
+# were left driving no sink, and detailed routing stopped with DRT-0222
+# on their output pins, whose one-pin nets kept their guides.
+set idle_buffers 0
+while {1} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $::fix_dead_cells $inst] >= 0 || ![fix_is_clock_buffer $inst]} continue
+        set output [fix_driver_output $inst]
+        if {$output eq "" || [$output getSigType] ne "CLOCK"} continue
+        if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} { lappend found [list $inst $output] }
+    }
+    if {![llength $found]} break
+    foreach pair $found {
+        lassign $pair inst output
+        utl::report "FIX: [$inst getName] drives no sink and is removed"
+        fix_drop_cell $inst $output
+        incr idle_buffers
+    }
+}
+utl::report "FIX: $idle_buffers clock buffers without sinks removed"
 
 set_placement_padding -global -left $fix_padding -right $fix_padding
 source $script_dir/placement_padding.tcl
