@@ -1305,38 +1305,9 @@ proc fix_guides_reach_pins {net} {
     }
     return 1
 }
-# A pin of a new, resized or moved cell that no single guide box of its
-# net holds whole also has its net routed again: with such nets kept,
-# and guides added over the gcells under their pins (commit a5333ff),
-# detailed routing still stopped with DRT-0222 on clk_slice0_leaf27271/X
-# and clkbuf_1_1__f_clk_slice1_region27197/X, leaf buffers made
-# clkbuf_16 whose output pins reach past their gcell.
-proc fix_pin_outside_guides {net} {
-    foreach iterm [$net getITerms] {
-        if {![dict exists $::fix_changed_cells [[$iterm getInst] getName]]} continue
-        set pin [$iterm getBBox]
-        set inside 0
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            if {[$pin xMin] >= [$box xMin] && [$pin xMax] <= [$box xMax] && [$pin yMin] >= [$box yMin] && [$pin yMax] <= [$box yMax]} {
-                set inside 1
-                break
-            }
-        }
-        if {!$inside} { return 1 }
-    }
-    return 0
-}
-set ::fix_changed_cells [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists [lindex $before 0] $name] || [dict get [lindex $before 0] $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        dict set ::fix_changed_cells $name 1
-    }
-}
 set reroute {}
 foreach net $touched {
-    if {![fix_guides_reach_pins $net] || [fix_pin_outside_guides $net]} { lappend reroute $net }
+    if {![fix_guides_reach_pins $net]} { lappend reroute $net }
 }
 utl::report "FIX: [llength $reroute] of [llength $touched] touched nets routed again globally, the others keep their global routes"
 foreach net $reroute { $net clearGuides }
