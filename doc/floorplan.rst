@@ -376,6 +376,17 @@ branch alone from met1 to met3 (trial 28a) brought that branch only
 0.34 pF at the slow corner; the gain of trial 28b comes from the roots
 taken out and the second balance.
 
+On flow run 29 (runs/29_rtl_repairs.rst), the repaired RTL through the
+same fix stage from synthesis, the first round took the region roots
+out of 15 branches and 189 balance stages, and the second round
+expected its branches from 2.950 to 3.703 ns, with clk_slice0_spine27299
+setting the top after its root was taken out. The final database reads
+clk_core from 2.920 ns (u_slice1/u_ratebuf.capture_word[2], on an SRAM
+leaf) to 3.681 ns (skew 0.762 ns) and clk_axi up to 3.535 ns with the
+kit's maximum rules, so neither limit is met on this RTL's layout. The
+leaf fix can leave a leaf buffer with no sink; the fix stage removes
+such a buffer (two on run 29).
+
 The number of regions follows the placement. In run 13 the block had 132 spines, and the trees
 built on it are given in table 7.
 

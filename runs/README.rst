@@ -16,9 +16,8 @@ the routed database with extracted parasitics, run 20 the ECO's
 slack on extracted parasitics before its own changes were routed, and
 run 21 the sign-off command's worst slack on its final database, with
 the TNS that OpenSTA read on the same parasitics in the ECO session, and
-runs 22 to 25, 27 and 28 the sign-off command's slack, TNS and hold on
-their final databases, run 29 the ECO stage's extracted slack before its
-changes, and run 26 the fix stage's own
+runs 22 to 25 and 27 to 29 the sign-off command's slack, TNS and hold
+on their final databases, and run 26 the fix stage's own
 extraction of its first round's routed result (it was stopped in its
 second round).
 Hold is at the fast corner. Overflow is the count of
@@ -114,10 +113,13 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    (maximum rules): insertion
                                                                                                    3.466 ns, skew 0.516; trials
                                                                                                    28a and 28c without figures
-29   29_rtl_repairs               ECO stage         -0.611   -8.34      +0.087  0        0         repaired RTL (e80ade8,           0fcd766
-                                  (fix stage not    (ECO,    (ECO,      (ECO)                      0fcd766): 84,908 cells, 46.1%;
-                                  finished)         before   before                                6,413 + 299 diodes, ECO 1,285;
-                                                    its      its                                   CTS estimates: insertion
-                                                    changes) changes)                              3.852 ns, skew 0.361
+29   29_rtl_repairs               GDS, sign-off     +0.266   0.00       +0.072  0        0         repaired RTL (e80ade8,           0fcd766,
+                                  (not signed off;                                                 0fcd766): 84,908 cells, 46.1%;   2228be6
+                                  rtl check fails)                                                 6,413 + 299 diodes, ECO 1,285;
+                                                                                                   fix stage mended in the run (two
+                                                                                                   sinkless leaf buffers removed);
+                                                                                                   652 and 230 nets routed again;
+                                                                                                   extracted (maximum rules):
+                                                                                                   insertion 3.681 ns, skew 0.762
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 

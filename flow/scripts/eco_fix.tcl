@@ -49,9 +49,10 @@
 #   4. setup: cells on failing paths sized up, with no buffer added or
 #      removed, so that every net keeps its extracted wire;
 #   5. hold repair on the result;
-#   6. legalization with every unchanged cell held in place, and new
-#      global routes for the nets of every new, changed or moved cell,
-#      whose wires are taken off;
+#   6. clock buffers left without sinks removed; legalization with every
+#      unchanged cell held in place; the nets of every new, changed or
+#      moved cell lose their wires, and those whose global routes no
+#      longer reach their pins get new ones;
 #   7. clock tree nets whose global routes run on met1 or met2 lose
 #      their wires, and every tree net to be routed again has its
 #      global route moved up to met3 and met4 (clock_guides.tcl).
