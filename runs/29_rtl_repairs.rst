@@ -237,9 +237,26 @@ to 31, the remaining bits being 0), and the check reports axi_rdata[16]
 and five more outputs as different. The netlist also names the twelve
 bits of u_slice0.u_ec.predicted (logic [3:0] predicted [3]) as
 predicted[0][0] to predicted[0][11]. The remaining failures were not
-read through. The check passed on runs 17 and 21 (the RTL before the
-repairs). equiv proves the final netlist equal to the synthesized one,
-and gatesim passes the bench on both.
+read through. equiv proves the final netlist equal to the synthesized
+one, and gatesim passes the bench on both.
+
+To see whether the repairs cause it, the check was run alone (`signoff
+run signoff/vce_top.toml --only rtl --out ...`, with files.odb set to
+3_place.odb in a scratch clone) on the placed database of commit
+ffd29ce, made on this machine on 2026-12-28 from the RTL,
+design.json and flow settings of run 25 (git diff 03db99e ffd29ce --
+rtl design.json flow/config.mk is empty)::
+
+    FAIL  rtl          3 of 6 items passed, 278 s
+            fail outputs: 6 of 174 outputs differ from the RTL: axi_rdata[16], axi_rdata[17], axi_rdata[22], axi_rdata[25], axi_rdata[26] and 1 more
+            fail registers: 3653 of 9403 registers' next states differ from the RTL: u_pktz.pkt_data[39], u_pktz.skid_data[39], u_slice0.u_bypass.held[10], ...
+            fail macros: 344 of 590 macro inputs differ from the RTL: ...
+
+Runs 25 and 27 and trial 28b, on the same RTL, passed it 6 of 6 on an
+earlier build machine. So the failure comes with this machine's tools
+(Yosys 0.69 here; the earlier versions were not recorded), not with the
+repairs. No check of the project's own stands in for it, so it is not
+a pending row and the check stays failed.
 
 The project's checks on the final database (run by hand on the same
 database while the sign-off command ran, and again by `make signoff`):

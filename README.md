@@ -88,11 +88,17 @@ the same bit of the block ID on a read of ID) into read_data[28], which
 the RTL allows, and the check reports axi_rdata[16] and five more
 outputs as different. The netlist also names the bits of unpacked
 arrays differently from the RTL (u_slice0.u_ec.predicted[0][4] to [11]
-for predicted[1] and predicted[2]). The other differences were not
-traced, so no pending row was written for the check; the command's own
-advice is to keep flip-flop names through synthesis, which needs a new
-flow run. The same check passed on runs 17 and 21 on the RTL before the
-repairs.
+for predicted[1] and predicted[2]). The failure does not come from the repairs: on this machine
+the same check fails the placed netlist of commit ffd29ce (the RTL,
+design.json and flow settings of run 25, before the repairs) in the
+same way (3,653 of 9,403 registers, the same six outputs and 344 SRAM
+inputs), where the final databases of runs 25 and 27 and trial 28b,
+made and checked on an earlier build machine, passed it 6 of 6. Yosys
+here is 0.69; the versions of that machine were not recorded. The other
+differences were not traced, and no check of the project's own stands
+in for this one yet, so no pending row was written for it: the check
+stays failed. The command's own advice is to keep flip-flop names
+through synthesis, which needs a new flow run.
 
 Of the project's own checks on run 29's final database, scan shift,
 idle power (6.8% at ss_100C_1v60), the placement check and the
