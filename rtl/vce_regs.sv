@@ -135,54 +135,114 @@ module vce_regs (
     end
 
     // ------------------------------------------------------------------
+    // Write commit
+    // ------------------------------------------------------------------
+
+    // A write lands one cycle after its acceptance. rst_axi_n clears the
+    // handshake between clock edges, so registers that keep their value
+    // through its assertion must not load from the handshake. The commit
+    // stage takes every cycle's write unconditionally and is used only
+    // where reset_open shows rst_axi_n high at that edge, so such a write
+    // lands whole or not at all.
+    logic [1:0]  write_byte;
+    logic        reset_open;
+    logic        commit_ctrl;
+    logic        commit_rate;
+    logic [1:0]  commit_line;
+    logic [1:0]  commit_frame;
+    logic [1:0]  commit_idle;
+    logic        commit_status;
+    logic [15:0] commit_data;
+    logic [1:0]  commit_mask;
+
+    assign write_byte = {2{write_accept}} & write_strobe;
+
+    // A STATUS write refused with SLVERR is not committed, because
+    // rst_core_edge_n can be released before the commit.
+    always_ff @(posedge clk_axi) begin
+        reset_open    <= rst_axi_n;
+        commit_ctrl   <= write_byte[0] & (write_word == ADDR_CTRL);
+        commit_rate   <= write_byte[0] & (write_word == ADDR_RATE);
+        commit_line   <= write_byte & {2{write_word == ADDR_LINE}};
+        commit_frame  <= write_byte & {2{write_word == ADDR_FRAME}};
+        commit_idle   <= write_byte & {2{write_word == ADDR_IDLE}};
+        commit_status <= write_accept & (write_word == ADDR_STATUS) & rst_core_edge_n;
+        commit_data   <= write_data;
+        commit_mask   <= write_data[1:0] & {2{write_strobe[0]}};
+    end
+
+    // ------------------------------------------------------------------
     // Shadow settings
     // ------------------------------------------------------------------
 
-    logic [1:0] write_byte;
+    // The settings leave as the values after the pending commit, so that
+    // a read or a frame start one cycle after the write takes the write.
+    logic        enable_held;
+    logic        compress_held;
+    logic [3:0]  bpp_held;
+    logic [9:0]  pairs_held;
+    logic [11:0] lines_held;
+    logic [15:0] idle_held;
+    logic [15:0] idle_next;
 
-    assign write_byte = {2{write_accept}} & write_strobe;
+    always_comb begin
+        shadow_enable   = enable_held;
+        shadow_compress = compress_held;
+        shadow_bpp      = bpp_held;
+        shadow_pairs    = pairs_held;
+        shadow_lines    = lines_held;
+        idle_next       = idle_held;
+
+        if (reset_open) begin
+            if (commit_ctrl) begin
+                shadow_enable   = commit_data[0];
+                shadow_compress = commit_data[1];
+            end
+            if (commit_rate) begin
+                shadow_bpp = commit_data[3:0];
+            end
+            if (commit_line[0]) begin
+                shadow_pairs[7:0] = commit_data[7:0];
+            end
+            if (commit_line[1]) begin
+                shadow_pairs[9:8] = commit_data[9:8];
+            end
+            if (commit_frame[0]) begin
+                shadow_lines[7:0] = commit_data[7:0];
+            end
+            if (commit_frame[1]) begin
+                shadow_lines[11:8] = commit_data[11:8];
+            end
+            if (commit_idle[0]) begin
+                idle_next[7:0] = commit_data[7:0];
+            end
+            if (commit_idle[1]) begin
+                idle_next[15:8] = commit_data[15:8];
+            end
+        end
+    end
 
     // clk_core samples these, so they are cleared at a clk_axi edge
     always_ff @(posedge clk_axi or negedge rst_axi_edge_n) begin
         if (!rst_axi_edge_n) begin
-            shadow_enable   <= 1'b0;
-            shadow_compress <= 1'b1;
-            shadow_bpp      <= 4'd12;
-            shadow_pairs    <= 10'd960;
-            shadow_lines    <= 12'd2160;
-            idle_cycles     <= 16'd256;
+            enable_held   <= 1'b0;
+            compress_held <= 1'b1;
+            bpp_held      <= 4'd12;
+            pairs_held    <= 10'd960;
+            lines_held    <= 12'd2160;
+            idle_held     <= 16'd256;
         end else begin
-            if (write_word == ADDR_CTRL && write_byte[0]) begin
-                shadow_enable   <= write_data[0];
-                shadow_compress <= write_data[1];
-            end
-
-            if (write_word == ADDR_RATE && write_byte[0]) begin
-                shadow_bpp <= write_data[3:0];
-            end
-
-            if (write_word == ADDR_LINE && write_byte[0]) begin
-                shadow_pairs[7:0] <= write_data[7:0];
-            end
-            if (write_word == ADDR_LINE && write_byte[1]) begin
-                shadow_pairs[9:8] <= write_data[9:8];
-            end
-
-            if (write_word == ADDR_FRAME && write_byte[0]) begin
-                shadow_lines[7:0] <= write_data[7:0];
-            end
-            if (write_word == ADDR_FRAME && write_byte[1]) begin
-                shadow_lines[11:8] <= write_data[11:8];
-            end
-
-            if (write_word == ADDR_IDLE && write_byte[0]) begin
-                idle_cycles[7:0] <= write_data[7:0];
-            end
-            if (write_word == ADDR_IDLE && write_byte[1]) begin
-                idle_cycles[15:8] <= write_data[15:8];
-            end
+            enable_held   <= shadow_enable;
+            compress_held <= shadow_compress;
+            bpp_held      <= shadow_bpp;
+            pairs_held    <= shadow_pairs;
+            lines_held    <= shadow_lines;
+            idle_held     <= idle_next;
         end
     end
+
+    // The idle count takes IDLE with its toggle, both from the registers
+    assign idle_cycles = idle_held;
 
     // An IDLE write is passed to clk_core as a toggle, for the same reason
     // as the status clear below. The toggle takes the core reset of its
@@ -190,7 +250,7 @@ module vce_regs (
     always_ff @(posedge clk_axi or negedge rst_core_n) begin
         if (!rst_core_n) begin
             idle_toggle <= 1'b0;
-        end else if (write_word == ADDR_IDLE && write_byte != 2'b00) begin
+        end else if (reset_open && commit_idle != 2'b00) begin
             idle_toggle <= !idle_toggle;
         end
     end
@@ -212,9 +272,9 @@ module vce_regs (
         if (!rst_core_edge_n) begin
             clear_toggle <= 1'b0;
             clear_mask   <= 2'b00;
-        end else if (write_accept && write_word == ADDR_STATUS) begin
+        end else if (reset_open && commit_status) begin
             clear_toggle <= !clear_toggle;
-            clear_mask   <= write_data[1:0] & {2{write_strobe[0]}};
+            clear_mask   <= commit_mask;
         end
     end
 
@@ -252,6 +312,11 @@ module vce_regs (
     logic [31:0] read_value;
     logic [31:0] read_data;
 
+    // A read takes the STATUS bits that a pending clear will clear as clear
+    logic [1:0] overflow_read;
+
+    assign overflow_read = overflow & ~({2{reset_open & commit_status}} & commit_mask);
+
     assign read_accept = axi_arready & axi_arvalid;
     assign read_word   = axi_araddr[11:2];
     assign read_error  = ((read_word == ADDR_STATUS) | (read_word == ADDR_FRAMES)) & !rst_core_n;
@@ -264,8 +329,8 @@ module vce_regs (
         read_value = read_value | ({32{read_word == ADDR_RATE}}   & {28'd0, shadow_bpp});
         read_value = read_value | ({32{read_word == ADDR_LINE}}   & {22'd0, shadow_pairs});
         read_value = read_value | ({32{read_word == ADDR_FRAME}}  & {20'd0, shadow_lines});
-        read_value = read_value | ({32{read_word == ADDR_IDLE}}   & {16'd0, idle_cycles});
-        read_value = read_value | ({32{read_word == ADDR_STATUS}} & {22'd0, clocks_on, frame_running, 6'd0, overflow});
+        read_value = read_value | ({32{read_word == ADDR_IDLE}}   & {16'd0, idle_next});
+        read_value = read_value | ({32{read_word == ADDR_STATUS}} & {22'd0, clocks_on, frame_running, 6'd0, overflow_read});
         read_value = read_value | ({32{read_word == ADDR_FRAMES}} & {16'd0, frames_started});
     end
 
