@@ -537,13 +537,16 @@ Table 8. Reset crossings
 Registers                      Cleared by   Handling
 ============================== ============ ===================================================
 Shadow settings and IDLE       rst_axi_n    Cleared at the second clk_axi edge after
-                                            assertion. A frame that starts before then takes
-                                            the settings before the reset.
+                                            assertion. Loaded only through the commit stage,
+                                            so a frame that starts before then takes the
+                                            settings before the reset.
 IDLE write toggle              rst_core_n   Cleared with the idle count, so rst_axi_n is no
-                                            write of IDLE.
+                                            write of IDLE. Loaded only through the commit
+                                            stage.
 STATUS clear toggle and mask   rst_core_n   Cleared at the second clk_core edge after
                                             assertion, with OVF0 and OVF1, so STATUS is kept
-                                            through rst_axi_n.
+                                            through rst_axi_n. Loaded only through the
+                                            commit stage.
 STATUS and FRAMES              rst_core_n   Cleared at the second clk_core edge after
                                             assertion.
 ============================== ============ ===================================================
@@ -554,6 +557,26 @@ gives SLVERR. A read of STATUS or FRAMES accepted at the clk_axi edge at
 which rst_core_n is asserted therefore ends either with SLVERR and data 0,
 or with OKAY and the whole value before the reset. A STATUS write accepted
 between the assertion and the clear leaves no effect after the reset.
+
+rst_axi_n clears the write handshake between clock edges, so no register
+that keeps its value through the assertion loads from the handshake. A
+write lands one clk_axi cycle after its acceptance, from a commit stage
+that takes the decoded byte enables and data of every cycle and that no
+reset clears. The stage is used only when a register that samples the
+synchronized rst_axi_n at the accepting edge shows the reset released.
+A write met by the assertion of rst_axi_n therefore lands whole in every
+register that it loads, or nowhere, and STATUS keeps every bit that no
+accepted write cleared. The settings leave the register block as the
+values after a pending commit, and reads take IDLE after it and STATUS
+with a pending clear applied, so a frame start or a read one clk_axi
+cycle after the write takes it. A STATUS write refused with SLVERR is not
+committed.
+
+The scheme needs the register that samples the synchronized reset to see
+an assertion no later than the handshake registers, whose change reaches
+the commit stage after their clear-pin delay. Near the accepting edge it
+can see the assertion or miss it, and the write then taken by the commit
+stage is whole either way.
 
 7 Sizing
 ========
@@ -573,9 +596,9 @@ module, the block has 86,321 cells (flow run 13).
 
 The RTL was frozen at commit 4066a7d. It has changed since only at
 commits e80ade8 (the zero words of an empty lane and the damaged flag of
-a trailer that waits on the link) and 0fcd766 (the idle count through
-rst_axi_n and the reset crossings of section 6.2), each for a failing
-test. The layout of the frozen RTL placed 915,497 um2 of standard cells (taps,
+a trailer that waits on the link), 0fcd766 (the idle count through
+rst_axi_n and the reset crossings of section 6.2) and e9e53c2 (the write
+commit stage of section 6.2), each for a failing test or check. The layout of the frozen RTL placed 915,497 um2 of standard cells (taps,
 spares and placement buffers included) beside the ten SRAMs' 2,845,385
 um2, which at 46% utilization and an aspect ratio of 1.6:1 gives a core
 of 3,620.16 x 2,263.04 um and a die of 3,640.40 x 2,284.80 um (flow run
