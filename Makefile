@@ -222,6 +222,11 @@ check-reset-x: $(STAMPS)/synth.done
 # Reset-domain crossings of the RTL
 include scripts/reset_crossings/reset_crossings.mk
 
+# The write commit guard against the handshake on a placed or routed database
+include scripts/reset_guard/reset_guard.mk
+
+check-reset-guard: $(STAMPS)/place.done
+
 # Bench runs with the RTL assertions enabled
 include scripts/assertions/assertions.mk
 
@@ -262,6 +267,8 @@ signoff: $(STAMPS)/finish.done
 	$(MAKE) --no-print-directory $(RESULTS)/6_final_rc_slow.spef || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(RESULTS)/6_final.odb \
 		CLOCK_SPEF_SLOW=$(RESULTS)/6_final_rc_slow.spef CLOCK_SPEF_FAST=$(RESULTS)/6_final_rc_fast.spef || status=1; \
+	$(MAKE) --no-print-directory check-reset-guard RESET_GUARD_ODB=$(RESULTS)/6_final.odb \
+		RESET_GUARD_SPEF_SLOW=$(RESULTS)/6_final_rc_slow.spef RESET_GUARD_SPEF_FAST=$(RESULTS)/6_final_rc_fast.spef || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_DESIGN=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-spares SPARE_CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-idle-power IDLE_POWER_ODB=$(RESULTS)/6_final.odb IDLE_POWER_SPEF=$(RESULTS)/6_final.spef || status=1; \
