@@ -5,14 +5,8 @@
 
 set odb_file $::env(CHECK_ODB)
 
-set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram_lib build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-define_corners slow fast
-read_liberty -corner slow $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner slow $sram_lib
-read_liberty -corner fast $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner fast $sram_lib
-read_db $odb_file
+source [file dirname [info script]]/../sta_corners.tcl
+read_corners $odb_file
 
 # The func constraints without the exceptions of rst_axi_n, so that each
 # path from the port ends in a check with its capture clock's insertion
@@ -38,27 +32,7 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 read_sdc $work/func.sdc
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics, one file for each corner, or placement estimates
-proc env_file {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { return "" }
-    if {![file readable $::env($name)]} {
-        utl::error FLW 980 "Parasitics $::env($name) ($name) not found"
-    }
-    return $::env($name)
-}
-set spef_slow [env_file CHECK_SPEF_SLOW]
-set spef_fast [env_file CHECK_SPEF_FAST]
-if {($spef_slow eq "") != ($spef_fast eq "")} {
-    utl::error FLW 981 "CHECK_SPEF_SLOW and CHECK_SPEF_FAST go together"
-}
-if {$spef_slow ne ""} {
-    read_spef -corner slow $spef_slow
-    read_spef -corner fast $spef_fast
-    puts "Parasitics: extracted, slow $spef_slow, fast $spef_fast"
-} else {
-    estimate_parasitics -placement
-    puts "Parasitics: placement estimates"
-}
+read_parasitics
 
 # ----------------------------------------------------------------------
 # Paths from the assertion
