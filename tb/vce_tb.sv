@@ -1600,6 +1600,26 @@ module vce_tb;
       reg_check(address[i], pattern);
     end
 
+    // a read taken at the next clk_axi edge returns the new value
+    for (int i = 1; i < 6; i++) begin
+      reg_read(address[i], previous);
+      pattern = ~previous & mask[i];
+      axi_step();
+      fork
+        u_axi.write_now(address[i], pattern, 4'hF, write_response);
+        begin
+          axi_step();
+          u_axi.read_now(address[i], value, read_response);
+        end
+      join
+      if (!same_time(u_axi.read_accept_time, u_axi.write_accept_time + 2 * period))
+        fail("read not taken at the clk_axi edge after the write");
+      if (write_response != OKAY || read_response != OKAY)
+        fail($sformatf("responses %0d and %0d to a read after a write", write_response, read_response));
+      if (value != pattern)
+        fail($sformatf("read after a write of 0x%03h returns 0x%08h, expected 0x%08h", address[i], value, pattern));
+    end
+
     // settings out of range, seen in the headers of short frames
     reg_write(IDLE, 32'd256);
     frame_pair[0] = 0;
@@ -1634,6 +1654,8 @@ module vce_tb;
   task automatic run_lane_fill(input string name, input int fitting, input int gap_period,
                                input int gap_length);
     logic [31:0] status;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
     int          flagged [2];
 
     core_step();
@@ -1669,6 +1691,23 @@ module vce_tb;
       fail($sformatf("%s: no damaged flag on lane %0d", name, 1 - fitting));
     if (status[fitting] || !status[1 - fitting])
       fail($sformatf("%s: STATUS 0x%08h, OVF%0d expected alone", name, status, 1 - fitting));
+
+    // clear seen by a read at the next clk_axi edge
+    axi_step();
+    fork
+      u_axi.write_now(STATUS, 32'h1 << (1 - fitting), 4'hF, write_response);
+      begin
+        axi_step();
+        u_axi.read_now(STATUS, status, read_response);
+      end
+    join
+    if (!same_time(u_axi.read_accept_time, u_axi.write_accept_time + 2 * period))
+      fail($sformatf("%s: STATUS read not taken at the clk_axi edge after the clear", name));
+    if (write_response != OKAY || read_response != OKAY)
+      fail($sformatf("%s: responses %0d and %0d to a STATUS read after a clear", name, write_response, read_response));
+    if (status[OVF1:OVF0] != 2'b00)
+      fail($sformatf("%s: STATUS 0x%08h at the clk_axi edge after OVF%0d was cleared", name, status, 1 - fitting));
+    reg_check(STATUS, 32'h0, 32'h3);
     settle();
   endtask
 
