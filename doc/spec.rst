@@ -573,10 +573,12 @@ cycle after the write takes it. A STATUS write refused with SLVERR is not
 committed.
 
 The scheme needs the register that samples the synchronized reset to see
-an assertion no later than the handshake registers, whose change reaches
-the commit stage after their clear-pin delay. Near the accepting edge it
-can see the assertion or miss it, and the write then taken by the commit
-stage is whole either way.
+the assertion whenever a data pin of the commit stage has already changed
+because of it. The handshake registers change only after their clear-pin
+delay, so an assertion near the accepting edge can be seen or missed, and
+the write then taken by the commit stage is whole either way. The margin
+of this race is measured on the layout at both corners by the project's
+write commit guard check.
 
 7 Sizing
 ========
