@@ -28,7 +28,8 @@
 #      new nets have no parasitics, and its small repeaters on routed
 #      wire read -6.749 ns at sign-off;
 #   6. legalization, then further rounds of repair and legalization
-#      while legalization leaves misses, three rounds at most;
+#      while legalization leaves misses, three rounds at most, and the
+#      whole block routed again globally, without overflow;
 #   7. in eco_detail.tcl: detailed routing of the whole block, antenna
 #      repair, port shapes lengthened to their layer's minimum area
 #      (port_min_area.tcl), fill and supply connection.
@@ -414,10 +415,17 @@ source $script_dir/placement_padding.tcl
 # is. With every other cell locked, the trial on run 21's database
 # moved new cells far from their nets: setup went from +0.097 to
 # -0.815 ns in the second legalization.
+# The incremental global route after a legalization may end with
+# overflow: on run 30's database the second round's did (GRT-0116 stopped
+# the stage with setup at +0.001 ns on the estimates). These in-between
+# routes only feed the estimates, so they accept overflow; the last
+# word is the whole global route after the rounds, which must end
+# without any.
 proc eco_legalize {} {
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental
+    grt::set_allow_congestion 1
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
 }
 
@@ -446,6 +454,16 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
     eco_report "after legalization round $round"
 }
 source $script_dir/supply_connect.tcl
+
+# The whole block routed again globally from its legalized placement,
+# with overflow not allowed: detailed routing starts only from a global
+# route without overflow, and these are its guides. The slack of this
+# route is recorded; the fix stage (eco_fix.tcl) repairs what is left
+# on the extracted parasitics of the detailed routes.
+grt::set_allow_congestion 0
+global_route -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
+eco_report "whole global route"
 
 # Cells new, changed or moved, for the record.
 lassign [eco_changes $before [eco_snapshot $block]] moved touched
