@@ -1172,6 +1172,9 @@ module vce_tb;
     play(0, 1);
     if (u_pkt.damaged_lane0 == damaged[0] || u_pkt.damaged_lane1 == damaged[1])
       fail("drain frame 0 without a damaged flag on each lane");
+    // Both lanes lost words after the last STATUS clear, so both bits
+    // stay set until a write clears them.
+    reg_check(STATUS, 32'h3, 32'h3);
 
     // The lanes trail their credit by the lost words in line 4 of the
     // second frame, so a pause there must fill the credit with zero words.
@@ -2041,7 +2044,8 @@ module vce_tb;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     period    = period_ps / 1000.0;
     skew      = (period_ps / 4) / 1000.0;
-    void'($urandom(seed));
+    // The first value after seeding starts the idle AXI bus values
+    u_axi.idle_state = $urandom(seed);
     u_pix0.skew = skew;
     u_pix1.skew = skew;
     u_pkt.skew  = skew;

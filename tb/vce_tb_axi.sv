@@ -41,6 +41,7 @@ module vce_tb_axi (
   // design's registers hold whatever they started with, and nothing that
   // it drives is judged.
   bit      judge;
+  longint unsigned idle_state;
 
   initial begin
     awvalid           = 1'b0;
@@ -77,6 +78,26 @@ module vce_tb_axi (
       fail("write response without a write");
     if (judge && rst_n && rvalid && !read_open)
       fail("read response without a read");
+  end
+
+  // Idle bus values. Addresses, data and strobes take a random value at
+  // every falling edge while their valid is low, half a cycle away from
+  // the requests. They come from a separate generator so that the bench's
+  // $urandom sequence stays unchanged.
+  function automatic logic [31:0] idle_value();
+    idle_state = idle_state * 64'd6364136223846793005 + 64'd1442695040888963407;
+    return idle_state[63:32];
+  endfunction
+
+  always @(negedge clk) begin
+    if (!awvalid)
+      awaddr = 12'(idle_value());
+    if (!wvalid) begin
+      wdata = idle_value();
+      wstrb = 4'(idle_value());
+    end
+    if (!arvalid)
+      araddr = 12'(idle_value());
   end
 
   // Write, presented at once
