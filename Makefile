@@ -118,30 +118,39 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sha
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_5_eco.odb
 	touch $@
 
+# A later round of the fix stage: $(1) the round, $(2) the name under
+# which the last routed database (5_route.odb) is kept for it, $(3) the
+# stem of its extraction, logs and output.
+define fix_later_round
+	cp $(RESULTS)/5_route.odb $(RESULTS)/$(2)
+	ECO_EXTRACT_IN=$(2) ECO_EXTRACT_STEM=$(3) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=$(3)_extract
+	FIX_ROUND=$(1) FIX_IN=$(2) FIX_STEM=$(3) FIX_OUT=$(3)_grt.odb \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=$(3)
+	if [ -f $(RESULTS)/$(3)_grt.odb ]; then \
+		ECO_DETAIL_IN=$(3)_grt.odb ECO_DETAIL_STEM=$(3) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=$(3)_detail; \
+	fi
+endef
+
 # The last fixes on the ECO's routed database (eco_fix.tcl): its
 # extraction, then local clock and sizing fixes that keep every other
 # wire, and detailed routing of the nets that they touch. It reads
 # 5_5_eco.odb, the ECO's own result, so it can run again on its own.
 # A second round extracts the first round's routed database (its rerouted
-# nets are known only then) and sizes for slew, capacitance, setup and
-# hold; where it changes nothing it writes no database, and the first
-# round's 5_route.odb stands.
+# nets are known only then), moves clock sinks off slow leaves again
+# and sizes for slew, capacitance, setup and hold; where it changes
+# nothing it writes no database, and the first round's 5_route.odb
+# stands. A third round does the same on the second round's result.
 $(STAMPS)/fix.done: $(STAMPS)/eco.done $(STAMPS)/fix.sha
-	rm -f $(RESULTS)/5_6_fix_grt.odb $(RESULTS)/5_7_fix2_grt.odb
+	rm -f $(RESULTS)/5_6_fix_grt.odb $(RESULTS)/5_7_fix2_grt.odb $(RESULTS)/5_9_fix3_grt.odb
 	ECO_EXTRACT_IN=5_5_eco.odb ECO_EXTRACT_STEM=5_6_fix \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix
 	ECO_DETAIL_IN=5_6_fix_grt.odb ECO_DETAIL_STEM=5_6_fix \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=5_7_fix_detail
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_7_fix1.odb
-	ECO_EXTRACT_IN=5_7_fix1.odb ECO_EXTRACT_STEM=5_7_fix2 \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract
-	FIX_ROUND=2 FIX_IN=5_7_fix1.odb FIX_STEM=5_7_fix2 FIX_OUT=5_7_fix2_grt.odb \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_8_fix2
-	if [ -f $(RESULTS)/5_7_fix2_grt.odb ]; then \
-		ECO_DETAIL_IN=5_7_fix2_grt.odb ECO_DETAIL_STEM=5_7_fix2 \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=5_9_fix2_detail; \
-	fi
+	$(call fix_later_round,2,5_7_fix1.odb,5_7_fix2)
+	$(call fix_later_round,3,5_9_fix2.odb,5_9_fix3)
 	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/fix.done

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 #
 # Run by the Makefile's fix target, in the flow's environment (its 'run'
-# target), in two rounds. Round 1 reads the ECO's routed database
+# target), in three rounds. Round 1 reads the ECO's routed database
 # 5_5_eco.odb with its extraction (eco_extract.tcl: 5_6_fix_slow.spef and
 # 5_6_fix_fast.spef) and writes 5_6_fix_grt.odb, in which the nets that
 # the fixes touch have new global routes and no wires; eco_detail.tcl
@@ -12,9 +12,11 @@
 # FIX_STEM and FIX_OUT naming its database, extraction stem and output)
 # reads round 1's routed database with its own extraction, since the
 # nets routed again in round 1 are only known once extracted, and makes
-# the branch balance again and the electrical, setup and hold fixes;
-# where it changes nothing it writes no database, and round 1's routed
-# database stands.
+# the branch balance, the clock leaf fixes and the electrical, setup and
+# hold fixes again; where it changes nothing it writes no database, and
+# round 1's routed database stands. Round 3 (FIX_ROUND=3) does the same
+# on round 2's result: on run 30, round 2 ended at +0.022 ns on its
+# extraction, and sign-off read -0.320 ns on its routed result.
 #
 # Why a stage of its own: the ECO stage routes the whole block again
 # and then leaves misses that only its extraction shows. On flow run 22
@@ -30,7 +32,7 @@
 # Each fix below is local and keeps every other wire, so that the
 # extraction that chose it still holds for the rest of the block.
 #
-# The fixes, in order (0a and 1 to 2 in round 1 only):
+# The fixes, in order (0a, 1 and 1b in round 1 only):
 #   0a. regional tree roots out of the slowest branches, whose spine
 #      drivers then drive the leaves (fix_root_bypass);
 #   0. clock branches balanced again on the extraction: balance stages
@@ -901,7 +903,7 @@ proc fix_clock_leaves {block} {
         set leaf [lindex [expr {[dict exists $leaves $near] ? [dict get $leaves $near] : [dict get $macro_leaves $near]}] 0]
         lassign [fix_centre $members] cx cy
         set master [[ord::get_db] findMaster $::fix_leaf_cell]
-        set name "fix_clkbuf_[incr copies]"
+        set name "$::fix_clkbuf_prefix[incr copies]"
         fix_clock_buffer $block $master $name [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}] \
             [[$leaf findITerm A] getNet] $members
         incr moved [llength $members]
@@ -930,7 +932,7 @@ proc fix_clock_leaves {block} {
     dict for {net_name members} $branches {
         set leaf [lindex [dict get $leaves $net_name] 0]
         set master [[ord::get_db] findMaster $::fix_leaf_cell]
-        set name "fix_clkbuf_[incr copies]"
+        set name "$::fix_clkbuf_prefix[incr copies]"
         set far_groups {}
         foreach iterm $members {
             set xy [fix_pin_xy $iterm]
@@ -952,7 +954,7 @@ proc fix_clock_leaves {block} {
         set far_master [[ord::get_db] findMaster $::fix_delay_cell]
         foreach group $far_groups {
             lassign [fix_centre $group] cx cy
-            set far_name "fix_clkbuf_[incr copies]"
+            set far_name "$::fix_clkbuf_prefix[incr copies]"
             fix_clock_buffer $block $far_master $far_name [expr {$cx - [$far_master getWidth] / 2}] \
                 [expr {$cy - [$far_master getHeight] / 2}] $out $group
             utl::report [format "FIX: %s (%s) beside %d far sinks of %s, first %s, %.0f um from the leaf buffer" \
@@ -994,11 +996,15 @@ proc fix_clock_leaves {block} {
     }
     return [list $moved $copies $kept $resized]
 }
-if {$fix_round == 1} {
-    lassign [fix_clock_leaves $block] sinks_moved leaf_copies sinks_kept leaves_resized
-    utl::report "FIX: $sinks_moved sinks moved to nearer leaves or copies of their buffers, $sinks_kept far sinks onto branch buffers ($leaf_copies buffers in all), $leaves_resized leaf buffers resized"
-    source $script_dir/supply_connect.tcl
-}
+# In every round: each round routes clock nets again, and their slew
+# is known only at the next extraction. On run 30 the leaf of
+# fix_clkbuf_6, a copy that round 1 made for 7 sinks, drove 33 sinks
+# after round 2, at up to 153 ps at tt_025C_1v80 against 150 ps.
+# Buffers of later rounds take the round in their names.
+set ::fix_clkbuf_prefix [expr {$fix_round == 1 ? "fix_clkbuf_" : "fix${fix_round}_clkbuf_"}]
+lassign [fix_clock_leaves $block] sinks_moved leaf_copies sinks_kept leaves_resized
+utl::report "FIX: $sinks_moved sinks moved to nearer leaves or copies of their buffers, $sinks_kept far sinks onto branch buffers ($leaf_copies buffers in all), $leaves_resized leaf buffers resized"
+source $script_dir/supply_connect.tcl
 
 # ----------------------------------------------------------------------
 # 3. Electrical: drivers sized up for slew and capacitance
@@ -1061,10 +1067,15 @@ proc fix_electrical_violators {} {
 }
 
 # A driver that has no larger size keeps its nearer half of the loads,
-# and a buf_4 at the centre of the further half drives those (run 23:
+# and a buf_4 beside the driver drives those (run 23:
 # u_slice1/u_front.u_pred/_3675_, an o21ai_4, drove 138.8 fF against
-# 137.3). The new net has no wire until it is routed, so its figures
-# are known only at the next extraction.
+# 137.3), so that the driver's own net no longer reaches them. At the
+# centre of the further half, as before, the buffer left the long wire
+# to it on the driver: on run 30, u_slice1/q_hist[0] was split in both
+# rounds, each time with its one farthest load behind a buf_4 280 um
+# away, and its sdfrbp_2 still drove 175.9 fF at sign-off (163 allowed).
+# The new net has no wire until it is routed, so its figures are known
+# only at the next extraction.
 set ::fix_split_cell sky130_fd_sc_hd__buf_4
 set ::fix_split_count 0
 proc fix_split_net {block inst pin_name} {
@@ -1083,7 +1094,7 @@ proc fix_split_net {block inst pin_name} {
     set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
     set far_iterms [lmap entry $far { lindex $entry 1 }]
     set pins [lmap iterm $far_iterms { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-    lassign [fix_centre $far_iterms] cx cy
+    lassign $origin cx cy
     set name "fix_split_[incr ::fix_split_count]"
     insert_buffer -buffer_cell $::fix_split_cell -net [sta::find_net [$net getName]] -load_pins $pins \
         -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
