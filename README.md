@@ -44,10 +44,11 @@ the repairs (section RTL freeze), are named as such.
 | Idle power | at most 15% of full load | 6.8% at ss_100C_1v60 (6.046 of 89.081 mW scaled to 248.8 Mpixel/s), 6.2% at tt (6.909 of 112.012 mW), extracted parasitics, SRAM power excluded | `make check-idle-power` on run 29's final database |
 | Spare cells | about 2% of cell area, spread evenly | 2.12% of 949,775 um2 in 198 clusters; spread fails (largest gap 392 um at (2150, 2270) um on the north edge for one pitch of 111 um; runs 25 and 27: 313 um); 17 spare flops sit on clock nets without functional flops (runs 25 and 27: 19), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, run 29's final database |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.58% of branches, two exclusions | `signoff run --only coverage`, commit 4b8f4c1 |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 29, whose arguments tb/README.rst gives) | `signoff run --only mutants`, commit 4b8f4c1 |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 30, whose arguments tb/README.rst gives) | `signoff run --only mutants`, commit 0459e4c |
 | RTL against the final netlist | proved equal, or equal over random cycles where the proof is incomplete | fails: 3,654 of 9,424 registers, 6 of 174 outputs and 344 of 590 SRAM inputs differ as the check reads them (section Sign-off state); the final netlist is proved equal to the synthesized one, and the bench passes on both | `signoff run` (rtl, equiv, gatesim), flow run 29 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
-| Reset crossings | each register that one clock samples changes only at that clock's edge or through a synchronizer, with either reset alone | pass (two AXI response registers noted) | `make check-reset-crossings`, `.ci/run` |
+| Reset crossings | each register that one clock samples changes only at that clock's edge or through a synchronizer, with either reset alone; a register not cleared at once by its own domain's reset takes no part of a change at that reset's assertion | pass: two AXI response registers noted, nine clk_axi registers noted as loaded only through the write commit guard, five clk_core registers waived (read only as STATUS or FRAMES, refused with SLVERR) | `make check-reset-crossings`, `.ci/run`, commit e9e53c2 |
+| Write commit guard | the guard sees an assertion of rst_axi_n before a commit stage pin changes | pass: margin 0.663 ns at ss_100C_1v60 and 0.129 ns at ff_n40C_1v95 (placement estimates) | `make check-reset-guard`, flow run 30's 3_place.odb |
 | RTL assertions | none fires in any bench run | pass: 12 runs | `make check-assertions`, `.ci/run` |
 | Scan shift | every chain flushed | pass: 8 chains (1,207 or 1,208 flops each), 1,273 shift cycles, on the final database | `make check-scan-shift`, run 29's final database |
 
@@ -122,8 +123,8 @@ clock limits (3.466 ns, 0.516 ns) and also ended SIGNOFF OPEN.
 ## RTL freeze
 
 The RTL was frozen at commit 4066a7d and has changed since only at
-commits e80ade8 and 0fcd766, each for a failing test (specification
-section 8). The frozen RTL placed 915,497 um2 of standard cells beside 2,845,385 um2 of
+commits e80ade8, 0fcd766 and e9e53c2, each for a failing test or check
+(specification section 8). The frozen RTL placed 915,497 um2 of standard cells beside 2,845,385 um2 of
 SRAMs, and 46% utilization at 1.6:1 gives the die of 3,640.40 x 2,284.80
 um (specification section 8, flow run 17). A later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -143,9 +144,10 @@ through `$PDK_ROOT`.
 | `signoff run signoff/vce_top.toml --only lock,design,bench,coverage,mutants` | RTL testbench, coverage and mutants under the sign-off command |
 | `make flow-ci` | Synthesis through placement, the placement check in both modes, early sign-off and the four-state reset simulation |
 | `make cts clock-report` | Clock tree with repair, and its insertion delay and skew over every sink in both modes |
-| `make route eco fix finish handoff` | Global and detailed routing; the scripted ECO stage on the routed database (flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl: the extracted slack for the record, repair on global routing's estimates, scan port edits, spare flops onto functional clock leaves, and the whole block routed again); the fix stage on its result in two rounds (flow/scripts/eco_fix.tcl: on the extraction of the ECO's result, the region roots out of the slowest clock branches, the clock branches balanced again by balance stages out of late branches and in ahead of early ones as far as setup allows and the skew needs (flow/scripts/branch_balance.tcl), clock stages for early port registers, far sinks of slow clock leaves onto nearer leaves or onto buffers beside them that tap the tree where their arrival comes nearest the leaf's, a balance stage off an SRAM whose read paths fail; in both rounds sizing for slew, capacitance and setup and a buffer at an SRAM output over its limit, and hold repair; clock buffers left without sinks removed; every unchanged cell held in place and only the touched nets routed again (globally only those whose routes no longer reach their pins), the global routes of clock tree nets held to met3 and met4 (flow/scripts/clock_guides.tcl); the second round, with the branch balance again, on the extraction of the first round's routed result); fill and GDS; the hand-off views under build/handoff |
+| `make route eco fix finish handoff` | Global and detailed routing; the scripted ECO stage on the routed database (flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl: the extracted slack for the record, repair on global routing's estimates, scan port edits, spare flops onto functional clock leaves, and the whole block routed again); the fix stage on its result in three rounds (flow/scripts/eco_fix.tcl: on the extraction of the ECO's result, the region roots out of the slowest clock branches, the clock branches balanced again by balance stages out of late branches and in ahead of early ones as far as setup allows and the skew needs (flow/scripts/branch_balance.tcl), clock stages for early port registers, a balance stage off an SRAM whose read paths fail; in every round far sinks of slow clock leaves onto nearer leaves or onto buffers beside them that tap the tree where their arrival comes nearest the leaf's, sizing for slew, capacitance and setup, a buffer beside a driver with no larger size for its further loads and at an SRAM output over its limit, and hold repair; clock buffers left without sinks removed; every unchanged cell held in place and only the touched nets routed again (globally only those whose routes no longer reach their pins), the global routes of clock tree nets held to met3 and met4 (flow/scripts/clock_guides.tcl); the second and third rounds, with the branch balance again, each on the extraction of the round before's routed result); fill and GDS; the hand-off views under build/handoff |
 | `make signoff` | The whole build to GDS, the `signoff` command and the project's own checks on the final database |
 | `make check-reset-crossings check-assertions` | Reset-domain crossings of the RTL, and the bench runs with the RTL assertions enabled |
+| `make check-reset-guard` | The write commit guard against the AXI handshake, on the placed database (or `RESET_GUARD_ODB=...` with its extraction) |
 | `make check-scan-shift check-spares check-idle-power` | Scan flush through every chain, spare share and spread, idle against full-load power |
 | `make layout-image` | doc/layout.png from the final database (or `LAYOUT_ODB=...`) |
 | `python3 tests/cases/gen_cases.py --check` | Bench cases equal their generator's output |
