@@ -16,7 +16,7 @@ the routed database with extracted parasitics, run 20 the ECO's
 slack on extracted parasitics before its own changes were routed, and
 run 21 the sign-off command's worst slack on its final database, with
 the TNS that OpenSTA read on the same parasitics in the ECO session, and
-runs 22 to 25 and 27 to 29 the sign-off command's slack, TNS and hold
+runs 22 to 25 and 27 to 30 the sign-off command's slack, TNS and hold
 on their final databases, and run 26 the fix stage's own
 extraction of its first round's routed result (it was stopped in its
 second round).
@@ -121,5 +121,13 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    652 and 230 nets routed again;
                                                                                                    extracted (maximum rules):
                                                                                                    insertion 3.681 ns, skew 0.762
+30   30_write_commit_guard        GDS, sign-off     -0.164   -0.16      +0.081  0        0         write commit stage (e9e53c2):    e9e53c2,
+                                  (not signed off;                                                 85,978 cells, 46.2%; 7,056       f3caa91,
+                                  slack, electrical                                                diodes; ECO stopped once         d8957c8
+                                  and rtl fail)                                                    (GRT-0116); fix stage in three
+                                                                                                   rounds (30c); 30b, in two:
+                                                                                                   -0.320 ns; extracted (maximum
+                                                                                                   rules): insertion 3.737 ns,
+                                                                                                   skew 0.626
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 
