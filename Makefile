@@ -141,9 +141,10 @@ endef
 # nets are known only then), moves clock sinks off slow leaves again
 # and sizes for slew, capacitance, setup and hold; where it changes
 # nothing it writes no database, and the first round's 5_route.odb
-# stands. A third round does the same on the second round's result.
+# stands. A third and a fourth round do the same, each on the round
+# before's result.
 $(STAMPS)/fix.done: $(STAMPS)/eco.done $(STAMPS)/fix.sha
-	rm -f $(RESULTS)/5_6_fix_grt.odb $(RESULTS)/5_7_fix2_grt.odb $(RESULTS)/5_9_fix3_grt.odb
+	rm -f $(RESULTS)/5_6_fix_grt.odb $(RESULTS)/5_7_fix2_grt.odb $(RESULTS)/5_9_fix3_grt.odb $(RESULTS)/5_9_fix4_grt.odb
 	ECO_EXTRACT_IN=5_5_eco.odb ECO_EXTRACT_STEM=5_6_fix \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix
@@ -151,6 +152,7 @@ $(STAMPS)/fix.done: $(STAMPS)/eco.done $(STAMPS)/fix.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=5_7_fix_detail
 	$(call fix_later_round,2,5_7_fix1.odb,5_7_fix2)
 	$(call fix_later_round,3,5_9_fix2.odb,5_9_fix3)
+	$(call fix_later_round,4,5_9_fix3.odb,5_9_fix4)
 	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/fix.done

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 #
 # Run by the Makefile's fix target, in the flow's environment (its 'run'
-# target), in three rounds. Round 1 reads the ECO's routed database
+# target), in four rounds. Round 1 reads the ECO's routed database
 # 5_5_eco.odb with its extraction (eco_extract.tcl: 5_6_fix_slow.spef and
 # 5_6_fix_fast.spef) and writes 5_6_fix_grt.odb, in which the nets that
 # the fixes touch have new global routes and no wires; eco_detail.tcl
@@ -14,9 +14,14 @@
 # nets routed again in round 1 are only known once extracted, and makes
 # the branch balance, the clock leaf fixes and the electrical, setup and
 # hold fixes again; where it changes nothing it writes no database, and
-# round 1's routed database stands. Round 3 (FIX_ROUND=3) does the same
-# on round 2's result: on run 30, round 2 ended at +0.022 ns on its
-# extraction, and sign-off read -0.320 ns on its routed result.
+# round 1's routed database stands. Rounds 3 and 4 (FIX_ROUND=3 and 4)
+# do the same, each on the round before's result. The nets of a resized
+# or moved cell are routed again, and a round times them with their old
+# wire: on run 30, round 2 ended at +0.022 ns and sign-off read
+# -0.320 ns on its routed result; round 3 ended at +0.209 ns and
+# sign-off read -0.164 ns, where the input net of place16692, which the
+# round had sized from buf_8 to buf_12, went from 16 to 43 fF once
+# routed again; round 4 ended at +0.042 ns and sign-off read +0.048 ns.
 #
 # Why a stage of its own: the ECO stage routes the whole block again
 # and then leaves misses that only its extraction shows. On flow run 22
