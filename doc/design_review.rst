@@ -26,15 +26,15 @@ of 19,465 endpoints on run 22's and -0.060 ns at one endpoint on run
 (a clean build), with hold met (+0.104 and +0.060 ns), and the sign-off
 command's timing checks read +0.306 ns on run 27's (the committed fix
 stage on run 25's ECO database), +0.266 ns on run 29's (the
-repaired RTL from synthesis) and -0.164 ns at one endpoint on run 30's
-(the RTL with the write commit stage, after a fix stage in three
-rounds; -0.320 ns at two endpoints after two), so it is met at
-sign-off on runs 24, 25 and 29 and missed on run 30: run 22's ECO stage repairs on
+repaired RTL from synthesis) and +0.048 ns on run 30's (the RTL with
+the write commit stage, after a fix stage in four rounds; -0.164 ns
+after three and -0.320 ns after two), so it is met at sign-off on runs
+24, 25, 29 and 30: run 22's ECO stage repairs on
 a new global route of the whole block and routes it again, and the fix
 stage (runs 23 and 24) sizes and adjusts clocks on the routed
 database's own extraction, in run 24 in two rounds. DR-9 is met on
 trial 28b and missed on the last whole flow run: with the kit's maximum
-extraction rules clk_core reaches 3.737 ns with 0.626 ns of skew on run
+extraction rules clk_core reaches 3.738 ns with 0.627 ns of skew on run
 30 (the RTL with the write commit stage), 3.681 ns with 0.762 ns on run
 29 (the repaired RTL), 3.858 ns with 0.883 ns on run 27 (3.812 and
 0.837 ns on run 25), and 3.466 ns with 0.516 ns on trial 28b, whose fix stage holds the clock routes to met3 and met4, takes the

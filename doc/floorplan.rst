@@ -388,12 +388,14 @@ leaf fix can leave a leaf buffer with no sink; the fix stage removes
 such a buffer (two on run 29).
 
 On flow run 30 (runs/30_write_commit_guard.rst), the RTL with the write
-commit stage, the fix stage ran in three rounds with the leaf fix in
-each; the third round expected its branches from 3.114 to 3.737 ns, with
-two slice 1 branches that setup kept from losing a balance stage. The
-final database reads clk_core from 3.111 ns (u_pktz/fill_bits[9]) to
-3.737 ns (skew 0.626 ns) and clk_axi up to 3.335 ns with the kit's
-maximum rules, so neither clk_core limit is met on this layout either.
+commit stage, the fix stage ran in four rounds with the leaf fix in
+each; its last rounds expected the branches from 3.111 to 3.737 ns, with
+slice 1 branches that setup kept from losing a balance stage, and the
+fourth added a balance stage to the clk_axi branch. The final database
+reads clk_core from 3.111 ns (u_pktz/fill_bits[9]) to 3.738 ns (skew
+0.627 ns) and clk_axi up to 3.533 ns (3.335 ns after three rounds) with
+the kit's maximum rules, so neither insertion limit nor the skew limit
+is met on this layout.
 
 The number of regions follows the placement. In run 13 the block had 132 spines, and the trees
 built on it are given in table 7.

@@ -14,7 +14,7 @@ with `make signoff NUM_CORES=12` on a clean clone. The commits after
 e9e53c2 that the run used change only the ECO stage (f3caa91) and the
 fix stage (d8957c8), the bench (0459e4c), the project's checks and the
 documents; each was pulled into the same clone, and `make` went on from
-the stage whose inputs had changed. Table 1 gives the three parts.
+the stage whose inputs had changed. Table 1 gives the four parts.
 
 Table 1. Parts of run 30
 
@@ -29,6 +29,10 @@ Part         Commit      Stages
 30c          d8957c8     the fix stage in three rounds from the ECO's
                          database of 30b, finishing, GDS, sign-off and the
                          project's checks (section 4)
+30d          21dc7c4   a fourth fix round on 30c's routed result, run
+                         on a copy of 30c with the same commands as the
+                         committed fix stage's later rounds, finishing,
+                         GDS, sign-off and the project's checks (section 5)
 ============ =========== ================================================
 
 1 Stages to detailed routing
@@ -216,3 +220,52 @@ and sdc. The project's checks on 30c's final database:
   (8.070 of 114.022 mW), pass;
 - placement check, four-state reset (44 samples), reset crossings and
   the assertion runs (12): pass.
+
+5 Run 30d: a fourth round
+=========================
+
+The third round had read +0.209 ns before its touched nets were routed
+and sign-off read -0.164 ns after. Timed on 30c's final database with
+its own extraction (scripts of this run's clone, read in OpenROAD), the
+path of that miss differs from the one that the third round saw on its
+input database at one place: the round sized
+u_slice1/u_front.u_ich/place16692 from buf_8 to buf_12, its input net
+from _20683_ (an a221o_1) was routed again, and its load went from
+16 fF to 43 fF, so _20683_ took 0.922 ns where the round had timed
+0.714 ns. A round times the nets of resized or moved cells with their
+old wires.
+
+A fourth round (FIX_ROUND=4, reading 30c's 5_route.odb as 5_9_fix3.odb)
+read -0.164 ns on its extraction, as sign-off did, added nine balance
+stages (one of them on the clk_axi branch, which had been 3.280 to
+3.335 ns), sized for setup to +0.042 ns and routed 69 touched nets
+again (24 globally), none left after 17 passes, one antenna round of
+4 nets. Finishing, GDS, the sign-off command and the project's checks
+followed (`make signoff NUM_CORES=12` with finish.done removed). The
+commit that adds the round to the fix stage (21dc7c4) came after the
+run; its only other change to flow/scripts/eco_fix.tcl is in comments.
+
+The sign-off command on 30d's final database ended SIGNOFF FAIL: 26
+checks passed (lock with them), size open, two failed:
+
+- electrical: u_slice0/u_front.u_quant/_07553_/Y drives 26.83 fF
+  against 26.56 fF at ss_100C_1v60, as on 30c; the fix stage's fourth
+  round counted no capacitance miss on its own extraction of 30c's
+  database, and the cause of the difference was not traced;
+- rtl: as on 30b, 30c and run 29.
+
+Slack passed: setup +0.048 ns at ss_100C_1v60 (u_slice1/u_rc/queue_read[0]
+to u_slice1/u_front.u_quant/stored_s5[0][50]), hold +0.078 ns at
+ff_n40C_1v95. Clocks, DRC, routing, antenna, LVS, IR, equiv, gatesim,
+bench, coverage, mutants, crossings and sdc passed. The project's checks
+on 30d's final database:
+
+- clock report: clk_core 3.111 to 3.738 ns at ss_100C_1v60 (skew
+  0.627 ns), fail; clk_axi 3.478 to 3.533 ns, fail (insertion);
+- write commit guard: margins 0.648 ns at ss_100C_1v60 and 0.180 ns at
+  ff_n40C_1v95, pass;
+- scan shift: pass, 1,277 shift cycles;
+- spares: 2.10% of 966,264 um2; spread 314 um, fail; 18 spare flops on
+  leaves without functional flops, fail;
+- idle power: 7.7% at ss_100C_1v60 (6.992 of 90.723 mW), 7.1% at tt,
+  pass.

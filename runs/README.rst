@@ -121,13 +121,14 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    652 and 230 nets routed again;
                                                                                                    extracted (maximum rules):
                                                                                                    insertion 3.681 ns, skew 0.762
-30   30_write_commit_guard        GDS, sign-off     -0.164   -0.16      +0.081  0        0         write commit stage (e9e53c2):    e9e53c2,
+30   30_write_commit_guard        GDS, sign-off     +0.048   0.00       +0.078  0        0         write commit stage (e9e53c2):    e9e53c2,
                                   (not signed off;                                                 85,978 cells, 46.2%; 7,056       f3caa91,
-                                  slack, electrical                                                diodes; ECO stopped once         d8957c8
-                                  and rtl fail)                                                    (GRT-0116); fix stage in three
-                                                                                                   rounds (30c); 30b, in two:
+                                  electrical                                                       diodes; ECO stopped once         d8957c8,
+                                  and rtl fail)                                                    (GRT-0116); fix stage in four
+                                                                                                   rounds (30d); in three (30c):
+                                                                                                   -0.164 ns, in two (30b):         21dc7c4
                                                                                                    -0.320 ns; extracted (maximum
-                                                                                                   rules): insertion 3.737 ns,
-                                                                                                   skew 0.626
+                                                                                                   rules): insertion 3.738 ns,
+                                                                                                   skew 0.627
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 

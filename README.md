@@ -26,31 +26,31 @@ that produced it. Flow runs are recorded in runs/. Figures that rest on
 the typical-only SRAM models are estimates. The layout figures, from
 the core clock row to the scan shift row, are of flow run 30
 (runs/30_write_commit_guard.rst), the RTL of commit e9e53c2 from
-synthesis to GDS and sign-off, in its last part (30c, the fix stage of
-commit d8957c8); figures of run 29, on the RTL before e9e53c2, and of
+synthesis to GDS and sign-off, in its last part (30d, the fix stage
+in four rounds); figures of run 29, on the RTL before e9e53c2, and of
 runs 25 and 27 and trial 28b, on the RTL before the repairs of e80ade8
 and 0fcd766 (section RTL freeze), are named as such.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4b8f4c1 |
-| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | missed: setup -0.164 ns at ss_100C_1v60 in func mode at one of 19,563 endpoints (slice 1 rate control queue to a quantizer register, through the color history match), hold +0.081 ns at ff_n40C_1v95, at sign-off; run 30b, with the fix stage in two rounds, -0.320 ns at two endpoints. Run 29 (RTL before e9e53c2) +0.266 and +0.072 ns; on the RTL before the repairs: trial 28b +0.121 and +0.074 ns, run 27 +0.306 and +0.060 ns, run 25 +0.258 and +0.060 ns | `signoff run`, flow run 30 |
+| Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | met: setup +0.048 ns at ss_100C_1v60 (slice 1 rate control queue to a quantizer register, through the color history match), hold +0.078 ns at ff_n40C_1v95, in both modes, at sign-off; with the fix stage in three rounds (run 30c) -0.164 ns at one endpoint, in two (run 30b) -0.320 ns at two. Run 29 (RTL before e9e53c2) +0.266 and +0.072 ns; on the RTL before the repairs: trial 28b +0.121 and +0.074 ns, run 27 +0.306 and +0.060 ns, run 25 +0.258 and +0.060 ns | `signoff run`, flow run 30 |
 | Size | about 37,000 cells | missed: 85,978 cells synthesized, 79,112 of them counted by the size check (buffers and ties aside) against its bar of 55,500 (1.5 times the 37,000 planned), 8 history entries; run 29 84,908 and 78,126 | `signoff run`, flow run 30 |
 | Utilization and aspect ratio | 46% at 1.6:1 | 46.2% at 1.593:1 (936,856 um2 of cells at placement) | flow run 30, `make check-floorplan` |
-| Clock insertion delay | at most 3.5 ns | missed: 3.737 ns (clk_core, a slice 1 quantizer register) at ss_100C_1v60 with the kit's maximum extraction rules, in both modes; clk_axi 3.335 ns (met). Run 29 3.681 and 3.535 ns; on the RTL before the repairs: trial 28b 3.466 and 3.204 ns, run 27 3.858 and 3.598 ns | flow run 30, `scripts/clock_report.tcl` |
-| Clock skew | within 0.6 ns | missed: 0.626 ns (clk_core, 3.111 ns at a packetizer register to 3.737 ns); clk_axi 0.055 ns. Run 29 0.762 ns; on the RTL before the repairs: trial 28b 0.516 ns, run 27 0.883 ns | flow run 30, `scripts/clock_report.tcl` |
+| Clock insertion delay | at most 3.5 ns | missed: 3.738 ns (clk_core, a slice 1 quantizer register) and 3.533 ns (clk_axi, one balance stage added by the fix stage's fourth round; 3.335 ns on run 30c) at ss_100C_1v60 with the kit's maximum extraction rules, in both modes. Run 29 3.681 and 3.535 ns; on the RTL before the repairs: trial 28b 3.466 and 3.204 ns, run 27 3.858 and 3.598 ns | flow run 30, `scripts/clock_report.tcl` |
+| Clock skew | within 0.6 ns | missed: 0.627 ns (clk_core, 3.111 ns at a packetizer register to 3.738 ns); clk_axi 0.055 ns. Run 29 0.762 ns; on the RTL before the repairs: trial 28b 0.516 ns, run 27 0.883 ns | flow run 30, `scripts/clock_report.tcl` |
 | Global routing | no overflow | none after 24 extra iterations; setup repaired to -0.156 ns on fitted wire capacitance, then five antenna rounds (7,056 diodes); the ECO stage's new global route of the whole block read -1.114 ns, its repair rounds ended at -2.040 ns after the last legalization, and its last whole global route, without overflow, read -0.857 ns (global-route parasitics) | flow run 30 |
-| Detailed routing | no violation | none after 8 passes (74,834 after the first), then antenna rounds of 6 and 1 nets; the ECO stage's route of the whole block none after 14 passes (73,647 after the first), then antenna rounds of 629, 30 and 2 nets; the fix stage's rounds routed 2,252, 392 and 217 touched nets again (729, 146 and 53 of them globally), none left after 10, 17 and 8 passes, and antenna rounds of 14 nets, 4 nets, and 4 and 2 nets; the sign-off command: no open, short or rule violation, no antenna violation | flow run 30 |
-| Design rules | the kit's DRC deck clean | clean: every rule of the deck (236 KLayout rules) passes on run 30's GDS (2,136 s into the sign-off run); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 30 |
+| Detailed routing | no violation | none after 8 passes (74,834 after the first), then antenna rounds of 6 and 1 nets; the ECO stage's route of the whole block none after 14 passes (73,647 after the first), then antenna rounds of 629, 30 and 2 nets; the fix stage's rounds routed 2,252, 392, 217 and 69 touched nets again (729, 146, 53 and 24 of them globally), none left after 10, 17, 8 and 17 passes, and antenna rounds of 14 nets, 4 nets, 4 and 2 nets, and 4 nets; the sign-off command: no open, short or rule violation, no antenna violation | flow run 30 |
+| Design rules | the kit's DRC deck clean | clean: every rule of the deck (236 KLayout rules) passes on run 30's GDS (2,714 s into the sign-off run); density is not checked and the SRAMs are black boxes, as the command notes | `signoff run`, flow run 30 |
 | Static IR drop | 3% per rail | 0.08% on VDD (1.40 mV), 0.09% on VSS (1.54 mV), with 6 mW for each SRAM (estimate) | `signoff run`, flow run 30 |
-| Idle power | at most 15% of full load | 7.7% at ss_100C_1v60 (6.979 of 90.675 mW scaled to 248.8 Mpixel/s), 7.1% at tt (8.070 of 114.022 mW), extracted parasitics, SRAM power excluded | `make check-idle-power` on run 30's final database |
-| Spare cells | about 2% of cell area, spread evenly | 2.10% of 966,042 um2 in 199 clusters; spread fails (largest gap 314 um at (2170, 2270) um on the north edge for one pitch of 111 um; run 29: 392 um); 18 spare flops sit on clock nets without functional flops (run 29: 17), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, run 30's final database |
+| Idle power | at most 15% of full load | 7.7% at ss_100C_1v60 (6.992 of 90.723 mW scaled to 248.8 Mpixel/s), 7.1% at tt (8.087 of 114.081 mW), extracted parasitics, SRAM power excluded | `make check-idle-power` on run 30's final database |
+| Spare cells | about 2% of cell area, spread evenly | 2.10% of 966,264 um2 in 199 clusters; spread fails (largest gap 314 um at (2170, 2270) um on the north edge for one pitch of 111 um; run 29: 392 um); 18 spare flops sit on clock nets without functional flops (run 29: 17), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, run 30's final database |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.58% of branches, two exclusions | `signoff run --only coverage`, commit 4b8f4c1 |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 30, whose arguments tb/README.rst gives) | `signoff run --only mutants`, commit 0459e4c |
 | RTL against the final netlist | proved equal, or equal over random cycles where the proof is incomplete | fails: 3,654 of 9,452 registers, 6 of 174 outputs and 344 of 590 SRAM inputs differ as the check reads them (section Sign-off state); the final netlist is proved equal to the synthesized one, and the bench passes on both | `signoff run` (rtl, equiv, gatesim), flow run 30 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
 | Reset crossings | each register that one clock samples changes only at that clock's edge or through a synchronizer, with either reset alone; a register not cleared at once by its own domain's reset takes no part of a change at that reset's assertion | pass: two AXI response registers noted, nine clk_axi registers noted as loaded only through the write commit guard, five clk_core registers waived (read only as STATUS or FRAMES, refused with SLVERR) | `make check-reset-crossings`, `.ci/run`, commit e9e53c2 |
-| Write commit guard | the guard sees an assertion of rst_axi_n before a commit stage pin changes | pass: margin 0.667 ns at ss_100C_1v60 and 0.187 ns at ff_n40C_1v95 on the final database with the kit's maximum and minimum extraction rules (0.663 and 0.129 ns at placement) | `make check-reset-guard`, flow run 30 |
+| Write commit guard | the guard sees an assertion of rst_axi_n before a commit stage pin changes | pass: margin 0.648 ns at ss_100C_1v60 and 0.180 ns at ff_n40C_1v95 on the final database with the kit's maximum and minimum extraction rules (0.663 and 0.129 ns at placement) | `make check-reset-guard`, flow run 30 |
 | RTL assertions | none fires in any bench run | pass: 12 runs | `make check-assertions`, `.ci/run` |
 | Scan shift | every chain flushed | pass: 8 chains (1,211 or 1,212 flops each), 1,277 shift cycles, on the final database | `make check-scan-shift`, run 30's final database |
 
@@ -59,38 +59,36 @@ and 0fcd766 (section RTL freeze), are named as such.
 The block is not signed off. Flow run 30 (runs/30_write_commit_guard.rst)
 is the whole flow of the RTL with the write commit stage (commit
 e9e53c2) on a clean clone, from synthesis to GDS, with the ECO stage of
-f3caa91 and the fix stage of d8957c8, each as committed: the ECO stage
-takes the wires off every signal net of the routed database, routes the
-block again globally with the flow's antenna diodes in place, repairs
-on those estimates in up to three rounds of repair and legalization,
-routes the whole block globally once more without overflow, moves
-spare flops off clock leaves of their own and routes the whole block
-again in detail. The fix stage works on the database's own extraction
-in three rounds: the first takes the region roots out of the slowest
-clock branches; every round balances the branches again, moves the far
-sinks of slow leaves to nearer leaves or onto buffers of their own,
-removes clock buffers left without sinks, sizes for slew, capacitance
-and setup, buffers the further loads of a driver that has no larger
-size beside it, repairs hold and routes only the touched nets again
-(globally only those whose routes no longer reach their pins), each
-round on the extraction of the round before's routed result.
+f3caa91 and the fix stage of d8957c8 and 21dc7c4, each as committed:
+the ECO stage takes the wires off every signal net of the routed
+database, routes the block again globally with the flow's antenna
+diodes in place, repairs on those estimates in up to three rounds of
+repair and legalization, routes the whole block globally once more
+without overflow, moves spare flops off clock leaves of their own and
+routes the whole block again in detail. The fix stage works on the
+database's own extraction in four rounds: the first takes the region
+roots out of the slowest clock branches; every round balances the
+branches again, moves the far sinks of slow leaves to nearer leaves or
+onto buffers of their own, removes clock buffers left without sinks,
+sizes for slew, capacitance and setup, buffers the further loads of a
+driver that has no larger size beside it, repairs hold and routes only
+the touched nets again (globally only those whose routes no longer
+reach their pins), each round on the extraction of the round before's
+routed result.
 
 The `signoff` command ended SIGNOFF FAIL on run 30's final database:
-24 checks passed (and lock, in a run of its own on the same checkout),
-among them clocks (no clock pin over 150 ps at the typical corner, at
-most 122.42 ps; port register skew met), routing, antenna, LVS, the
-DRC deck, IR drop, equivalence of the final and synthesized netlists,
-gate-level simulation, bench, coverage, mutants, structure, crossings
-and sdc; size is open (listed in signoff/pending); three failed:
+26 checks passed, among them slack (setup +0.048 ns at ss_100C_1v60,
+hold +0.078 ns at ff_n40C_1v95, both modes), clocks (no clock pin over
+150 ps at the typical corner; port register skew met), routing,
+antenna, LVS, the DRC deck, IR drop, equivalence of the final and
+synthesized netlists, gate-level simulation, bench, coverage, mutants,
+structure, crossings and sdc; size is open (listed in signoff/pending);
+two failed:
 
-- slack: setup -0.164 ns at ss_100C_1v60 in func mode at one of 19,563
-  endpoints, u_slice1/u_rc/queue_read[0] to
-  u_slice1/u_front.u_quant/stored_s5[0][60], through the indexed color
-  history's match logic; the fix stage's third round had read -0.045 ns
-  on its extraction and +0.209 ns after its sizing, before its touched
-  nets were routed. Hold is met (+0.081 ns at ff_n40C_1v95);
 - electrical: u_slice0/u_front.u_quant/_07553_/Y drives 26.83 fF
-  against its limit of 26.56 fF at ss_100C_1v60;
+  against its limit of 26.56 fF at ss_100C_1v60, as on run 30c, where
+  the fix stage's fourth round counted no capacitance miss on its own
+  extraction of the same database; the cause was not traced;
 - rtl: the final netlist against the RTL, as on run 29: 3,654 of 9,452
   registers, 6 of 174 outputs and 344 SRAM inputs differ as the check
   reads them, and 349 RTL registers and 92 netlist registers have no
@@ -120,9 +118,9 @@ through synthesis, which needs a new flow run.
 
 Of the project's own checks on run 30's final database, scan shift,
 idle power (7.7% at ss_100C_1v60), the write commit guard (margins
-0.667 and 0.187 ns), the placement check and the four-state reset
-simulation pass. Clock insertion (3.737 ns) and skew (0.626 ns) miss
-the 3.5 ns and 0.6 ns limits, as on run 29 (3.681 and 0.762 ns), where
+0.648 and 0.180 ns), the placement check and the four-state reset
+simulation pass. Clock insertion (3.738 ns on clk_core, 3.533 ns on
+clk_axi) and skew (0.627 ns) miss the 3.5 ns and 0.6 ns limits, as on run 29 (3.681 and 0.762 ns), where
 trial 28b met them on the RTL before the repairs; the spare spread
 (314 um for a pitch of 111 um) and the spare clock rule (18 spare flops
 on clock nets without functional flops) miss as on runs 25 to 29.
@@ -164,7 +162,7 @@ through `$PDK_ROOT`.
 | `signoff run signoff/vce_top.toml --only lock,design,bench,coverage,mutants` | RTL testbench, coverage and mutants under the sign-off command |
 | `make flow-ci` | Synthesis through placement, the placement check in both modes, early sign-off and the four-state reset simulation |
 | `make cts clock-report` | Clock tree with repair, and its insertion delay and skew over every sink in both modes |
-| `make route eco fix finish handoff` | Global and detailed routing; the scripted ECO stage on the routed database (flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl: the extracted slack for the record, repair on global routing's estimates, scan port edits, spare flops onto functional clock leaves, and the whole block routed again); the fix stage on its result in three rounds (flow/scripts/eco_fix.tcl: on the extraction of the ECO's result, the region roots out of the slowest clock branches, the clock branches balanced again by balance stages out of late branches and in ahead of early ones as far as setup allows and the skew needs (flow/scripts/branch_balance.tcl), clock stages for early port registers, a balance stage off an SRAM whose read paths fail; in every round far sinks of slow clock leaves onto nearer leaves or onto buffers beside them that tap the tree where their arrival comes nearest the leaf's, sizing for slew, capacitance and setup, a buffer beside a driver with no larger size for its further loads and at an SRAM output over its limit, and hold repair; clock buffers left without sinks removed; every unchanged cell held in place and only the touched nets routed again (globally only those whose routes no longer reach their pins), the global routes of clock tree nets held to met3 and met4 (flow/scripts/clock_guides.tcl); the second and third rounds, with the branch balance again, each on the extraction of the round before's routed result); fill and GDS; the hand-off views under build/handoff |
+| `make route eco fix finish handoff` | Global and detailed routing; the scripted ECO stage on the routed database (flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl: the extracted slack for the record, repair on global routing's estimates, scan port edits, spare flops onto functional clock leaves, and the whole block routed again); the fix stage on its result in four rounds (flow/scripts/eco_fix.tcl: on the extraction of the ECO's result, the region roots out of the slowest clock branches, the clock branches balanced again by balance stages out of late branches and in ahead of early ones as far as setup allows and the skew needs (flow/scripts/branch_balance.tcl), clock stages for early port registers, a balance stage off an SRAM whose read paths fail; in every round far sinks of slow clock leaves onto nearer leaves or onto buffers beside them that tap the tree where their arrival comes nearest the leaf's, sizing for slew, capacitance and setup, a buffer beside a driver with no larger size for its further loads and at an SRAM output over its limit, and hold repair; clock buffers left without sinks removed; every unchanged cell held in place and only the touched nets routed again (globally only those whose routes no longer reach their pins), the global routes of clock tree nets held to met3 and met4 (flow/scripts/clock_guides.tcl); the second to fourth rounds, with the branch balance again, each on the extraction of the round before's routed result); fill and GDS; the hand-off views under build/handoff |
 | `make signoff` | The whole build to GDS, the `signoff` command and the project's own checks on the final database |
 | `make check-reset-crossings check-assertions` | Reset-domain crossings of the RTL, and the bench runs with the RTL assertions enabled |
 | `make check-reset-guard` | The write commit guard against the AXI handshake, on the placed database (or `RESET_GUARD_ODB=...` with its extraction) |
