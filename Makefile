@@ -52,7 +52,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 RTL_DIRS  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
 RTL_FILES += $(sort $(wildcard $(addsuffix /*.svh,$(RTL_DIRS)) $(addsuffix /*.vh,$(RTL_DIRS))))
 
-SYNTH_INPUTS     := design.json $(RTL_FILES) flow/config.mk flow/vce_top.func.sdc $(SRAM_VIEWS)
+SYNTH_INPUTS     := design.json $(RTL_FILES) flow/config.mk flow/vce_top.func.sdc flow/scripts/register_names.tcl $(SRAM_VIEWS)
 FLOORPLAN_INPUTS := $(addprefix flow/scripts/,pins.tcl macros.tcl scan_replace.tcl tapcell.tcl clock_root.tcl pdn.tcl fastroute.tcl)
 PLACE_INPUTS     := $(addprefix flow/scripts/,pre_global_place.tcl post_global_place.tcl port_moves.tcl port_registers.tcl spares.tcl scan_stitch.tcl scan_out_gate.tcl placement_padding.tcl supply_connect.tcl)
 CTS_INPUTS       := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl placement_padding.tcl) flow/vce_top.func.sdc

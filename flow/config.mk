@@ -48,6 +48,10 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITI
 
 export SYNTH_HDL_FRONTEND  = slang
 
+# Register names and structure kept for the sign-off rtl check
+# (flow/scripts/register_names.tcl).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/register_names.tcl
+
 # ABC maps each kept module alone. Mapped flat, ABC's area recovery let
 # every path of the block grow to the delay of its deepest one, so 1,054
 # endpoints came within 1 ns of the slow-corner limit before any wire,
