@@ -130,5 +130,9 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    -0.320 ns; extracted (maximum
                                                                                                    rules): insertion 3.738 ns,
                                                                                                    skew 0.627
+31   31_register_names            detailed routing  n/a      n/a        n/a     0        0         synthesis keeps register names   6badcd0
+                                  (not finished;                                                   (6badcd0): 86,202 cells; rtl
+                                  ECO stage                                                        check on the synthesized
+                                  running)                                                         netlist 6 of 6
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 

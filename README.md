@@ -35,7 +35,7 @@ and 0fcd766 (section RTL freeze), are named as such.
 |---|---|---|---|
 | Throughput, sustained workload | at least 3.99 pixels per cycle | 4.00 | bench `test=workload`, `.ci/run`, commit 4b8f4c1 |
 | Core clock at ss_100C_1v60 | 12.121 ns, WNS not negative | met: setup +0.048 ns at ss_100C_1v60 (slice 1 rate control queue to a quantizer register, through the color history match), hold +0.078 ns at ff_n40C_1v95, in both modes, at sign-off; with the fix stage in three rounds (run 30c) -0.164 ns at one endpoint, in two (run 30b) -0.320 ns at two. Run 29 (RTL before e9e53c2) +0.266 and +0.072 ns; on the RTL before the repairs: trial 28b +0.121 and +0.074 ns, run 27 +0.306 and +0.060 ns, run 25 +0.258 and +0.060 ns | `signoff run`, flow run 30 |
-| Size | about 37,000 cells | missed: 85,978 cells synthesized, 79,112 of them counted by the size check (buffers and ties aside) against its bar of 55,500 (1.5 times the 37,000 planned), 8 history entries; run 29 84,908 and 78,126 | `signoff run`, flow run 30 |
+| Size | about 37,000 cells | missed: 85,978 cells synthesized, 79,112 of them counted by the size check (buffers and ties aside) against its bar of 55,500 (1.5 times the 37,000 planned), 8 history entries; run 29 84,908 and 78,126; run 31 (synthesis of 6badcd0) 86,202 synthesized | `signoff run`, flow runs 30 and 31 |
 | Utilization and aspect ratio | 46% at 1.6:1 | 46.2% at 1.593:1 (936,856 um2 of cells at placement) | flow run 30, `make check-floorplan` |
 | Clock insertion delay | at most 3.5 ns | missed: 3.738 ns (clk_core, a slice 1 quantizer register) and 3.533 ns (clk_axi, one balance stage added by the fix stage's fourth round; 3.335 ns on run 30c) at ss_100C_1v60 with the kit's maximum extraction rules, in both modes. Run 29 3.681 and 3.535 ns; on the RTL before the repairs: trial 28b 3.466 and 3.204 ns, run 27 3.858 and 3.598 ns | flow run 30, `scripts/clock_report.tcl` |
 | Clock skew | within 0.6 ns | missed: 0.627 ns (clk_core, 3.111 ns at a packetizer register to 3.738 ns); clk_axi 0.055 ns. Run 29 0.762 ns; on the RTL before the repairs: trial 28b 0.516 ns, run 27 0.883 ns | flow run 30, `scripts/clock_report.tcl` |
@@ -47,7 +47,7 @@ and 0fcd766 (section RTL freeze), are named as such.
 | Spare cells | about 2% of cell area, spread evenly | 2.10% of 966,264 um2 in 199 clusters; spread fails (largest gap 314 um at (2170, 2270) um on the north edge for one pitch of 111 um; run 29: 392 um); 18 spare flops sit on clock nets without functional flops (run 29: 17), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, run 30's final database |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.58% of branches, two exclusions | `signoff run --only coverage`, commit 4b8f4c1 |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 30, whose arguments tb/README.rst gives) | `signoff run --only mutants`, commit 0459e4c |
-| RTL against the final netlist | proved equal, or equal over random cycles where the proof is incomplete | fails: 3,654 of 9,452 registers, 6 of 174 outputs and 344 of 590 SRAM inputs differ as the check reads them (section Sign-off state); the final netlist is proved equal to the synthesized one, and the bench passes on both | `signoff run` (rtl, equiv, gatesim), flow run 30 |
+| RTL against the final netlist | proved equal, or equal over random cycles where the proof is incomplete | fails on run 30's final netlist: 3,654 of 9,452 registers, 6 of 174 outputs and 344 of 590 SRAM inputs differ as the check reads them; the final netlist is proved equal to the synthesized one, and the bench passes on both. With synthesis of commit 6badcd0 (register names kept), the check passed 6 of 6 with run 31's synthesized netlist in place of a final one (section Sign-off state); no final netlist of that synthesis exists yet | `signoff run` (rtl, equiv, gatesim), flow runs 30 and 31 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
 | Reset crossings | each register that one clock samples changes only at that clock's edge or through a synchronizer, with either reset alone; a register not cleared at once by its own domain's reset takes no part of a change at that reset's assertion | pass: two AXI response registers noted, nine clk_axi registers noted as loaded only through the write commit guard, five clk_core registers waived (read only as STATUS or FRAMES, refused with SLVERR) | `make check-reset-crossings`, `.ci/run`, commit e9e53c2 |
 | Write commit guard | the guard sees an assertion of rst_axi_n before a commit stage pin changes | pass: margin 0.648 ns at ss_100C_1v60 and 0.180 ns at ff_n40C_1v95 on the final database with the kit's maximum and minimum extraction rules (0.663 and 0.129 ns at placement) | `make check-reset-guard`, flow run 30 |
@@ -56,87 +56,43 @@ and 0fcd766 (section RTL freeze), are named as such.
 
 ## Sign-off state
 
-The block is not signed off. Flow run 30 (runs/30_write_commit_guard.rst)
-is the whole flow of the RTL with the write commit stage (commit
-e9e53c2) on a clean clone, from synthesis to GDS, with the ECO stage of
-f3caa91 and the fix stage of d8957c8 and 21dc7c4, each as committed:
-the ECO stage takes the wires off every signal net of the routed
-database, routes the block again globally with the flow's antenna
-diodes in place, repairs on those estimates in up to three rounds of
-repair and legalization, routes the whole block globally once more
-without overflow, moves spare flops off clock leaves of their own and
-routes the whole block again in detail. The fix stage works on the
-database's own extraction in four rounds: the first takes the region
-roots out of the slowest clock branches; every round balances the
-branches again, moves the far sinks of slow leaves to nearer leaves or
-onto buffers of their own, removes clock buffers left without sinks,
-sizes for slew, capacitance and setup, buffers the further loads of a
-driver that has no larger size beside it, repairs hold and routes only
-the touched nets again (globally only those whose routes no longer
-reach their pins), each round on the extraction of the round before's
-routed result.
-
-The `signoff` command ended SIGNOFF FAIL on run 30's final database:
-26 checks passed, among them slack (setup +0.048 ns at ss_100C_1v60,
-hold +0.078 ns at ff_n40C_1v95, both modes), clocks (no clock pin over
-150 ps at the typical corner; port register skew met), routing,
-antenna, LVS, the DRC deck, IR drop, equivalence of the final and
-synthesized netlists, gate-level simulation, bench, coverage, mutants,
-structure, crossings and sdc; size is open (listed in signoff/pending);
-two failed:
+The block is not signed off. The last finished layout is flow run 30
+(runs/30_write_commit_guard.rst, part 30d): the RTL of commit e9e53c2
+with the flow of commit 21dc7c4, whose figures the table above gives.
+The `signoff` command ended SIGNOFF FAIL on its final database: 26
+checks passed, size is open (signoff/pending), and two failed:
 
 - electrical: u_slice0/u_front.u_quant/_07553_/Y drives 26.83 fF
-  against its limit of 26.56 fF at ss_100C_1v60, as on run 30c, where
-  the fix stage's fourth round counted no capacitance miss on its own
-  extraction of the same database; the cause was not traced;
-- rtl: the final netlist against the RTL, as on run 29: 3,654 of 9,452
-  registers, 6 of 174 outputs and 344 SRAM inputs differ as the check
-  reads them, and 349 RTL registers and 92 netlist registers have no
-  partner.
+  against its limit of 26.56 fF at ss_100C_1v60. The fix stage, whose
+  last step sizes every driver that its own timer reports over a slew
+  or capacitance limit, counted no capacitance miss on the same
+  database. Why the two counts differ is not yet traced, so the flow
+  has no mend for it yet;
+- rtl: the final netlist against the RTL: 3,654 of 9,452 registers, 6
+  of 174 outputs and 344 SRAM inputs differ as the check reads them,
+  and 349 RTL registers and 92 netlist registers have no partner.
 
-On run 29 the rtl check (the final netlist against
-the RTL) failed 3,654 of 9,424 registers (1,871 whose next state
-differed and 1,783 left unmatched, with 65 undecided), 6 outputs and 344
-SRAM inputs in the same way. One of its
-failures was traced: synthesis merged seven flip-flops of
-u_regs.read_data (bits 16, 17, 22, 25, 26, 28 and 30, each loaded with
-the same bit of the block ID on a read of ID) into read_data[28], which
-the RTL allows, and the check reports axi_rdata[16] and five more
-outputs as different. The netlist also names the bits of unpacked
-arrays differently from the RTL (u_slice0.u_ec.predicted[0][4] to [11]
-for predicted[1] and predicted[2]). The failure does not come from the repairs: on this machine
-the same check fails the placed netlist of commit ffd29ce (the RTL,
-design.json and flow settings of run 25, before the repairs) in the
-same way (3,653 of 9,403 registers, the same six outputs and 344 SRAM
-inputs), where the final databases of runs 25 and 27 and trial 28b,
-made and checked on an earlier build machine, passed it 6 of 6. Yosys
-here is 0.69; the versions of that machine were not recorded. The other
-differences were not traced, and no check of the project's own stands
-in for this one yet, so no pending row was written for it: the check
-stays failed. The command's own advice is to keep flip-flop names
-through synthesis, which needs a new flow run.
+Since commit 6badcd0, synthesis keeps the RTL's register names and
+structure (flow/scripts/register_names.tcl): register arrays become one
+named flop for each bit, no flop is merged or removed, and no state
+machine is recoded. Flow run 31 (runs/31_register_names.rst) is that
+synthesis: 86,202 cells, 224 more than run 30. The rtl check, run alone
+with run 31's synthesized database standing in the place of the final
+one, passed 6 of 6 (scan outputs not compared, scan_en held at 0). That
+is a check of the synthesized netlist only: run 31 has reached
+detailed routing and fill and has not finished, so the rtl check of a
+final netlist made with this synthesis has not been run, and the rtl
+row above stays failed.
 
 Of the project's own checks on run 30's final database, scan shift,
-idle power (7.7% at ss_100C_1v60), the write commit guard (margins
-0.648 and 0.180 ns), the placement check and the four-state reset
-simulation pass. Clock insertion (3.738 ns on clk_core, 3.533 ns on
-clk_axi) and skew (0.627 ns) miss the 3.5 ns and 0.6 ns limits, as on run 29 (3.681 and 0.762 ns), where
-trial 28b met them on the RTL before the repairs; the spare spread
+idle power, the write commit guard, the placement check and the
+four-state reset simulation pass. Clock insertion (3.738 ns on
+clk_core, 3.533 ns on clk_axi), skew (0.627 ns), the spare spread
 (314 um for a pitch of 111 um) and the spare clock rule (18 spare flops
-on clock nets without functional flops) miss as on runs 25 to 29.
-Every such miss is listed in signoff/pending with its figure, as is
-the size, which is more than twice the planned 37,000 cells even with
-the smallest history (specification section 7). The SDC limits slew
+on clock nets without functional flops) miss; each such miss is listed
+in signoff/pending with its figure, as is the size. The SDC limits slew
 on the whole design and not on clock paths, so the design's own check
 of clock-path slew is not needed.
-
-Run 29 (runs/29_rtl_repairs.rst), on the RTL before e9e53c2, ended
-SIGNOFF FAIL with 27 checks passed (setup +0.266 ns); the runs on the
-RTL before the repairs are recorded in runs/: run 25 (a clean build)
-and run 27 ended SIGNOFF OPEN with 28 checks passed (setup +0.258 and
-+0.306 ns), and trial 28b, the fix stage with the clock routes held to
-met3 and met4 on run 25's ECO database, met the clock limits (3.466 ns,
-0.516 ns) and also ended SIGNOFF OPEN.
 
 ## RTL freeze
 
