@@ -57,7 +57,21 @@ run, and neither is yet the cause:
   driver over its 26.56 fF limit at the slow corner, as a session with
   the slow corner alone did.
 
-Still to compare on one routed database: the fix stage's violator list
-and that of signoff run --only electrical, with the parasitic
-annotation of the fix stage's session (its SPEF is read with the path
-divider '/', where the sign-off command reads names with slashes whole).
+A third comparison was made on this run's routed database
+(5_3_fillcell.odb, before the ECO stage): an OpenROAD session set up as
+the fix stage's (both corners' Liberty, 5_1_grt.sdc, propagated clocks,
+the ECO stage's own extraction 5_4_eco_slow.spef and 5_4_eco_fast.spef
+read with the path divider '/') found 320 slew and 25 capacitance
+violators at ss_100C_1v60, and signoff run --only electrical on a copy
+of the same database found the same 25 capacitance pins with the same
+values (239.43 fF at u_slice0/place24830/X in both, and so on) and 320
+slew pins. The session annotated every loaded net (4,546 drivers
+without parasitics, all of them ports, tie cells, clkload cells and
+unread flop outputs; none partly annotated). So on this database the
+fix stage's timer sees what sign-off sees at ss_100C_1v60, and the
+difference on run 30 is still not traced.
+
+The same sign-off run also judged tt_025C_1v80, which the flow never
+loads: 6 capacitance violators there, all SRAM read data pins over
+their 27.56 fF limit, each also over its limit at ss_100C_1v60, where
+the fix stage buffers such pins.

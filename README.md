@@ -66,8 +66,11 @@ checks passed, size is open (signoff/pending), and two failed:
   against its limit of 26.56 fF at ss_100C_1v60. The fix stage, whose
   last step sizes every driver that its own timer reports over a slew
   or capacitance limit, counted no capacitance miss on the same
-  database. Why the two counts differ is not yet traced, so the flow
-  has no mend for it yet;
+  database. Why the two counts differ is not yet traced: on run 31's
+  routed database, a session set up as the fix stage's and the
+  sign-off command found the same violators with the same values at
+  ss_100C_1v60 (runs/31_register_names.rst, section 2). The flow has
+  no mend for it yet;
 - rtl: the final netlist against the RTL: 3,654 of 9,452 registers, 6
   of 174 outputs and 344 SRAM inputs differ as the check reads them,
   and 349 RTL registers and 92 netlist registers have no partner.
