@@ -34,9 +34,10 @@ module vce_tb;
   localparam int STALL_LAST_PAYLOAD = 1;
   localparam int STALL_TRAILER      = 2;
 
-  localparam int PAUSE_CYCLES = 100;
-  localparam int LEAD_CYCLES  = 200;
-  localparam int STOP_CYCLES  = 16;
+  localparam int PAUSE_CYCLES      = 100;
+  localparam int LEAD_CYCLES       = 200;
+  localparam int STOP_CYCLES       = 16;
+  localparam int BYPASS_HELD_PAIRS = 7;
 
   localparam int OVF0  = 0;
   localparam int OVF1  = 1;
@@ -1081,6 +1082,7 @@ module vce_tb;
     run_case_after_reset("budget");
     run_case_after_reset("distance");
     run_case_after_reset("margin");
+    run_case_after_reset("ceiling");
   endtask
 
   // Discarded words are flagged in the trailer and in STATUS
@@ -1243,6 +1245,47 @@ module vce_tb;
     held_frame = -1;
     finish_play();
     settle();
+
+    bypass_reset_trial();
+    settle();
+  endtask
+
+  // Core reset while the bypass packer holds part of a lane word. Both
+  // streams of a bypass frame of two 25-pair lines at BPP 12 are held
+  // after BYPASS_HELD_PAIRS pairs, so that once the pipeline has drained
+  // each packer holds 7 * 60 - 6 * 64 = 36 bits of its line, and the core
+  // reset follows. The same frame is then played whole, and its lane
+  // words must carry none of the bits held before the reset.
+  task automatic bypass_reset_trial();
+    frame_pair[0] = 0;
+    frame_beat[0] = 0;
+    build_frame(0, 0, 12, 25, 2);
+    frame_count = 1;
+    renumber();
+    begin_play(0, 1);
+    u_pix0.hold_pair = BYPASS_HELD_PAIRS;
+    u_pix1.hold_pair = BYPASS_HELD_PAIRS;
+    while (u_pix0.next_pair < BYPASS_HELD_PAIRS || u_pix1.next_pair < BYPASS_HELD_PAIRS)
+      core_step();
+    core_edges(PAUSE_CYCLES);
+    if (u_pix0.accepted != BYPASS_HELD_PAIRS || u_pix1.accepted != BYPASS_HELD_PAIRS)
+      fail($sformatf("bypass frame held with %0d and %0d pairs taken, %0d expected",
+                     u_pix0.accepted, u_pix1.accepted, BYPASS_HELD_PAIRS));
+
+    core_step();
+    u_pkt.expect_range(u_pkt.next_beat, u_pkt.next_beat);
+    core_reset_pulse(4 * period);
+    $display("bypass frame: core reset with %0d pairs of each line taken, %0d beats received",
+             BYPASS_HELD_PAIRS, u_pkt.received);
+    u_pix0.hold_pair = -1;
+    u_pix1.hold_pair = -1;
+    while (!(u_pix0.done() && u_pix1.done()))
+      core_step();
+    finish_play();
+    core_check_reset();
+
+    renumber();
+    play(0, 1);
   endtask
 
   // AXI reset during a frame, with an access presented at release

@@ -349,6 +349,42 @@ def case_skewed(rng):
     return [make_frame(1, 8, 786, 10, flood_then_smooth(rng, 786, 10, 1))]
 
 
+# Noise in each slice up to the pair at which its fullness first reaches
+# the 16384 bits of the rate buffer, then a smooth walk. From there on
+# F >> 10 is 16, past the last entry of KTAB, and the steps of the next
+# pairs come from the clamped index 15. The peak stays within one lane word
+# above the rate buffer size, which the words beyond the macro hold, so no
+# word is discarded and every beat is compared.
+CEILING_BPP = 8
+CEILING_WIDTH = 960
+CEILING_HEIGHT = 2
+CEILING_SPAN = 64
+
+
+def case_ceiling(rng):
+    width, height = CEILING_WIDTH, CEILING_HEIGHT
+    settings = model.Settings(1, CEILING_BPP, width, height)
+    halves = []
+    for _ in range(2):
+        flooded = noise(rng, 2 * width, height)
+        half = smooth(rng, 2 * width, height)
+        result = model.encode_slice(settings, slice_pairs(flooded, 0, width))
+        last = next(p for p, level in enumerate(result.fullness) if level >= model.RATE_BUFFER_BITS)
+        for p in range(last + 1):
+            y, j = divmod(p, width)
+            half[y][2 * j:2 * j + 2] = flooded[y][2 * j:2 * j + 2]
+        halves.append(half)
+
+    frame = make_frame(1, CEILING_BPP, width, height, [halves[0][y] + halves[1][y] for y in range(height)])
+    for lane in model.encode([frame])[0].slices:
+        peak = max(lane.fullness)
+        assert model.RATE_BUFFER_BITS <= peak < model.RATE_BUFFER_BITS + CEILING_SPAN, \
+            f"ceiling peak {peak} outside its window"
+        assert any(lane.fullness[p - 5] >= model.RATE_BUFFER_BITS and lane.staging[p - 5] <= model.STAGING_FORCE
+                   for p in range(5, len(lane.fullness))), "no step from the clamped table index"
+    return [frame]
+
+
 # Remaining budgets R, by remaining pairs n, at which bit 4 of rv(n) in
 # the line-term row of pair-size bit 6 decides the side of a limit
 def close_budgets(target):
@@ -451,6 +487,7 @@ class Case:
     overflow: bool = False
     note: str = ""
     fitting_lane: int | None = None
+    ceiling: bool = False
 
 
 CASES = [
@@ -476,6 +513,8 @@ CASES = [
     Case("skewed", case_skewed, "Lane 1 overflows and runs dry, lane 0 smooth", True,
          "Lane 0 stays within the rate buffer, so the lane 0 words of its expected payload beats "
          "are compared all the same.", 0),
+    Case("ceiling", case_ceiling, "Fullness just past the rate buffer size, at the clamped table index",
+         ceiling=True),
 ]
 
 
@@ -524,7 +563,7 @@ def build(case, entries=model.ICH_ENTRIES):
         "stuffing": sum(lane.stuffing for lane in lanes),
         "pair_bits": max((max(lane.pair_bits) for lane in lanes), default=None),
     }
-    if not case.overflow:
+    if not case.overflow and not case.ceiling:
         assert model.fits_rate_buffer(results), f"{case.name} would overflow the rate buffer"
     if case.fitting_lane is not None:
         for result in results:
@@ -640,6 +679,19 @@ def readme(built):
             ]
         if item.case.note:
             lines += textwrap.wrap(item.case.note, 72)
+    for item in built:
+        if not item.case.ceiling:
+            continue
+        peak = item.figures["peak_f"]
+        lines += [
+            "",
+            f"In ``{item.case.name}`` the model's fullness peaks at {peak} bits, "
+            f"{peak - model.RATE_BUFFER_BITS} bits above",
+            f"the {model.RATE_BUFFER_BITS} bits of the rate buffer and less than one lane word (64 bits)",
+            "above it in each slice, which the generator asserts. The words that wait",
+            "beyond the macro (Banian-VCE specification, section 3.3) hold that much,",
+            "so no word is discarded, and its expected beats are compared in full.",
+        ]
     lines += [
         "",
         "In every other case the fullness stays at least 64 bits below the rate",
