@@ -229,7 +229,7 @@ KTAB    0  0  0  1  1  2  2  3  3  4  5  6  7  7  8  8
 The table ends at 8, and only a full staging FIFO forces k = 12. Note
 that full-range noise at 8 bits per pixel codes to more than T bits per
 pair at the table's top steps, so the fullness passes the 16,384 bits of
-the rate buffer (22,151 bits in the bench case ``overflow``), and
+the rate buffer (27,805 bits in the bench case ``overflow``), and
 revision A then discards words (section 3.3). Above step 9 the history
 matches nearly every noisy pixel, which is why the table stops at 8.
 
