@@ -133,6 +133,25 @@ define fix_later_round
 	fi
 endef
 
+# A closing round: $(1) to $(3) as above, $(4) the output of the round
+# before, without which it does not run (a round that changed nothing
+# left the routed result as read). It extracts the last routed database
+# and repairs only the slew, capacitance, setup and hold misses that
+# this extraction shows (FIX_CLOSE=1, eco_fix.tcl).
+define fix_close_round
+	if [ -f $(RESULTS)/$(4) ]; then \
+		cp $(RESULTS)/5_route.odb $(RESULTS)/$(2) && \
+		ECO_EXTRACT_IN=$(2) ECO_EXTRACT_STEM=$(3) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=$(3)_extract && \
+		FIX_ROUND=$(1) FIX_CLOSE=1 FIX_IN=$(2) FIX_STEM=$(3) FIX_OUT=$(3)_grt.odb \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=$(3) || exit 1; \
+		if [ -f $(RESULTS)/$(3)_grt.odb ]; then \
+			ECO_DETAIL_IN=$(3)_grt.odb ECO_DETAIL_STEM=$(3) \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_detail.tcl RUN_LOG_NAME_STEM=$(3)_detail || exit 1; \
+		fi; \
+	fi
+endef
+
 # The last fixes on the ECO's routed database (eco_fix.tcl): its
 # extraction, then local clock and sizing fixes that keep every other
 # wire, and detailed routing of the nets that they touch. It reads
@@ -142,9 +161,13 @@ endef
 # and sizes for slew, capacitance, setup and hold; where it changes
 # nothing it writes no database, and the first round's 5_route.odb
 # stands. A third and a fourth round do the same, each on the round
-# before's result.
+# before's result. Up to two closing rounds follow, each only where the
+# round before changed something: the extraction of the last routed
+# result is read, and only the misses that it shows are repaired, so
+# that the stage ends on a routed result that its own timer has read.
 $(STAMPS)/fix.done: $(STAMPS)/eco.done $(STAMPS)/fix.sha
-	rm -f $(RESULTS)/5_6_fix_grt.odb $(RESULTS)/5_7_fix2_grt.odb $(RESULTS)/5_9_fix3_grt.odb $(RESULTS)/5_9_fix4_grt.odb
+	rm -f $(RESULTS)/5_6_fix_grt.odb $(RESULTS)/5_7_fix2_grt.odb $(RESULTS)/5_9_fix3_grt.odb $(RESULTS)/5_9_fix4_grt.odb \
+		$(RESULTS)/5_9_fix5_grt.odb $(RESULTS)/5_9_fix6_grt.odb
 	ECO_EXTRACT_IN=5_5_eco.odb ECO_EXTRACT_STEM=5_6_fix \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_fix
@@ -153,6 +176,11 @@ $(STAMPS)/fix.done: $(STAMPS)/eco.done $(STAMPS)/fix.sha
 	$(call fix_later_round,2,5_7_fix1.odb,5_7_fix2)
 	$(call fix_later_round,3,5_9_fix2.odb,5_9_fix3)
 	$(call fix_later_round,4,5_9_fix3.odb,5_9_fix4)
+	$(call fix_close_round,5,5_9_fix4.odb,5_9_fix5,5_9_fix4_grt.odb)
+	$(call fix_close_round,6,5_9_fix5.odb,5_9_fix6,5_9_fix5_grt.odb)
+	@if [ -f $(RESULTS)/5_9_fix6_grt.odb ]; then \
+		echo "fix: the second closing round changed the block, and its routed result is not read again"; \
+	fi
 	touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/fix.done

@@ -23,6 +23,17 @@
 # round had sized from buf_8 to buf_12, went from 16 to 43 fF once
 # routed again; round 4 ended at +0.042 ns and sign-off read +0.048 ns.
 #
+# Closing rounds (FIX_CLOSE=1, rounds 5 and 6) read the routed result of
+# the round before with its own extraction, as the later rounds do, and
+# repair only what that extraction shows: pins over a slew or
+# capacitance limit, setup paths below zero and hold paths below the
+# hold margin. They balance no branch and move no clock route up, so a
+# closing round that finds nothing writes no database and the stage
+# ends on a result that its own timer has read. Without them the last
+# round's sizing and routing, the new routes of its touched nets and
+# the coupling that these add to the nets beside them, were never read
+# by the stage.
+#
 # Why a stage of its own: the ECO stage routes the whole block again
 # and then leaves misses that only its extraction shows. On flow run 22
 # (the sign-off report of its final database):
@@ -85,10 +96,11 @@ set ::fix_port_skew [fix_env FIX_PORT_SKEW 0.3]
 set fix_setup_margin [fix_env FIX_SETUP_MARGIN 0.3]
 set fix_hold_margin [fix_env FIX_HOLD_MARGIN 0.05]
 set fix_padding [fix_env CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0]
-# The round (1: every fix; 2: electrical, setup and hold only, on the
-# first round's routed database), its database, the stem of its
-# extraction and the database that it writes.
+# The round (1: every fix; 2 and later: on the round before's routed
+# database), whether it is a closing round, its database, the stem of
+# its extraction and the database that it writes.
 set fix_round [fix_env FIX_ROUND 1]
+set fix_close [fix_env FIX_CLOSE 0]
 set fix_in [fix_env FIX_IN 5_5_eco.odb]
 set fix_stem [fix_env FIX_STEM 5_6_fix]
 set fix_out [fix_env FIX_OUT 5_6_fix_grt.odb]
@@ -308,7 +320,7 @@ set before [fix_snapshot $block]
 set ::fix_lift_length 20
 set fix_lift_names {}
 foreach net [$block getNets] {
-    if {![clock_guides_is_tree_net $net]} continue
+    if {$fix_close || ![clock_guides_is_tree_net $net]} continue
     if {[clock_guides_low_guides $net] > $::fix_lift_length} { lappend fix_lift_names [$net getName] }
 }
 
@@ -491,7 +503,7 @@ proc fix_root_bypass {block sinks} {
 set fix_root_bypass [fix_env FIX_ROOT_BYPASS 1]
 set fix_balance_round2 [fix_env FIX_BALANCE_ROUND2 1]
 source $script_dir/branch_balance.tcl
-if {$fix_round == 1 || $fix_balance_round2} {
+if {!$fix_close && ($fix_round == 1 || $fix_balance_round2)} {
     set balance_sinks [fix_balance_sinks $block]
     if {$fix_round == 1 && $fix_root_bypass} {
         set balance_sinks [fix_root_bypass $block $balance_sinks]
@@ -1205,8 +1217,10 @@ fix_report "after electrical sizing"
 
 # Only sizing up: a buffer added or removed would make nets that the
 # extraction does not know, which the timer then reads without wire.
+# A closing round sizes only paths that fail, so that one whose
+# extraction shows no miss changes nothing.
 set ::env(MATCH_CELL_FOOTPRINT) 0
-repair_timing -setup -setup_margin $fix_setup_margin -sequence sizeup -verbose
+repair_timing -setup -setup_margin [expr {$fix_close ? 0.0 : $fix_setup_margin}] -sequence sizeup -verbose
 fix_report "after setup sizing"
 repair_timing -hold -hold_margin $fix_hold_margin -verbose
 fix_report "after hold repair"
