@@ -175,6 +175,35 @@ proc fix_port_registers {block} {
     return $found
 }
 
+# The pins over a slew or capacitance limit: those of the timer's
+# violator report and the worst pin of its plain report, as the sign-off
+# electrical check reads both. The two can disagree: on run 32's first
+# fix round result, u_slice0/u_front.u_ich/_21966_/Y (an o21ai_1) drove
+# 48.13 fF against 47.62 fF at ss_100C_1v60 in the plain report and in
+# report_net, while the violator report and the violation count took
+# its load as between 47.1 and 47.2 fF (it was listed only once the
+# limit was set below 47.2 fF) and left it out. This stage read the
+# violator report alone, and so left such pins to sign-off. Each pass of
+# fix_electrical sizes the pins found and reads both reports again, so
+# a pin that only the plain report shows is repaired once it is the
+# worst.
+proc fix_electrical_violators {} {
+    sta::redirect_string_begin
+    set failed [catch {
+        report_check_types -max_slew -max_capacitance -no_line_splits -digits 6
+        report_check_types -max_slew -max_capacitance -violators -max_count 10000000 -no_line_splits -digits 6
+    } message]
+    set text [sta::redirect_string_end]
+    if {$failed} { utl::error FLW 993 "report_check_types failed: $message" }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 proc fix_report {label} {
     set pins [fix_clock_pins [ord::get_db_block]]
     set slow 0
@@ -198,9 +227,9 @@ proc fix_report {label} {
         }
         lappend skew_text [format "%s mean %.3f, port registers %.3f to %.3f" $clock $mean $low $high]
     }
-    utl::report [format "FIX %s: setup %.3f ns (TNS %.2f), hold %.3f ns, %d slew and %d capacitance violations" \
+    utl::report [format "FIX %s: setup %.3f ns (TNS %.2f), hold %.3f ns, %d slew and %d capacitance violations, %d pins over a limit in the worst-pin and violator reports" \
         $label [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [fix_electrical_violators]]]
     utl::report [format "FIX %s: clock pin slew up to %.3f ns, %d pins over %.2f ns; %s" \
         $label $worst $slow $::fix_clock_slew [join $skew_text "; "]]
 }
@@ -1068,21 +1097,6 @@ proc fix_next_size {table master} {
     return ""
 }
 
-# The pins over a slew or capacitance limit, from the timer's report.
-proc fix_electrical_violators {} {
-    sta::redirect_string_begin
-    set failed [catch {report_check_types -max_slew -max_capacitance -violators} message]
-    set text [sta::redirect_string_end]
-    if {$failed} { utl::error FLW 993 "report_check_types failed: $message" }
-    set pins {}
-    foreach line [split $text \n] {
-        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    return [lsort -unique $pins]
-}
-
 # A driver that has no larger size keeps its nearer half of the loads,
 # and a buf_4 beside the driver drives those (run 23:
 # u_slice1/u_front.u_pred/_3675_, an o21ai_4, drove 138.8 fF against
@@ -1147,7 +1161,7 @@ proc fix_macro_buffer {driver pin_name} {
 
 proc fix_electrical {block table} {
     set sized 0
-    for {set pass 1} {$pass <= 4} {incr pass} {
+    for {set pass 1} {$pass <= 20} {incr pass} {
         set violators [fix_electrical_violators]
         if {![llength $violators]} break
         set drivers [dict create]
