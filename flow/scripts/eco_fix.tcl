@@ -1299,7 +1299,8 @@ foreach name $fix_lift_names {
 }
 if {$fix_round > 1 && ![llength $touched] && ![llength $lift_nets]} {
     utl::report "FIX: round $fix_round changed nothing; $fix_out is not written"
-    return
+    # The flow runs this file at the top level, where return is an error.
+    exit
 }
 set taken [eco_take_wires $touched]
 utl::report "FIX: [llength $touched] nets of new, changed or moved cells; wires taken off $taken"
