@@ -19,7 +19,8 @@ the TNS that OpenSTA read on the same parasitics in the ECO session, and
 runs 22 to 25 and 27 to 30 the sign-off command's slack, TNS and hold
 on their final databases, and run 26 the fix stage's own
 extraction of its first round's routed result (it was stopped in its
-second round).
+second round), and run 32 the fix stage's estimates after its fourth
+round, until its sign-off run ends.
 Hold is at the fast corner. Overflow is the count of
 gcells over capacity at global routing. DRC is the detailed router's
 violation count. Runs 1
@@ -134,5 +135,12 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                   (not finished;                                                   (6badcd0): 86,202 cells; rtl
                                   ECO stage                                                        check on the synthesized
                                   running)                                                         netlist 6 of 6
+32   32_electrical_reports        finishing         +0.192   0.00       +0.057  0        0         fix stage reads the timer's      4aafdf3,
+                                  (sign-off not     (fix                (fix                       worst-pin report beside its      8e8cd6b,
+                                  yet run)          round 4)            round                      violator report (8e8cd6b) and    ab25a16
+                                                                        4)                         ends with a closing round that
+                                                                                                   found nothing to repair; rtl
+                                                                                                   check 6 of 6 on the placed and
+                                                                                                   clock tree databases
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 

@@ -47,7 +47,7 @@ and 0fcd766 (section RTL freeze), are named as such.
 | Spare cells | about 2% of cell area, spread evenly | 2.10% of 966,264 um2 in 199 clusters; spread fails (largest gap 314 um at (2170, 2270) um on the north edge for one pitch of 111 um; run 29: 392 um); 18 spare flops sit on clock nets without functional flops (run 29: 17), since the fix stage puts spares that lie far from every leaf of their gate on clock buffers of their own for the clock pin slew limit | `make check-spares`, run 30's final database |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.58% of branches, two exclusions | `signoff run --only coverage`, commit 4b8f4c1 |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 30, whose arguments tb/README.rst gives) | `signoff run --only mutants`, commit 0459e4c |
-| RTL against the final netlist | proved equal, or equal over random cycles where the proof is incomplete | fails on run 30's final netlist: 3,654 of 9,452 registers, 6 of 174 outputs and 344 of 590 SRAM inputs differ as the check reads them; the final netlist is proved equal to the synthesized one, and the bench passes on both. With synthesis of commit 6badcd0 (register names kept), the check passed 6 of 6 with run 31's synthesized netlist in place of a final one (section Sign-off state); no final netlist of that synthesis exists yet | `signoff run` (rtl, equiv, gatesim), flow runs 30 and 31 |
+| RTL against the final netlist | proved equal, or equal over random cycles where the proof is incomplete | fails on run 30's final netlist: 3,654 of 9,452 registers, 6 of 174 outputs and 344 of 590 SRAM inputs differ as the check reads them; the final netlist is proved equal to the synthesized one, and the bench passes on both. With synthesis of commit 6badcd0 (register names kept), the check passed 6 of 6 with run 31's synthesized netlist and run 32's placed and clock tree databases in place of a final one (section Sign-off state); no final netlist of that synthesis has been checked yet | `signoff run` (rtl, equiv, gatesim), flow runs 30 and 31 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
 | Reset crossings | each register that one clock samples changes only at that clock's edge or through a synchronizer, with either reset alone; a register not cleared at once by its own domain's reset takes no part of a change at that reset's assertion | pass: two AXI response registers noted, nine clk_axi registers noted as loaded only through the write commit guard, five clk_core registers waived (read only as STATUS or FRAMES, refused with SLVERR) | `make check-reset-crossings`, `.ci/run`, commit e9e53c2 |
 | Write commit guard | the guard sees an assertion of rst_axi_n before a commit stage pin changes | pass: margin 0.648 ns at ss_100C_1v60 and 0.180 ns at ff_n40C_1v95 on the final database with the kit's maximum and minimum extraction rules (0.663 and 0.129 ns at placement) | `make check-reset-guard`, flow run 30 |
@@ -63,29 +63,34 @@ The `signoff` command ended SIGNOFF FAIL on its final database: 26
 checks passed, size is open (signoff/pending), and two failed:
 
 - electrical: u_slice0/u_front.u_quant/_07553_/Y drives 26.83 fF
-  against its limit of 26.56 fF at ss_100C_1v60. The fix stage, whose
-  last step sizes every driver that its own timer reports over a slew
-  or capacitance limit, counted no capacitance miss on the same
-  database. Why the two counts differ is not yet traced: on run 31's
-  routed database, a session set up as the fix stage's and the
-  sign-off command found the same violators with the same values at
-  ss_100C_1v60 (runs/31_register_names.rst, section 2). The flow has
-  no mend for it yet;
+  against its limit of 26.56 fF at ss_100C_1v60;
 - rtl: the final netlist against the RTL: 3,654 of 9,452 registers, 6
   of 174 outputs and 344 SRAM inputs differ as the check reads them,
   and 349 RTL registers and 92 netlist registers have no partner.
 
-Since commit 6badcd0, synthesis keeps the RTL's register names and
-structure (flow/scripts/register_names.tcl): register arrays become one
-named flop for each bit, no flop is merged or removed, and no state
-machine is recoded. Flow run 31 (runs/31_register_names.rst) is that
-synthesis: 86,202 cells, 224 more than run 30. The rtl check, run alone
-with run 31's synthesized database standing in the place of the final
-one, passed 6 of 6 (scan outputs not compared, scan_en held at 0). That
-is a check of the synthesized netlist only: run 31 has reached
-detailed routing and fill and has not finished, so the rtl check of a
-final netlist made with this synthesis has not been run, and the rtl
-row above stays failed.
+The flow now has a mend for each, and flow run 32
+(runs/32_electrical_reports.rst) carries both; it had reached
+finishing, with its sign-off run not yet started, at the commit that
+records it, so the rows above stay those of run 30:
+
+- electrical: the fix stage read only the timer's violator report,
+  and OpenSTA's violator report and violation count can leave out a pin
+  that its plain worst-pin report shows over its limit (on run 32's
+  first fix round result, u_slice0/u_front.u_ich/_21966_/Y at 48.13 fF
+  against 47.62 fF); the sign-off command reads both. Since commit
+  8e8cd6b the fix stage sizes the pins of both reports, and since
+  6192bcc it ends with up to two closing rounds that repair what the
+  extraction of its last routed result shows. In run 32 the second
+  round sized that driver, and no later round found a pin over a
+  limit in either report;
+- rtl: since commit 6badcd0, synthesis keeps the RTL's register names
+  and structure (flow/scripts/register_names.tcl): register arrays
+  become one named flop for each bit, no flop is merged or removed,
+  and no state machine is recoded. The rtl check passed 6 of 6 with
+  that synthesis's netlist (run 31) and with run 32's placed and
+  clock tree databases in place of a final one (scan outputs not
+  compared, scan_en held at 0); no final netlist of it has been
+  checked yet.
 
 Of the project's own checks on run 30's final database, scan shift,
 idle power, the write commit guard, the placement check and the
@@ -121,7 +126,7 @@ through `$PDK_ROOT`.
 | `signoff run signoff/vce_top.toml --only lock,design,bench,coverage,mutants` | RTL testbench, coverage and mutants under the sign-off command |
 | `make flow-ci` | Synthesis through placement, the placement check in both modes, early sign-off and the four-state reset simulation |
 | `make cts clock-report` | Clock tree with repair, and its insertion delay and skew over every sink in both modes |
-| `make route eco fix finish handoff` | Global and detailed routing; the scripted ECO stage on the routed database (flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl: the extracted slack for the record, repair on global routing's estimates, scan port edits, spare flops onto functional clock leaves, and the whole block routed again); the fix stage on its result in four rounds (flow/scripts/eco_fix.tcl: on the extraction of the ECO's result, the region roots out of the slowest clock branches, the clock branches balanced again by balance stages out of late branches and in ahead of early ones as far as setup allows and the skew needs (flow/scripts/branch_balance.tcl), clock stages for early port registers, a balance stage off an SRAM whose read paths fail; in every round far sinks of slow clock leaves onto nearer leaves or onto buffers beside them that tap the tree where their arrival comes nearest the leaf's, sizing for slew, capacitance and setup, a buffer beside a driver with no larger size for its further loads and at an SRAM output over its limit, and hold repair; clock buffers left without sinks removed; every unchanged cell held in place and only the touched nets routed again (globally only those whose routes no longer reach their pins), the global routes of clock tree nets held to met3 and met4 (flow/scripts/clock_guides.tcl); the second to fourth rounds, with the branch balance again, each on the extraction of the round before's routed result); fill and GDS; the hand-off views under build/handoff |
+| `make route eco fix finish handoff` | Global and detailed routing; the scripted ECO stage on the routed database (flow/scripts/eco_extract.tcl, eco_route.tcl, eco_detail.tcl: the extracted slack for the record, repair on global routing's estimates, scan port edits, spare flops onto functional clock leaves, and the whole block routed again); the fix stage on its result in four rounds (flow/scripts/eco_fix.tcl: on the extraction of the ECO's result, the region roots out of the slowest clock branches, the clock branches balanced again by balance stages out of late branches and in ahead of early ones as far as setup allows and the skew needs (flow/scripts/branch_balance.tcl), clock stages for early port registers, a balance stage off an SRAM whose read paths fail; in every round far sinks of slow clock leaves onto nearer leaves or onto buffers beside them that tap the tree where their arrival comes nearest the leaf's, sizing for slew and capacitance (every pin over a limit in the timer's violator report or at the top of its plain report, as sign-off reads both) and for setup, a buffer beside a driver with no larger size for its further loads and at an SRAM output over its limit, and hold repair; clock buffers left without sinks removed; every unchanged cell held in place and only the touched nets routed again (globally only those whose routes no longer reach their pins), the global routes of clock tree nets held to met3 and met4 (flow/scripts/clock_guides.tcl); the second to fourth rounds, with the branch balance again, each on the extraction of the round before's routed result; then up to two closing rounds, each only where the round before changed the block, that repair only the slew, capacitance, setup and hold misses of the last routed result's extraction, so that the stage ends on a result that its own timer has read); fill and GDS; the hand-off views under build/handoff |
 | `make signoff` | The whole build to GDS, the `signoff` command and the project's own checks on the final database |
 | `make check-reset-crossings check-assertions` | Reset-domain crossings of the RTL, and the bench runs with the RTL assertions enabled |
 | `make check-reset-guard` | The write commit guard against the AXI handshake, on the placed database (or `RESET_GUARD_ODB=...` with its extraction) |
