@@ -19,29 +19,14 @@ flow runs as in runs/README.rst. Every bench run named below passes on
 commit 4ca4842 (.ci/run). Of the flow items, DR-8 (placed timing) is met
 at placement in run 16 (no miss with ideal clocks, worst +0.02 ns) and
 after the tree and its repair in run 17 (+0.03 ns setup, +0.15 ns hold,
-placement parasitics); the sign-off command read -1.991 ns of setup
-slack at 588 endpoints on run 17's routed database, -0.225 ns at 3
-of 19,465 endpoints on run 22's and -0.060 ns at one endpoint on run
-23's, +0.227 ns on run 24's final database and +0.258 ns on run 25's
-(a clean build), with hold met (+0.104 and +0.060 ns), and the sign-off
-command's timing checks read +0.306 ns on run 27's (the committed fix
-stage on run 25's ECO database), +0.266 ns on run 29's (the
-repaired RTL from synthesis) and +0.048 ns on run 30's (the RTL with
-the write commit stage, after a fix stage in four rounds; -0.164 ns
-after three and -0.320 ns after two), so it is met at sign-off on runs
-24, 25, 29 and 30: run 22's ECO stage repairs on
-a new global route of the whole block and routes it again, and the fix
-stage (runs 23 and 24) sizes and adjusts clocks on the routed
-database's own extraction, in run 24 in two rounds. DR-9 is met on
-trial 28b and missed on the last whole flow run: with the kit's maximum
-extraction rules clk_core reaches 3.738 ns with 0.627 ns of skew on run
-30 (the RTL with the write commit stage), 3.681 ns with 0.762 ns on run
-29 (the repaired RTL), 3.858 ns with 0.883 ns on run 27 (3.812 and
-0.837 ns on run 25), and 3.466 ns with 0.516 ns on trial 28b, whose fix stage holds the clock routes to met3 and met4, takes the
-region roots out of the slowest branches and balances again on the
-extraction of its first round's routed result; three trials of the tree
-missed 3.5 ns (run 19); the rows stay in
-signoff/pending. DR-12 is
+placement parasitics), and at sign-off on the present layout, flow run
+33: +0.174 ns of setup slack and +0.057 ns of hold at the sign-off command's timing checks. The ECO stage repairs on a new global route of the whole
+block and routes it again, and the fix stage sizes and adjusts clocks
+on the routed database's own extraction. DR-9 (insertion
+delay) is met on trial 28b and missed on the present layout: with the
+kit's maximum extraction rules clk_core reaches 3.588 ns on run 33, with
+0.532 ns of skew, and clk_axi 3.289 ns; three trials of the tree missed
+3.5 ns (run 19); the insertion row stays in signoff/pending. DR-12 is
 met at placement in runs 16 and 17 (45.9%). DR-13 is met, since the
 trees of runs 15 and 17 were built with every spare flop free. The port registers of DR-11 lie
 within 149 um of their pins, and the pixel ready paths, which missed by

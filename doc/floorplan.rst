@@ -376,26 +376,16 @@ branch alone from met1 to met3 (trial 28a) brought that branch only
 0.34 pF at the slow corner; the gain of trial 28b comes from the roots
 taken out and the second balance.
 
-On flow run 29 (runs/29_rtl_repairs.rst), the repaired RTL through the
-same fix stage from synthesis, the first round took the region roots
-out of 15 branches and 189 balance stages, and the second round
-expected its branches from 2.950 to 3.703 ns, with clk_slice0_spine27299
-setting the top after its root was taken out. The final database reads
-clk_core from 2.920 ns (u_slice1/u_ratebuf.capture_word[2], on an SRAM
-leaf) to 3.681 ns (skew 0.762 ns) and clk_axi up to 3.535 ns with the
-kit's maximum rules, so neither limit is met on this RTL's layout. The
-leaf fix can leave a leaf buffer with no sink; the fix stage removes
-such a buffer (two on run 29).
-
-On flow run 30 (runs/30_write_commit_guard.rst), the RTL with the write
-commit stage, the fix stage ran in four rounds with the leaf fix in
-each; its last rounds expected the branches from 3.111 to 3.737 ns, with
-slice 1 branches that setup kept from losing a balance stage, and the
-fourth added a balance stage to the clk_axi branch. The final database
-reads clk_core from 3.111 ns (u_pktz/fill_bits[9]) to 3.738 ns (skew
-0.627 ns) and clk_axi up to 3.533 ns (3.335 ns after three rounds) with
-the kit's maximum rules, so neither insertion limit nor the skew limit
-is met on this layout.
+On the present layout, flow run 33 (runs/33_both_mends.rst), the
+fix stage ran in four rounds with the leaf fix in each and a closing
+round that changed nothing; its last round expected the clk_core port
+registers from 3.121 to 3.462 ns around a mean of 3.345 ns. The final
+database reads clk_core from 3.056 ns (u_slice0/slice_idle) to 3.588 ns
+(u_slice0/u_rc/slice_base[16]; skew 0.532 ns) and clk_axi up to 3.289
+ns with the kit's maximum rules, so the skew limit and clk_axi's
+insertion limit are met, and clk_core's insertion limit is not.
+The leaf fix can leave a leaf buffer with no sink; the fix stage
+removes such a buffer.
 
 The number of regions follows the placement. In run 13 the block had 132 spines, and the trees
 built on it are given in table 7.

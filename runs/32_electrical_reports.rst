@@ -156,7 +156,13 @@ final database is part of the sign-off run of section 5.
 5 Finishing and sign-off
 ========================
 
-Finishing and GDS were running, and the sign-off command and the
-project's checks had not run on this layout, when this record was
-written. Until they end, the last layout with sign-off figures is run
-30 (part 30d).
+Finishing and GDS ended, and ``signoff run signoff/vce_top.toml -j 10
+--record`` on the final database ended SIGNOFF OPEN: 28 checks passed,
+electrical and rtl among them, size open (signoff/pending), and frozen,
+rebuilt, levels, faults and record with nothing to judge. Its figures:
+setup +0.174 ns, hold +0.057 ns, 86,192 synthesized cells as the
+command counts them, 971,470 um2 of cells, 228.65 mW. The project's own
+checks ran after it, but the machine was replaced, with the run's
+folder and logs, before their output or the command's report was
+copied into the project, so the run's record ends here: run 33
+(33_both_mends.rst) repeats it from synthesis at commit 26fe4e1.

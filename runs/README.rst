@@ -16,11 +16,10 @@ the routed database with extracted parasitics, run 20 the ECO's
 slack on extracted parasitics before its own changes were routed, and
 run 21 the sign-off command's worst slack on its final database, with
 the TNS that OpenSTA read on the same parasitics in the ECO session, and
-runs 22 to 25 and 27 to 30 the sign-off command's slack, TNS and hold
-on their final databases, and run 26 the fix stage's own
+runs 22 to 25, 27 to 30, 32 and 33 the sign-off command's slack, TNS
+and hold on their final databases, and run 26 the fix stage's own
 extraction of its first round's routed result (it was stopped in its
-second round), and run 32 the fix stage's estimates after its fourth
-round, until its sign-off run ends.
+second round).
 Hold is at the fast corner. Overflow is the count of
 gcells over capacity at global routing. DRC is the detailed router's
 violation count. Runs 1
@@ -131,16 +130,22 @@ Run  Record                       Stage reached     WNS (ns) TNS (ns)   Hold    
                                                                                                    -0.320 ns; extracted (maximum
                                                                                                    rules): insertion 3.738 ns,
                                                                                                    skew 0.627
-31   31_register_names            detailed routing  n/a      n/a        n/a     0        0         synthesis keeps register names   6badcd0
-                                  (not finished;                                                   (6badcd0): 86,202 cells; rtl
-                                  ECO stage                                                        check on the synthesized
-                                  running)                                                         netlist 6 of 6
-32   32_electrical_reports        finishing         +0.192   0.00       +0.057  0        0         fix stage reads the timer's      4aafdf3,
-                                  (sign-off not     (fix                (fix                       worst-pin report beside its      8e8cd6b,
-                                  yet run)          round 4)            round                      violator report (8e8cd6b) and    ab25a16
-                                                                        4)                         ends with a closing round that
-                                                                                                   found nothing to repair; rtl
+31   31_register_names            ECO stage (fix    n/a      n/a        n/a     0        0         synthesis keeps register names   6badcd0
+                                  stage not run)                                                   (6badcd0): 86,202 cells; rtl
+                                                                                                   check on the synthesized
+                                                                                                   netlist 6 of 6
+32   32_electrical_reports        GDS, sign-off     +0.174   0.00       +0.057  0        0         fix stage reads the timer's      4aafdf3,
+                                  (SIGNOFF OPEN:                                                   worst-pin report beside its      8e8cd6b,
+                                  size; folder                                                     violator report (8e8cd6b) and    ab25a16
+                                  lost with the                                                    ends with a closing round that
+                                  machine)                                                         found nothing to repair; rtl
                                                                                                    check 6 of 6 on the placed and
                                                                                                    clock tree databases
+33   33_both_mends                GDS, sign-off     +0.174   0.00       +0.057  0        0         run 32 repeated from synthesis   26fe4e1
+                                  (SIGNOFF OPEN:                                                   on a clean clone (its folder
+                                  size)                                                            lost): 86,202 cells, 46.1%;
+                                                                                                   electrical and rtl pass;
+                                                                                                   extracted (maximum rules):
+                                                                                                   insertion 3.588 ns, skew 0.532
 ==== ============================ ================= ======== ========== ======= ======== ========= ================================ =========
 
