@@ -10,13 +10,14 @@ Run 33: the layout with both mends, through sign-off
 Run 33 is the whole flow of commit 26fe4e1 on a clean clone, from
 synthesis to GDS by ``make signoff NUM_CORES=12``, which was stopped
 once the GDS was written, so that the ``signoff`` command and the
-project's own checks could run side by side (sections 2 and 3). It carries the synthesis that
-keeps the RTL's register names (6badcd0) and the fix stage that reads
-the timer's worst-pin report beside its violator report and ends with
-closing rounds (8e8cd6b, 6192bcc, ab25a16), on the RTL of e9e53c2. It
-repeats run 32 (32_electrical_reports.rst), whose folder was lost with
-its machine, at the same thread count: every stage figure that both
-records give is equal.
+project's own checks could run side by side (sections 2 and 3). It
+carries the synthesis that keeps the RTL's register names (6badcd0) and
+the fix stage that reads the timer's worst-pin report beside its
+violator report and ends with closing rounds (8e8cd6b, 6192bcc,
+ab25a16), on the RTL of e9e53c2. It repeats run 32
+(32_electrical_reports.rst), whose folder was lost with its machine, at
+the same thread count: every stage figure that both records give is
+equal.
 
 1 Figures
 =========
@@ -55,17 +56,24 @@ Finishing, GDS      report 7 min 8 s, merge 25 s
 ==========
 
 ``signoff run signoff/vce_top.toml -j 12 --record`` on the final
-database ended SIGNOFF OPEN: 27 checks passed, electrical, rtl, drc, lvs, routing, antenna, slack and clocks among them; size open (signoff/pending); lock, frozen, rebuilt, levels, faults and record with nothing to judge. Its
-figures: setup +0.174 ns at ss_100C_1v60, hold +0.057 ns at ff_n40C_1v95, 42,913 timed endpoints; 86,192 synthesized cells and 79,324 counted by the size check; 971,468 um2 of cells; 6.46 m of wire; 228.65 mW; IR drop 0.09% (1.54 mV, with 6 mW for each SRAM, an estimate); DRC 3 of 3 items in 4,262 s. Setup, hold and power equal run 32's. The two checks that failed on
-run 30d's final database pass here:
+database ended SIGNOFF OPEN: 27 checks passed, electrical, rtl, drc,
+lvs, routing, antenna, slack and clocks among them; size open
+(signoff/pending); lock, frozen, rebuilt, levels, faults and record with
+nothing to judge. Its figures: setup +0.174 ns at ss_100C_1v60, hold
++0.057 ns at ff_n40C_1v95, 42,913 timed endpoints; 86,192 synthesized
+cells and 79,324 counted by the size check; 971,468 um2 of cells; 6.46 m
+of wire; 228.65 mW; IR drop 0.09% (1.54 mV, with 6 mW for each SRAM, an
+estimate); DRC 3 of 3 items in 4,262 s. Setup, hold and power equal run
+32's. The two checks that failed on run 30d's final database pass here:
 
 - electrical: 19 of 19 items, no pin over a slew, capacitance or fanout
   limit at any corner (run 30d: u_slice0/u_front.u_quant/_07553_/Y at
   26.83 fF against 26.56 fF). The fix stage's rounds read both of the
   timer's reports; its closing round read no pin over a limit on the
   extraction of the last routed result, and sign-off found none;
-- rtl: 6 of 6 items, the final netlist proved equal to the RTL with
-  scan_en held at 0 and the scan outputs not compared (run 30d: 3,654
+- rtl: 6 of 6 items, by proof: 174 of 174 outputs, the next states of
+  9,827 of 9,827 registers and 590 of 590 SRAM inputs equal to the
+  RTL's, with scan_en held at 0 and the scan outputs not compared (run 30d: 3,654
   of 9,452 registers, 6 outputs and 344 SRAM inputs differed, with
   synthesis that merged and recoded registers).
 

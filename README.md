@@ -44,7 +44,7 @@ project's own checks.
 | Spare cells | about 2% of cell area, spread evenly | 2.13% of 952,272 um2 of standard cells in 199 full clusters and 2 of a flop alone; spread fails: largest gap 332 um at (2030, 2270) um on the north edge for one pitch of 111 um; 23 spare flops sit on clock nets without functional flops (first spare_184_flop) | `make check-spares`, flow run 33 |
 | Coverage | 90% of lines and branches | 99.93% of lines, 99.58% of branches, two exclusions | `signoff run --only coverage`, commit 4b8f4c1 |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 (survivors 26 and 30, whose arguments tb/README.rst gives) | `signoff run --only mutants`, commit 0459e4c |
-| RTL against the final netlist | proved equal, or equal over random cycles where the proof is incomplete | pass: 6 of 6 items, with scan_en held at 0 and the scan outputs not compared, as the command notes; the final netlist is proved equal to the synthesized one (equiv), and the bench passes on both (gatesim, 24 of 24) | `signoff run` (rtl, equiv, gatesim), flow run 33 |
+| RTL against the final netlist | proved equal, or equal over random cycles where the proof is incomplete | pass, by proof: 174 of 174 outputs, 9,827 registers' next states and 590 SRAM inputs, with scan_en held at 0 and the scan outputs not compared, as the command notes; the final netlist is proved equal to the synthesized one (equiv), and the bench passes on both (gatesim, 24 of 24) | `signoff run` (rtl, equiv, gatesim), flow run 33 |
 | Reset, four-state | no control output unknown | pass | `make check-reset-x`, `.ci/run` |
 | Reset crossings | each register that one clock samples changes only at that clock's edge or through a synchronizer, with either reset alone; a register not cleared at once by its own domain's reset takes no part of a change at that reset's assertion | pass: two AXI response registers noted, nine clk_axi registers noted as loaded only through the write commit guard, five clk_core registers waived (read only as STATUS or FRAMES, refused with SLVERR) | `make check-reset-crossings`, `.ci/run`, commit e9e53c2 |
 | Write commit guard | the guard sees an assertion of rst_axi_n before a commit stage pin changes | pass: margin 1.294 ns at ss_100C_1v60 and 0.459 ns at ff_n40C_1v95 (earliest commit pin u_regs.commit_line[1]) on the final database with the kit's maximum and minimum extraction rules | `make check-reset-guard`, flow run 33 |
